@@ -1,0 +1,352 @@
+// AXI read manager for refilled segments
+
+module axi_reader
+  import lsf_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+
+  // configuration
+  input  logic [29:0] cfg_base,
+  input  logic [15:0] cfg_region_kb,
+
+  // index entries
+  input  logic index_valid,
+  output logic index_ready,
+  input  line_entry_t index_entry,
+  input  logic [7:0] index_line,
+
+  // descriptor push
+  output logic desc_push,
+  output line_entry_t desc_push_entry,
+  output logic [7:0] desc_push_line,
+  input  logic desc_full,
+
+  // refill regions
+  input  logic [2*CODECS-1:0][4:0] words_freed,
+  output logic fill_valid,
+  output logic [2:0] fill_context,
+  output logic [127:0] fill_data,
+
+  // status
+  output logic [15:0] lines_freed,
+  output logic [16:0] slots_freed,
+  output logic read_error,
+
+  // reset quiesce
+  input  logic quiesce,
+  output logic quiesced,
+
+  // AXI read channels
+  output logic [39:0] araddr,
+  output logic [7:0] arlen,
+  output logic arvalid,
+  input  logic arready,
+  input  logic [127:0] rdata,
+  input  logic [1:0] rresp,
+  input  logic rlast,
+  input  logic rvalid,
+  output logic rready
+);
+
+  localparam int CONTEXTS = 2 * CODECS;
+  localparam int LINES = 4;
+  localparam int BURST_DEPTH = 32;
+
+  logic [15:0] region_size;
+
+  // sizes below 16 KB are taken as 16 KB
+  assign region_size = (cfg_region_kb < 16'd16) ? 16'd16 : cfg_region_kb;
+
+  // line table
+  logic [2:0] table_head;
+  logic [2:0] table_tail;
+  logic [LINES-1:0][4:0] line_segments;
+  logic [LINES-1:0] line_dispatched;
+  logic [LINES-1:0][5:0] line_work;
+  logic load_line;
+  logic [1:0] tail_entry;
+  logic complete;
+
+  // line being dispatched
+  logic dispatch_active;
+  logic [1:0] dispatch_entry;
+  logic [15:0][5:0] dispatch_size;
+  logic [3:0] dispatch_last;
+  logic [3:0] dispatch_segment;
+  logic [15:0] dispatch_slot;
+  logic [15:0] dispatch_slot_next;
+  logic [CODECS-1:0] decoder_context;
+  logic [1:0] dispatch_decoder;
+  logic [2:0] dispatch_context;
+  logic [5:0] dispatch_words;
+  logic dispatch_go;
+  logic dispatch_job;
+
+  // context jobs
+  logic [CONTEXTS-1:0] job_active;
+  logic [CONTEXTS-1:0][1:0] job_entry;
+  logic [CONTEXTS-1:0][29:0] job_kb;
+  logic [CONTEXTS-1:0][5:0] job_offset;
+  logic [CONTEXTS-1:0][5:0] job_left;
+  logic [CONTEXTS-1:0][4:0] request_pointer;
+  logic [CONTEXTS-1:0][2:0] burst_words;
+  logic [CONTEXTS-1:0] request;
+
+  // AR selection
+  logic [CONTEXTS-1:0] pick;
+  logic [2:0] pick_index;
+  logic [CONTEXTS-1:0] pick_mask;
+  logic ar_go;
+  logic ar_pending;
+  logic pick_ends_job;
+
+  // bursts in flight
+  logic [6:0] burst_queue [BURST_DEPTH];
+  logic [5:0] burst_head;
+  logic [5:0] burst_tail;
+  logic burst_full;
+  logic burst_empty;
+  logic [2:0] head_context;
+  logic [1:0] head_beats_m1;
+  logic [1:0] head_entry;
+  logic [1:0] beat_count;
+  logic burst_done;
+
+  // R register
+  logic beat_valid;
+  logic [1:0] beat_resp;
+
+  // take the next entry once the descriptor ring and line table have room
+  assign load_line = index_valid && !desc_full && !dispatch_active
+                     && ((table_head - table_tail) != 3'(LINES)) && !quiesce;
+  assign index_ready = load_line;
+  assign desc_push = load_line;
+  assign desc_push_entry = index_entry;
+  assign desc_push_line = index_line;
+
+  // give segment s to decoder s mod CODECS, alternating its two contexts
+  assign dispatch_decoder = dispatch_segment[1:0];
+  assign dispatch_context = {dispatch_decoder, decoder_context[dispatch_decoder]};
+  assign dispatch_words = dispatch_size[dispatch_segment];
+  assign dispatch_go = dispatch_active && !job_active[dispatch_context];
+  assign dispatch_job = dispatch_go && (dispatch_words != 6'd0);
+  assign dispatch_slot_next = (dispatch_slot + 16'd1 == region_size) ? 16'd0 : dispatch_slot + 16'd1;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      dispatch_active <= 1'b0;
+      decoder_context <= '0;
+    end else begin
+      if (load_line) begin
+        dispatch_active <= 1'b1;
+      end else if (dispatch_go && dispatch_segment == dispatch_last) begin
+        dispatch_active <= 1'b0;
+      end
+      if (dispatch_go) begin
+        decoder_context[dispatch_decoder] <= !decoder_context[dispatch_decoder];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load_line) begin
+      dispatch_entry <= table_head[1:0];
+      dispatch_size <= index_entry.size;
+      dispatch_last <= index_entry.beats_m1[9:6];
+      dispatch_segment <= 4'd0;
+      dispatch_slot <= index_entry.slot_kb;
+    end else if (dispatch_go) begin
+      dispatch_segment <= dispatch_segment + 4'd1;
+      dispatch_slot <= dispatch_slot_next;
+    end
+  end
+
+  // size each context's next burst and check its room
+  always_comb begin
+    for (int c = 0; c < CONTEXTS; c++) begin
+      burst_words[c] = (job_left[c] > 6'd4) ? 3'd4 : job_left[c][2:0];
+      request[c] = job_active[c] && ((request_pointer[c] - words_freed[c]) + 5'(burst_words[c]) <= 5'd16);
+    end
+  end
+
+  // keep only the lowest set bit
+  function automatic logic [CONTEXTS-1:0] lowest(logic [CONTEXTS-1:0] bits);
+    return bits & ~(bits - CONTEXTS'(1));
+  endfunction
+
+  // pick one context a cycle, round robin from above the last pick
+  always_comb begin
+    logic [CONTEXTS-1:0] above;
+    above = request & pick_mask;
+    pick = (above != '0) ? lowest(above) : lowest(request);
+    pick_index = 3'd0;
+    for (int c = 0; c < CONTEXTS; c++) begin
+      if (pick[c]) begin
+        pick_index = 3'(c);
+      end
+    end
+  end
+
+  assign ar_go = (|pick) && !ar_pending && !burst_full && !quiesce;
+  assign pick_ends_job = job_left[pick_index] == 6'(burst_words[pick_index]);
+
+  // run the context jobs
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      job_active <= '0;
+      request_pointer <= '0;
+      pick_mask <= '0;
+    end else begin
+      if (ar_go) begin
+        pick_mask <= ~(pick | (pick - CONTEXTS'(1)));
+        request_pointer[pick_index] <= request_pointer[pick_index] + 5'(burst_words[pick_index]);
+        if (pick_ends_job) begin
+          job_active[pick_index] <= 1'b0;
+        end
+      end
+      if (dispatch_job) begin
+        job_active[dispatch_context] <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ar_go) begin
+      job_offset[pick_index] <= job_offset[pick_index] + 6'(burst_words[pick_index]);
+      job_left[pick_index] <= job_left[pick_index] - 6'(burst_words[pick_index]);
+    end
+    if (dispatch_job) begin
+      job_entry[dispatch_context] <= dispatch_entry;
+      job_kb[dispatch_context] <= cfg_base + 30'(dispatch_slot);
+      job_offset[dispatch_context] <= 6'd0;
+      job_left[dispatch_context] <= dispatch_words;
+    end
+  end
+
+  // load the AR register
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ar_pending <= 1'b0;
+    end else if (ar_go) begin
+      ar_pending <= 1'b1;
+    end else if (arready) begin
+      ar_pending <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ar_go) begin
+      araddr <= {job_kb[pick_index], job_offset[pick_index], 4'b0};
+      arlen <= 8'(burst_words[pick_index] - 3'd1);
+    end
+  end
+
+  assign arvalid = ar_pending;
+
+  // record each burst's context, length and line
+  assign burst_full = (burst_tail - burst_head) == 6'(BURST_DEPTH);
+  assign burst_empty = burst_tail == burst_head;
+  assign {head_context, head_beats_m1, head_entry} = burst_queue[burst_head[4:0]];
+
+  always_ff @(posedge clk) begin
+    if (ar_go) begin
+      burst_queue[burst_tail[4:0]] <= {pick_index, 2'(burst_words[pick_index] - 3'd1), job_entry[pick_index]};
+    end
+  end
+
+  // register R at the port; rready stays high because AR reserves the room
+  assign rready = 1'b1;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      beat_valid <= 1'b0;
+    end else begin
+      beat_valid <= rvalid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    fill_data <= rdata;
+    beat_resp <= rresp;
+  end
+
+  // write each beat to the context of the oldest burst, error or not
+  assign fill_valid = beat_valid && !burst_empty;
+  assign fill_context = head_context;
+  assign burst_done = fill_valid && (beat_count == head_beats_m1);
+  assign read_error = beat_valid && beat_resp[1];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      burst_head <= 6'd0;
+      burst_tail <= 6'd0;
+      beat_count <= 2'd0;
+    end else begin
+      if (ar_go) begin
+        burst_tail <= burst_tail + 6'd1;
+      end
+      if (burst_done) begin
+        burst_head <= burst_head + 6'd1;
+        beat_count <= 2'd0;
+      end else if (fill_valid) begin
+        beat_count <= beat_count + 2'd1;
+      end
+    end
+  end
+
+  // Count open work per line: a job not yet fully requested and a burst not yet
+  // returned each count one, so the last burst of a job leaves the sum unchanged.
+  assign tail_entry = table_tail[1:0];
+  assign complete = (table_tail != table_head) && line_dispatched[tail_entry] && (line_work[tail_entry] == 6'd0);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      table_head <= 3'd0;
+      table_tail <= 3'd0;
+      line_dispatched <= '0;
+      line_work <= '0;
+      lines_freed <= 16'd0;
+      slots_freed <= 17'd0;
+    end else begin
+      if (load_line) begin
+        table_head <= table_head + 3'd1;
+      end
+      if (complete) begin
+        table_tail <= table_tail + 3'd1;
+        lines_freed <= lines_freed + 16'd1;
+        slots_freed <= slots_freed + 17'(line_segments[tail_entry]);
+      end
+      for (int t = 0; t < LINES; t++) begin
+        if (load_line && table_head[1:0] == 2'(t)) begin
+          line_dispatched[t] <= 1'b0;
+          line_work[t] <= 6'd0;
+        end else begin
+          if (dispatch_go && dispatch_segment == dispatch_last && dispatch_entry == 2'(t)) begin
+            line_dispatched[t] <= 1'b1;
+          end
+          line_work[t] <= line_work[t]
+                          + 6'(dispatch_job && dispatch_entry == 2'(t))
+                          + 6'(ar_go && !pick_ends_job && job_entry[pick_index] == 2'(t))
+                          - 6'(burst_done && head_entry == 2'(t));
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load_line) begin
+      line_segments[table_head[1:0]] <= {1'b0, index_entry.beats_m1[9:6]} + 5'd1;
+    end
+  end
+
+  // quiesce once no address is pending and every burst has returned
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      quiesced <= 1'b0;
+    end else begin
+      quiesced <= quiesce && !ar_pending && burst_empty && !beat_valid;
+    end
+  end
+
+endmodule
