@@ -1,0 +1,144 @@
+# Line-spill FIFO engine
+
+SHELL := bash
+DESIGN := line_spill_fifo
+BUILD ?= build
+NUM_THREADS ?= 8
+FLOW_HOME ?= /opt/orfs/flow
+
+include tools/tools.mk
+include flow/platform.mk
+
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+.DEFAULT_GOAL := ci-flow
+
+# Stage folders and results
+SYNTH_DIR := $(BUILD)/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN).v
+FLOORPLAN_DIR := $(BUILD)/floorplan
+GLOBAL_PLACE_DIR := $(BUILD)/global_place
+PLACE_DIR := $(BUILD)/place
+CI_DIR := $(BUILD)/ci
+EQUIV_NETLIST := $(GLOBAL_PLACE_DIR)/$(DESIGN).v
+PICTURE := runs/$(DESIGN)_placed.png
+
+export DESIGN NUM_THREADS RTL_FILES SYNTH_DIR EQUIV_NETLIST
+
+# Inputs of each stage beside the result of the one before
+KIT_FILES := $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(SLOW_LIBS)
+LAYOUT_COMMON := constraints/func.sdc flow/settings.tcl flow/load.tcl flow/platform.mk
+SYNTH_INPUTS := $(RTL_FILES) constraints/func.sdc $(SYNTH_SCRIPT) flow/platform.mk
+FLOORPLAN_INPUTS := $(SYNTH_NETLIST) $(LAYOUT_COMMON) flow/floorplan.tcl flow/scan_swap.tcl flow/power_grid.tcl
+GLOBAL_PLACE_INPUTS := $(FLOORPLAN_DIR)/$(DESIGN).odb $(LAYOUT_COMMON) flow/global_place.tcl flow/scan_stitch.tcl
+PLACE_INPUTS := $(GLOBAL_PLACE_DIR)/$(DESIGN).odb $(LAYOUT_COMMON) flow/detail_place.tcl
+CI_INPUTS := $(GLOBAL_PLACE_DIR)/$(DESIGN).odb $(LAYOUT_COMMON) constraints/shift.sdc flow/ci_checks.tcl
+EQUIV_INPUTS := $(EQUIV_NETLIST) $(SYNTH_NETLIST) $(RTL_FILES) $(EQUIV_CHECK)
+
+.PHONY: synth floorplan global-place place ci-flow equiv picture check-floorplan \
+  check-floorplan-bad early bench-signoff ci FORCE
+
+synth: $(SYNTH_NETLIST)
+floorplan: $(FLOORPLAN_DIR)/$(DESIGN).def
+global-place: $(GLOBAL_PLACE_DIR)/$(DESIGN).def
+place: $(PLACE_DIR)/$(DESIGN).def
+ci-flow: $(CI_DIR)/passed
+equiv: $(EQUIV_DIR)/passed
+picture: $(PICTURE)
+
+# Stamp the inputs of a stage by content. The stamp changes, and the stage
+# runs again, only when the text of an input or a setting changes.
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1) && echo '$(2)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# Run one step with its log, and print the flow's own progress lines
+define step
+	@echo "$(1): started, log in $(2)"
+	@start=$$SECONDS; $(3) > $(2) 2>&1 \
+	  || { tail -30 $(2); echo "$(1): FAILED, see $(2)"; exit 1; }; \
+	  grep -E '^(synth|floorplan|scan swap|scan stitch|global place|detailed place|ci check|check floorplan):' $(2) || true; \
+	  echo "$(1): done in $$((SECONDS - start)) s"
+endef
+
+# Synthesis
+$(SYNTH_DIR)/inputs.sha: FORCE
+	$(call stamp,$(SYNTH_INPUTS),$(KIT_FILES))
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha
+	$(call step,synth,$(SYNTH_DIR)/synth.log,SDC_FILE=constraints/func.sdc $(SYNTH))
+
+# Floorplan, scan swap, taps and power grid
+$(FLOORPLAN_DIR)/inputs.sha: $(SYNTH_NETLIST) FORCE
+	$(call stamp,$(FLOORPLAN_INPUTS),$(KIT_FILES))
+
+$(FLOORPLAN_DIR)/$(DESIGN).odb $(FLOORPLAN_DIR)/$(DESIGN).def &: $(FLOORPLAN_DIR)/inputs.sha
+	$(call step,floorplan,$(@D)/floorplan.log,STAGE_DIR=$(@D) NETLIST=$(SYNTH_NETLIST) $(LAYOUT) flow/floorplan.tcl)
+
+# Global placement and scan stitch
+$(GLOBAL_PLACE_DIR)/inputs.sha: $(FLOORPLAN_DIR)/$(DESIGN).odb FORCE
+	$(call stamp,$(GLOBAL_PLACE_INPUTS),$(KIT_FILES))
+
+$(GLOBAL_PLACE_DIR)/$(DESIGN).odb $(GLOBAL_PLACE_DIR)/$(DESIGN).def $(EQUIV_NETLIST) &: $(GLOBAL_PLACE_DIR)/inputs.sha
+	$(call step,global place,$(@D)/global_place.log,STAGE_DIR=$(@D) STAGE_INPUT=$(FLOORPLAN_DIR)/$(DESIGN).odb $(LAYOUT) flow/global_place.tcl)
+
+# Detailed placement and timing repair
+$(PLACE_DIR)/inputs.sha: $(GLOBAL_PLACE_DIR)/$(DESIGN).odb FORCE
+	$(call stamp,$(PLACE_INPUTS),$(KIT_FILES))
+
+$(PLACE_DIR)/$(DESIGN).odb $(PLACE_DIR)/$(DESIGN).def &: $(PLACE_DIR)/inputs.sha
+	$(call step,detailed place,$(@D)/detail_place.log,STAGE_DIR=$(@D) STAGE_INPUT=$(GLOBAL_PLACE_DIR)/$(DESIGN).odb $(LAYOUT) flow/detail_place.tcl)
+
+# Constraints, macros and supplies of the global placement, in both modes
+$(CI_DIR)/inputs.sha: $(GLOBAL_PLACE_DIR)/$(DESIGN).odb FORCE
+	$(call stamp,$(CI_INPUTS),$(KIT_FILES))
+
+$(CI_DIR)/passed: $(CI_DIR)/inputs.sha
+	$(call step,ci check func,$(@D)/func.log,MODE=func STAGE_DIR=$(@D) STAGE_INPUT=$(GLOBAL_PLACE_DIR)/$(DESIGN).odb $(LAYOUT) flow/ci_checks.tcl)
+	$(call step,ci check shift,$(@D)/shift.log,MODE=shift STAGE_DIR=$(@D) STAGE_INPUT=$(GLOBAL_PLACE_DIR)/$(DESIGN).odb $(LAYOUT) flow/ci_checks.tcl)
+	@touch $@
+
+# Equivalence of the last netlist of the flow with the RTL
+$(EQUIV_DIR).sha: $(EQUIV_NETLIST) FORCE
+	$(call stamp,$(EQUIV_INPUTS),$(SLOW_LIBS))
+
+$(EQUIV_DIR)/passed: $(EQUIV_DIR).sha
+	@$(EQUIV_CHECK)
+	@touch $@
+
+# Layout picture
+$(PICTURE): $(PLACE_DIR)/$(DESIGN).def flow/picture.tcl
+	@mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE=$@ openroad -no_init -no_splash -exit flow/picture.tcl
+	@echo "picture: wrote $@"
+
+# Floorplan and scan targets of the placed design
+CHECKED_DEF ?= $(PLACE_DIR)/$(DESIGN).def
+check-floorplan: $(FLOORPLAN_DIR)/$(DESIGN).def $(CHECKED_DEF)
+	$(call step,check floorplan,$(CI_DIR)/check_floorplan.log,FLOORPLAN_DEF=$(FLOORPLAN_DIR)/$(DESIGN).def PLACED_DEF=$(CHECKED_DEF) $(LAYOUT) scripts/check_floorplan.tcl)
+
+# The floorplan check must fail on its own bad case and on a missing input
+BAD_CASE := tests/cases/floorplan_bad
+check-floorplan-bad:
+	@mkdir -p $(CI_DIR)
+	@echo "check floorplan: bad case $(BAD_CASE), expected to fail"
+	@! FLOORPLAN_DEF=$(BAD_CASE)/$(DESIGN).def PLACED_DEF=$(BAD_CASE)/$(DESIGN).def \
+	  $(LAYOUT) scripts/check_floorplan.tcl > $(CI_DIR)/check_floorplan_bad.log 2>&1
+	@grep -o "FAIL [a-z -]*" $(CI_DIR)/check_floorplan_bad.log | sort -u | diff - $(BAD_CASE)/expected.txt
+	@echo "check floorplan: bad case failed as expected"
+	@! FLOORPLAN_DEF=$(BAD_CASE)/missing.def PLACED_DEF=$(BAD_CASE)/$(DESIGN).def \
+	  $(LAYOUT) scripts/check_floorplan.tcl > $(CI_DIR)/check_floorplan_missing.log 2>&1
+	@grep -q "FAIL input" $(CI_DIR)/check_floorplan_missing.log
+	@echo "check floorplan: a missing input fails too"
+
+# Constraints and taps by sign-off, on the global placement
+early: $(GLOBAL_PLACE_DIR)/$(DESIGN).def
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_THREADS) --early $<
+
+# Sign-off's lock, design and bench groups
+bench-signoff:
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_THREADS) --only lock,design,bench
+
+ci: bench-signoff ci-flow equiv check-floorplan check-floorplan-bad early

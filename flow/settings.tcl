@@ -1,0 +1,73 @@
+# Layout settings by stage
+
+# Floorplan
+set floorplan(utilization) 54.0
+set floorplan(aspect) 1.4
+set floorplan(core_margin) 2.16
+set floorplan(site) asap7sc7p5t
+set floorplan(row_height) 0.270
+set floorplan(site_width) 0.054
+
+# Macro row along the north edge
+set macros(halo) 2.0
+set macros(set_channel) 12.0
+set macros(clock_gap) 20.0
+set macros(back_gap_min) 4.0
+set macros(line_sets) {fakeram_256x128 *u_store*}
+set macros(index) {fakeram_256x128 *}
+set macros(spill) {fakeregfile_128x64 *spill*}
+set macros(refill) {fakeregfile_128x64 *refill*}
+
+# Staging macros along the south edge
+set macros(stage_channel) 12.0
+set macros(stage_center_gap) 30.0
+set macros(stage_lift) 5.4
+set macros(mouth_depth) 8.0
+set macros(mouth_apron) 4.0
+
+# Pins
+set pins(hor_layer) M4
+set pins(ver_layer) M5
+set pins(axi_margin) 10.0
+set pins(clock_span) 8.0
+set pins(ring_span) 60.0
+set pins(side_margin) 4.0
+
+# Taps
+set taps(master) TAPCELL_ASAP7_75t_R
+set taps(distance) 25.0
+
+# Routing
+set routing(signal_layers) M2-M7
+set routing(clock_layers) M5-M7
+set routing(clock_wire_layer) M5
+
+# Power grid, straps as width, spacing, pitch and offset in um
+set power(rail_width) 0.018
+set power(m5) {0.216 0.096 10.8 1.0}
+set power(m6) {0.288 0.096 10.8 2.0}
+set power(m7) {0.544 0.256 21.6 4.0}
+set power(m8) {1.600 0.800 21.6 6.0}
+set power(m9) {1.600 0.800 21.6 8.0}
+set power(m6_m7_cut_pitch) 0.078
+set power(m8_m9_cut_pitch) 0.114
+
+# Scan
+set scan(twins) {
+  DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L
+  DFFHQNx2_ASAP7_75t_L SDFHx2_ASAP7_75t_L
+  DFFHQNx3_ASAP7_75t_L SDFHx3_ASAP7_75t_L
+}
+set scan(flops) SDFH*
+set scan(lockup) DLLx1_ASAP7_75t_L
+set scan(max_chain) 280
+
+# Cells: LVT flops and clock buffers, RVT and SLVT logic, no flop without a
+# scan twin, and not the weakest sizes
+set cells(dont_use) {*_ASAP7_75t_L DFF*_ASAP7_75t_R SDF*_ASAP7_75t_R DLL*_ASAP7_75t_R DHL*_ASAP7_75t_R
+  DFFHQx4_* DFFLQ* *x1p*_ASAP7* *xp*_ASAP7*}
+set cells(use) {SDFH*_ASAP7_75t_L DFFASRHQNx1_ASAP7_75t_L DLLx1_ASAP7_75t_L TAPCELL_ASAP7_75t_L}
+
+# Placement
+set place(density) 0.62
+set place(setup_margin) 0.0
