@@ -487,6 +487,14 @@ module axi_writer
   always_ff @(posedge clk) begin
     if (move) begin
       wdata <= word_data;
+    end
+  end
+
+  // reset the last flag, a control output of the port
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      wlast <= 1'b0;
+    end else if (move) begin
       wlast <= macro_last;
     end
   end
