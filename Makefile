@@ -142,3 +142,74 @@ bench-signoff:
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_THREADS) --only lock,design,bench
 
 ci: bench-signoff ci-flow equiv check-floorplan check-floorplan-bad early
+
+# Scan shift, four-state and clock checks
+SIMULATE := tools/simulate.sh
+CELL_MODELS := $(PLATFORM_DIR)/verilog/stdcell
+MACRO_MODELS := rtl/models/fakeram_256x128.sv rtl/models/fakeregfile_128x64.sv
+SCAN_NETLIST ?= $(GLOBAL_PLACE_DIR)/$(DESIGN).v
+SCAN_DIR := $(BUILD)/scan_shift
+XPROP_DIR := $(BUILD)/xprop
+REPORT_DEF ?= $(PLACE_DIR)/$(DESIGN).def
+REPORT_SPEF ?=
+REPORT_DIR := $(BUILD)/clock_report
+CASES := tests/cases
+SCAN_SHIFT = python3 scripts/scan_shift.py --top $(DESIGN) --cells $(CELL_MODELS) \
+  --models $(MACRO_MODELS) --simulate $(SIMULATE)
+XPROP = python3 scripts/xprop.py --simulate $(SIMULATE) \
+  --models $(MACRO_MODELS) $(CELL_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v
+CLOCK_REPORT = $(LAYOUT) scripts/clock_report.tcl
+
+.PHONY: checks checks-bad scan-shift scan-shift-bad xprop xprop-bad clock-report clock-report-bad
+
+checks: scan-shift xprop clock-report
+checks-bad: scan-shift-bad xprop-bad clock-report-bad
+
+# Shift through every chain of the placed netlist
+scan-shift: $(SCAN_NETLIST)
+	$(SCAN_SHIFT) --netlist $< --build $(SCAN_DIR)
+
+# Unknown control outputs after the shortest resets
+xprop:
+	$(XPROP) --design design.json --build $(XPROP_DIR)
+
+# Trees, hold buffers, SLVT cells, utilization and chains of a layout
+clock-report: $(REPORT_DEF) $(FLOORPLAN_DIR)/$(DESIGN).def
+	@mkdir -p $(REPORT_DIR)
+	@set -o pipefail; REPORT_DEF=$(REPORT_DEF) REPORT_SPEF=$(REPORT_SPEF) \
+	  FLOORPLAN_DEF=$(FLOORPLAN_DIR)/$(DESIGN).def $(CLOCK_REPORT) 2>&1 \
+	  | tee $(REPORT_DIR)/clock_report.log | grep '^clock report:' \
+	  || { grep -q '^clock report: FAIL,' $(REPORT_DIR)/clock_report.log \
+	       || tail -3 $(REPORT_DIR)/clock_report.log; exit 1; }
+
+# Run a check that must fail, then find each expected line in its log
+define expect_failure
+	@mkdir -p $(dir $(4))
+	@echo "$(1): expected to fail, log in $(4)"
+	@! $(2) > $(4) 2>&1
+	@while read -r line; do \
+	  grep -qF -- "$$line" $(4) || { echo "$(1): no line '$$line' in $(4)"; exit 1; }; \
+	done < $(3)
+	@echo "$(1): failed as expected"
+endef
+
+# Each check fails on its bad cases and on a missing input
+scan-shift-bad: $(SCAN_NETLIST)
+	$(call expect_failure,scan shift cut chain,$(SCAN_SHIFT) --netlist $< --build $(SCAN_DIR)/cut \
+	  $(file <$(CASES)/scan_cut/options.txt),$(CASES)/scan_cut/expected.txt,$(SCAN_DIR)/cut.log)
+	$(call expect_failure,scan shift held flop,$(SCAN_SHIFT) --netlist $< --build $(SCAN_DIR)/hold \
+	  $(file <$(CASES)/scan_hold/options.txt),$(CASES)/scan_hold/expected.txt,$(SCAN_DIR)/hold.log)
+	$(call expect_failure,scan shift missing netlist,$(SCAN_SHIFT) --netlist $(CASES)/missing_input/$(DESIGN).v \
+	  --build $(SCAN_DIR)/missing,$(CASES)/missing_input/expected.txt,$(SCAN_DIR)/missing.log)
+
+xprop-bad:
+	$(call expect_failure,xprop reset removed,$(XPROP) --design design.json --build $(XPROP_DIR)/reset \
+	  $(file <$(CASES)/xprop_reset/options.txt),$(CASES)/xprop_reset/expected.txt,$(XPROP_DIR)/reset.log)
+	$(call expect_failure,xprop missing file list,$(XPROP) --design $(CASES)/missing_input/design.json \
+	  --build $(XPROP_DIR)/missing,$(CASES)/missing_input/expected.txt,$(XPROP_DIR)/missing.log)
+
+clock-report-bad:
+	$(call expect_failure,clock report bad layout,REPORT_DEF=$(CASES)/clock_report_bad/$(DESIGN).def \
+	  FLOORPLAN_DEF=$(CASES)/clock_report_bad/$(DESIGN).def $(CLOCK_REPORT),$(CASES)/clock_report_bad/expected.txt,$(REPORT_DIR)/bad.log)
+	$(call expect_failure,clock report missing layout,REPORT_DEF=$(CASES)/missing_input/$(DESIGN).def \
+	  FLOORPLAN_DEF=$(FLOORPLAN_DIR)/$(DESIGN).def $(CLOCK_REPORT),$(CASES)/missing_input/expected.txt,$(REPORT_DIR)/missing.log)
