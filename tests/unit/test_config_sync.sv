@@ -1,0 +1,511 @@
+// Configuration crossing unit test
+
+module test_config_sync;
+
+  localparam int ISP_HALF = 472;
+  localparam int RING_HALF = 5000;
+
+  // register map
+  localparam logic [7:0] CTRL = 8'h00;
+  localparam logic [7:0] BASE_LO = 8'h01;
+  localparam logic [7:0] BASE_HI = 8'h02;
+  localparam logic [7:0] REGION_KB = 8'h03;
+  localparam logic [7:0] STATUS = 8'h04;
+  localparam logic [7:0] ERR_COUNT = 8'h05;
+  localparam logic [7:0] SPILLED = 8'h06;
+  localparam logic [7:0] REFILLED = 8'h07;
+  localparam logic [7:0] ACTIVE_LO = 8'h08;
+  localparam logic [7:0] ACTIVE_HI = 8'h09;
+  localparam logic [7:0] ACTIVE_KB = 8'h0A;
+
+  // ring operations
+  localparam logic [1:0] OP_WRITE = 2'b01;
+  localparam logic [1:0] OP_READ = 2'b10;
+  localparam logic [1:0] OP_REPLY = 2'b11;
+
+  logic clk_ring = 1'b0;
+  logic clk_isp = 1'b0;
+  logic ring_port_n = 1'b0;
+  logic ring_rst_n = 1'b0;
+  logic isp_rst_n = 1'b0;
+
+  logic [15:0] ring_in = 16'd0;
+  logic ring_in_valid = 1'b0;
+  logic [15:0] ring_out;
+  logic ring_out_valid;
+  logic reg_wr;
+  logic reg_rd;
+  logic [7:0] reg_addr;
+  logic [15:0] reg_wdata;
+  logic [15:0] reg_rdata;
+
+  logic cfg_valid;
+  logic cfg_enable;
+  logic [29:0] cfg_base;
+  logic [15:0] cfg_region_kb;
+  logic backlog_empty = 1'b1;
+  logic st_overlong = 1'b0;
+  logic [15:0] st_spilled = 16'd0;
+  logic [15:0] st_refilled = 16'd0;
+  logic [15:0] axi_err_count = 16'd0;
+
+  ring_node u_node (
+    .clk(clk_ring),
+    .rst_n(ring_rst_n),
+    .rst_port_n(ring_port_n),
+    .ring_in(ring_in),
+    .ring_in_valid(ring_in_valid),
+    .ring_out(ring_out),
+    .ring_out_valid(ring_out_valid),
+    .reg_wr(reg_wr),
+    .reg_rd(reg_rd),
+    .reg_addr(reg_addr),
+    .reg_wdata(reg_wdata),
+    .reg_rdata(reg_rdata)
+  );
+
+  config_sync dut (
+    .clk_ring(clk_ring),
+    .ring_rst_n(ring_rst_n),
+    .reg_wr(reg_wr),
+    .reg_rd(reg_rd),
+    .reg_addr(reg_addr),
+    .reg_wdata(reg_wdata),
+    .reg_rdata(reg_rdata),
+    .clk_isp(clk_isp),
+    .isp_rst_n(isp_rst_n),
+    .cfg_valid(cfg_valid),
+    .cfg_enable(cfg_enable),
+    .cfg_base(cfg_base),
+    .cfg_region_kb(cfg_region_kb),
+    .backlog_empty(backlog_empty),
+    .st_overlong(st_overlong),
+    .st_spilled(st_spilled),
+    .st_refilled(st_refilled),
+    .axi_err_count(axi_err_count)
+  );
+
+  // generate unrelated clocks
+  initial begin
+    forever begin
+      #ISP_HALF;
+      clk_isp = !clk_isp;
+    end
+  end
+
+  initial begin
+    #1234;
+    forever begin
+      #RING_HALF;
+      clk_ring = !clk_ring;
+    end
+  end
+
+  // check helpers
+  int checks = 0;
+
+  task automatic check(input bit condition, input string what);
+    checks++;
+    if (!condition) begin
+      $display("FAIL test_config_sync: %s at %0t", what, $time);
+      $fatal(1, "test_config_sync failed");
+    end
+  endtask
+
+  task automatic check_value(input logic [15:0] value, input logic [15:0] expected, input string what);
+    check(value === expected, $sformatf("%s: %h, expected %h", what, value, expected));
+  endtask
+
+  // collect replies
+  logic [15:0] replies [$];
+
+  always @(posedge clk_ring) begin
+    if (ring_out_valid) begin
+      replies.push_back(ring_out);
+    end
+  end
+
+  // send words back to back on the falling edge
+  task automatic ring_send(input logic [15:0] words [$]);
+    foreach (words[i]) begin
+      @(negedge clk_ring);
+      ring_in = words[i];
+      ring_in_valid = 1'b1;
+    end
+    @(negedge clk_ring);
+    ring_in_valid = 1'b0;
+  endtask
+
+  // take one reply and check its header
+  task automatic ring_reply(input logic [7:0] address, output logic [15:0] data);
+    int limit;
+    limit = 20;
+    while (replies.size() < 2 && limit > 0) begin
+      @(posedge clk_ring);
+      limit--;
+    end
+    check(replies.size() >= 2, "reply arrived");
+    check_value(replies.pop_front(), {OP_REPLY, 6'd0, address}, "reply header");
+    data = replies.pop_front();
+  endtask
+
+  task automatic ring_write(input logic [7:0] address, input logic [15:0] value, output logic [15:0] now);
+    ring_send('{{OP_WRITE, 6'd0, address}, value});
+    ring_reply(address, now);
+  endtask
+
+  task automatic ring_read(input logic [7:0] address, output logic [15:0] value);
+    ring_send('{{OP_READ, 6'd0, address}, 16'h0000});
+    ring_reply(address, value);
+  endtask
+
+  task automatic expect_write(input logic [7:0] address, input logic [15:0] value, input logic [15:0] expected);
+    logic [15:0] now;
+    ring_write(address, value, now);
+    check_value(now, expected, $sformatf("write reply of register %h", address));
+  endtask
+
+  task automatic expect_read(input logic [7:0] address, input logic [15:0] expected);
+    logic [15:0] value;
+    ring_read(address, value);
+    check_value(value, expected, $sformatf("read of register %h", address));
+  endtask
+
+  task automatic settle();
+    repeat (12) @(posedge clk_ring);
+  endtask
+
+  task automatic expect_engine(input bit enable, input logic [29:0] base, input logic [15:0] kb, input string what);
+    check(cfg_valid === 1'b1, {what, ": cfg_valid"});
+    check(cfg_enable === enable, {what, ": cfg_enable"});
+    check(cfg_base === base, $sformatf("%s: cfg_base %h, expected %h", what, cfg_base, base));
+    check(cfg_region_kb === kb, $sformatf("%s: cfg_region_kb %h, expected %h", what, cfg_region_kb, kb));
+  endtask
+
+  task automatic expect_active(input logic [29:0] base, input logic [15:0] kb);
+    expect_read(ACTIVE_LO, base[15:0]);
+    expect_read(ACTIVE_HI, {2'd0, base[29:16]});
+    expect_read(ACTIVE_KB, kb);
+  endtask
+
+  task automatic pulse_overlong();
+    @(negedge clk_isp);
+    st_overlong = 1'b1;
+    @(negedge clk_isp);
+    st_overlong = 1'b0;
+  endtask
+
+  // Watch the engine copies. Base and size may change only while the
+  // backlog is empty, and not at all while frozen.
+  logic [29:0] seen_base;
+  logic [15:0] seen_kb;
+  logic seen_enable;
+  logic seen_valid = 1'b0;
+  logic frozen = 1'b0;
+  int valid_falls = 0;
+  int valid_rises = 0;
+  int base_changes = 0;
+
+  always @(negedge clk_isp) begin
+    if (seen_valid && cfg_valid && (cfg_base !== seen_base || cfg_region_kb !== seen_kb)) begin
+      base_changes++;
+      check(backlog_empty, "base and size change only with an empty backlog");
+    end
+    if (frozen) begin
+      check(cfg_valid && cfg_enable === seen_enable && cfg_base === seen_base && cfg_region_kb === seen_kb,
+            "engine copies kept through a ring reset");
+    end
+    if (seen_valid && !cfg_valid) begin
+      valid_falls++;
+    end
+    if (!seen_valid && cfg_valid) begin
+      valid_rises++;
+    end
+    seen_base = cfg_base;
+    seen_kb = cfg_region_kb;
+    seen_enable = cfg_enable;
+    seen_valid = cfg_valid;
+  end
+
+  initial begin
+    #200_000_000;
+    $fatal(1, "test_config_sync timed out");
+  end
+
+  logic [7:0] unknown [4] = '{8'h0B, 8'h10, 8'h80, 8'hFF};
+  logic [15:0] value;
+  logic [29:0] active_base;
+  logic [15:0] active_kb;
+  int falls_before;
+  int rises_before;
+  int changes_before;
+
+  initial begin
+    $display("test_config_sync: start");
+
+    // power-on, ring released first
+    $display("test_config_sync: power-on image");
+    repeat (4) @(negedge clk_ring);
+    ring_port_n = 1'b1;
+    repeat (2) @(negedge clk_ring);
+    ring_rst_n = 1'b1;
+    repeat (20) @(negedge clk_isp);
+    check(!cfg_valid, "no image while the engine is in reset");
+    isp_rst_n = 1'b1;
+    settle();
+    expect_engine(1'b0, 30'd0, 16'd16, "reset image");
+    expect_read(CTRL, 16'h0000);
+    expect_read(BASE_LO, 16'h0000);
+    expect_read(BASE_HI, 16'h0000);
+    expect_read(REGION_KB, 16'd16);
+    expect_read(STATUS, 16'h0000);
+    expect_read(ERR_COUNT, 16'h0000);
+    expect_read(SPILLED, 16'h0000);
+    expect_read(REFILLED, 16'h0000);
+    expect_active(30'd0, 16'd16);
+
+    // write and read back every register
+    $display("test_config_sync: registers");
+    expect_write(CTRL, 16'h0001, 16'h0001);
+    expect_read(CTRL, 16'h0001);
+    settle();
+    check(cfg_enable === 1'b1, "ENABLE reaches the engine");
+    expect_write(CTRL, 16'hFFFC, 16'h0000);
+    settle();
+    check(cfg_enable === 1'b0, "ENABLE cleared in the engine");
+    expect_write(CTRL, 16'h0001, 16'h0001);
+    expect_write(BASE_LO, 16'h1357, 16'h1357);
+    expect_read(BASE_LO, 16'h1357);
+    expect_write(BASE_HI, 16'hFFFF, 16'h3FFF);
+    expect_read(BASE_HI, 16'h3FFF);
+    expect_write(REGION_KB, 16'd5, 16'd16);
+    expect_read(REGION_KB, 16'd16);
+    expect_write(REGION_KB, 16'h0800, 16'h0800);
+    expect_read(REGION_KB, 16'h0800);
+    expect_write(STATUS, 16'hFFFF, 16'h0000);
+    expect_read(STATUS, 16'h0000);
+    for (int address = 32'(ERR_COUNT); address <= 32'(ACTIVE_KB); address++) begin
+      logic [15:0] current;
+      ring_read(8'(address), current);
+      expect_write(8'(address), 16'hFFFF, current);
+      expect_read(8'(address), current);
+    end
+    foreach (unknown[i]) begin
+      expect_write(unknown[i], 16'hFFFF, 16'h0000);
+      expect_read(unknown[i], 16'h0000);
+    end
+    expect_read(BASE_LO, 16'h1357);
+
+    // the shadows wait for COMMIT
+    $display("test_config_sync: base written in two halves, then committed");
+    settle();
+    expect_engine(1'b1, 30'd0, 16'd16, "shadows not applied");
+    expect_active(30'd0, 16'd16);
+    changes_before = base_changes;
+    expect_write(CTRL, 16'h0003, 16'h0001);
+    settle();
+    expect_engine(1'b1, {14'h3FFF, 16'h1357}, 16'h0800, "commit accepted");
+    check(base_changes == changes_before + 1, "one change for the whole commit");
+    expect_active({14'h3FFF, 16'h1357}, 16'h0800);
+    expect_read(STATUS, 16'h0000);
+
+    expect_write(BASE_LO, 16'h2468, 16'h2468);
+    settle();
+    expect_engine(1'b1, {14'h3FFF, 16'h1357}, 16'h0800, "low half alone not applied");
+    expect_write(BASE_HI, 16'h0011, 16'h0011);
+    settle();
+    expect_engine(1'b1, {14'h3FFF, 16'h1357}, 16'h0800, "high half alone not applied");
+    expect_write(REGION_KB, 16'h0100, 16'h0100);
+    expect_write(CTRL, 16'h0003, 16'h0001);
+    settle();
+    expect_engine(1'b1, {14'h0011, 16'h2468}, 16'h0100, "both halves and size applied");
+    expect_active({14'h0011, 16'h2468}, 16'h0100);
+
+    // commit refused with lines in DRAM
+    $display("test_config_sync: commit refused");
+    backlog_empty = 1'b0;
+    expect_write(BASE_LO, 16'hAAAA, 16'hAAAA);
+    expect_write(BASE_HI, 16'h0BBB, 16'h0BBB);
+    expect_write(REGION_KB, 16'h0CCC, 16'h0CCC);
+    expect_write(CTRL, 16'h0003, 16'h0001);
+    settle();
+    expect_engine(1'b1, {14'h0011, 16'h2468}, 16'h0100, "refused commit keeps the engine");
+    expect_read(STATUS, 16'h0004);
+    expect_active({14'h0011, 16'h2468}, 16'h0100);
+    expect_read(BASE_LO, 16'hAAAA);
+    expect_read(BASE_HI, 16'h0BBB);
+    expect_read(REGION_KB, 16'h0CCC);
+    expect_write(STATUS, 16'h0004, 16'h0000);
+    expect_read(STATUS, 16'h0000);
+    backlog_empty = 1'b1;
+
+    // the commit takes the shadows of its own write
+    $display("test_config_sync: commit queued behind another command");
+    ring_send('{{OP_WRITE, 6'd0, CTRL}, 16'h0000,
+                {OP_WRITE, 6'd0, CTRL}, 16'h0003,
+                {OP_WRITE, 6'd0, BASE_LO}, 16'h5555});
+    ring_reply(CTRL, value);
+    check_value(value, 16'h0000, "ENABLE off reply");
+    ring_reply(CTRL, value);
+    check_value(value, 16'h0001, "commit reply");
+    ring_reply(BASE_LO, value);
+    check_value(value, 16'h5555, "late shadow write reply");
+    settle();
+    expect_engine(1'b1, {14'h0BBB, 16'hAAAA}, 16'h0CCC, "commit used the shadows at its write");
+    expect_read(BASE_LO, 16'h5555);
+
+    // status events and counters
+    $display("test_config_sync: status and counters");
+    @(negedge clk_isp);
+    axi_err_count = 16'd3;
+    st_spilled = 16'h1111;
+    st_refilled = 16'h2222;
+    settle();
+    expect_read(STATUS, 16'h0001);
+    expect_read(ERR_COUNT, 16'd3);
+    expect_read(SPILLED, 16'h1111);
+    expect_read(REFILLED, 16'h2222);
+    pulse_overlong();
+    settle();
+    expect_read(STATUS, 16'h0003);
+    expect_write(STATUS, 16'h0001, 16'h0002);
+    settle();
+    expect_read(STATUS, 16'h0002);
+    expect_write(STATUS, 16'h0002, 16'h0000);
+    settle();
+    expect_read(STATUS, 16'h0000);
+    @(negedge clk_isp);
+    axi_err_count = 16'd0;
+    settle();
+    expect_read(STATUS, 16'h0000);
+    expect_read(ERR_COUNT, 16'd0);
+    @(negedge clk_isp);
+    axi_err_count = 16'd1;
+    settle();
+    expect_read(STATUS, 16'h0001);
+    expect_write(STATUS, 16'h0001, 16'h0000);
+
+    // ring reset alone keeps the engine and reloads the ring side
+    $display("test_config_sync: ring reset alone");
+    active_base = {14'h0BBB, 16'hAAAA};
+    active_kb = 16'h0CCC;
+    frozen = 1'b1;
+    @(negedge clk_ring);
+    ring_port_n = 1'b0;
+    ring_rst_n = 1'b0;
+    repeat (4) @(negedge clk_ring);
+    ring_port_n = 1'b1;
+    repeat (2) @(negedge clk_ring);
+    ring_rst_n = 1'b1;
+    repeat (6) @(negedge clk_ring);
+    expect_read(CTRL, 16'h0001);
+    expect_read(BASE_LO, active_base[15:0]);
+    expect_read(BASE_HI, {2'd0, active_base[29:16]});
+    expect_read(REGION_KB, active_kb);
+    expect_active(active_base, active_kb);
+    expect_read(ERR_COUNT, 16'd1);
+    expect_read(SPILLED, 16'h1111);
+    expect_read(STATUS, 16'h0000);
+    settle();
+    frozen = 1'b0;
+    expect_engine(1'b1, active_base, active_kb, "engine after a ring reset");
+
+    // Leave a refused COMMIT as the command last sent, so that a replay
+    // after the group reset would show in STATUS.
+    $display("test_config_sync: group reset");
+    backlog_empty = 1'b0;
+    expect_write(CTRL, 16'h0003, 16'h0001);
+    settle();
+    if (dut.cmd_req !== 1'b1) begin
+      expect_write(CTRL, 16'h0003, 16'h0001);
+      settle();
+    end
+    check(dut.cmd_req === 1'b1 && dut.cmd_commit === 1'b1, "commit held on the channel");
+    expect_write(STATUS, 16'h0004, 16'h0000);
+    backlog_empty = 1'b1;
+    expect_write(BASE_LO, 16'h7777, 16'h7777);
+    falls_before = valid_falls;
+    rises_before = valid_rises;
+    @(negedge clk_isp);
+    isp_rst_n = 1'b0;
+    axi_err_count = 16'd0;
+    st_spilled = 16'd0;
+    st_refilled = 16'd0;
+    repeat (20) @(negedge clk_isp);
+    check(!cfg_valid && !cfg_enable && cfg_base == 30'd0 && cfg_region_kb == 16'd16, "engine copies reset");
+    isp_rst_n = 1'b1;
+    settle();
+    check(valid_falls == falls_before + 1 && valid_rises == rises_before + 1, "cfg_valid low, then high once");
+    expect_engine(1'b1, active_base, active_kb, "image resent");
+    expect_active(active_base, active_kb);
+    expect_read(BASE_LO, 16'h7777);
+    expect_read(STATUS, 16'h0000);
+    expect_write(CTRL, 16'h0003, 16'h0001);
+    settle();
+    expect_engine(1'b1, {14'h0BBB, 16'h7777}, 16'h0CCC, "commit after a group reset");
+
+    // commit at each delay after the image lands
+    $display("test_config_sync: commit right after the image");
+    for (int delay = 0; delay < 10; delay++) begin
+      logic [15:0] low;
+      low = 16'(16'h1000 + delay);
+      expect_write(BASE_LO, low, low);
+      @(negedge clk_isp);
+      isp_rst_n = 1'b0;
+      repeat (20) @(negedge clk_isp);
+      isp_rst_n = 1'b1;
+      wait (cfg_valid);
+      repeat (delay) @(negedge clk_ring);
+      expect_write(CTRL, 16'h0003, 16'h0001);
+      settle();
+      settle();
+      expect_engine(1'b1, {14'h0BBB, low}, 16'h0CCC, $sformatf("commit %0d cycles after the image", delay));
+    end
+
+    // Commit at each delay after the group reset ends. A commit that
+    // reaches the engine before the image is refused, and any other is applied.
+    $display("test_config_sync: commit racing the image");
+    for (int delay = 0; delay < 12; delay++) begin
+      logic [15:0] low;
+      logic [29:0] previous;
+      previous = cfg_base;
+      low = 16'(16'h2000 + delay);
+      expect_write(BASE_LO, low, low);
+      @(negedge clk_isp);
+      isp_rst_n = 1'b0;
+      repeat (20) @(negedge clk_isp);
+      isp_rst_n = 1'b1;
+      repeat (delay) @(negedge clk_ring);
+      expect_write(CTRL, 16'h0003, 16'h0001);
+      settle();
+      settle();
+      ring_read(STATUS, value);
+      if (value[2]) begin
+        expect_engine(1'b1, previous, 16'h0CCC, $sformatf("commit refused %0d cycles after reset", delay));
+        expect_write(STATUS, 16'h0004, 16'h0000);
+      end else begin
+        expect_engine(1'b1, {14'h0BBB, low}, 16'h0CCC, $sformatf("commit applied %0d cycles after reset", delay));
+      end
+      expect_read(ACTIVE_LO, cfg_base[15:0]);
+    end
+
+    // both resets together return to the reset values
+    $display("test_config_sync: ring and group reset together");
+    @(negedge clk_ring);
+    ring_port_n = 1'b0;
+    ring_rst_n = 1'b0;
+    isp_rst_n = 1'b0;
+    repeat (4) @(negedge clk_ring);
+    ring_port_n = 1'b1;
+    ring_rst_n = 1'b1;
+    isp_rst_n = 1'b1;
+    settle();
+    expect_engine(1'b0, 30'd0, 16'd16, "reset image after both resets");
+    expect_read(CTRL, 16'h0000);
+    expect_active(30'd0, 16'd16);
+
+    $display("PASS test_config_sync (%0d checks)", checks);
+    $finish;
+  end
+
+endmodule
