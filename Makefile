@@ -59,7 +59,7 @@ define step
 	@echo "$(1): started, log in $(2)"
 	@start=$$SECONDS; $(3) > $(2) 2>&1 \
 	  || { tail -30 $(2); echo "$(1): FAILED, see $(2)"; exit 1; }; \
-	  grep -E '^(synth|floorplan|scan swap|scan stitch|global place|detailed place|ci check|check floorplan):' $(2) || true; \
+	  grep -E '^(synth|floorplan|scan swap|scan stitch|global place|detailed place|ci check|check floorplan|clock tree|route|eco|finish|views|gds):' $(2) || true; \
 	  echo "$(1): done in $$((SECONDS - start)) s"
 endef
 
@@ -90,6 +90,36 @@ $(PLACE_DIR)/inputs.sha: $(GLOBAL_PLACE_DIR)/$(DESIGN).odb FORCE
 
 $(PLACE_DIR)/$(DESIGN).odb $(PLACE_DIR)/$(DESIGN).def &: $(PLACE_DIR)/inputs.sha
 	$(call step,detailed place,$(@D)/detail_place.log,STAGE_DIR=$(@D) STAGE_INPUT=$(GLOBAL_PLACE_DIR)/$(DESIGN).odb $(LAYOUT) flow/detail_place.tcl)
+
+# Clock trees, routing, ECO and hand-off views. These stages time both
+# modes at both corners, so the fast Liberty is an input too.
+CTS_DIR := $(BUILD)/cts
+ROUTE_DIR := $(BUILD)/route
+FINAL_DIR := $(BUILD)/final
+RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
+BACKEND_KIT := $(KIT_FILES) $(FAST_LIBS) $(RCX_RULES)
+BACKEND_COMMON := $(LAYOUT_COMMON) constraints/shift.sdc
+export RCX_RULES
+
+.PHONY: cts route final
+
+cts: $(CTS_DIR)/$(DESIGN).def
+route: $(ROUTE_DIR)/$(DESIGN).def
+final: $(FINAL_DIR)/$(DESIGN).def
+
+# Clock trees and timing repair
+$(CTS_DIR)/inputs.sha: $(PLACE_DIR)/$(DESIGN).odb FORCE
+	$(call stamp,$(PLACE_DIR)/$(DESIGN).odb $(BACKEND_COMMON) flow/cts.tcl,$(BACKEND_KIT))
+
+$(CTS_DIR)/$(DESIGN).odb $(CTS_DIR)/$(DESIGN).def &: $(CTS_DIR)/inputs.sha
+	$(call step,clock tree,$(@D)/cts.log,STAGE_DIR=$(@D) STAGE_INPUT=$(PLACE_DIR)/$(DESIGN).odb $(LAYOUT) flow/cts.tcl)
+
+# Global and detailed routing
+$(ROUTE_DIR)/inputs.sha: $(CTS_DIR)/$(DESIGN).odb FORCE
+	$(call stamp,$(CTS_DIR)/$(DESIGN).odb $(BACKEND_COMMON) flow/route.tcl,$(BACKEND_KIT))
+
+$(ROUTE_DIR)/$(DESIGN).odb $(ROUTE_DIR)/$(DESIGN).def $(ROUTE_DIR)/$(DESIGN).spef &: $(ROUTE_DIR)/inputs.sha
+	$(call step,route,$(@D)/route.log,STAGE_DIR=$(@D) STAGE_INPUT=$(CTS_DIR)/$(DESIGN).odb $(LAYOUT) flow/route.tcl)
 
 # Constraints, macros and supplies of the global placement, in both modes
 $(CI_DIR)/inputs.sha: $(GLOBAL_PLACE_DIR)/$(DESIGN).odb FORCE

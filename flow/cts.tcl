@@ -1,0 +1,246 @@
+# Clock trees and timing repair
+
+source flow/settings.tcl
+source flow/load.tcl
+set design $::env(DESIGN)
+set out_dir $::env(STAGE_DIR)
+
+# Add the fast corner beside the slow one
+foreach lib $::env(FAST_LIBS) {
+  if {$lib ni $::env(SLOW_LIBS)} {
+    read_liberty $lib
+  }
+}
+
+# Read the detailed placement, timed in functional mode at both corners
+read_db $::env(STAGE_INPUT)
+read_sdc -mode func constraints/func.sdc
+unset_case_analysis [get_ports scan_en]
+define_scene slow -mode func -liberty $::env(SLOW_LIBS)
+define_scene fast -mode func -liberty $::env(FAST_LIBS)
+set_routing_layers -signal $routing(signal_layers) -clock $routing(clock_layers)
+estimate_parasitics -placement
+set block [ord::get_db_block]
+
+# Take the macros' clock pins off their nets, so that the tree builder
+# does not put them on a macro tree of their own. Pins on one net with one
+# pin name form a group: a set's pair, a staging pair or the index.
+set macro_cells [get_cells -hier -filter "ref_name =~ fake*"]
+set groups {}
+set roots {}
+set clocks {}
+foreach pin [get_pins -of_objects $macro_cells -filter "is_clock"] {
+  set iterm [sta::sta_to_db_pin $pin]
+  set key [list [[$iterm getNet] getName] [[$iterm getMTerm] getName]]
+  dict set roots $key [$iterm getNet]
+  dict set clocks $key [get_name [get_property $pin clocks]]
+  dict lappend groups $key $iterm
+  $iterm disconnect
+}
+puts "clock tree: [dict size $groups] groups of macro clock pins taken off the tree"
+
+# Build the trees from strong LVT buffers
+set clock_buffers {BUFx24_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L}
+unset_dont_use $clock_buffers
+clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_L -buf_list [lrange $clock_buffers 2 end] \
+  -max_skew 50 -apply_ndr half
+estimate_parasitics -placement
+
+# Earliest, mean and latest arrival at the registers of one clock, at the
+# slow corner, macros left out
+proc register_arrivals {clock} {
+  set cells [get_cells [all_registers -clock $clock -edge_triggered -cells] -filter "ref_name !~ fake*"]
+  set arrivals [lmap pin [get_pins -of_objects $cells -filter "is_clock"] {get_property $pin arrival_max_rise}]
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  return [list [tcl::mathfunc::min {*}$arrivals] $mean [tcl::mathfunc::max {*}$arrivals]]
+}
+proc mean_arrival {clock} {
+  lindex [register_arrivals $clock] 1
+}
+
+# Delay a clock at its root, one buffer at a time beside its port, until
+# its registers meet those of clk_isp
+proc delay_root {clock target} {
+  set block [ord::get_db_block]
+  set port [$block findBTerm $clock]
+  lassign [$port getFirstPinLocation] found port_x port_y
+  set count 0
+  while {$target - [mean_arrival $clock] > 8.0} {
+    insert_buffer -net [[$port getNet] getName] -buffer_cell BUFx12_ASAP7_75t_L \
+      -location [list [expr {$port_x / 1000.0}] [expr {$port_y / 1000.0 - 4.0}]] \
+      -buffer_name ${clock}_delay -net_name ${clock}_delay
+    incr count
+    estimate_parasitics -placement
+  }
+  puts [format "clock tree: %s mean %.1f ps after %d root buffers" $clock [mean_arrival $clock] $count]
+}
+
+# Balance clk_mem to clk_isp for their timed crossings, and clk_ring too,
+# because scan shift runs one clock through all three trees
+set mean(clk_isp) [mean_arrival clk_isp]
+puts [format "clock tree: clk_isp mean %.1f ps" $mean(clk_isp)]
+delay_root clk_mem $mean(clk_isp)
+delay_root clk_ring $mean(clk_isp)
+set mean(clk_mem) [mean_arrival clk_mem]
+
+# Hang each group of macro clock pins on the tree by a branch of its own:
+# a head buffer beside the feeding driver, which keeps the long wire off
+# weak drivers such as the clock gates, and a tail buffer beside the pins.
+# The feeding net is chosen below the old net, so that a gated macro stays
+# gated, by the branch's delay as measured, in up to three passes.
+proc hang_macro_clocks {name iterms root_net target} {
+  # Find the nets of the tree below the old net
+  set nets [list $root_net]
+  for {set i 0} {$i < [llength $nets]} {incr i} {
+    foreach iterm [[lindex $nets $i] getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+
+  # Find the middle of the pins
+  set x 0.0
+  set y 0.0
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set x [expr {$x + $pin_x / 1000.0 / [llength $iterms]}]
+    set y [expr {$y + $pin_y / 1000.0 / [llength $iterms]}]
+  }
+
+  # Build the branch on the old net for a start
+  foreach iterm $iterms {
+    $iterm connect $root_net
+  }
+  set pins [lmap iterm $iterms {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
+  set tail [insert_buffer -buffer_cell BUFx16f_ASAP7_75t_L -load_pins $pins -location [list $x $y] \
+    -buffer_name ${name}_tail -net_name ${name}_tail]
+  set head [insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -load_pins [get_pins [get_full_name $tail]/A] \
+    -location [list $x $y] -buffer_name ${name}_head -net_name ${name}_head]
+  set head_inst [sta::sta_to_db_inst $head]
+  set input [$head_inst findITerm A]
+
+  # Move the head to the net that meets the target best, by the branch's
+  # delay as last measured and 0.2 ps for each micron between its ends
+  set branch_delay 60.0
+  for {set pass 0} {$pass < 3} {incr pass} {
+    set best_error 1e9
+    foreach net $nets {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        set arrival 0.0
+        lassign [[$net getBTerms] getFirstPinLocation] found driver_x driver_y
+      } else {
+        set arrival [get_property [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] arrival_max_rise]
+        lassign [[$driver getInst] getLocation] driver_x driver_y
+      }
+      set distance [expr {abs($driver_x / 1000.0 - $x) + abs($driver_y / 1000.0 - $y)}]
+      set error [expr {abs($arrival + $branch_delay + 0.2 * $distance - $target)}]
+      if {$error < $best_error} {
+        lassign [list $net $error $arrival $distance $driver_x $driver_y] \
+          best best_error best_arrival best_distance best_x best_y
+      }
+    }
+    $input disconnect
+    $input connect $best
+    $head_inst setLocation $best_x $best_y
+    estimate_parasitics -placement
+    set arrival [get_property [lindex $pins 0] arrival_max_rise]
+    if {abs($arrival - $target) < 8.0} {
+      break
+    }
+    set branch_delay [expr {$arrival - $best_arrival - 0.2 * $best_distance}]
+  }
+  puts [format "clock tree: %s fed from %s, %.1f ps for a target of %.1f ps" \
+    $name [$best getName] $arrival $target]
+  set_dont_touch [list $head $tail]
+  return [list $head $tail]
+}
+
+# Hang the macro groups 30 ps ahead of the mean of their clock
+set macro_lead 30.0
+set macro_buffers {}
+dict for {key iterms} $groups {
+  set clock [dict get $clocks $key]
+  set name [string map {. _ \\ {} [ {} ] {}} [[[lindex $iterms 0] getInst] getName]]_[lindex $key 1]
+  lappend macro_buffers {*}[hang_macro_clocks $name $iterms [dict get $roots $key] \
+    [expr {$mean($clock) - $macro_lead}]]
+}
+estimate_parasitics -placement
+
+# Report the macro clock arrivals against their clock's mean
+foreach pin [get_pins -of_objects $macro_cells -filter "is_clock"] {
+  set clock [get_name [get_property $pin clocks]]
+  puts [format "clock tree: %s at %.1f ps, %.1f ps ahead of %s" [get_full_name $pin] \
+    [get_property $pin arrival_max_rise] [expr {$mean($clock) - [get_property $pin arrival_max_rise]}] $clock]
+}
+
+# Time the trees as built in both modes, with the port budgets on the
+# registers' mean arrival, and keep the clock buffers off the data paths
+set_dont_use $clock_buffers
+set ::clock_tree_built 1
+set_mode shift
+define_scene shift_slow -mode shift -liberty $::env(SLOW_LIBS)
+define_scene shift_fast -mode shift -liberty $::env(FAST_LIBS)
+read_sdc -mode shift constraints/shift.sdc
+set_mode func
+read_sdc -mode func constraints/func.sdc
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+
+# Repair slew, setup and hold in both modes at both corners
+repair_design
+repair_timing -setup -setup_margin 10
+repair_timing -hold -hold_margin 10
+
+# Count the hold buffers against the standard cells, taps left out
+set dbu [$block getDefUnits]
+set cell_area 0.0
+set hold_area 0.0
+set hold_count 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} {
+    continue
+  }
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  set cell_area [expr {$cell_area + $area}]
+  if {[string match hold* [$inst getName]]} {
+    set hold_area [expr {$hold_area + $area}]
+    incr hold_count
+  }
+}
+puts [format "clock tree: %d hold buffers, %.1f um2, %.2f%% of %.1f um2 of standard cells" \
+  $hold_count $hold_area [expr {100.0 * $hold_area / $cell_area}] $cell_area]
+
+# Legalize the tree and the repairs
+detailed_placement
+check_placement
+global_connect
+
+# Report the trees and timing in both modes at both corners
+estimate_parasitics -placement
+foreach clock {clk_isp clk_mem clk_ring} {
+  lassign [register_arrivals $clock] earliest middle latest
+  puts [format "clock tree: %s registers %.1f to %.1f ps, mean %.1f ps, spread %.1f ps" \
+    $clock $earliest $latest $middle [expr {$latest - $earliest}]]
+}
+report_clock_latency -scenes {slow fast} > $out_dir/latency.rpt
+report_clock_skew -scenes {slow fast} > $out_dir/skew.rpt
+report_checks -path_delay max -group_path_count 1 -format end > $out_dir/timing.rpt
+foreach scene {slow fast shift_slow shift_fast} {
+  foreach delay {max min} {
+    set worst($delay) [tcl::mathfunc::min {*}[lmap path \
+      [find_timing_paths -scenes $scene -path_delay $delay -group_path_count 1] {get_property $path slack}]]
+  }
+  puts [format "clock tree: %s worst setup %.1f ps, worst hold %.1f ps" $scene $worst(max) $worst(min)]
+}
+report_tns -max
+report_tns -min
+
+# Save the trees
+write_db $out_dir/$design.odb
+write_def $out_dir/$design.def
+write_verilog $out_dir/$design.v
+puts "clock tree: wrote $out_dir/$design.def"
