@@ -1,0 +1,211 @@
+=========================
+Line-spill FIFO interface
+=========================
+
+Ports
+=====
+
+The engine has a stream input on the west edge, a stream output on the east
+edge, an AXI4 manager on the south edge, and the register ring, clocks, resets
+and test ports on the north edge. Every port below is a top-level pin of
+``line_spill_fifo``. The budget is the input or output delay that the
+surrounding logic may use, against the port's clock, in the ``func`` mode. In
+the ``shift`` mode every port has 2.0 ns, and minimum delays are 0 ps in both
+modes.
+
+================== ============= ====== ========== ===== ================
+port               width         dir    clock      edge  budget
+================== ============= ====== ========== ===== ================
+``clk_isp``        1             in                north mid-edge clock
+``clk_mem``        1             in                north mid-edge clock
+``clk_ring``       1             in                north mid-edge clock
+``rst_isp_n``      1             in     async      north asynchronous
+``rst_mem_n``      1             in     async      north asynchronous
+``rst_ring_n``     1             in     async      north asynchronous
+``s_axis_tdata``   64            in     clk_isp    west  377 ps
+``s_axis_tvalid``  1             in     clk_isp    west  377 ps
+``s_axis_tready``  1             out    clk_isp    west  377 ps
+``s_axis_tlast``   1             in     clk_isp    west  377 ps
+``s_axis_tuser``   1             in     clk_isp    west  377 ps
+``m_axis_tdata``   64            out    clk_isp    east  377 ps
+``m_axis_tvalid``  1             out    clk_isp    east  377 ps
+``m_axis_tready``  1             in     clk_isp    east  377 ps
+``m_axis_tlast``   1             out    clk_isp    east  377 ps
+``m_axis_tuser``   1             out    clk_isp    east  377 ps
+``m_axi_awaddr``   40            out    clk_mem    south 1,040 ps
+``m_axi_awlen``    8             out    clk_mem    south 1,040 ps
+``m_axi_awvalid``  1             out    clk_mem    south 1,040 ps
+``m_axi_awready``  1             in     clk_mem    south 1,040 ps
+``m_axi_wdata``    128           out    clk_mem    south 1,040 ps
+``m_axi_wlast``    1             out    clk_mem    south 1,040 ps
+``m_axi_wvalid``   1             out    clk_mem    south 1,040 ps
+``m_axi_wready``   1             in     clk_mem    south 1,040 ps
+``m_axi_bresp``    2             in     clk_mem    south 1,040 ps
+``m_axi_bvalid``   1             in     clk_mem    south 1,040 ps
+``m_axi_bready``   1             out    clk_mem    south 1,040 ps
+``m_axi_araddr``   40            out    clk_mem    south 1,040 ps
+``m_axi_arlen``    8             out    clk_mem    south 1,040 ps
+``m_axi_arvalid``  1             out    clk_mem    south 1,040 ps
+``m_axi_arready``  1             in     clk_mem    south 1,040 ps
+``m_axi_rdata``    128           in     clk_mem    south 1,040 ps
+``m_axi_rresp``    2             in     clk_mem    south 1,040 ps
+``m_axi_rlast``    1             in     clk_mem    south 1,040 ps
+``m_axi_rvalid``   1             in     clk_mem    south 1,040 ps
+``m_axi_rready``   1             out    clk_mem    south 1,040 ps
+``ring_in``        16            in     clk_ring   north 5.0 ns
+``ring_in_valid``  1             in     clk_ring   north 5.0 ns
+``ring_out``       16            out    clk_ring   north 5.0 ns
+``ring_out_valid`` 1             out    clk_ring   north 5.0 ns
+``scan_en``        1             in     clk_isp    north 377 ps
+``test_mode``      1             in     clk_isp    north 377 ps
+``scan_in``        SCAN_CHAINS   in     clk_isp    north 377 ps
+``scan_out``       SCAN_CHAINS   out    clk_isp    north 377 ps
+================== ============= ====== ========== ===== ================
+
+The AXI write channels take the west half of the south edge and the read
+channels the east half. ``scan_out`` is 0 in the RTL, because the chains are
+stitched in the layout.
+
+Streams
+=======
+
+Both streams are AXI4-Stream with 64-bit beats of four 16-bit pixels, pixel 0 in
+bits [15:0]. A transfer happens on a ``clk_isp`` edge where valid and ready are
+both high, and a valid, once high, holds its data until it is taken. TLAST
+marks the last beat of a line and TUSER the first beat of a frame. A line is 1
+to 1,024 beats.
+
+Ingress takes a beat on every cycle except in these cases, where
+``s_axis_tready`` is low:
+
+* a group reset, and after it until the configuration image has landed with
+  ENABLE = 1,
+* a line start while ENABLE is 0,
+* a line start that must be spilled while 256 index lines are in use, fewer
+  than 16 DRAM slots are free, or the line-record queue to the AXI writer is
+  full,
+* a beat of a spilled line whose word would overwrite a spill slot that its
+  encoder has not yet read, and the last beat of a spilled line while the
+  line-record queue is full.
+
+After a group reset ingress accepts and drops beats until one with TUSER = 1.
+A line that runs past 1,024 beats is closed at 1,024 beats and leaves with TLAST
+on its 1,024th beat. Ingress accepts and drops its beats up to the next TLAST
+and sets STATUS bit 1.
+
+Egress sends the lines in arrival order with their beats unchanged. TLAST is on
+each line's last beat, and TUSER is on a line's first beat when that beat had
+TUSER at ingress. ``m_axis_tdata`` holds the same pixels that arrived, except
+that the pixels of a line that met an AXI error response are undefined.
+
+AXI manager
+===========
+
+The manager uses one ID, INCR bursts of 16-byte beats (size 4) and all strobes
+high. ID, size, burst, lock, cache, protection, QoS and strobe signals are not
+ports, so the interconnect drives its defaults for them. Addresses are byte
+addresses.
+
+======================= ================================================================
+rule                    value
+======================= ================================================================
+write burst             1 to 16 beats (``m_axi_awlen`` 0 to 15), inside one 1 KB slot
+write bursts of a       from offset 0 of the slot, 16 beats each, the last one carrying
+segment                 the rest of the segment's ``size`` words
+read burst              4 beats (``m_axi_arlen`` 3), the last of a segment size mod 4
+                        beats when that is not zero, inside one 1 KB slot
+4 KB boundary           never crossed, because no burst leaves its 1 KB-aligned slot
+slot address            SPILL_BASE + ((slot_kb + s) mod REGION_KB) * 1024
+write responses         in order, ``m_axi_bready`` high outside reset
+read data               in order, ``m_axi_rready`` high outside reset
+error response          any ``bresp`` or ``rresp`` other than 0 sets STATUS bit 0 and
+                        counts in ERR_COUNT, and the read data is still used
+======================= ================================================================
+
+A line's index entry is written only after every write response of the line
+has arrived, and its slots are read only from a written entry. Its slots are
+written again only after every read beat of its refill has arrived.
+
+Register map
+============
+
+The registers are 16 bits wide and addressed on the register ring. Addresses
+above 0x0A read as 0 and ignore writes, and writes to read-only registers are
+ignored.
+
+====== ============ ============ ======= ===================================================================
+addr   name         access       reset   meaning
+====== ============ ============ ======= ===================================================================
+0x00   CTRL         RW           0       bit 0 ENABLE, bit 1 COMMIT (write 1 to apply the shadows, reads 0)
+0x01   BASE_LO      RW shadow    0       SPILL_BASE address bits 25:10
+0x02   BASE_HI      RW shadow    0       SPILL_BASE address bits 39:26 in bits 13:0, bits 15:14 read 0
+0x03   REGION_KB    RW shadow    16      spill region size in KB, 16 to 65,535, a smaller value is taken as 16
+0x04   STATUS       RW1C         0       bit 0 AXI error response, bit 1 line over 1,024 beats, bit 2 commit refused
+0x05   ERR_COUNT    RO           0       AXI error responses (B and R), saturating
+0x06   SPILLED      RO           0       lines written to DRAM, wraps
+0x07   REFILLED     RO           0       lines read back, wraps
+0x08   ACTIVE_LO    RO           0       SPILL_BASE bits 25:10 in use
+0x09   ACTIVE_HI    RO           0       SPILL_BASE bits 39:26 in use
+0x0A   ACTIVE_KB    RO           16      region size in use
+====== ============ ============ ======= ===================================================================
+
+COMMIT applies BASE_LO, BASE_HI and REGION_KB together, and only while no line
+is spilled, in DRAM or being refilled. Otherwise, or before the configuration
+image has landed after a group reset, the COMMIT is refused and STATUS bit 2 is
+set. ENABLE applies at once. A write reply carries the value that the register
+holds after the write, so a clamped REGION_KB or a cleared STATUS bit shows in
+the reply.
+
+Ring protocol
+=============
+
+Every ring node registers ``ring_in`` to ``ring_out`` in one ``clk_ring``
+cycle. A command is two consecutive valid words, a header and then a data word.
+The header is ``{op[15:14], hop[13:8], addr[7:0]}``.
+
+==== ========= ==========================================================
+op   meaning   node action
+==== ========= ==========================================================
+00   none      forwarded as it is
+01   write     with hop 0, executed, otherwise forwarded with hop - 1
+10   read      with hop 0, executed, otherwise forwarded with hop - 1
+11   reply     forwarded unchanged
+==== ========= ==========================================================
+
+A node that executes a command sends the reply header ``{2'b11, 6'd0, addr}``
+and then a data word, which holds the register's value after a write, or the
+register for a read. A forwarded command keeps its data word unchanged. An
+engine therefore needs no strap pins, since its address is its place on the
+ring.
+
+Requests that meet
+==================
+
+Where two requests can meet on one address or resource, the outcome is as
+follows.
+
+====================================== ==============================================================================
+where                                  outcome
+====================================== ==============================================================================
+a set's single-port macro              When a write and a read address the same macro in one cycle, the write wins
+                                       and the read is tried again on the next cycle. On different macros both
+                                       proceed.
+staging macros                         Write and read sides run on their own clocks and ports. A word is read only
+                                       after the write pointer has passed it, and written only after the read
+                                       pointer has freed it, so one word never sees both at once.
+index macro                            When a write and a read meet in one cycle, the write wins and the read waits a
+                                       cycle.
+AXI write and read channels            No order holds between them. The engine reads a slot only after the write
+                                       response of its last write, and writes a slot only after the read data of
+                                       its last read, so you may reorder them freely.
+AW and W of one burst                  The order is free, as AXI allows.
+B and R beats                          Each channel is in order. Their order relative to each other is free.
+shadow write while a COMMIT is queued  The shadows are captured at the COMMIT write, so the later write waits in the
+                                       shadow for the next COMMIT.
+COMMIT while the backlog is not empty  Refused, with STATUS bit 2 set. The values in use and the shadows stay as
+                                       they were.
+STATUS clear in the cycle of an event  The new event wins and its bit stays set.
+ENABLE written 0 inside a line         The line completes, and ingress stops before the next line's first beat.
+ring command during a ring reset       Dropped. Send commands only after ``rst_ring_n`` has been high for 2
+                                       ``clk_ring`` cycles.
+====================================== ==============================================================================

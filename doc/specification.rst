@@ -1,0 +1,647 @@
+=============================
+Line-spill FIFO specification
+=============================
+
+Design
+======
+
+The line-spill FIFO engine (``line_spill_fifo``) is a line FIFO between the HDR
+merge and demosaic stages of a camera image signal processor. Lines of raw
+16-bit pixels arrive on an AXI4-Stream port, wait in a store of three lines,
+and leave on a second AXI4-Stream port in arrival order. When the downstream
+stage stalls for longer than the store covers, lines are compressed segment by
+segment, written to DRAM over an AXI4 manager, read back, decompressed and
+refilled into the store ahead of egress. The block is hardened flat in ASAP7 at
+1.06 GHz and is placed four times in the SoC, once per camera pipe.
+
+You find every port, the AXI usage, the register map and the ring protocol in
+the *Line-spill FIFO interface*.
+
+Data and units
+--------------
+
+A beat carries four pixels in 64 bits, pixel 0 in bits [15:0]. A word is two
+beats in 128 bits, beat 2k in bits [63:0] and beat 2k+1 in bits [127:64]. A line
+is 1 to 1,024 beats (up to 4,096 pixels), and word *w* holds beats 2w and 2w+1.
+The unused upper beat of the last word of an odd-length line is written as zero.
+
+A segment is 256 pixels, which is 64 beats or 32 words. Segment *s* holds words
+32s to 32s+31, and a line has nseg = ceil(beats / 64) segments (1 to 16). The
+last segment has 4 * beats - 256 * (nseg - 1) pixels (4 to 256).
+
+=================== ============ ==============================================================
+unit                clock        function
+=================== ============ ==============================================================
+``ingress_port``    isp          skid buffer, beat count, TUSER and TLAST capture, two beats to a word
+``line_sequencer``  isp          line order, set roles, keep-or-spill decision, refill order
+``line_set`` (3)    isp          two 256x128 macros, segment-full mask, word write pointer, clock gate
+``segment_encoder`` isp          segment read from a set, prediction, Rice code, escape, packing
+``spill_stage``     isp to mem   two 128x64 two-clock macros, one 32-word region per encoder
+``axi_writer``      mem          write bursts, write responses, index entry on completion
+``spill_index``     mem          256x128 macro holding a ring of 256 line entries
+``axi_reader``      mem          index read, read bursts on credit, read data to the refill regions
+``refill_stage``    mem to isp   two 128x64 two-clock macros, one 16-word region per decoder context
+``segment_decoder`` isp          two segment contexts alternating, two-cycle bit-pointer loop
+``egress_port``     isp          set reads, bypass, words to beats, TLAST and TUSER
+``ring_node``       ring         register ring protocol and registers
+``config_sync``     ring to isp  synchronized configuration, status counters back
+=================== ============ ==============================================================
+
+There are ``CODECS`` encoders and ``CODECS`` decoders. SRAMs, clock gates and
+synchronizers sit behind the wrappers ``sram_256x128``, ``sram_128x64_2clk``,
+``clock_gate``, ``reset_sync`` and ``sync_bit``.
+
+Normal operation
+================
+
+Line store and set roles
+------------------------
+
+Each line set holds one full line of 512 words in two single-port 256x128
+macros. Macro 0 holds the even words at address w/2 and macro 1 the odd words.
+A set has one write port and one read port. It serves one write and one read in
+a cycle when they address different macros. When both address one macro, the
+write wins and the read is tried again on the next cycle. Read data returns
+exactly two cycles after the read is accepted.
+
+A set has one of three roles while it holds data, and its clock gate is enabled
+while it has a role.
+
+============ ========== ========== ============ ======================================
+role         writer     reader     granularity  when
+============ ========== ========== ============ ======================================
+pass-through ingress    egress     word         no earlier line is spilled
+spill        ingress    encoders   segment      the line must go to DRAM
+refill       decoders   egress     segment      the oldest DRAM line comes back
+============ ========== ========== ============ ======================================
+
+At every line start the sequencer decides to keep or spill the line. The line
+is spilled if any earlier line is in DRAM or on its way there (the backlog is
+not empty), or if two sets already hold waiting lines. Otherwise it is kept
+and written as a pass-through line into a free set. A spilled line is written
+into the spill set, and the encoders read that set behind the writer, segment
+by segment. Segment *s* goes to encoder s mod ``CODECS``, and each encoder takes
+its segments in line order. A segment slot of the spill set is written again only after its
+encoder has read it, so the spill set serves one line after another as a ring.
+The spill set keeps its role until the backlog is empty at a line start.
+
+The backlog counts a spilled line from its first beat until its refill into a
+set is complete. The decoders refill the oldest DRAM line into a free set that
+is not the spill set, and egress drains it behind them. Egress takes lines
+strictly in arrival order. Because sets are given out in line order, the line
+at the head of the order always owns a set or gets the next free one.
+
+A spilled line may start only while fewer than 256 index lines are in use and
+at least 16 DRAM slots are free, enough for the longest line. Otherwise
+``s_axis_tready`` stays low before the line's first beat. Inside a spilled line
+ingress also stalls on a word whose spill slot has not yet been read by its
+encoder, which the slot's bit in the segment-full mask shows.
+
+Lines of a single beat that arrive faster than egress drains them can fill two
+sets and start a spill with no downstream stall. That is correct and costs only
+DRAM traffic. The throughput target covers full lines.
+
+Bypass
+------
+
+The macro has no write mask, so a word is written only once both of its beats
+have arrived. While egress has caught up with ingress it takes each beat from a
+bypass register beside the input register, so an upstream gap inside a word
+does not delay the beat. The set still stores every word. When egress stalls
+and the beat it needs has passed the bypass register, egress reads the set
+instead. It returns to the bypass only when no set read is in flight and the
+beat it needs is in the input register, in the bypass register or not yet
+accepted. Egress compares its beat pointer with the beat in the bypass
+register and never takes any other beat from it.
+
+Segment code
+------------
+
+The encoder codes the pixels p[0..n-1] of one segment (n = 4 to 256) as
+follows, and the decoder inverts it.
+
+1. Prediction. pred[i] = 0 for i < 2, otherwise p[i-2].
+2. Residual. r = (p[i] - pred[i]) mod 2^16, read as a signed 16-bit value, and
+   mapped to m = (r << 1) ^ (r >>> 15) as a 16-bit unsigned value, so that
+   0, -1, 1, -2 map to 0, 1, 2, 3.
+3. Rice parameter. A running statistic a[j] (18 bits unsigned) after pixel j is
+   a[j] = a[j-1] - (a[j-1] >> 2) + m[j], with a[-1] = a[-2] = 16. The parameter
+   is k[i] = min(15, bitlen(a[i-2] >> 3)), where bitlen(0) = 0 and otherwise
+   floor(log2(x)) + 1, so k[0] = k[1] = 2. Because k[i] uses the statistic up to
+   pixel i-2 only, neither loop carries the update.
+4. Code. q = m >> k and rem = m & ((1 << k) - 1). If q < 15, the code is q
+   one-bits, a zero-bit, and rem as k bits, LSB first, q + 1 + k bits in all (at
+   most 30). If q >= 15 the code is an escape of fifteen one-bits followed by
+   the raw pixel p[i] as 16 bits LSB first, 31 bits in all. The statistic still
+   takes m[i] after an escape.
+5. Packing. The segment's bit stream starts at bit 0 of its first word and fills
+   each word from bit 0 upward, so the first bit emitted is the lowest. The last
+   word is padded with zeros. The size is ceil(total bits / 128) words, 1 to 62.
+
+As a bit vector with bit 0 emitted first, a normal code is ``{rem, 1'b0, q
+ones}`` and an escape is ``{p[i], 15'h7FFF}``.
+
+The decoder takes a window W of at least 31 bits starting at its bit pointer.
+q is the number of trailing ones of W[14:0] (15 if all are ones). If q is 15,
+the pixel is W[30:15] and the code is 31 bits long. Otherwise rem = (W >> (q +
+1)) & mask(k), m = (q << k) | rem, the length is q + 1 + k, r = (m >> 1) ^ -(m &
+1), and p = pred + r mod 2^16. The decoder stops after n pixels and consumes
+exactly ``size`` words of its region for the segment, whatever the bits hold,
+and reads zeros past the last word. Corrupt data therefore cannot hang it.
+
+Each codec moves to the next segment with no idle cycle, because four codecs run
+at exactly the line rate and a lost cycle is never regained within a frame.
+
+DRAM layout and index
+---------------------
+
+The spill region is a ring of 1 KB slots in DRAM starting at ``SPILL_BASE``,
+with ``REGION_KB`` slots (16 to 65,535). Each segment takes one slot. The
+sequencer keeps ``next_slot_kb``. A spilled line gets slot_kb = next_slot_kb,
+and at its TLAST next_slot_kb advances by nseg modulo ``REGION_KB``. Segment *s*
+of the line lives at
+
+    SPILL_BASE + ((slot_kb + s) mod REGION_KB) * 1024
+
+and holds the segment's coded words from offset 0, at most 62 words (992
+bytes). ``SPILL_BASE`` holds address bits 39 to 10 only, so every slot is
+aligned to 1 KB.
+
+The index is a ring of 256 entries in one 256x128 macro. The writer fills the
+head and the reader empties the tail. An entry holds one spilled line in the
+following bit layout, which is the packed struct ``line_entry_t`` with five zero
+bits above it.
+
+=========== ============== ===============================================
+bits        field          meaning
+=========== ============== ===============================================
+[6s+5:6s]   size[s]        coded words of segment s, 1 to 62, 0 where s >= nseg (s = 0 to 15, bits 95:0)
+[105:96]    beats_m1       line length in beats, less one
+[106]       sof            the line's first beat carried TUSER
+[122:107]   slot_kb        DRAM slot of segment 0, in KB from SPILL_BASE
+[127:123]   zero
+=========== ============== ===============================================
+
+A line's index entry is written only after its line records, all its segment
+records and every write response of its bursts have arrived, and entries are
+written in line order. Its refill reads start only from a written entry.
+Its index line and slots are freed only after every read of its refill has
+returned, when the reader advances its ``lines_freed`` and ``slots_freed``
+counters.
+
+Staging regions and read-burst credit
+-------------------------------------
+
+``spill_stage`` is 128 words. Region *e* (words 32e to 32e+31) is a ring for
+encoder *e*, written on ``clk_isp`` one word a cycle in round robin and read by
+the writer on ``clk_mem``. The writer streams each region to DRAM as words
+arrive, in bursts of up to 16 beats that never leave the segment's slot. The
+last burst of a segment carries the rest.
+
+``refill_stage`` is 128 words. Region c = 2d + x (words 16c to 16c+15) is a ring
+for context *x* of decoder *d*. Segment *s* of a refilled line goes to decoder s
+mod ``CODECS``, and the j-th job of a decoder counted from reset uses context j
+mod 2. The reader makes the same count. It sends a 4-beat read burst for a
+context when the context's credit, 16 minus the words present minus the words
+in flight, is at least 4. The last burst of a segment carries size mod 4 beats
+when that is not zero. Sending only on credit keeps ``m_axi_rready`` high, so
+one full region never holds up the read channel for the others.
+
+Throughput and latency
+======================
+
+Throughput by unit
+------------------
+
+The throughput target is one 4,096-pixel line in, out, spilled or refilled per
+1,024 ``clk_isp`` cycles, sustained, with spill and refill running together,
+for lines that compress to 80% of raw or better.
+
+==================== ================================ ==================================
+unit                 rate                             at the line rate
+==================== ================================ ==================================
+ingress, egress      4 pixels per clk_isp cycle       1,024 cycles per line
+one codec            1 pixel per clk_isp cycle        4 codecs give 4 pixels per cycle
+decoder context      1 pixel per clk_mem cycle        two contexts alternate cycle by cycle
+line set             2 accesses per cycle (2 macros)  spill or refill needs 1 write and 1 read per 2 cycles
+spill, refill stage  1 word per cycle each side       0.4 words per clk_isp cycle at 80%
+AXI, each direction  1 beat per clk_mem cycle         0.8 beats per clk_mem cycle at 80%
+==================== ================================ ==================================
+
+``CODECS`` = 4 is therefore the smallest count that sustains spill and refill
+together. Three codecs would reach 75% of the line rate.
+
+AXI bandwidth
+-------------
+
+At 80% compression a line of 4,096 pixels takes 0.8 * 4,096 * 16 bits, which is
+410 words of 128 bits, every 1,024 ``clk_isp`` cycles (512 ``clk_mem`` cycles).
+Each AXI direction carries 0.8 beats per ``clk_mem`` cycle, which leaves 20% for
+burst gaps, the padding of each segment's last word and bursts cut at slot ends.
+
+Read-latency coverage
+---------------------
+
+A decoder context decodes one pixel per ``clk_mem`` cycle, because each decoder
+alternates its two contexts over a two-cycle bit-pointer loop. A segment then
+lasts 256 ``clk_mem`` cycles. At 80% compression a segment is about 25.6 words,
+so a context uses 25.6 / 256 = 0.1 words per ``clk_mem`` cycle. With 4-beat
+bursts on credit, a context keeps up to 16 - 4 = 12 words in flight, which
+covers a read latency of
+
+    (REFILL_REGION_WORDS - READ_BURST) / 0.1 = (16 - 4) / 0.1 = 120 clk_mem cycles
+
+for ``CODECS`` = 4. The sustained workload is checked at a read latency of 100
+``clk_mem`` cycles. With more codecs each context needs only 4 / ``CODECS`` of
+its full rate at the line rate, so the coverage grows to 30 * ``CODECS``
+cycles.
+
+Coverage falls where compression varies along a line, because the rate of a
+context follows the size of its current segment. A 40-word segment uses 40 /
+256 = 0.156 words per cycle, and a 16-word region then covers only 12 / 0.156
+= 77 cycles. The regions stay at 16 words, and this shortfall is an open finding
+(*Line-spill FIFO design review*, S1).
+
+Pass-through latency
+--------------------
+
+With the line store empty, a beat must take no more than 10 ``clk_isp`` cycles
+from the ingress port to the egress port. Through the bypass a beat passes the
+input register, the bypass register and the output register, which is 3 cycles.
+Up to 3 more registers may be placed where the 64-bit stream crosses the macro
+field, so a beat takes at most 6 cycles. Without the bypass, the path through a
+macro would take 8 cycles per beat (11 with the crossing registers), and an
+upstream pause inside a word would add its whole length.
+
+Size
+====
+
+============================================================= ==============
+unit                                                          cells
+============================================================= ==============
+four encoders                                                 12,000
+four decoders                                                 16,000
+line sets and their data multiplexers                         6,000
+staging, AXI writer and reader, index                         7,500
+ingress, egress, sequencer                                    3,000
+ring node, synchronizers, registers                           2,000
+clock tree, repeaters on the set buses, hold and repair       7,500
+total                                                         54,000
+============================================================= ==============
+
+``CODECS`` is set after the first synthesis, within 4 to 6, to the count whose
+placed cells come nearest to 50,000. Four is the floor for throughput, and the
+table sums to 54,000 with four, so 4 is expected. If four codecs exceed the
+estimate, the estimate is corrected, not the function.
+
+``SCAN_CHAINS`` is set after the first synthesis so that no chain holds more than
+280 flops, 20 under the limit of 300. About 12,000 ``clk_isp`` and ``clk_mem``
+flops give 43 chains, the ``clk_ring`` flops take chains of their own, and the
+package carries 48 until the flops are counted.
+
+The first synthesis has not been run yet. When it has, its flop count and cell
+count and the values then chosen for ``CODECS`` and ``SCAN_CHAINS`` are entered
+in this section.
+
+Clocks and modes
+================
+
+========== ========================= ================== ==========================================
+clock      source port               period             relation
+========== ========================= ================== ==========================================
+clk_isp    ``clk_isp``               943 ps (1.06 GHz)  main clock
+clk_mem    ``clk_mem``               1,886 ps (530 MHz) clk_isp divided by two outside the block, rising edges aligned with every other clk_isp edge
+clk_ring   ``clk_ring``              10 ns (100 MHz)    asynchronous to both
+clk_scan   all three clock ports     5 ns (200 MHz)     shift mode only, one clock on every flop
+========== ========================= ================== ==========================================
+
+There are two modes, ``func`` and ``shift``, each with its own constraints.
+Paths between ``clk_isp`` and ``clk_mem`` are ordinary timed paths of one
+``clk_isp`` period, with no synchronizer and no exception. A value crossing from
+``clk_isp`` to ``clk_mem`` is held for at least two ``clk_isp`` cycles or is a
+monotonic pointer or counter. An event crossing from ``clk_mem`` to ``clk_isp``
+is a toggle, a count or a pointer and never a one-cycle pulse, because
+``clk_isp`` samples every ``clk_mem`` value twice. The counters from the mem
+side (``lines_written``, ``lines_freed`` and the AXI error count, 16 bits, and
+``slots_freed``, 17 bits) are free-running binary counters sampled directly.
+Crossings to and from ``clk_ring`` use two-flop synchronizers, and multi-bit
+values use a synchronized request that qualifies held data.
+
+Resets
+======
+
+What each reset does
+--------------------
+
+Each domain has its own active-low reset port. The port is asserted
+asynchronously and released through a two-flop reset synchronizer. Every other
+flop uses a synchronous reset, because no ASAP7 scan flop has an asynchronous
+one, and only control state, valid bits, counters and pointers are reset.
+
+The isp and mem domains both hold the staging pointers, the index and the line
+order, so they form one reset group. Either port resets the logic of both
+domains, and both are released on the same ``clk_isp`` edge, which is also a
+``clk_mem`` rising edge, once both ports are high and any quiesce is done.
+
+``rst_mem_n`` alone
+    Both internal resets assert. The NoC port is reset with it (see the
+    *Line-spill FIFO integration notes*), so the AXI state is cleared at once.
+    Every line in the engine or in DRAM is dropped.
+
+``rst_isp_n`` alone
+    The isp logic is reset at once and the NoC port stays live, so the mem side
+    first quiesces the AXI manager. The writer and reader send no new AW or AR,
+    complete the W data of every burst whose AW was accepted (the data may be
+    anything), and take every write response and read beat still owed with
+    ``m_axi_bready`` and ``m_axi_rready`` held high. Only then is the mem side
+    reset. Every line in the engine or in DRAM is dropped. The quiesce can last
+    as long as the longest outstanding read, hundreds of ``clk_mem`` cycles.
+
+``rst_ring_n`` alone
+    Only the ring node and the ring side of ``config_sync`` are reset. The
+    engine keeps running with the configuration in use, and ring reads return
+    that configuration.
+
+After every group reset ``config_sync`` sends the whole register image again,
+and ``s_axis_tready`` stays low until the image has landed and ENABLE is 1.
+Ingress then drops beats until one with TUSER = 1, so that the first line after
+a reset is the start of a frame. The downstream stage abandons an open line when
+it sees TUSER. When ``test_mode`` is 1, each internal reset follows its port
+directly.
+
+Ports in reset
+--------------
+
+No port accepts a transfer while the logic behind it is in reset.
+``s_axis_tready`` and ``m_axis_tvalid`` are gated by the isp domain's internal
+reset and by the raw ``rst_isp_n``. The AXI valid and ready outputs are gated by
+the mem domain's internal reset and by the raw ``rst_mem_n``. ``ring_out_valid``
+is gated by the ring reset and by the raw ``rst_ring_n``. The raw ports make
+these outputs low before the first clock edge of a reset. Assertion reaches a
+running neighbour only through a synchronized reset, and a raw port gates an
+output only where the neighbour on that port is reset by the same port.
+
+Minimum reset length
+--------------------
+
+Clocks must run during reset. ``rst_isp_n`` and ``rst_mem_n`` must stay low for
+at least 8 ``clk_mem`` cycles (16 ``clk_isp`` cycles), and ``rst_ring_n`` for at
+least 4 ``clk_ring`` cycles. The lengths come from what each reset must clear,
+and in ``test_mode``, where the internal resets follow the ports directly, the
+port alone must cover all of it.
+
+============================================================================ ==================
+what the isp and mem reset must clear                                        clk_isp cycles
+============================================================================ ==================
+port resampled into clk_isp by two flops, plus the edge just missed          3
+group state register                                                         1
+group hold, so that every pipeline behind a synchronous reset is cleared     8
+clock gates of sets and codecs opened by the reset, then one gated edge      4 (2 clk_mem)
+total                                                                        16
+============================================================================ ==================
+
+================================================================ =================
+what the ring reset must clear                                   clk_ring cycles
+================================================================ =================
+ring synchronizer released by two flops                          2
+a two-word ring command in flight through the node               2
+total                                                            4
+================================================================ =================
+
+Configuration and status
+========================
+
+ENABLE applies at once. ENABLE = 0 stops ingress at the next line start, with
+``s_axis_tready`` low before the first beat of a line, and lines already
+accepted still leave. ``SPILL_BASE`` and ``REGION_KB`` are written as shadows
+and applied together by a COMMIT, which takes effect only while no line is
+spilled, in DRAM or being refilled. A COMMIT at any other time is refused and
+sets a status bit. You find the registers and their outcomes in the
+*Line-spill FIFO interface*, sections Register map and Requests that meet.
+
+An AXI error response (B or R) sets a sticky status bit and is counted. The line
+keeps its length and place in the order, and its pixels are undefined. Read data
+goes to its region even when its response is an error. A line that runs past
+1,024 beats without TLAST is closed at 1,024 beats, the beats up to the next
+TLAST are accepted and dropped, and a sticky status bit is set.
+
+Floorplan
+=========
+
+The outline is a rectangle of 1.4:1, long east-west, sized for 54% utilization
+counted as standard cells, taps and macros over the core area. With about 7,500
+um2 of standard cells and 10,960 um2 of macros (seven 256x128 at 16.72 x 84 um,
+four 128x64 at 8.36 x 33.6 um), the core is about 34,200 um2, near 219 x 156
+um. The outline is fixed at RTL freeze from the synthesized area with scan
+flops.
+
+The seven tall macros stand in one row along the north edge, in R0 and MY only,
+because their pins lie on one vertical edge on M4. Each set's two macros face
+each other across a channel of about 12 um that holds the set's write and read
+registers. From west to east the row is set 0, set 1, a gap of about 20 um at
+mid-edge where the clocks enter and the ring node sits, the index, and set 2.
+The staging macros stand along the south edge inside the AXI pin span, the
+spill pair west of center and the refill pair east of center, with their pins
+facing the logic. The encoders fill the south-west between the ingress side and
+the spill pair. The decoders fill the south-east beside the refill pair, so that
+their pointer loop stays next to the macros that feed it. The AXI manager sits
+at the south center. Macros have a 2 um halo, and the channels at the mouths of
+the macro row get soft blockages so that the placer leaves them free.
+
+Pins are on M4 on the west and east edges and on M5 on the north and south
+edges. The macro row blocks M4 beside it, so the west and east pins lie in the
+south band below the row. Signal routing uses M1 to M7.
+
+Clock trees
+===========
+
+The three clock ports enter at the north mid-edge. The ``clk_isp`` tree reaches
+about 10,000 flops and the isp-side pins of the six set macros and four staging
+macros. The ``clk_mem`` tree reaches about 2,000 flops, the index macro and the
+mem-side pins of the staging macros. Flops and clock buffers are LVT, because an
+RVT tree of this span comes to about 370 ps. Both trees are built from strong
+buffers with clock wires estimated on M5.
+
+=========================================================== ======== =========
+figure                                                      plan     limit
+=========================================================== ======== =========
+insertion delay, clk_isp and clk_mem                        300 ps   350 ps
+skew within clk_isp and within clk_mem                      60 ps    80 ps
+clk_mem tree against clk_isp tree at crossing flops and
+staging-macro pins                                          40 ps    80 ps
+=========================================================== ======== =========
+
+The set and index macros are clocked about 30 ps ahead of their registers' mean
+arrival, within the skew target, to cut the hold buffers on their 50 ps input
+hold. Their clock pins are taken off the tree builder's macro tree and hung on
+the register tree afterwards. Clock nets are routed on M5 to M7 with double
+spacing on trunks. Skew, insertion delay and tree balance are measured by the
+project's own clock script, because sign-off counts only the registers.
+
+Power grid
+==========
+
+M1 and M2 carry the rails, M5 and M6 carry straps across the core, and macro
+grids join the macros' M4 pins on M5. M8 and M9 carry power from above, and the
+M9 straps are the block's supply pins. The static IR-drop limit is 3% per rail,
+analysed with 3.0 mW for each 256x128 macro and 1.5 mW for each 128x64 macro
+(both estimates). The block is one level, so the 3% is its own share, and the
+drop above the M9 pins is the SoC's.
+
+Test
+====
+
+Every flop except those of the reset synchronizers is a scan flop. Chains mix
+``clk_isp`` and ``clk_mem`` flops with a lockup latch at each change of tree,
+and ``clk_ring`` flops form their own chains. Chains are stitched by location
+after the first global placement, and no chain ends on a synchronizer's first
+stage. The clock gates of each line set and each codec take their test enable
+from ``scan_en``. ASAP7 scan flops have only QN, so the chains invert, and the
+shift simulation allows for it. ``scan_out`` is tied to 0 in the RTL because the
+chains are stitched in the layout.
+
+Budgets
+=======
+
+================================== ============================ =====================================
+budget                             limit                        plan
+================================== ============================ =====================================
+setup, SS 0.63 V 100 C, 5% OCV     0 ps slack                   within 5% of the period at placement, closed after routing
+hold, SS and FF                    0 ps slack                   macro inputs by useful skew, crossings by tree balance
+setup uncertainty, clk_isp         28 ps                        as the limit
+setup uncertainty, clk_mem         57 ps                        as the limit
+setup uncertainty, clk_ring        300 ps                       as the limit
+hold uncertainty                   8 ps                         as the limit
+hold buffers                       10% of standard-cell area    6%, about 450 um2, scan-shift paths included
+SLVT cells                         32% of cells                 SLVT only on paths that need it
+================================== ============================ =====================================
+
+Protocol models
+===============
+
+Line ordering through the sets, the index and two independent AXI channels is a
+main job of the block, so the protocol was model-checked in Murphi before the
+sequencer's RTL was written. Run ``make model`` to check both models, and
+``model/run_models.sh faults`` to see each seeded fault fail with its own
+message. Each model must finish in under five minutes on two threads.
+
+The message model has every unit as a process and every link as a message, with
+both AXI channels (AW, W and B, and AR and R, one ID, in order per channel) and
+the three resets at any step. A message that a state does not expect is an
+error. It checks ownership (no set, set slot, DRAM slot or index entry written
+by two owners or read before it is written), data (each segment's content,
+modelled as a tag, reaches egress unchanged), order (lines leave in arrival
+order), deadlock freedom (every line on offer eventually leaves, given that
+egress drains, and every quiesce ends), and that after a reset no stale line
+leaves and the AXI port owes nothing.
+
+The pipeline model steps the sequencer and the sets one ``clk_isp`` cycle at a
+time, with free upstream, downstream, encoder, DRAM and decoder timing, and
+only the stalls and bypasses described above (the pass-through bypass and the
+segment-full mask). It checks the same properties at cycle level.
+
+========== ========== ========= ======= ===========================================================
+model      states     time      result  size
+========== ========== ========= ======= ===========================================================
+message    5,191,352  131 s     pass    3 sets, 2 segments a line, 2 encoders, 2 decoders of 2
+                                        contexts, 2-entry index, 4 DRAM slots, 1 burst outstanding
+                                        per AXI direction, 2-beat write bursts, line tags modulo 4
+                                        with TUSER on every fourth line
+pipeline   285,704    39 s      pass    3 sets, lines of 2 one-word segments (4 beats), 2-entry
+                                        index, 2 lines behind the staging
+seeded     11 faults  0 to 12 s fail    each fault fails with its own message, and the refill that
+faults                                  waits for the spill role fails the liveness check
+========== ========== ========= ======= ===========================================================
+
+Findings
+--------
+
+The models led to these rules, which the RTL follows.
+
+* The backlog can exceed the index lines in use. The reader frees an index line
+  as soon as every read of the line has returned, while the line stays in the
+  backlog until its refill into a set is complete, and its data can wait in the
+  descriptor FIFO and the refill regions while new lines spill. The backlog
+  is at most 256 index lines plus 4 descriptors plus one segment in each of the
+  128 refill-region words, 388 lines, so its counter needs at least 9 bits and
+  must never wrap.
+* A spilled line start and a refill completion fall in one cycle. The backlog
+  counter applies both changes.
+* Encoder jobs are dispatched from a count of spilled segments written and not
+  yet sent, not from the segment-full mask alone, because a slot stays full
+  after its job is sent until its encoder releases it.
+* Ingress checks the segment-full mask before writing a spill slot and stalls
+  while the slot is full.
+* A keep decision and the creation of a spill set need an empty backlog, and a
+  refill start needs a line in DRAM, so at most one free set is given out per
+  cycle and a single allocator serves all three.
+* At a kept line start with an empty backlog the spill set is released, and it
+  is always empty then. It may take the line that releases it.
+* A refill goes only into a free set, and the spill set is never free while the
+  backlog is not empty. Waiting for the spill role to end before refilling
+  deadlocks.
+* Egress takes a bypass beat only when it is exactly the beat its pointer needs.
+* Index lines and DRAM slots are freed only after the reads of a refill have
+  returned, and a line's index entry is written only after its write responses.
+* The reader and each decoder count jobs the same way and are reset together,
+  and the reader holds an AR until the context has credit.
+* A quiesce completes the W data of every burst whose AW was accepted, not only
+  of bursts whose first W beat has left.
+* Ingress drops beats until TUSER after every group reset. Without it, a reset
+  while upstream is in mid-line joins parts of two lines.
+* The line-record FIFO between the sequencer and the writer can be full at a
+  spilled line's first or last beat, and ingress then stalls.
+
+Decisions made in the models
+----------------------------
+
+* Index lines in use count from a spilled line's first beat until
+  ``lines_freed`` counts it. Slots are allocated at the line's TLAST and checked
+  at its first beat.
+* The index position of a spilled line is taken at its first beat and advanced
+  at its TLAST. Encoder jobs carry it from a second pointer that advances after
+  each line's last segment.
+* A set holding a pass-through line counts as waiting from the line's first
+  beat.
+* Refilled lines are dispatched to the decoders one line after another.
+* During the quiesce after ``rst_isp_n`` alone, read data still taken from the
+  NoC is dropped.
+
+What the models leave out
+-------------------------
+
+* Line lengths other than two segments, so variable segment counts, the forced
+  close at 1,024 beats and slot wrap inside a line are left to the testbench
+  runs ``short`` and ``ring_wrap``.
+* AXI error responses, more than one outstanding burst per direction, 16-beat
+  write bursts and the 4-beat read credit in words (a region holds one segment
+  in the model).
+* ENABLE, COMMIT, the register ring and the wait for the configuration image.
+* In the message model, the encoders take their jobs in strict order with no
+  job register, and counters from the mem side are seen at once.
+* In the pipeline model, a segment is one word, so a read and a write on one
+  macro (words w and w+2) cannot meet and the write-wins rule is left to the
+  testbench. The pipeline model has no resets, one encoder read in flight, and
+  does not measure the pass-through latency.
+
+Testbench cases from the models
+-------------------------------
+
+Each counterexample that the models produced is a testbench case.
+
+==== ============ ==================================================
+case run          scenario
+==== ============ ==================================================
+M1   short        downstream stalled while many short lines spill and come back with no set free, so refilled lines wait in the descriptor FIFO and regions
+M2   backpressure a spilled line's first beat in the cycle of a refill's last segment
+M3   backpressure AXI write channel held back so the encoders stop reading the spill set, while upstream keeps sending
+M4   passthrough  downstream not ready for one cycle at each beat position in pass-through
+M5   backpressure downstream released after a spill so sets free while DRAM holds lines
+M6   ring_wrap    minimum region (16 KB) with long read latency, lines spilling while a refill's reads are outstanding
+M7   workload     read data for line n+1 arriving before the decoders finish line n
+M8   backpressure downstream resumes while upstream keeps sending and the spill set still holds its role
+M9   workload     long read latency and slow decoders, so a region is full when the next read could go
+M10  backpressure last write response of a line delayed while the reader is idle
+M11  reset_isp    ``rst_isp_n`` after an AW is accepted and before its first W beat
+M12  reset_mem    ``rst_mem_n`` while upstream is in mid-line, upstream continuing
+==== ============ ==================================================
