@@ -1,0 +1,1968 @@
+// Line-spill FIFO testbench
+
+module line_spill_fifo_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import lsf_pkg::SCAN_CHAINS;
+  import lsf_pkg::INDEX_LINES;
+  import lsf_ref_pkg::*;
+
+  // Ring registers
+  localparam logic [7:0] REG_CTRL = 8'h00;
+  localparam logic [7:0] REG_BASE_LO = 8'h01;
+  localparam logic [7:0] REG_BASE_HI = 8'h02;
+  localparam logic [7:0] REG_REGION_KB = 8'h03;
+  localparam logic [7:0] REG_STATUS = 8'h04;
+  localparam logic [7:0] REG_ERR_COUNT = 8'h05;
+  localparam logic [7:0] REG_SPILLED = 8'h06;
+  localparam logic [7:0] REG_REFILLED = 8'h07;
+  localparam logic [7:0] REG_ACTIVE_LO = 8'h08;
+  localparam logic [7:0] REG_ACTIVE_HI = 8'h09;
+  localparam logic [7:0] REG_ACTIVE_KB = 8'h0A;
+
+  // Ring operations
+  localparam logic [1:0] OP_NONE = 2'b00;
+  localparam logic [1:0] OP_WRITE = 2'b01;
+  localparam logic [1:0] OP_READ = 2'b10;
+  localparam logic [1:0] OP_REPLY = 2'b11;
+
+  // STATUS bits
+  localparam int STATUS_AXI_ERROR = 0;
+  localparam int STATUS_OVERLONG = 1;
+  localparam int STATUS_REFUSED = 2;
+
+  // Bench timing
+  localparam real DRIVE_DELAY = 0.1;
+  localparam real RING_PERIOD = 10.0;
+  localparam real RING_START = 3.217;
+  localparam real RING_DRIVE_DELAY = 1.0;
+  localparam int GROUP_RESET_MEM_CYCLES = 8;
+  localparam int RING_RESET_CYCLES = 4;
+  // The mem side sees rst_isp_n through a synchronizer, so requests may still start this many clk_mem edges later
+  localparam int QUIESCE_CYCLES = 5;
+  localparam int STALL_LIMIT = 30000;
+  localparam int ERROR_LIMIT = 30;
+  localparam int PASSTHROUGH_LIMIT = 10;
+  localparam int LINE_CYCLES_LIMIT = 1024;
+
+  // Egress ready patterns
+  localparam int EGRESS_HOLD = 0;
+  localparam int EGRESS_OPEN = 1;
+  localparam int EGRESS_RANDOM = 2;
+  localparam int EGRESS_PHASES = 3;
+
+  // Line contents
+  localparam int CONTENT_SMOOTH = 0;
+  localparam int CONTENT_UNEVEN = 1;
+  localparam int CONTENT_NOISE = 2;
+  localparam int CONTENT_ESCAPE = 3;
+  localparam int CONTENT_RAMP = 4;
+
+  // Noise amplitudes coding to about 78% and 65% of raw
+  localparam int NOISE_WORKLOAD = 1100;
+  localparam int NOISE_LOW = 240;
+
+  // Spill regions
+  localparam logic [39:0] BASE_MAIN = 40'h9A_7654_3C00;
+  localparam logic [39:0] BASE_OTHER = 40'h35_5555_4C00;
+  localparam logic [39:0] BASE_WRAP = 40'h12_3456_7400;
+
+  // Clocks, resets and ports
+  logic clk_isp = 1'b0;
+  logic clk_mem = 1'b0;
+  logic clk_ring = 1'b0;
+  logic rst_isp_n = 1'b1;
+  logic rst_mem_n = 1'b1;
+  logic rst_ring_n = 1'b1;
+
+  logic [63:0] s_axis_tdata = '0;
+  logic s_axis_tvalid = 1'b0;
+  logic s_axis_tready;
+  logic s_axis_tlast = 1'b0;
+  logic s_axis_tuser = 1'b0;
+  logic [63:0] m_axis_tdata;
+  logic m_axis_tvalid;
+  logic m_axis_tready = 1'b0;
+  logic m_axis_tlast;
+  logic m_axis_tuser;
+
+  logic [39:0] m_axi_awaddr;
+  logic [7:0] m_axi_awlen;
+  logic m_axi_awvalid;
+  logic m_axi_awready;
+  logic [127:0] m_axi_wdata;
+  logic m_axi_wlast;
+  logic m_axi_wvalid;
+  logic m_axi_wready;
+  logic [1:0] m_axi_bresp;
+  logic m_axi_bvalid;
+  logic m_axi_bready;
+  logic [39:0] m_axi_araddr;
+  logic [7:0] m_axi_arlen;
+  logic m_axi_arvalid;
+  logic m_axi_arready;
+  logic [127:0] m_axi_rdata;
+  logic [1:0] m_axi_rresp;
+  logic m_axi_rlast;
+  logic m_axi_rvalid;
+  logic m_axi_rready;
+
+  logic [15:0] ring_in = '0;
+  logic ring_in_valid = 1'b0;
+  logic [15:0] ring_out;
+  logic ring_out_valid;
+
+  logic [SCAN_CHAINS-1:0] scan_out;
+
+  line_spill_fifo dut (
+    .clk_isp(clk_isp),
+    .clk_mem(clk_mem),
+    .clk_ring(clk_ring),
+    .rst_isp_n(rst_isp_n),
+    .rst_mem_n(rst_mem_n),
+    .rst_ring_n(rst_ring_n),
+    .s_axis_tdata(s_axis_tdata),
+    .s_axis_tvalid(s_axis_tvalid),
+    .s_axis_tready(s_axis_tready),
+    .s_axis_tlast(s_axis_tlast),
+    .s_axis_tuser(s_axis_tuser),
+    .m_axis_tdata(m_axis_tdata),
+    .m_axis_tvalid(m_axis_tvalid),
+    .m_axis_tready(m_axis_tready),
+    .m_axis_tlast(m_axis_tlast),
+    .m_axis_tuser(m_axis_tuser),
+    .m_axi_awaddr(m_axi_awaddr),
+    .m_axi_awlen(m_axi_awlen),
+    .m_axi_awvalid(m_axi_awvalid),
+    .m_axi_awready(m_axi_awready),
+    .m_axi_wdata(m_axi_wdata),
+    .m_axi_wlast(m_axi_wlast),
+    .m_axi_wvalid(m_axi_wvalid),
+    .m_axi_wready(m_axi_wready),
+    .m_axi_bresp(m_axi_bresp),
+    .m_axi_bvalid(m_axi_bvalid),
+    .m_axi_bready(m_axi_bready),
+    .m_axi_araddr(m_axi_araddr),
+    .m_axi_arlen(m_axi_arlen),
+    .m_axi_arvalid(m_axi_arvalid),
+    .m_axi_arready(m_axi_arready),
+    .m_axi_rdata(m_axi_rdata),
+    .m_axi_rresp(m_axi_rresp),
+    .m_axi_rlast(m_axi_rlast),
+    .m_axi_rvalid(m_axi_rvalid),
+    .m_axi_rready(m_axi_rready),
+    .ring_in(ring_in),
+    .ring_in_valid(ring_in_valid),
+    .ring_out(ring_out),
+    .ring_out_valid(ring_out_valid),
+    .scan_en(1'b0),
+    .test_mode(1'b0),
+    .scan_in({SCAN_CHAINS{1'b0}}),
+    .scan_out(scan_out)
+  );
+
+  // Memory behind the AXI port
+  bit memory_on = 1'b0;
+  int read_latency = 20;
+  int ready_gap_pct = 0;
+  int write_error_period = 0;
+  int read_error_period = 0;
+  logic [39:0] active_base = BASE_MAIN;
+  int active_region_kb = 1024;
+  int memory_faults;
+  int memory_write_errors;
+  int memory_read_errors;
+  int memory_open;
+  logic [31:0] memory_seed = 32'h0;
+
+  axi_memory u_memory (
+    .clk(clk_mem),
+    .rst_n(rst_mem_n && memory_on),
+    .seed(memory_seed),
+    .read_latency(read_latency),
+    .ready_gap_pct(ready_gap_pct),
+    .write_error_period(write_error_period),
+    .read_error_period(read_error_period),
+    .region_base(active_base),
+    .region_kb(active_region_kb),
+    .awaddr(m_axi_awaddr),
+    .awlen(m_axi_awlen),
+    .awvalid(m_axi_awvalid),
+    .awready(m_axi_awready),
+    .wdata(m_axi_wdata),
+    .wlast(m_axi_wlast),
+    .wvalid(m_axi_wvalid),
+    .wready(m_axi_wready),
+    .bresp(m_axi_bresp),
+    .bvalid(m_axi_bvalid),
+    .bready(m_axi_bready),
+    .araddr(m_axi_araddr),
+    .arlen(m_axi_arlen),
+    .arvalid(m_axi_arvalid),
+    .arready(m_axi_arready),
+    .rdata(m_axi_rdata),
+    .rresp(m_axi_rresp),
+    .rlast(m_axi_rlast),
+    .rvalid(m_axi_rvalid),
+    .rready(m_axi_rready),
+    .faults(memory_faults),
+    .write_errors(memory_write_errors),
+    .read_errors(memory_read_errors),
+    .open_transactions(memory_open)
+  );
+
+  // Run state
+  string test_name = "";
+  real period_ns = 0.943;
+  longint random_state = 0;
+  int errors = 0;
+  string first_error = "";
+  bit checking = 1'b0;
+  bit finished = 1'b0;
+  longint isp_cycle = 0;
+  realtime isp_edge_time = 0.0;
+  longint mem_cycle = 0;
+  int next_serial = 0;
+
+  // Line bookkeeping
+  line_order expected = null;
+  line_record send_queue[$];
+  line_record accepted_lines[$];
+  line_record ingress_line = null;
+  line_record egress_line = null;
+  int egress_beat = 0;
+  bit egress_need_sof = 1'b0;
+  bit egress_line_faulty = 1'b0;
+  longint in_beat_cycle[$];
+  int worst_passthrough = 0;
+  int lines_out = 0;
+  longint beats_in = 0;
+  longint beats_out = 0;
+  bit ingress_busy = 1'b0;
+
+  // Ingress and egress patterns
+  int ingress_gap_pct = 0;
+  bit ingress_even_bubble = 1'b0;
+  int ingress_first_pause = 0;
+  bit ingress_abandon = 1'b1;
+  int egress_mode = EGRESS_HOLD;
+  int egress_ready_pct = 100;
+
+  // Reset bookkeeping
+  int reset_epoch = 0;
+  bit in_reset = 1'b0;
+  bit awaiting_engine = 1'b0;
+  bit drop_until_sof = 1'b1;
+  longint quiesce_watch_from = 0;
+  longint reset_mem_cycle = 0;
+  longint release_cycle = 0;
+  int group_release_edges = 0;
+
+  // DRAM bookkeeping
+  bit dram_suspended = 1'b0;
+  dram_burst write_requests[$];
+  word_t write_data[$];
+  longint write_data_cycle[$];
+  longint write_collect_cycle[$];
+  word_queue_t write_collect;
+  dram_burst write_waiting[$];
+  dram_burst read_requests[$];
+  int read_data_beat = 0;
+  dram_slot slots[int];
+  bit aw_request_held = 1'b0;
+  bit ar_request_held = 1'b0;
+  line_record last_spilled_out = null;
+  int lines_spilled = 0;
+  int lines_refilled = 0;
+  int lines_in_dram = 0;
+  int most_lines_in_dram = 0;
+  longint axi_beats = 0;
+  longint write_beats = 0;
+  longint read_beats = 0;
+  int write_errors_seen = 0;
+  int read_errors_seen = 0;
+  int max_segment_words = 0;
+  int segments_stored = 0;
+  longint coded_words = 0;
+  longint raw_words = 0;
+
+  // Ring bookkeeping
+  logic [15:0] ring_seen[$];
+  longint ring_words = 0;
+
+  // Reporting and random numbers
+
+  function automatic void fail(string message);
+    errors++;
+    if (first_error == "") begin
+      first_error = message;
+    end
+    if (errors <= ERROR_LIMIT) begin
+      $display("BENCH ERROR %0.3f ns: %s", $realtime, message);
+    end
+  endfunction
+
+  function automatic void note(string message);
+    $display("[%0.2f us] %s: %s", $realtime / 1000.0, test_name, message);
+  endfunction
+
+  function automatic int unsigned next_random();
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 7);
+    random_state = random_state ^ (random_state << 17);
+    return random_state[31:0];
+  endfunction
+
+  function automatic int random_below(int limit);
+    return (limit <= 1) ? 0 : int'(next_random() % limit);
+  endfunction
+
+  function automatic bit chance(int pct);
+    return random_below(100) < pct;
+  endfunction
+
+  // Clocks
+
+  // clk_mem rises on every other clk_isp rising edge
+  task automatic run_isp_and_mem_clocks();
+    real high;
+    real low;
+    high = $floor(period_ns * 500.0) / 1000.0;
+    low = period_ns - high;
+    #(low);
+    forever begin
+      isp_cycle++;
+      isp_edge_time = $realtime;
+      clk_mem = !clk_mem;
+      clk_isp = 1'b1;
+      #(high);
+      clk_isp = 1'b0;
+      #(low);
+    end
+  endtask
+
+  task automatic run_ring_clock();
+    #(RING_START);
+    forever begin
+      clk_ring = 1'b1;
+      #(RING_PERIOD / 2.0);
+      clk_ring = 1'b0;
+      #(RING_PERIOD / 2.0);
+    end
+  endtask
+
+  // Line generators
+
+  function automatic int noise_sample(int amplitude);
+    int sum;
+    sum = 0;
+    if (amplitude == 0) begin
+      return 0;
+    end
+    for (int i = 0; i < 4; i++) begin
+      sum += random_below(2 * amplitude + 1) - amplitude;
+    end
+    return sum / 2;
+  endfunction
+
+  // Two colour channels on slow triangular ramps, plus noise
+  function automatic void fill_smooth(line_record line, int first, int count, int noise);
+    int level[2];
+    int period;
+    int amplitude;
+    level[0] = 9000 + random_below(4000);
+    level[1] = 9000 + random_below(4000);
+    period = 400 + random_below(500);
+    amplitude = 1500 + random_below(3000);
+    for (int x = first; x < first + count; x++) begin
+      int phase;
+      int ramp;
+      int value;
+      phase = (x * 1000 / period) % 2000;
+      ramp = (phase < 1000) ? phase : 2000 - phase;
+      value = level[x % 2] + amplitude * ramp / 1000 + noise_sample(noise);
+      value = (value < 0) ? 0 : (value > 65535) ? 65535 : value;
+      line.set_pixel(x, pixel_t'(value));
+    end
+  endfunction
+
+  function automatic void fill_noise(line_record line, int first, int count);
+    for (int x = first; x < first + count; x++) begin
+      line.set_pixel(x, pixel_t'(next_random()));
+    end
+  endfunction
+
+  function automatic void fill_ramp(line_record line, int first, int count);
+    int start;
+    start = random_below(20000);
+    for (int x = first; x < first + count; x++) begin
+      line.set_pixel(x, pixel_t'(start + 5 * x + 700 * (x % 2) + random_below(8)));
+    end
+  endfunction
+
+  // Escape whenever the parameter allows it, else send a zero residual to let the statistic fall
+  function automatic void fill_escape(line_record line, int segment);
+    int first;
+    int count;
+    int older;
+    int newer;
+    first = SEGMENT_PIXELS * segment;
+    count = (first + SEGMENT_PIXELS <= 4 * line.sent_beats) ? SEGMENT_PIXELS : 4 * line.sent_beats - first;
+    older = STATISTIC_START;
+    newer = STATISTIC_START;
+    for (int i = 0; i < count; i++) begin
+      pixel_t prediction;
+      pixel_t value;
+      int parameter_k;
+      int mapped;
+      prediction = (i < 2) ? 16'h0 : line.pixel(first + i - 2);
+      parameter_k = rice_parameter(older);
+      if (i == 0) begin
+        value = segment_tag(line.serial, segment);
+      end else if (parameter_k <= 12) begin
+        value = unmap_residual((UNARY_LIMIT << parameter_k) + random_below((1 << parameter_k) / 8 + 1), prediction);
+      end else begin
+        value = unmap_residual(random_below(2), prediction);
+      end
+      line.set_pixel(first + i, value);
+      mapped = map_residual(value, prediction);
+      older = newer;
+      newer = next_statistic(newer, mapped);
+    end
+  endfunction
+
+  function automatic line_record make_line(int beats, bit sof, int content, int noise = NOISE_WORKLOAD);
+    line_record line;
+    int pixels;
+    line = new(next_serial, sof, beats);
+    next_serial++;
+    pixels = 4 * beats;
+    case (content)
+      CONTENT_SMOOTH: begin
+        fill_smooth(line, 0, pixels, noise);
+      end
+      CONTENT_NOISE: begin
+        fill_noise(line, 0, pixels);
+      end
+      CONTENT_RAMP: begin
+        fill_ramp(line, 0, pixels);
+      end
+      CONTENT_ESCAPE: begin
+        for (int s = 0; s * SEGMENT_PIXELS < pixels; s++) begin
+          fill_escape(line, s);
+        end
+      end
+      default: begin
+        fill_smooth(line, 0, pixels, NOISE_LOW);
+        for (int s = 0; s < 4 && s * SEGMENT_PIXELS < pixels; s++) begin
+          fill_escape(line, s);
+        end
+      end
+    endcase
+    line.tag_segments();
+    return line;
+  endfunction
+
+  // Queue a frame of lines, TUSER on the first
+  task automatic queue_frame(int count, int beats, int content, int noise = NOISE_WORKLOAD);
+    for (int i = 0; i < count; i++) begin
+      send_queue.push_back(make_line(beats, i == 0, content, noise));
+    end
+  endtask
+
+  // Ingress
+
+  function automatic void end_reset_window();
+    awaiting_engine = 1'b0;
+    note($sformatf("engine took its first beat %0d clk_isp cycles after the reset ended", isp_cycle - release_cycle));
+    if (write_requests.size() != 0 || write_data.size() != 0 || write_waiting.size() != 0 || read_requests.size() != 0 || memory_open != 0) begin
+      fail($sformatf("engine took data after a reset with AXI transactions still open (%0d AW, %0d W, %0d B, %0d R, memory %0d)",
+                     write_requests.size(), write_data.size(), write_waiting.size(), read_requests.size(), memory_open));
+    end
+    write_requests.delete();
+    write_data.delete();
+    write_data_cycle.delete();
+    write_collect_cycle.delete();
+    write_collect.delete();
+    write_waiting.delete();
+    read_requests.delete();
+    read_data_beat = 0;
+    slots.delete();
+    lines_in_dram = 0;
+    last_spilled_out = null;
+    dram_suspended = 1'b0;
+  endfunction
+
+  function automatic void ingress_accept(line_record line, int beat);
+    if (awaiting_engine) begin
+      end_reset_window();
+    end
+    if (beat == 0) begin
+      if (in_reset || (drop_until_sof && !line.sof)) begin
+        line.dropped = 1'b1;
+      end else begin
+        drop_until_sof = 1'b0;
+        line.dropped = 1'b0;
+        line.first_in = isp_cycle;
+        expected.push(line);
+        accepted_lines.push_back(line);
+      end
+    end else if (in_reset) begin
+      line.dropped = 1'b1;
+    end
+    if (!line.dropped && beat < line.beats) begin
+      in_beat_cycle.push_back(isp_cycle);
+    end
+    beats_in++;
+  endfunction
+
+  task automatic run_ingress();
+    line_record line;
+    int beat;
+    bit at_release = 1'b0;
+    forever begin
+      int bubbles;
+      int epoch;
+      bit accepted;
+      bit abandoned;
+
+      // Take the next line
+      if (line == null) begin
+        if (send_queue.size() == 0) begin
+          s_axis_tvalid = 1'b0;
+          ingress_busy = 1'b0;
+          ingress_line = null;
+          at_release = 1'b0;
+          @(posedge clk_isp);
+          #(DRIVE_DELAY);
+          continue;
+        end
+        line = send_queue.pop_front();
+        beat = 0;
+        ingress_line = line;
+        ingress_busy = 1'b1;
+      end
+
+      // Insert bubbles
+      bubbles = 0;
+      if (beat == 1) begin
+        bubbles += ingress_first_pause;
+      end
+      if (ingress_even_bubble && beat % 2 == 1) begin
+        bubbles++;
+      end
+      if (ingress_gap_pct > 0 && chance(ingress_gap_pct)) begin
+        bubbles += 1 + random_below(3);
+      end
+      if (bubbles > 0 && !at_release) begin
+        s_axis_tvalid = 1'b0;
+        repeat (bubbles) @(posedge clk_isp);
+        #(DRIVE_DELAY);
+      end
+      at_release = 1'b0;
+
+      // Hold a new line back during a reset and offer it from the moment of release
+      if (ingress_abandon && in_reset && beat == 0) begin
+        s_axis_tvalid = 1'b0;
+        wait (!in_reset);
+      end
+
+      // Offer the beat until it is taken
+      s_axis_tvalid = 1'b1;
+      s_axis_tdata = line.data[beat];
+      s_axis_tlast = beat == line.sent_beats - 1;
+      s_axis_tuser = beat == 0 && line.sof;
+      epoch = reset_epoch;
+      accepted = 1'b0;
+      abandoned = 1'b0;
+      while (!accepted && !abandoned) begin
+        @(posedge clk_isp);
+        if (s_axis_tready === 1'b1) begin
+          accepted = 1'b1;
+          ingress_accept(line, beat);
+        end
+        if (reset_epoch != epoch && ingress_abandon) begin
+          abandoned = 1'b1;
+        end
+      end
+
+      // Drop the line at a reset and offer the next one from the moment of release
+      if (abandoned) begin
+        s_axis_tvalid = 1'b0;
+        line = null;
+        wait (!in_reset);
+        at_release = 1'b1;
+        continue;
+      end
+
+      #(DRIVE_DELAY);
+      beat++;
+      if (beat == line.sent_beats) begin
+        line = null;
+      end
+    end
+  endtask
+
+  // Egress
+
+  task automatic run_egress_ready();
+    int phase_left;
+    bit phase_ready;
+    phase_left = 0;
+    phase_ready = 1'b0;
+    forever begin
+      @(posedge clk_isp);
+      #(DRIVE_DELAY);
+      case (egress_mode)
+        EGRESS_HOLD: begin
+          m_axis_tready = 1'b0;
+        end
+        EGRESS_OPEN: begin
+          m_axis_tready = 1'b1;
+        end
+        EGRESS_RANDOM: begin
+          m_axis_tready = chance(egress_ready_pct);
+        end
+        default: begin
+          if (phase_left == 0) begin
+            phase_ready = !phase_ready;
+            phase_left = phase_ready ? 50 + random_below(600) : 20 + random_below(1500);
+          end
+          phase_left--;
+          m_axis_tready = phase_ready && chance(egress_ready_pct);
+        end
+      endcase
+    end
+  endtask
+
+  function automatic void egress_line_done(line_record line);
+    if (line.spilled && !dram_suspended) begin
+      if (line.segments_refilled != line.segments()) begin
+        fail($sformatf("line %0d left with %0d of its %0d segments read back from DRAM", line.serial, line.segments_refilled, line.segments()));
+      end
+
+      // Check that spilled lines take consecutive slots
+      if (last_spilled_out != null) begin
+        int expected_slot;
+        expected_slot = (last_spilled_out.slot_kb + last_spilled_out.segments()) % region_in_use(active_region_kb);
+        if (line.slot_kb != expected_slot) begin
+          fail($sformatf("line %0d starts at slot %0d KB, expected %0d KB after line %0d", line.serial, line.slot_kb, expected_slot, last_spilled_out.serial));
+        end
+      end
+      last_spilled_out = line;
+
+      // Where the next spill starts after the backlog empties is left open, so the chain restarts
+      if (lines_in_dram == 0) begin
+        last_spilled_out = null;
+      end
+    end
+    expected.pop();
+    lines_out++;
+  endfunction
+
+  function automatic void egress_take();
+    beat_t wanted;
+    int segment;
+    int latency;
+
+    // Start the next line
+    if (egress_line == null) begin
+      egress_line = expected.head();
+      egress_beat = 0;
+      egress_line_faulty = 1'b0;
+      if (egress_line == null) begin
+        fail($sformatf("egress beat %016h with no line waiting", m_axis_tdata));
+        return;
+      end
+    end
+    if (egress_need_sof) begin
+      if (m_axis_tuser !== 1'b1) begin
+        fail("first line out after a reset has no TUSER");
+      end
+      egress_need_sof = 1'b0;
+    end
+    if (egress_beat == 0) begin
+      egress_line.first_out = isp_cycle;
+    end
+
+    // Compare the beat
+    wanted = egress_line.data[egress_beat];
+    segment = egress_beat / SEGMENT_BEATS;
+    if (!egress_line.segment_corrupt[segment] && m_axis_tdata !== wanted && !egress_line_faulty) begin
+      fail($sformatf("line %0d beat %0d of %0d: data %016h, expected %016h", egress_line.serial, egress_beat, egress_line.beats, m_axis_tdata, wanted));
+      egress_line_faulty = 1'b1;
+    end
+    if (m_axis_tlast !== (egress_beat == egress_line.beats - 1)) begin
+      fail($sformatf("line %0d beat %0d of %0d: TLAST %0d", egress_line.serial, egress_beat, egress_line.beats, m_axis_tlast));
+    end
+    if (m_axis_tuser !== (egress_beat == 0 && egress_line.sof)) begin
+      fail($sformatf("line %0d beat %0d: TUSER %0d", egress_line.serial, egress_beat, m_axis_tuser));
+    end
+
+    // Measure the beat's time through the engine
+    if (in_beat_cycle.size() > 0) begin
+      latency = int'(isp_cycle - in_beat_cycle.pop_front());
+      if (latency > worst_passthrough) begin
+        worst_passthrough = latency;
+      end
+    end
+
+    egress_beat++;
+    beats_out++;
+    if (egress_beat == egress_line.beats || m_axis_tlast === 1'b1) begin
+      egress_line_done(egress_line);
+      egress_line = null;
+    end
+  endfunction
+
+  always @(posedge clk_isp) begin
+    if (checking) begin
+      if (!rst_isp_n && (s_axis_tready !== 1'b0 || m_axis_tvalid !== 1'b0)) begin
+        fail("s_axis_tready or m_axis_tvalid high while rst_isp_n is low");
+      end
+      if (group_release_edges > 0) begin
+        group_release_edges--;
+        if (s_axis_tready !== 1'b0) begin
+          fail("s_axis_tready high in the first cycle after a reset");
+        end
+      end
+      if (m_axis_tvalid === 1'b1 && m_axis_tready === 1'b1) begin
+        egress_take();
+      end
+    end
+  end
+
+  // Stream handshake outputs move only with clk_isp while rst_isp_n is high
+  always @(s_axis_tready or m_axis_tvalid) begin
+    if (checking && rst_isp_n === 1'b1 && $realtime != isp_edge_time) begin
+      fail($sformatf("s_axis_tready (%0d) or m_axis_tvalid (%0d) changed between clk_isp edges", s_axis_tready, m_axis_tvalid));
+    end
+  end
+
+  // DRAM scoreboard
+
+  function automatic int slot_of(logic [39:0] address);
+    longint offset;
+    offset = longint'(address) - longint'(active_base);
+    if (offset < 0 || offset >= longint'(region_in_use(active_region_kb)) * SLOT_BYTES) begin
+      return -1;
+    end
+    return int'(offset / SLOT_BYTES);
+  endfunction
+
+  function automatic void segment_written(dram_slot target);
+    line_record line;
+    pixel_queue_t pixels;
+    pixel_queue_t wanted;
+    int count;
+    int difference;
+    line = target.line;
+    target.complete = 1'b1;
+    count = segment_pixel_count(line.beats, target.segment);
+
+    // Compare the coded words and decode them
+    difference = first_difference(target.written, target.expected);
+    if (difference >= 0) begin
+      fail($sformatf("line %0d segment %0d: coded word %0d of %0d differs from the reference", line.serial, target.segment, difference, target.size));
+    end
+    void'(decode_segment(target.written, target.size, count, pixels));
+    wanted = line.segment_pixels(target.segment);
+    if (pixels != wanted) begin
+      fail($sformatf("line %0d segment %0d in DRAM decodes to other pixels", line.serial, target.segment));
+    end
+    if (target.size > SEGMENT_WORDS_MAX) begin
+      fail($sformatf("line %0d segment %0d stored in %0d words", line.serial, target.segment, target.size));
+    end
+    if (target.size > max_segment_words) begin
+      max_segment_words = target.size;
+    end
+    coded_words += target.size;
+    segments_stored++;
+    raw_words += (count + 7) / 8;
+
+    line.segments_written++;
+    if (line.segments_written == line.segments()) begin
+      line.spill_done = isp_cycle;
+      lines_spilled++;
+    end
+  endfunction
+
+  // Null-safe tests of a slot
+  function automatic bit continues(dram_slot target, int offset);
+    if (target == null) begin
+      return 1'b0;
+    end
+    return !target.complete && target.written.size() == offset;
+  endfunction
+
+  function automatic bit written(dram_slot target);
+    if (target == null) begin
+      return 1'b0;
+    end
+    return target.complete;
+  endfunction
+
+  function automatic void write_burst_done(dram_burst burst, word_queue_t beats);
+    int slot;
+    int offset;
+    dram_slot target;
+    write_waiting.push_back(burst);
+    slot = slot_of(burst.address);
+    if (dram_suspended || slot < 0) begin
+      return;
+    end
+    offset = int'(burst.address[9:4]);
+
+    // Open a segment, found by the tag in its pixel 0
+    if (offset == 0) begin
+      pixel_queue_t first;
+      line_record owner;
+      int segment;
+      int slot_kb;
+      target = null;
+      if (slots.exists(slot)) begin
+        target = slots[slot];
+      end
+      if (target != null) begin
+        if (target.live()) begin
+          fail($sformatf("slot %0d written again before its refill returned (line %0d segment %0d)", slot, target.line.serial, target.segment));
+        end
+      end
+      void'(decode_segment(beats, beats.size(), 1, first));
+      owner = is_segment_tag(first[0]) ? expected.owner(first[0]) : null;
+      if (owner == null) begin
+        fail($sformatf("write to slot %0d holds no segment of a waiting line (pixel 0 is %04h)", slot, first[0]));
+        return;
+      end
+      segment = first[0] & 15;
+      target = new(owner, segment);
+      owner.segment_seen[segment] = 1'b1;
+      slot_kb = (slot - segment + region_in_use(active_region_kb)) % region_in_use(active_region_kb);
+      if (!owner.spilled) begin
+        owner.spilled = 1'b1;
+        owner.slot_kb = slot_kb;
+        lines_in_dram++;
+        if (lines_in_dram > most_lines_in_dram) begin
+          most_lines_in_dram = lines_in_dram;
+        end
+      end else if ((burst.address & ~40'h3FF) != slot_address(active_base, active_region_kb, owner.slot_kb, segment)) begin
+        fail($sformatf("line %0d segment %0d at %010h, but its segment 0 is at %0d KB", owner.serial, segment, burst.address, owner.slot_kb));
+      end
+      slots[slot] = target;
+    end else begin
+      target = null;
+      if (slots.exists(slot)) begin
+        target = slots[slot];
+      end
+      if (!continues(target, offset)) begin
+        fail($sformatf("write burst at %010h does not continue the segment in slot %0d", burst.address, slot));
+        return;
+      end
+    end
+
+    // Append the beats
+    burst.target = target;
+    target.responses_pending++;
+    target.line.responses_pending++;
+    foreach (beats[i]) begin
+      target.written.push_back(beats[i]);
+      target.line.spill_cycle_sum += write_collect_cycle[i];
+      target.line.spill_beats++;
+    end
+    if (target.written.size() > target.size) begin
+      fail($sformatf("line %0d segment %0d runs to %0d words, the reference has %0d", target.line.serial, target.segment, target.written.size(), target.size));
+      target.complete = 1'b1;
+    end else if (target.written.size() == target.size) begin
+      segment_written(target);
+    end
+  endfunction
+
+  function automatic void write_response_seen(logic [1:0] response);
+    dram_burst burst;
+    if (write_waiting.size() == 0) begin
+      fail("write response with no burst waiting for one");
+      return;
+    end
+    burst = write_waiting.pop_front();
+    if (response != 2'b00) begin
+      write_errors_seen++;
+    end
+    if (burst.target != null) begin
+      burst.target.responses_pending--;
+      burst.target.line.responses_pending--;
+      if (response != 2'b00) begin
+        burst.target.line.segment_corrupt[burst.target.segment] = 1'b1;
+      end
+    end
+  endfunction
+
+  function automatic void read_request_seen(dram_burst burst);
+    int slot;
+    int offset;
+    dram_slot target;
+    line_record line;
+    read_requests.push_back(burst);
+    slot = slot_of(burst.address);
+    if (dram_suspended || slot < 0) begin
+      return;
+    end
+    offset = int'(burst.address[9:4]);
+    target = null;
+    if (slots.exists(slot)) begin
+      target = slots[slot];
+    end
+    if (!written(target)) begin
+      fail($sformatf("read at %010h from slot %0d before its segment was written", burst.address, slot));
+      return;
+    end
+    line = target.line;
+    if (line.segments_written != line.segments() || line.responses_pending != 0) begin
+      fail($sformatf("read of line %0d before every write response of the line had returned", line.serial));
+    end
+    if (offset != target.read_words) begin
+      fail($sformatf("read at %010h out of order in slot %0d (word %0d, expected %0d)", burst.address, slot, offset, target.read_words));
+    end
+    if (offset + burst.beats > target.size) begin
+      fail($sformatf("read at %010h runs past the %0d words of line %0d segment %0d", burst.address, target.size, line.serial, target.segment));
+    end else if (burst.beats != READ_BURST_MAX && offset + burst.beats != target.size) begin
+      fail($sformatf("short read burst at %010h before the end of its segment", burst.address));
+    end
+    target.read_words = offset + burst.beats;
+    burst.target = target;
+  endfunction
+
+  function automatic void read_beat_seen(logic [1:0] response);
+    dram_burst burst;
+    if (read_requests.size() == 0) begin
+      fail("read beat with no burst open");
+      return;
+    end
+    burst = read_requests[0];
+    read_data_beat++;
+    if (burst.target != null) begin
+      burst.target.line.refill_cycle_sum += isp_cycle;
+      burst.target.line.refill_beats++;
+    end
+    if (response != 2'b00) begin
+      read_errors_seen++;
+      if (burst.target != null) begin
+        burst.target.line.segment_corrupt[burst.target.segment] = 1'b1;
+      end
+    end
+    if (read_data_beat == burst.beats) begin
+      void'(read_requests.pop_front());
+      read_data_beat = 0;
+      if (burst.target != null) begin
+        dram_slot target;
+        line_record line;
+        target = burst.target;
+        line = target.line;
+        if (dram_suspended) begin
+          return;
+        end
+        target.returned_words += burst.beats;
+        if (target.returned_words == target.size) begin
+          line.segments_refilled++;
+          if (line.segments_refilled == line.segments()) begin
+            line.refill_done = isp_cycle;
+            lines_refilled++;
+            lines_in_dram--;
+          end
+        end
+      end
+    end
+  endfunction
+
+  always @(posedge clk_mem) begin
+    mem_cycle++;
+    if (checking && !rst_mem_n) begin
+      if (m_axi_awvalid !== 1'b0 || m_axi_wvalid !== 1'b0 || m_axi_arvalid !== 1'b0 || m_axi_bready !== 1'b0 || m_axi_rready !== 1'b0) begin
+        fail("AXI valid or ready output high while rst_mem_n is low");
+      end
+    end
+    if (checking && rst_mem_n && memory_on) begin
+
+      // Flag requests started once the mem side has had time to see the reset through its synchronizer
+      if ((in_reset || awaiting_engine) && mem_cycle >= quiesce_watch_from) begin
+        if (m_axi_awvalid === 1'b1 && !aw_request_held) begin
+          fail($sformatf("new write burst at %010h %0d clk_mem cycles after the reset", m_axi_awaddr, mem_cycle - reset_mem_cycle));
+        end
+        if (m_axi_arvalid === 1'b1 && !ar_request_held) begin
+          fail($sformatf("new read burst at %010h %0d clk_mem cycles after the reset", m_axi_araddr, mem_cycle - reset_mem_cycle));
+        end
+      end
+      aw_request_held = m_axi_awvalid === 1'b1 && m_axi_awready !== 1'b1;
+      ar_request_held = m_axi_arvalid === 1'b1 && m_axi_arready !== 1'b1;
+
+      // Collect write bursts
+      if (m_axi_awvalid === 1'b1 && m_axi_awready === 1'b1) begin
+        dram_burst burst;
+        burst = new(m_axi_awaddr, int'(m_axi_awlen) + 1);
+        write_requests.push_back(burst);
+      end
+      if (m_axi_wvalid === 1'b1 && m_axi_wready === 1'b1) begin
+        write_data.push_back(m_axi_wdata);
+        write_data_cycle.push_back(isp_cycle);
+        axi_beats++;
+        write_beats++;
+      end
+      while (write_requests.size() > 0 && write_data.size() > 0) begin
+        write_collect.push_back(write_data.pop_front());
+        write_collect_cycle.push_back(write_data_cycle.pop_front());
+        if (write_collect.size() == write_requests[0].beats) begin
+          write_burst_done(write_requests.pop_front(), write_collect);
+          write_collect.delete();
+          write_collect_cycle.delete();
+        end
+      end
+      if (m_axi_bvalid === 1'b1 && m_axi_bready === 1'b1) begin
+        write_response_seen(m_axi_bresp);
+      end
+
+      // Collect read bursts
+      if (m_axi_arvalid === 1'b1 && m_axi_arready === 1'b1) begin
+        dram_burst burst;
+        burst = new(m_axi_araddr, int'(m_axi_arlen) + 1);
+        read_request_seen(burst);
+      end
+      if (m_axi_rvalid === 1'b1 && m_axi_rready === 1'b1) begin
+        read_beat_seen(m_axi_rresp);
+        axi_beats++;
+        read_beats++;
+      end
+    end
+  end
+
+  // Register ring
+
+  always @(posedge clk_ring) begin
+    if (checking && !rst_ring_n && ring_out_valid !== 1'b0) begin
+      fail("ring_out_valid high while rst_ring_n is low");
+    end
+    if (checking && rst_ring_n && ring_out_valid === 1'b1) begin
+      ring_seen.push_back(ring_out);
+      ring_words++;
+    end
+  end
+
+  task automatic ring_send(logic [15:0] header, logic [15:0] data, bit immediate);
+    if (!immediate) begin
+      @(posedge clk_ring);
+      #(RING_DRIVE_DELAY);
+    end
+    ring_in = header;
+    ring_in_valid = 1'b1;
+    @(posedge clk_ring);
+    #(RING_DRIVE_DELAY);
+    ring_in = data;
+    @(posedge clk_ring);
+    #(RING_DRIVE_DELAY);
+    ring_in = '0;
+    ring_in_valid = 1'b0;
+  endtask
+
+  // One command to this node, and its reply
+  task automatic ring_access(logic [1:0] op, logic [7:0] address, logic [15:0] value, output logic [15:0] reply, output bit answered,
+                             input bit immediate = 1'b0);
+    int waited;
+    ring_seen.delete();
+    ring_send({op, 6'd0, address}, value, immediate);
+    answered = 1'b0;
+    waited = 0;
+    while (!answered && waited < 8) begin
+      if (ring_seen.size() >= 2 && ring_seen[0] == {OP_REPLY, 6'd0, address}) begin
+        reply = ring_seen[1];
+        answered = 1'b1;
+      end else if (ring_seen.size() >= 1 && ring_seen[0] != {OP_REPLY, 6'd0, address}) begin
+        fail($sformatf("ring word %04h where a reply to register %02h was due", ring_seen[0], address));
+        void'(ring_seen.pop_front());
+      end else begin
+        @(posedge clk_ring);
+        #(RING_DRIVE_DELAY);
+        waited++;
+      end
+    end
+  endtask
+
+  task automatic ring_write(logic [7:0] address, logic [15:0] value, logic [15:0] compare_mask = 16'hFFFF);
+    logic [15:0] reply;
+    bit answered;
+    ring_access(OP_WRITE, address, value, reply, answered);
+    if (!answered) begin
+      fail($sformatf("no ring reply to a write of register %02h", address));
+    end else if ((reply & compare_mask) != (value & compare_mask)) begin
+      fail($sformatf("ring write of %04h to register %02h replied %04h", value, address, reply));
+    end
+  endtask
+
+  task automatic ring_read(logic [7:0] address, output logic [15:0] value);
+    bit answered;
+    ring_access(OP_READ, address, 16'h0000, value, answered);
+    if (!answered) begin
+      fail($sformatf("no ring reply to a read of register %02h", address));
+      value = 16'hXXXX;
+    end
+  endtask
+
+  task automatic expect_register(logic [7:0] address, logic [15:0] wanted, logic [15:0] compare_mask, string what);
+    logic [15:0] value;
+    ring_read(address, value);
+    if ((value & compare_mask) !== (wanted & compare_mask)) begin
+      fail($sformatf("%s: register %02h reads %04h, expected %04h", what, address, value & compare_mask, wanted & compare_mask));
+    end
+  endtask
+
+  // Poll a register that follows the engine across clock domains
+  task automatic await_register(logic [7:0] address, logic [15:0] wanted, logic [15:0] compare_mask, string what);
+    logic [15:0] value;
+    int tries;
+    tries = 0;
+    do begin
+      ring_read(address, value);
+      tries++;
+    end while ((value & compare_mask) !== (wanted & compare_mask) && tries < 20);
+    if ((value & compare_mask) !== (wanted & compare_mask)) begin
+      fail($sformatf("%s: register %02h reads %04h, expected %04h", what, address, value & compare_mask, wanted & compare_mask));
+    end
+  endtask
+
+  // Write the shadows and commit them (COMMIT reads back as 0)
+  task automatic configure(logic [39:0] base, int region_kb, bit enable);
+    ring_write(REG_BASE_LO, base[25:10]);
+    ring_write(REG_BASE_HI, {2'b00, base[39:26]}, 16'h3FFF);
+    ring_write(REG_REGION_KB, 16'(region_kb));
+    ring_write(REG_CTRL, {14'd0, 1'b1, enable}, 16'h0001);
+    if (!enable) begin
+      ring_write(REG_CTRL, 16'h0001, 16'h0001);
+    end
+
+    // Read back the shadows and the copies in use
+    expect_register(REG_BASE_LO, base[25:10], 16'hFFFF, "configuration");
+    expect_register(REG_BASE_HI, {2'b00, base[39:26]}, 16'h3FFF, "configuration");
+    expect_register(REG_REGION_KB, 16'(region_kb), 16'hFFFF, "configuration");
+    expect_register(REG_CTRL, 16'h0001, 16'h0003, "configuration");
+    await_register(REG_ACTIVE_LO, base[25:10], 16'hFFFF, "configuration in use");
+    await_register(REG_ACTIVE_HI, {2'b00, base[39:26]}, 16'h3FFF, "configuration in use");
+    await_register(REG_ACTIVE_KB, 16'(region_in_use(region_kb)), 16'hFFFF, "configuration in use");
+    expect_register(REG_STATUS, 16'h0000, 16'h1 << STATUS_REFUSED, "commit with no backlog");
+    active_base = base;
+    active_region_kb = region_kb;
+    last_spilled_out = null;
+    note($sformatf("spill region %010h, %0d KB", base, region_kb));
+  endtask
+
+  task automatic check_configuration_in_use(string what);
+    expect_register(REG_ACTIVE_LO, active_base[25:10], 16'hFFFF, what);
+    expect_register(REG_ACTIVE_HI, {2'b00, active_base[39:26]}, 16'h3FFF, what);
+    expect_register(REG_ACTIVE_KB, 16'(region_in_use(active_region_kb)), 16'hFFFF, what);
+  endtask
+
+  // Resets
+
+  function automatic void group_reset_asserted(bit mem);
+    reset_epoch++;
+    in_reset = 1'b1;
+    dram_suspended = 1'b1;
+    drop_until_sof = 1'b1;
+    reset_mem_cycle = mem_cycle;
+    quiesce_watch_from = mem_cycle + QUIESCE_CYCLES;
+    if (ingress_line != null) begin
+      ingress_line.dropped = 1'b1;
+    end
+    if (mem) begin
+      write_requests.delete();
+      write_data.delete();
+      write_data_cycle.delete();
+      write_collect_cycle.delete();
+      write_collect.delete();
+      write_waiting.delete();
+      read_requests.delete();
+      read_data_beat = 0;
+      aw_request_held = 1'b0;
+      ar_request_held = 1'b0;
+    end
+  endfunction
+
+  function automatic void group_reset_released();
+    in_reset = 1'b0;
+    awaiting_engine = 1'b1;
+    release_cycle = isp_cycle;
+    expected.clear();
+    egress_line = null;
+    egress_need_sof = 1'b1;
+    in_beat_cycle.delete();
+    group_release_edges = 1;
+  endfunction
+
+  // Outputs gated by a reset drop with it, before any clock edge
+  task automatic check_gated_outputs(bit isp, bit mem, bit ring);
+    #0.001;
+    if (isp && (s_axis_tready !== 1'b0 || m_axis_tvalid !== 1'b0)) begin
+      fail("s_axis_tready or m_axis_tvalid still high just after rst_isp_n fell");
+    end
+    if (mem && (m_axi_awvalid !== 1'b0 || m_axi_wvalid !== 1'b0 || m_axi_arvalid !== 1'b0 || m_axi_bready !== 1'b0 || m_axi_rready !== 1'b0)) begin
+      fail("an AXI valid or ready output still high just after rst_mem_n fell");
+    end
+    if (ring && ring_out_valid !== 1'b0) begin
+      fail("ring_out_valid still high just after rst_ring_n fell");
+    end
+  endtask
+
+  // Assert the chosen resets together, each for its minimum length plus extra
+  task automatic pulse_resets(bit isp, bit mem, bit ring, int extra_mem_cycles = 0);
+    real group_length;
+    real ring_length;
+    real first_length;
+    bit group;
+    group = isp || mem;
+    group_length = (GROUP_RESET_MEM_CYCLES + extra_mem_cycles) * 2.0 * period_ns;
+    ring_length = RING_RESET_CYCLES * RING_PERIOD;
+    if (group) begin
+      group_reset_asserted(mem);
+    end
+    if (isp) begin
+      rst_isp_n = 1'b0;
+    end
+    if (mem) begin
+      rst_mem_n = 1'b0;
+    end
+    if (ring) begin
+      rst_ring_n = 1'b0;
+      ring_seen.delete();
+    end
+    checking = 1'b1;
+    check_gated_outputs(isp, mem, ring);
+
+    // Release each reset after its own length
+    if (group && ring) begin
+      first_length = (group_length < ring_length) ? group_length : ring_length;
+      #(first_length - 0.001);
+      if (group_length <= ring_length) begin
+        rst_isp_n = 1'b1;
+        rst_mem_n = 1'b1;
+        group_reset_released();
+        #(ring_length - group_length);
+        rst_ring_n = 1'b1;
+      end else begin
+        rst_ring_n = 1'b1;
+        #(group_length - ring_length);
+        rst_isp_n = 1'b1;
+        rst_mem_n = 1'b1;
+        group_reset_released();
+      end
+    end else if (group) begin
+      #(group_length - 0.001);
+      rst_isp_n = 1'b1;
+      rst_mem_n = 1'b1;
+      group_reset_released();
+    end else begin
+      #(ring_length - 0.001);
+      rst_ring_n = 1'b1;
+    end
+  endtask
+
+  // Place the next step this far after a clk_isp rising edge
+  task automatic align_to_isp(real offset);
+    @(posedge clk_isp);
+    #(offset);
+  endtask
+
+  // Waiting
+
+  function automatic bit drained();
+    return send_queue.size() == 0 && !ingress_busy && expected.size() == 0 && memory_open == 0
+           && write_requests.size() == 0 && write_waiting.size() == 0 && read_requests.size() == 0;
+  endfunction
+
+  task automatic wait_drained(string what);
+    do begin
+      @(posedge clk_isp);
+    end while (!drained());
+    repeat (20) @(posedge clk_isp);
+    note($sformatf("%s: %0d lines out, %0d spilled, %0d refilled", what, lines_out, lines_spilled, lines_refilled));
+  endtask
+
+  task automatic wait_spilled(int count);
+    while (lines_spilled < count) begin
+      @(posedge clk_isp);
+    end
+  endtask
+
+  task automatic wait_isp_cycles(int count);
+    repeat (count) @(posedge clk_isp);
+  endtask
+
+  // Stop a run that has stopped moving
+  task automatic run_stall_watch();
+    longint last_activity;
+    longint activity;
+    last_activity = -1;
+    forever begin
+      repeat (STALL_LIMIT) @(posedge clk_isp);
+      activity = beats_in + beats_out + axi_beats + ring_words;
+      if (activity == last_activity) begin
+        fail($sformatf("no progress in %0d clk_isp cycles: %0d lines to send, %0d waiting to leave, %0d spilled, %0d refilled, %0d AXI open",
+                       STALL_LIMIT, send_queue.size(), expected.size(), lines_spilled, lines_refilled, memory_open));
+        finish_run();
+      end
+      last_activity = activity;
+    end
+  endtask
+
+  task automatic run_watchdog(real limit_ns);
+    #(limit_ns);
+    fail($sformatf("watchdog: run still going after %0.0f ns", limit_ns));
+    finish_run();
+  endtask
+
+  // Common steps
+
+  task automatic power_on(bit minimum);
+    memory_on = 1'b1;
+    if (minimum) begin
+      wait_isp_cycles(12);
+      #0.3;
+      note("random start state, all resets at their minimum length");
+      pulse_resets(1'b1, 1'b1, 1'b1);
+    end else begin
+      #0.2;
+      pulse_resets(1'b1, 1'b1, 1'b1, 12);
+    end
+    #(RING_PERIOD);
+  endtask
+
+  task automatic start_run(logic [39:0] base, int region_kb);
+    power_on(1'b0);
+    configure(base, region_kb, 1'b0);
+  endtask
+
+  // Cycles per line over the steady-state lines, as the slope of a straight-line fit
+  function automatic real spacing(int which, int first, int last);
+    real index[$];
+    real stamp[$];
+    real index_mean;
+    real stamp_mean;
+    real covariance;
+    real variance;
+    for (int i = first; i < last && i < accepted_lines.size(); i++) begin
+      line_record line;
+      line = accepted_lines[i];
+      if (which == 0) begin
+        index.push_back(i);
+        stamp.push_back(line.first_in);
+      end else if (which == 1) begin
+        index.push_back(i);
+        stamp.push_back(line.first_out);
+      end else if (line.spilled) begin
+        index.push_back(i);
+        stamp.push_back((which == 2) ? line.spill_cycle_sum / line.spill_beats : line.refill_cycle_sum / line.refill_beats);
+      end
+    end
+    if (index.size() < 2) begin
+      return 0.0;
+    end
+    index_mean = 0.0;
+    stamp_mean = 0.0;
+    foreach (index[i]) begin
+      index_mean += index[i] / index.size();
+      stamp_mean += stamp[i] / index.size();
+    end
+    covariance = 0.0;
+    variance = 0.0;
+    foreach (index[i]) begin
+      covariance += (index[i] - index_mean) * (stamp[i] - stamp_mean);
+      variance += (index[i] - index_mean) * (index[i] - index_mean);
+    end
+    return covariance / variance;
+  endfunction
+
+  task automatic check_line_counters(logic [15:0] spilled_before, logic [15:0] refilled_before, int spilled, int refilled);
+    await_register(REG_SPILLED, spilled_before + 16'(spilled), 16'hFFFF, "SPILLED count");
+    await_register(REG_REFILLED, refilled_before + 16'(refilled), 16'hFFFF, "REFILLED count");
+  endtask
+
+  // Runs
+
+  task automatic test_passthrough();
+    start_run(BASE_MAIN, 2048);
+    egress_mode = EGRESS_OPEN;
+
+    // Bubble after every even beat
+    ingress_even_bubble = 1'b1;
+    queue_frame(4, 96, CONTENT_SMOOTH);
+    wait_drained("bubble after every even beat");
+    ingress_even_bubble = 1'b0;
+
+    // Random bubbles
+    ingress_gap_pct = 40;
+    queue_frame(4, 80, CONTENT_RAMP);
+    wait_drained("random bubbles");
+    ingress_gap_pct = 0;
+
+    // Long pause after the first beat of each line
+    ingress_first_pause = 20;
+    queue_frame(3, 40, CONTENT_SMOOTH);
+    wait_drained("pause after the first beat");
+    ingress_first_pause = 0;
+
+    // Full rate
+    queue_frame(4, 128, CONTENT_SMOOTH);
+    wait_drained("full rate");
+
+    $display("FIGURE passthrough_cycles %0d", worst_passthrough);
+    if (worst_passthrough > PASSTHROUGH_LIMIT) begin
+      fail($sformatf("a beat took %0d clk_isp cycles through the empty store (limit %0d)", worst_passthrough, PASSTHROUGH_LIMIT));
+    end
+    if (lines_spilled > 0) begin
+      note($sformatf("%0d lines went to DRAM although egress never stalled", lines_spilled));
+    end
+  endtask
+
+  task automatic test_workload(bit uneven);
+    logic [15:0] spilled_before;
+    logic [15:0] refilled_before;
+    int count;
+    int steady_first;
+    int steady_last;
+    real ingress_spacing;
+    real egress_spacing;
+    real spill_spacing;
+    real refill_spacing;
+    real worst;
+    int rounded;
+    string figure;
+    start_run(BASE_MAIN, 1024);
+    read_latency = 100;
+    ring_read(REG_SPILLED, spilled_before);
+    ring_read(REG_REFILLED, refilled_before);
+
+    // Build a backlog in DRAM, then run both streams at full rate
+    count = uneven ? 18 : 20;
+    egress_mode = EGRESS_HOLD;
+    for (int i = 0; i < count; i++) begin
+      send_queue.push_back(make_line(LINE_BEATS_MAX, i % 10 == 0, uneven ? CONTENT_UNEVEN : CONTENT_SMOOTH));
+    end
+    wait_spilled(4);
+    note($sformatf("backlog of %0d lines in DRAM, egress released", lines_spilled));
+    egress_mode = EGRESS_OPEN;
+    wait_drained("sustained spill and refill");
+
+    // Measure over the lines after the backlog settles
+    steady_first = 6;
+    steady_last = count - 2;
+    ingress_spacing = spacing(0, steady_first, steady_last);
+    egress_spacing = spacing(1, steady_first, steady_last);
+    spill_spacing = spacing(2, steady_first, steady_last);
+    refill_spacing = spacing(3, steady_first, steady_last);
+    note($sformatf("cycles per line: ingress %0.1f, egress %0.1f, spill %0.1f, refill %0.1f",
+                   ingress_spacing, egress_spacing, spill_spacing, refill_spacing));
+    worst = ingress_spacing;
+    worst = (egress_spacing > worst) ? egress_spacing : worst;
+    worst = (spill_spacing > worst) ? spill_spacing : worst;
+    worst = (refill_spacing > worst) ? refill_spacing : worst;
+
+    // Round to whole cycles, since the AXI timing of single lines scatters by a few cycles
+    rounded = int'($floor(worst + 0.5));
+    if (spill_spacing == 0.0 || refill_spacing == 0.0) begin
+      fail("too few steady-state lines went through DRAM to measure spill and refill");
+    end
+    figure = "line_cycles";
+    if (uneven) begin
+      figure = "uneven_line_cycles";
+    end
+    $display("FIGURE %s %0d", figure, rounded);
+    $display("FIGURE compressed_pct %0.1f", 100.0 * real'(coded_words) / real'(raw_words));
+    if (rounded > LINE_CYCLES_LIMIT) begin
+      fail($sformatf("%0d clk_isp cycles per line, limit %0d", rounded, LINE_CYCLES_LIMIT));
+    end
+    check_line_counters(spilled_before, refilled_before, lines_spilled, lines_refilled);
+  endtask
+
+  task automatic test_backpressure();
+    start_run(BASE_MAIN, 512);
+    read_latency = 40;
+    ready_gap_pct = 30;
+    ingress_gap_pct = 30;
+    egress_ready_pct = 70;
+    egress_mode = EGRESS_PHASES;
+    for (int i = 0; i < 30; i++) begin
+      int pick;
+      int beats;
+      pick = random_below(10);
+      beats = (pick < 4) ? 1 + random_below(16) : (pick < 8) ? 17 + random_below(284) : 301 + random_below(724);
+      send_queue.push_back(make_line(beats, i % 6 == 0, (i % 5 == 4) ? CONTENT_RAMP : CONTENT_SMOOTH, 100 + random_below(1900)));
+    end
+    wait_drained("random gaps on every channel");
+    if (lines_spilled == 0 || lines_refilled == 0) begin
+      fail("no line went through DRAM, so spill and refill were not tried");
+    end
+  endtask
+
+  task automatic test_escape();
+    line_record longest;
+    start_run(BASE_MAIN, 512);
+    read_latency = 30;
+    egress_mode = EGRESS_HOLD;
+
+    // Two small lines hold the sets, so the rest spill
+    send_queue.push_back(make_line(16, 1'b1, CONTENT_SMOOTH));
+    send_queue.push_back(make_line(16, 1'b0, CONTENT_SMOOTH));
+    longest = make_line(LINE_BEATS_MAX, 1'b0, CONTENT_ESCAPE);
+    send_queue.push_back(longest);
+    send_queue.push_back(make_line(LINE_BEATS_MAX, 1'b0, CONTENT_NOISE));
+    send_queue.push_back(make_line(100, 1'b0, CONTENT_ESCAPE));
+    send_queue.push_back(make_line(65, 1'b0, CONTENT_NOISE));
+    send_queue.push_back(make_line(333, 1'b0, CONTENT_ESCAPE));
+    send_queue.push_back(make_line(1, 1'b0, CONTENT_ESCAPE));
+    wait_spilled(3);
+    egress_mode = EGRESS_OPEN;
+    wait_drained("escape-heavy and noise lines");
+    $display("FIGURE escape_segment_words %0d", max_segment_words);
+    if (!longest.spilled) begin
+      fail("the 4,096-pixel escape line never went to DRAM");
+    end
+  endtask
+
+  task automatic test_short();
+    int lengths[11] = '{3, 5, 63, 65, 127, 129, 1, 2, 255, 257, 1023};
+    start_run(BASE_MAIN, 512);
+    read_latency = 20;
+    egress_mode = EGRESS_OPEN;
+
+    // One-beat lines back to back
+    for (int i = 0; i < 40; i++) begin
+      send_queue.push_back(make_line(1, i % 8 == 0, CONTENT_RAMP));
+    end
+    wait_drained("one-beat lines back to back");
+
+    // Odd lengths
+    ingress_gap_pct = 10;
+    foreach (lengths[i]) begin
+      send_queue.push_back(make_line(lengths[i], i == 0, CONTENT_SMOOTH));
+    end
+    wait_drained("odd lengths");
+    ingress_gap_pct = 0;
+
+    // Exactly 1,024 beats is not overlong
+    queue_frame(1, LINE_BEATS_MAX, CONTENT_RAMP);
+    wait_drained("line of 1,024 beats");
+    expect_register(REG_STATUS, 16'h0000, 16'h1 << STATUS_OVERLONG, "after a full-length line");
+
+    // No TLAST until beat 1,030, passing through and then spilled
+    send_queue.push_back(make_line(1030, 1'b1, CONTENT_RAMP));
+    send_queue.push_back(make_line(9, 1'b0, CONTENT_RAMP));
+    wait_drained("line without TLAST, egress open");
+    await_register(REG_STATUS, 16'h1 << STATUS_OVERLONG, 16'h1 << STATUS_OVERLONG, "after an overlong line");
+    ring_write(REG_STATUS, 16'h1 << STATUS_OVERLONG, 16'h0000);
+    expect_register(REG_STATUS, 16'h0000, 16'h1 << STATUS_OVERLONG, "after clearing STATUS");
+
+    egress_mode = EGRESS_HOLD;
+    send_queue.push_back(make_line(8, 1'b1, CONTENT_RAMP));
+    send_queue.push_back(make_line(8, 1'b0, CONTENT_RAMP));
+    send_queue.push_back(make_line(1100, 1'b0, CONTENT_SMOOTH));
+    send_queue.push_back(make_line(7, 1'b0, CONTENT_RAMP));
+    wait_spilled(lines_spilled + 1);
+    egress_mode = EGRESS_OPEN;
+    wait_drained("line without TLAST, spilled");
+    await_register(REG_STATUS, 16'h1 << STATUS_OVERLONG, 16'h1 << STATUS_OVERLONG, "after a spilled overlong line");
+  endtask
+
+  task automatic test_ring_wrap();
+    logic [15:0] value;
+    int stalled;
+    int idle;
+    start_run(BASE_WRAP, 20);
+    read_latency = 20;
+
+    // Lines of 4 to 16 segments through a 20-slot ring
+    egress_mode = EGRESS_HOLD;
+    for (int i = 0; i < 12; i++) begin
+      send_queue.push_back(make_line(200 + random_below(825), i == 0, CONTENT_SMOOTH, 600));
+    end
+    wait_spilled(1);
+    egress_mode = EGRESS_RANDOM;
+    egress_ready_pct = 80;
+    wait_drained("20 KB ring");
+    note($sformatf("%0d segments went round a ring of 20 slots", segments_stored));
+
+    // Fill the 256-entry index with one-beat lines
+    configure(BASE_WRAP, 300, 1'b1);
+    egress_mode = EGRESS_HOLD;
+    most_lines_in_dram = 0;
+    for (int i = 0; i < 320; i++) begin
+      send_queue.push_back(make_line(1, i == 0, CONTENT_RAMP));
+    end
+    stalled = 0;
+    idle = 0;
+    while (stalled < 1000 && idle < 3000) begin
+      @(posedge clk_isp);
+      stalled = (s_axis_tready === 1'b0 && ingress_busy) ? stalled + 1 : 0;
+      idle = ingress_busy ? 0 : idle + 1;
+    end
+    ring_read(REG_SPILLED, value);
+    note($sformatf("%0d lines in DRAM, %0d spilled in all, SPILLED reads %0d, %0d lines still to send", lines_in_dram, lines_spilled, value, send_queue.size() + int'(ingress_busy)));
+    if (stalled < 1000) begin
+      fail("ingress never stalled with the index full");
+    end
+    if (most_lines_in_dram != INDEX_LINES) begin
+      fail($sformatf("at most %0d lines were in DRAM, the index holds %0d", most_lines_in_dram, INDEX_LINES));
+    end
+    egress_mode = EGRESS_OPEN;
+    wait_drained("full index");
+  endtask
+
+  task automatic test_axi_error();
+    logic [15:0] count;
+    int tries;
+    start_run(BASE_MAIN, 512);
+    read_latency = 30;
+    ready_gap_pct = 10;
+    write_error_period = 7;
+    read_error_period = 5;
+    egress_mode = EGRESS_HOLD;
+    for (int i = 0; i < 16; i++) begin
+      send_queue.push_back(make_line(64 + random_below(337), i % 8 == 0, CONTENT_SMOOTH));
+    end
+    wait_spilled(3);
+    egress_mode = EGRESS_RANDOM;
+    egress_ready_pct = 85;
+    wait_drained("error responses on B and R");
+    note($sformatf("%0d write and %0d read error responses given", memory_write_errors, memory_read_errors));
+    if (memory_write_errors == 0 || memory_read_errors == 0) begin
+      fail("the run gave no error response on B or on R");
+    end
+    if (write_errors_seen != memory_write_errors || read_errors_seen != memory_read_errors) begin
+      fail("error responses seen at the ports differ from those given");
+    end
+
+    // One error beat per failing read burst, so counting beats or bursts agrees
+    tries = 0;
+    do begin
+      ring_read(REG_ERR_COUNT, count);
+      tries++;
+    end while (count != 16'(memory_write_errors + memory_read_errors) && tries < 10);
+    if (count != 16'(memory_write_errors + memory_read_errors)) begin
+      fail($sformatf("ERR_COUNT reads %0d after %0d error responses", count, memory_write_errors + memory_read_errors));
+    end
+    expect_register(REG_STATUS, 16'h1 << STATUS_AXI_ERROR, 16'h1 << STATUS_AXI_ERROR, "after error responses");
+    ring_write(REG_STATUS, 16'h1 << STATUS_AXI_ERROR, 16'h0000);
+    expect_register(REG_STATUS, 16'h0000, 16'h1 << STATUS_AXI_ERROR, "after clearing STATUS");
+  endtask
+
+  // Words for other nodes pass with the hop count lowered, the rest unchanged
+  task automatic check_forwarding();
+    logic [15:0] sent[$];
+    logic [15:0] wanted[$];
+    sent = '{{OP_NONE, 6'd0, 8'h12}, {OP_NONE, 6'd0, 8'h34}, {OP_READ, 6'd1, REG_STATUS}, 16'h5A5A, {OP_REPLY, 6'd0, REG_ERR_COUNT}, 16'hBEEF};
+    wanted = '{{OP_NONE, 6'd0, 8'h12}, {OP_NONE, 6'd0, 8'h34}, {OP_READ, 6'd0, REG_STATUS}, 16'h5A5A, {OP_REPLY, 6'd0, REG_ERR_COUNT}, 16'hBEEF};
+    ring_seen.delete();
+    foreach (sent[i]) begin
+      @(posedge clk_ring);
+      #(RING_DRIVE_DELAY);
+      ring_in = sent[i];
+      ring_in_valid = 1'b1;
+    end
+    @(posedge clk_ring);
+    #(RING_DRIVE_DELAY);
+    ring_in = '0;
+    ring_in_valid = 1'b0;
+    repeat (3) @(posedge clk_ring);
+    #(RING_DRIVE_DELAY);
+    if (ring_seen != wanted) begin
+      fail($sformatf("ring forwarded %p, expected %p", ring_seen, wanted));
+    end
+  endtask
+
+  task automatic test_config();
+    logic [15:0] value;
+    bit answered;
+    start_run(BASE_MAIN, 64);
+    read_latency = 20;
+    check_forwarding();
+
+    // A commit during a backlog is refused
+    egress_mode = EGRESS_HOLD;
+    queue_frame(6, 256, CONTENT_SMOOTH);
+    wait_spilled(2);
+    ring_write(REG_BASE_HI, {2'b00, BASE_OTHER[39:26]}, 16'h3FFF);
+    ring_write(REG_CTRL, 16'h0003, 16'h0001);
+    await_register(REG_STATUS, 16'h1 << STATUS_REFUSED, 16'h1 << STATUS_REFUSED, "commit during a backlog");
+    check_configuration_in_use("after a refused commit");
+    ring_write(REG_STATUS, 16'h1 << STATUS_REFUSED, 16'h0000);
+    expect_register(REG_STATUS, 16'h0000, 16'h1 << STATUS_REFUSED, "after clearing STATUS");
+    egress_mode = EGRESS_OPEN;
+    wait_drained("old base kept after the refused commit");
+
+    // Half-written base: new BASE_HI, spill, new BASE_LO, spill, then commit
+    egress_mode = EGRESS_HOLD;
+    queue_frame(4, 256, CONTENT_SMOOTH);
+    wait_spilled(lines_spilled + 1);
+    egress_mode = EGRESS_OPEN;
+    wait_drained("spill with only BASE_HI written");
+    ring_write(REG_BASE_LO, BASE_OTHER[25:10]);
+    egress_mode = EGRESS_HOLD;
+    queue_frame(4, 256, CONTENT_SMOOTH);
+    wait_spilled(lines_spilled + 1);
+    egress_mode = EGRESS_OPEN;
+    wait_drained("spill with both halves written but not committed");
+    check_configuration_in_use("before the commit");
+    configure(BASE_OTHER, 48, 1'b1);
+    egress_mode = EGRESS_HOLD;
+    queue_frame(4, 256, CONTENT_SMOOTH);
+    wait_spilled(lines_spilled + 1);
+    egress_mode = EGRESS_RANDOM;
+    egress_ready_pct = 50;
+
+    // Ring reset alone while lines move
+    align_to_isp(0.37);
+    note("ring reset during traffic");
+    queue_frame(4, 256, CONTENT_SMOOTH);
+    pulse_resets(1'b0, 1'b0, 1'b1);
+
+    // A command in the first ring cycle after release may be lost or answered, both are allowed
+    ring_access(OP_READ, REG_ACTIVE_LO, 16'h0000, value, answered, 1'b1);
+    if (answered && value != active_base[25:10]) begin
+      fail($sformatf("first read after the ring reset returned %04h", value));
+    end
+    check_configuration_in_use("after a ring reset");
+
+    // The shadows may reload from the copies in use or return to their reset values, and both are allowed
+    ring_read(REG_CTRL, value);
+    note($sformatf("CTRL reads %04h after the ring reset", value));
+    wait_drained("engine kept running through the ring reset");
+    configure(BASE_OTHER, 48, 1'b0);
+    egress_mode = EGRESS_HOLD;
+    queue_frame(3, 128, CONTENT_SMOOTH);
+    wait_spilled(lines_spilled + 1);
+    egress_mode = EGRESS_OPEN;
+    wait_drained("spill after reconfiguration");
+  endtask
+
+  // Wait for a write burst half sent and a read outstanding
+  task automatic wait_axi_busy(bit need_write, bit need_read);
+    do begin
+      @(posedge clk_mem);
+      #0.01;
+    end while ((need_write && write_collect.size() == 0) || (need_read && read_requests.size() == 0));
+  endtask
+
+  task automatic test_reset_isp();
+    start_run(BASE_MAIN, 256);
+    read_latency = 100;
+
+    // Spill and refill both active, then rst_isp_n alone
+    egress_mode = EGRESS_HOLD;
+    queue_frame(10, 512, CONTENT_SMOOTH);
+    wait_spilled(2);
+    egress_mode = EGRESS_RANDOM;
+    egress_ready_pct = 60;
+    wait_axi_busy(1'b1, 1'b1);
+    align_to_isp(0.37);
+    note("rst_isp_n alone with a write burst open and reads outstanding");
+    send_queue.delete();
+    queue_frame(6, 256, CONTENT_SMOOTH);
+    egress_mode = EGRESS_HOLD;
+    pulse_resets(1'b1, 1'b0, 1'b0);
+    wait_spilled(lines_spilled + 2);
+    egress_mode = EGRESS_OPEN;
+    wait_drained("traffic after rst_isp_n");
+    check_configuration_in_use("after rst_isp_n");
+
+    // Again with only reads outstanding
+    egress_mode = EGRESS_HOLD;
+    queue_frame(6, 256, CONTENT_SMOOTH);
+    wait_spilled(lines_spilled + 3);
+    egress_mode = EGRESS_OPEN;
+    while (ingress_busy || send_queue.size() > 0) begin
+      @(posedge clk_isp);
+    end
+    wait_axi_busy(1'b0, 1'b1);
+    align_to_isp(0.61);
+    note("rst_isp_n alone during refill");
+    queue_frame(5, 200, CONTENT_SMOOTH);
+    pulse_resets(1'b1, 1'b0, 1'b0);
+    wait_drained("traffic after the second rst_isp_n");
+  endtask
+
+  function automatic bit both_streams_mid_line();
+    if (ingress_line == null || egress_line == null) begin
+      return 1'b0;
+    end
+    return ingress_line.first_in > 0 && egress_beat > 4 && (read_requests.size() > 0 || write_requests.size() > 0);
+  endfunction
+
+  task automatic test_reset_mem();
+    start_run(BASE_MAIN, 256);
+    read_latency = 40;
+    ingress_abandon = 1'b0;
+
+    // Both streams in mid-line, with DRAM traffic
+    egress_mode = EGRESS_HOLD;
+    queue_frame(8, 400, CONTENT_SMOOTH);
+    wait_spilled(2);
+    egress_mode = EGRESS_RANDOM;
+    egress_ready_pct = 70;
+    do begin
+      @(posedge clk_isp);
+    end while (!both_streams_mid_line());
+    #0.29;
+    note("rst_mem_n alone with both streams in mid-line");
+    send_queue.delete();
+    pulse_resets(1'b0, 1'b1, 1'b0);
+
+    // Drop the rest of the cut line, then send a frame that must arrive whole
+    queue_frame(6, 300, CONTENT_SMOOTH);
+    egress_mode = EGRESS_HOLD;
+    wait_spilled(lines_spilled + 2);
+    egress_mode = EGRESS_OPEN;
+    wait_drained("traffic after rst_mem_n");
+    check_configuration_in_use("after rst_mem_n");
+  endtask
+
+  task automatic test_reset_all();
+    read_latency = 30;
+    power_on(1'b1);
+    configure(BASE_MAIN, 256, 1'b0);
+
+    // Sweep a group reset over the cycles around a transfer between the clocks
+    queue_frame(4, 128, CONTENT_SMOOTH);
+    for (int step = 0; step < 8; step++) begin
+      bit during_refill;
+      int offset;
+      int which;
+      longint mark;
+      string kind;
+      string beat_kind;
+      during_refill = step >= 4;
+      offset = step % 4;
+      which = step % 3;
+      egress_mode = EGRESS_HOLD;
+      while (awaiting_engine) begin
+        @(posedge clk_isp);
+      end
+      if (during_refill) begin
+        wait_spilled(lines_spilled + 1);
+        egress_mode = EGRESS_OPEN;
+        wait_axi_busy(1'b0, 1'b1);
+      end
+      mark = during_refill ? read_beats : write_beats;
+      do begin
+        @(posedge clk_mem);
+        #0.01;
+      end while ((during_refill ? read_beats : write_beats) == mark);
+      repeat (offset) @(posedge clk_isp);
+      #0.3;
+      case (which)
+        0: kind = "group";
+        1: kind = "rst_isp_n";
+        default: kind = "rst_mem_n";
+      endcase
+      beat_kind = "write";
+      if (during_refill) begin
+        beat_kind = "read";
+      end
+      note($sformatf("%s reset %0d clk_isp cycles after a %s beat", kind, offset, beat_kind));
+
+      // Offer the next frame from the first cycle after release
+      send_queue.delete();
+      queue_frame(4, 128, CONTENT_SMOOTH);
+      pulse_resets(which != 2, which != 1, 1'b0);
+    end
+
+    // Lines through DRAM after the sweep
+    egress_mode = EGRESS_HOLD;
+    queue_frame(5, 160, CONTENT_SMOOTH);
+    wait_spilled(lines_spilled + 4);
+    egress_mode = EGRESS_OPEN;
+    wait_drained("traffic after the reset sweep");
+    check_configuration_in_use("after the reset sweep");
+  endtask
+
+  // End of run
+
+  task automatic finish_run();
+    if (finished) begin
+      return;
+    end
+    finished = 1'b1;
+    if (errors + memory_faults == 0) begin
+      $display("BENCH PASS");
+    end else if (memory_faults > 0) begin
+      $display("BENCH FAIL: %0d errors and %0d AXI protocol faults, first error: %s", errors, memory_faults, first_error);
+    end else begin
+      $display("BENCH FAIL: %0d errors, first: %s", errors, first_error);
+    end
+    $finish;
+  endtask
+
+  task automatic final_checks();
+    int live;
+    if (!drained()) begin
+      fail($sformatf("run ended with %0d lines to send and %0d waiting to leave", send_queue.size(), expected.size()));
+    end
+    live = 0;
+    foreach (slots[slot]) begin
+      if (slots[slot] != null) begin
+        if (slots[slot].live()) begin
+          live++;
+        end
+      end
+    end
+    if (live > 0 && !dram_suspended) begin
+      fail($sformatf("%0d segments left in DRAM at the end", live));
+    end
+    note($sformatf("%0d lines out, %0d spilled, %0d refilled, %0d beats in, %0d beats out", lines_out, lines_spilled, lines_refilled, beats_in, beats_out));
+  endtask
+
+  initial begin : main
+    int seed;
+    real limit_ns;
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 0.943;
+    end
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    for (int i = 0; i < test_name.len(); i++) begin
+      seed = seed * 31 + int'(test_name[i]);
+    end
+    random_state = {32'h9E37_79B9, 32'(seed)} | 64'h1;
+    memory_seed = 32'(seed) ^ 32'h5EED_0001;
+    expected = new();
+    limit_ns = 400000.0;
+
+    fork
+      run_isp_and_mem_clocks();
+      run_ring_clock();
+      run_ingress();
+      run_egress_ready();
+      run_stall_watch();
+      run_watchdog(limit_ns);
+    join_none
+
+    note($sformatf("clk_isp %0.3f ns, clk_mem %0.3f ns, clk_ring %0.1f ns", period_ns, 2.0 * period_ns, RING_PERIOD));
+    case (test_name)
+      "passthrough": test_passthrough();
+      "workload": test_workload(1'b0);
+      "uneven": test_workload(1'b1);
+      "backpressure": test_backpressure();
+      "escape": test_escape();
+      "short": test_short();
+      "ring_wrap": test_ring_wrap();
+      "axi_error": test_axi_error();
+      "config": test_config();
+      "reset_isp": test_reset_isp();
+      "reset_mem": test_reset_mem();
+      "reset_all": test_reset_all();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    final_checks();
+    finish_run();
+  end
+
+endmodule

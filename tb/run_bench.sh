@@ -1,0 +1,124 @@
+#!/usr/bin/env bash
+# Testbench runs in Verilator
+
+set -u
+
+root=$(cd "$(dirname "$0")/.." && pwd)
+cd "$root"
+
+runs=(
+  "+test=passthrough"
+  "+test=workload"
+  "+test=uneven"
+  "+test=backpressure"
+  "+test=escape"
+  "+test=short"
+  "+test=ring_wrap"
+  "+test=axi_error"
+  "+test=config"
+  "+test=reset_isp"
+  "+test=reset_mem"
+  "+test=reset_all"
+)
+period="+period_ns=0.943"
+build=${BUILD:-build/tb}
+jobs=${JOBS:-2}
+
+# Run only the tests named as arguments, if any
+if [ $# -gt 0 ]; then
+  chosen=()
+  for name in "$@"; do
+    chosen+=("+test=${name#+test=}")
+  done
+  runs=("${chosen[@]}")
+fi
+
+# Take the design files from design.json, the package first; DESIGN may name a netlist instead
+if [ -n "${DESIGN:-}" ]; then
+  read -r -a design <<< "$DESIGN"
+elif [ -f design.json ]; then
+  read -r -a design <<< "$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')"
+else
+  design=(rtl/lsf_pkg.sv)
+  for file in rtl/*.sv; do
+    [ "$file" = rtl/lsf_pkg.sv ] || design+=("$file")
+  done
+fi
+models=(rtl/models/*.sv tb/cells/*.sv)
+bench=(model/lsf_ref_pkg.sv tb/axi_memory.sv tb/line_spill_fifo_tb.sv)
+
+# Warn where design.json lists other bench files than these
+if [ -f design.json ]; then
+  listed=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+  [ "$listed" = "${bench[*]}" ] || echo "note: design.json lists the bench files $listed"
+fi
+
+# Build the bench with the options of the sign-off bench check
+mkdir -p "$build"
+echo "building in $build"
+if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+    -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique \
+    --top-module line_spill_fifo_tb --Mdir "$build/obj" -o bench --build-jobs "$jobs" \
+    -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
+    "${design[@]}" "${models[@]}" "${bench[@]}" > "$build/build.log" 2>&1; then
+  grep -m 5 '%Error' "$build/build.log"
+  echo "build failed, see $build/build.log"
+  echo "0 passed, ${#runs[@]} failed"
+  exit 1
+fi
+
+# Judge one run from its log
+verdict() {
+  local log=$1 code=$2 last
+  last=$(grep -v -e '^FIGURE ' -e '^- ' -e '^\s*$' "$log" | tail -n 1)
+  if [ "$code" -ne 0 ] || grep -q -e 'BENCH FAIL' -e '%Error' -e '%Fatal' "$log" || [ "$last" != "BENCH PASS" ]; then
+    echo FAIL
+  else
+    echo PASS
+  fi
+}
+
+# Run each entry, a few side by side
+start_run() {
+  local args=$1 name log
+  name=$(echo "${args#+}" | sed 's/ +/,/g')
+  log="$build/run.$name.log"
+  # shellcheck disable=SC2086
+  ( timeout 600 "$build/obj/bench" +verilator+seed+1 $args "$period" > "$log" 2>&1; echo $? > "$log.code" ) &
+}
+
+echo "running ${#runs[@]} runs, $jobs at a time"
+index=0
+while [ $index -lt ${#runs[@]} ]; do
+  batch=0
+  while [ $batch -lt "$jobs" ] && [ $index -lt ${#runs[@]} ]; do
+    start_run "${runs[$index]}"
+    index=$((index + 1))
+    batch=$((batch + 1))
+  done
+  wait
+done
+
+# Report each run and the total
+passed=0
+failed=0
+cpu_total=0
+for args in "${runs[@]}"; do
+  name=$(echo "${args#+}" | sed 's/ +/,/g')
+  log="$build/run.$name.log"
+  code=$(cat "$log.code" 2>/dev/null || echo 1)
+  result=$(verdict "$log" "$code")
+  cpu=$(sed -n 's/^- Verilator: cpu \([0-9.]*\) s.*/\1/p' "$log" | tail -n 1)
+  cpu_total=$(awk -v a="$cpu_total" -v b="${cpu:-0}" 'BEGIN { printf "%.2f", a + b }')
+  figures=$(grep '^FIGURE ' "$log" | cut -d' ' -f2- | tr '\n' ' ')
+  printf '%-18s %s  %6s s  %s\n' "$name" "$result" "${cpu:-?}" "$figures"
+  if [ "$result" = PASS ]; then
+    passed=$((passed + 1))
+  else
+    failed=$((failed + 1))
+    grep -m 3 -e 'BENCH ERROR' -e 'BENCH FAIL' -e '%Error' "$log" | sed 's/^/    /'
+  fi
+done
+echo "simulation cpu time ${cpu_total} s (limit 40 s for all runs)"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
