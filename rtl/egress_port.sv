@@ -337,10 +337,22 @@ module egress_port (
     if (output_free) begin
       if (head_ready) begin
         out_data <= entry_data[head_ptr];
+      end else if (direct) begin
+        out_data <= beat_data;
+      end
+    end
+  end
+
+  // reset the side-band flags, which are control outputs of the port
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_last <= 1'b0;
+      out_user <= 1'b0;
+    end else if (output_free) begin
+      if (head_ready) begin
         out_last <= entry_last[head_ptr];
         out_user <= entry_user[head_ptr];
       end else if (direct) begin
-        out_data <= beat_data;
         out_last <= beat_last;
         out_user <= beat_user;
       end
