@@ -101,11 +101,22 @@ BACKEND_KIT := $(KIT_FILES) $(FAST_LIBS) $(RCX_RULES)
 BACKEND_COMMON := $(LAYOUT_COMMON) constraints/shift.sdc
 export RCX_RULES
 
-.PHONY: cts route final
+ECO_DIR := $(BUILD)/eco
+VIEWS_DIR := $(BUILD)/views
+FINAL_FILES := $(addprefix $(FINAL_DIR)/$(DESIGN),.odb .def .v .spef _func.sdc _shift.sdc)
+VIEW_FILES := $(addprefix $(VIEWS_DIR)/$(DESIGN),.lef _slow.lib _fast.lib)
+GDS := $(FINAL_DIR)/$(DESIGN).gds
+CELL_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+PYTHON_EXE ?= python3
+
+.PHONY: cts route eco final views gds signoff routed-picture
 
 cts: $(CTS_DIR)/$(DESIGN).def
 route: $(ROUTE_DIR)/$(DESIGN).def
+eco: $(ECO_DIR)/$(DESIGN).def
 final: $(FINAL_DIR)/$(DESIGN).def
+views: $(VIEW_FILES)
+gds: $(GDS)
 
 # Clock trees and timing repair
 $(CTS_DIR)/inputs.sha: $(PLACE_DIR)/$(DESIGN).odb FORCE
@@ -120,6 +131,44 @@ $(ROUTE_DIR)/inputs.sha: $(CTS_DIR)/$(DESIGN).odb FORCE
 
 $(ROUTE_DIR)/$(DESIGN).odb $(ROUTE_DIR)/$(DESIGN).def $(ROUTE_DIR)/$(DESIGN).spef &: $(ROUTE_DIR)/inputs.sha
 	$(call step,route,$(@D)/route.log,STAGE_DIR=$(@D) STAGE_INPUT=$(CTS_DIR)/$(DESIGN).odb $(LAYOUT) flow/route.tcl)
+
+# Timing ECO on the routed design, where violations remain
+$(ECO_DIR)/inputs.sha: $(ROUTE_DIR)/$(DESIGN).odb FORCE
+	$(call stamp,$(ROUTE_DIR)/$(DESIGN).odb $(BACKEND_COMMON) flow/eco.tcl,$(BACKEND_KIT))
+
+$(ECO_DIR)/$(DESIGN).odb $(ECO_DIR)/$(DESIGN).def &: $(ECO_DIR)/inputs.sha
+	$(call step,eco,$(@D)/eco.log,STAGE_DIR=$(@D) STAGE_INPUT=$(ROUTE_DIR)/$(DESIGN).odb $(LAYOUT) flow/eco.tcl)
+
+# Final layout, netlist, parasitics and constraints of both modes
+$(FINAL_DIR)/inputs.sha: $(ECO_DIR)/$(DESIGN).odb FORCE
+	$(call stamp,$(ECO_DIR)/$(DESIGN).odb $(BACKEND_COMMON) flow/finish.tcl,$(BACKEND_KIT))
+
+$(FINAL_FILES) &: $(FINAL_DIR)/inputs.sha
+	$(call step,finish,$(@D)/finish.log,STAGE_DIR=$(@D) STAGE_INPUT=$(ECO_DIR)/$(DESIGN).odb $(LAYOUT) flow/finish.tcl)
+
+# GDS of the final layout with the kit's cells
+$(GDS): $(FINAL_DIR)/$(DESIGN).def flow/merge_gds.py $(CELL_GDS)
+	$(call step,gds,$(FINAL_DIR)/gds.log,PLATFORM_DIR=$(PLATFORM_DIR) CELL_GDS="$(CELL_GDS)" \
+	  $(PYTHON_EXE) flow/merge_gds.py $< $@)
+
+# Abstract and timing models, one session for each corner
+$(VIEW_FILES) &: $(FINAL_DIR)/$(DESIGN).odb $(FINAL_DIR)/$(DESIGN).spef constraints/func.sdc flow/views.tcl
+	@mkdir -p $(VIEWS_DIR)
+	$(call step,views slow,$(VIEWS_DIR)/slow.log,CORNER=slow STAGE_DIR=$(VIEWS_DIR) STAGE_INPUT=$(FINAL_DIR) $(LAYOUT) flow/views.tcl)
+	$(call step,views fast,$(VIEWS_DIR)/fast.log,CORNER=fast STAGE_DIR=$(VIEWS_DIR) STAGE_INPUT=$(FINAL_DIR) $(LAYOUT) flow/views.tcl)
+
+# Sign-off of the final layout, then the project's own checks on it. Every
+# check runs, and the target fails if any of them failed.
+SIGNOFF_JOBS ?= $(NUM_THREADS)
+SIGNOFF_FLAGS ?=
+signoff: $(GDS) $(VIEW_FILES)
+	@mkdir -p $(CI_DIR)
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory -k check-floorplan scan-shift xprop clock-report \
+	  CHECKED_DEF=$(FINAL_DIR)/$(DESIGN).def SCAN_NETLIST=$(FINAL_DIR)/$(DESIGN).v \
+	  REPORT_DEF=$(FINAL_DIR)/$(DESIGN).def REPORT_SPEF=$(FINAL_DIR)/$(DESIGN).spef || status=1; \
+	exit $$status
 
 # Constraints, macros and supplies of the global placement, in both modes
 $(CI_DIR)/inputs.sha: $(GLOBAL_PLACE_DIR)/$(DESIGN).odb FORCE
@@ -142,6 +191,15 @@ $(EQUIV_DIR)/passed: $(EQUIV_DIR).sha
 $(PICTURE): $(PLACE_DIR)/$(DESIGN).def flow/picture.tcl
 	@mkdir -p $(@D)
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE=$@ openroad -no_init -no_splash -exit flow/picture.tcl
+	@echo "picture: wrote $@"
+
+# Picture of the routed layout
+ROUTED_PICTURE := runs/$(DESIGN).png
+routed-picture: $(ROUTED_PICTURE)
+
+$(ROUTED_PICTURE): $(ROUTE_DIR)/$(DESIGN).def flow/routed_picture.tcl
+	@mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE=$@ openroad -no_init -no_splash -exit flow/routed_picture.tcl
 	@echo "picture: wrote $@"
 
 # Floorplan and scan targets of the placed design
@@ -243,3 +301,9 @@ clock-report-bad:
 	  FLOORPLAN_DEF=$(CASES)/clock_report_bad/$(DESIGN).def $(CLOCK_REPORT),$(CASES)/clock_report_bad/expected.txt,$(REPORT_DIR)/bad.log)
 	$(call expect_failure,clock report missing layout,REPORT_DEF=$(CASES)/missing_input/$(DESIGN).def \
 	  FLOORPLAN_DEF=$(FLOORPLAN_DIR)/$(DESIGN).def $(CLOCK_REPORT),$(CASES)/missing_input/expected.txt,$(REPORT_DIR)/missing.log)
+
+# Protocol models, run outside CI
+.PHONY: model
+model:
+	model/run_models.sh
+	model/run_models.sh faults

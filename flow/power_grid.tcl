@@ -24,8 +24,10 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $power(m6_m7_cut_pitch)
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $power(m8_m9_cut_pitch)
 
-# Macro grids: M5 straps over the macros reach their M4 pins
-lassign $power(m5) width spacing pitch offset
+# Macro grids: M5 straps over the macros reach their M4 pins. They are
+# twice as dense as the core's, because each staging macro is narrower
+# than the core pitch and otherwise hangs on a single strap.
+lassign $power(macro_m5) width spacing pitch offset
 define_pdn_grid -name macros -macro -cells {fakeram_256x128 fakeregfile_128x64} \
   -halo [lrepeat 4 $macros(halo)]
 add_pdn_stripe -grid macros -layer M5 -width $width -spacing $spacing -pitch $pitch -offset $offset

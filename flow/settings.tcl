@@ -46,9 +46,10 @@ set routing(clock_wire_layer) M5
 set power(rail_width) 0.018
 set power(m5) {0.216 0.096 10.8 1.0}
 set power(m6) {0.288 0.096 10.8 2.0}
-set power(m7) {0.544 0.256 21.6 4.0}
-set power(m8) {1.600 0.800 21.6 6.0}
-set power(m9) {1.600 0.800 21.6 8.0}
+set power(m7) {0.544 0.256 10.8 4.0}
+set power(m8) {1.600 1.000 10.8 6.0}
+set power(m9) {1.600 1.000 21.6 8.0}
+set power(macro_m5) {0.216 0.096 5.4 1.0}
 set power(m6_m7_cut_pitch) 0.078
 set power(m8_m9_cut_pitch) 0.114
 
@@ -62,6 +63,9 @@ set scan(flops) SDFH*
 set scan(lockup) DLLx1_ASAP7_75t_L
 set scan(max_chain) 280
 
+# Reset synchronizers stay plain flops, outside the chains
+set scan(plain) {u_resets.u_isp_port.stage* u_resets.u_mem_port.stage* u_ring_reset.stage*}
+
 # Cells: LVT flops and clock buffers, RVT and SLVT logic, no flop without a
 # scan twin, and not the weakest sizes
 set cells(dont_use) {*_ASAP7_75t_L DFF*_ASAP7_75t_R SDF*_ASAP7_75t_R DLL*_ASAP7_75t_R DHL*_ASAP7_75t_R
@@ -71,3 +75,9 @@ set cells(use) {SDFH*_ASAP7_75t_L DFFASRHQNx1_ASAP7_75t_L DLLx1_ASAP7_75t_L TAPC
 # Placement
 set place(density) 0.62
 set place(setup_margin) 0.0
+
+# ECO after routing, in ps. Sign-off reads hold a few ps away from the
+# flow, and the shift ports end routing within a picosecond of 0, so hold
+# gets a margin.
+set eco(setup_margin) 0.0
+set eco(hold_margin) 5.0

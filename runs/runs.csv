@@ -1,0 +1,6 @@
+name,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit
+01_routed,route,35.3,0,8.3,0,19,12464,875ab87
+02_strap_spacing,route,34.0,0,8.6,0,0,12467,875ab87
+03_eco,eco,40.6,0,10.1,0,0,12497,875ab87
+04_signoff,signoff,45.8,0,8.1,0,0,12499,875ab87
+05_grid_density,signoff,49.5,0,9.9,0,0,12552,875ab87
