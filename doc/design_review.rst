@@ -101,8 +101,8 @@ architecture is reviewed the same way and adds its rows here.
    * - S3
      - serious
      - An asynchronous reset assertion gating a port would change it between edges while the neighbour on that port keeps running.
-     - Assertion is synchronized wherever the neighbour keeps running. A raw port gates an output only where the neighbour is reset too.
-     - run reset_mem
+     - Every reset synchronizer asserts and releases on its clock edge, so no reset reaches running logic between edges. A raw port gates an output only where the neighbour is reset too.
+     - run reset_mem; unit test test_reset_group; sign-off crossings
    * - S4
      - serious
      - A spill between the writes of BASE_LO and BASE_HI uses a base made of one old and one new half.

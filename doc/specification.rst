@@ -295,13 +295,23 @@ table sums to 54,000 with four, so 4 is expected. If four codecs exceed the
 estimate, the estimate is corrected, not the function.
 
 ``SCAN_CHAINS`` is set after the first synthesis so that no chain holds more than
-280 flops, 20 under the limit of 300. About 12,000 ``clk_isp`` and ``clk_mem``
-flops give 43 chains, the ``clk_ring`` flops take chains of their own, and the
-package carries 48 until the flops are counted.
+280 flops, 20 under the limit of 300.
 
-The first synthesis has not been run yet. When it has, its flop count and cell
-count and the values then chosen for ``CODECS`` and ``SCAN_CHAINS`` are entered
-in this section.
+The first synthesis of the whole block (``make synth`` on the RTL of the first
+full integration) gave 72,838 cells and 17,144 registers, of which 16,884
+become scan flops. Four codecs therefore already exceed the 50,000-cell
+estimate, and five or six would move further from it, so ``CODECS`` stays at 4,
+the floor for throughput. The estimate above is corrected by this figure, not
+the function. The flops are counted again at each synthesis (18,182 registers
+and 74,894 cells after the refill credit change). At 280 flops a chain, 16,884
+scan flops need 61 chains, and ``SCAN_CHAINS`` is 64 so that the chains stay
+near 270 flops when the count grows. The layout's stitch then gave 64 chains
+with the longest at 273 flops, two of them holding the ``clk_ring`` flops alone.
+
+Most of the growth over the table lies in storage registers. The kit has no
+enable flop, so every held register bit costs a multiplexer, and the decoders'
+three word slots per context, the egress queue and the staging FIFOs are held
+registers.
 
 Clocks and modes
 ================
@@ -333,10 +343,15 @@ Resets
 What each reset does
 --------------------
 
-Each domain has its own active-low reset port. The port is asserted
-asynchronously and released through a two-flop reset synchronizer. Every other
+Each domain has its own active-low reset port. The port is sampled by a
+two-flop reset synchronizer on its own clock, so the reset is asserted and
+released on a clock edge of its domain, two edges after the port. Every other
 flop uses a synchronous reset, because no ASAP7 scan flop has an asynchronous
-one, and only control state, valid bits, counters and pointers are reset.
+one, and only control state, valid bits, counters and pointers are reset. An
+asynchronous assertion would reach those flops' D inputs untimed while the
+neighbours on the ports keep running, so no reset is asserted asynchronously
+inside the block. Where a port must fall at once, the valid or ready output is
+gated by its raw reset port where it leaves the block (see Ports).
 
 The isp and mem domains both hold the staging pointers, the index and the line
 order, so they form one reset group. Either port resets the logic of both

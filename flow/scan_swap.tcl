@@ -2,7 +2,7 @@
 
 # Replace each plain flop by its scan twin under the same name, with the
 # scan enable wired and the scan input left for the stitch. Flops with an
-# asynchronous reset have no twin, so the reset synchronizers stay plain.
+# asynchronous reset have no twin, and the reset synchronizers stay plain.
 set db [ord::get_db]
 set block [ord::get_db_block]
 array set twin $scan(twins)
@@ -14,6 +14,15 @@ foreach inst [$block getInsts] {
     continue
   }
   set name [$inst getName]
+  set plain 0
+  foreach pattern $scan(plain) {
+    if {[string match $pattern $name]} {
+      set plain 1
+    }
+  }
+  if {$plain} {
+    continue
+  }
   set connections {}
   foreach pin {D CLK QN} {
     lappend connections $pin [[$inst findITerm $pin] getNet]

@@ -6,7 +6,7 @@ package lsf_pkg;
   localparam int CODECS = 4;
 
   // scan chains, no more than 280 flops each
-  localparam int SCAN_CHAINS = 64;
+  localparam int SCAN_CHAINS = 72;
 
   // data widths
   localparam int PIX_W = 16;

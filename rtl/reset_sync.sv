@@ -1,4 +1,4 @@
-// Reset synchronizer, asynchronous assertion
+// Reset synchronizer
 
 module reset_sync (
   input  logic clk,
@@ -10,14 +10,13 @@ module reset_sync (
   logic stage1;
   logic stage2;
 
-  always_ff @(posedge clk or negedge arst_n) begin
-    if (!arst_n) begin
-      stage1 <= 1'b0;
-      stage2 <= 1'b0;
-    end else begin
-      stage1 <= 1'b1;
-      stage2 <= stage1;
-    end
+  // Assert and release on a clock edge. Every flop behind this takes its
+  // reset synchronously, and an asynchronous assertion would reach their
+  // D inputs untimed while neighbours keep running. Ports that must fall
+  // at once are gated by the raw reset where they leave the block.
+  always_ff @(posedge clk) begin
+    stage1 <= arst_n;
+    stage2 <= stage1;
   end
 
   // follow the port directly in test mode

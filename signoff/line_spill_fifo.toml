@@ -34,3 +34,42 @@ reason = "scan flops, chains and lockup latches are added after the floorplan an
 
 [power]
 workload = "test=workload"
+
+# Request and acknowledge toggles between clk_ring and clk_isp, and the ring
+# reset seen by the engine, each through a two-flop sync_bit
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config.cmd_req", "u_config.cmd_ack", "u_config.snap_req", "u_config.snap_ack", "u_ring_reset.stage2"]
+reason = "toggles and a level, each into a two-flop synchronizer of its receiving clock"
+
+# Commands and snapshots held stable while their request toggle crosses
+[[crossing]]
+scheme = "qualified"
+from = ["u_config.cmd_*", "u_config.snap_*"]
+reason = "held data, sampled only after the synchronized request toggle has arrived"
+
+# Reset ports in functional mode, each into its own domain's synchronizer
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_isp_n", "rst_mem_n", "rst_ring_n"]
+modes = ["func"]
+reason = "asynchronous reset ports, asserted and released through two-flop synchronizers; every other flop resets synchronously"
+
+# Scan shift: test_mode makes every synchronized reset follow its port
+[[crossing]]
+scheme = "other"
+from = ["rst_isp_n", "rst_mem_n", "rst_ring_n"]
+modes = ["shift"]
+reason = "in test mode the reset synchronizers are bypassed, and the resets are held inactive while the chains shift on one clock"
+
+# Lockup latches of the scan chains
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "a lockup latch on the launching tree at each change of clock tree in a chain, transparent while that clock is low"
+
+# Response bits the manager does not need
+[[allow]]
+what = "unread_input"
+names = ["m_axi_bresp[0]", "m_axi_rresp[0]", "m_axi_rlast"]
+reason = "an error is any response with bit 1 set (SLVERR or DECERR), so bit 0 is not needed; read beats are counted from ARLEN, so RLAST is not needed"

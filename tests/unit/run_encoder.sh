@@ -3,7 +3,7 @@
 set -u
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
-build=${BUILD_DIR:-/var/cache/lsf_build/unit}/segment_encoder
+build=${BUILD_DIR:-$root/build/unit}/segment_encoder
 seed=${SEED:-1}
 
 sources=(

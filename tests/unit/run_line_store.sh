@@ -4,7 +4,7 @@
 set -u -o pipefail
 
 root="$(cd "$(dirname "$0")/../.." && pwd)"
-build="${BUILD_DIR:-/var/cache/lsf_build/isp}/line_store_tb"
+build="${BUILD_DIR:-$root/build/unit}/line_store_tb"
 seed="${SEED:-1}"
 rtl="$root/rtl"
 
