@@ -226,10 +226,22 @@ early: $(GLOBAL_PLACE_DIR)/$(DESIGN).def
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_THREADS) --early $<
 
 # Sign-off's lock, design and bench groups
+BENCH_CHECKS ?= lock,design,bench,mutants
 bench-signoff:
-	signoff run $(SIGNOFF_CONFIG) -j $(NUM_THREADS) --only lock,design,bench
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_THREADS) --only $(BENCH_CHECKS) --out $(BUILD)/signoff/bench
 
-ci: bench-signoff ci-flow equiv check-floorplan check-floorplan-bad early
+# Unit testbenches
+UNIT_TESTS := $(wildcard tests/unit/run_*.sh)
+.PHONY: unit
+unit:
+	@mkdir -p $(BUILD)/unit
+	@status=0; for test in $(UNIT_TESTS); do \
+	  echo "unit: $$test"; \
+	  BUILD_DIR=$(BUILD)/unit LSF_BUILD=$(BUILD)/unit bash $$test > $(BUILD)/unit_$$(basename $$test .sh).log 2>&1 \
+	    && echo "unit: $$test passed" || { tail -20 $(BUILD)/unit_$$(basename $$test .sh).log; echo "unit: $$test FAILED"; status=1; }; \
+	done; exit $$status
+
+ci: unit bench-signoff ci-flow equiv check-floorplan check-floorplan-bad scan-shift scan-shift-bad xprop xprop-bad early
 
 # Scan shift, four-state and clock checks
 SIMULATE := tools/simulate.sh
