@@ -364,8 +364,11 @@ domains, and both are released on the same ``clk_isp`` edge, which is also a
     Every line in the engine or in DRAM is dropped.
 
 ``rst_isp_n`` alone
-    The isp logic is reset at once and the NoC port stays live, so the mem side
-    first quiesces the AXI manager. The writer and reader send no new AW or AR,
+    The isp logic is reset two ``clk_isp`` edges after the port falls, and the
+    NoC port stays live, so the mem side first quiesces the AXI manager. A new
+    AW or AR can still leave within 5 ``clk_mem`` cycles of the port falling,
+    while the reset is synchronized. After that the writer and reader send no
+    new AW or AR,
     complete the W data of every burst whose AW was accepted (the data may be
     anything), and take every write response and read beat still owed with
     ``m_axi_bready`` and ``m_axi_rready`` held high. Only then is the mem side

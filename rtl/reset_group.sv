@@ -36,22 +36,13 @@ module reset_group (
     .rst_n(mem_port_n)
   );
 
-  // Resample both synchronized resets in clk_isp. Their assertion is
-  // asynchronous, and the group control must see it only on a clk_isp edge.
+  // The synchronized resets change only on their clock edges, so the
+  // group control reads them directly. clk_mem is timed against clk_isp.
   logic isp_seen_n;
   logic mem_seen_n;
 
-  sync_bit u_isp_seen (
-    .clk(clk_isp),
-    .d(isp_port_n),
-    .q(isp_seen_n)
-  );
-
-  sync_bit u_mem_seen (
-    .clk(clk_isp),
-    .d(mem_port_n),
-    .q(mem_seen_n)
-  );
+  assign isp_seen_n = isp_port_n;
+  assign mem_seen_n = mem_port_n;
 
   // track the clk_mem phase
   logic mem_toggle;

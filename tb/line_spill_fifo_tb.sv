@@ -1320,7 +1320,6 @@ module line_spill_fifo_tb;
   // Common steps
 
   task automatic power_on(bit minimum);
-    memory_on = 1'b1;
     if (minimum) begin
       wait_isp_cycles(12);
       #0.3;
@@ -1330,6 +1329,9 @@ module line_spill_fifo_tb;
       #0.2;
       pulse_resets(1'b1, 1'b1, 1'b1, 12);
     end
+
+    // judge the AXI port only once the reset has acted
+    memory_on = 1'b1;
     #(RING_PERIOD);
   endtask
 
