@@ -91,8 +91,8 @@ architecture is reviewed the same way and adds its rows here.
    * - S1
      - serious
      - Refill misses the line rate when compression varies along the line. With segments 0 to 3 at 40 words, the rest at 20, and a 100-cycle read latency, a 16-word region covers only 77 cycles.
-     - None for now. The 16-word regions are kept and the miss is listed as open.
-     - run uneven
+     - The 128 refill words are shared as 32 blocks with a cap per context that follows its segment size. This took the case from 1,117 to 1,085 cycles a line. The miss stays open with that figure.
+     - run uneven, sign-off goal bench_uneven_line_cycles
    * - S2
      - serious
      - After a reset in mid-line, the rest of one line and the start of the next are joined into one line.

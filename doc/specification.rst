@@ -40,7 +40,7 @@ unit                clock        function
 ``axi_writer``      mem          write bursts, write responses, index entry on completion
 ``spill_index``     mem          256x128 macro holding a ring of 256 line entries
 ``axi_reader``      mem          index read, read bursts on credit, read data to the refill regions
-``refill_stage``    mem to isp   two 128x64 two-clock macros, one 16-word region per decoder context
+``refill_stage``    mem to isp   two 128x64 two-clock macros, 32 blocks of 4 words shared by the decoder contexts
 ``segment_decoder`` isp          two segment contexts alternating, two-cycle bit-pointer loop
 ``egress_port``     isp          set reads, bypass, words to beats, TLAST and TUSER
 ``ring_node``       ring         register ring protocol and registers
@@ -198,14 +198,47 @@ the writer on ``clk_mem``. The writer streams each region to DRAM as words
 arrive, in bursts of up to 16 beats that never leave the segment's slot. The
 last burst of a segment carries the rest.
 
-``refill_stage`` is 128 words. Region c = 2d + x (words 16c to 16c+15) is a ring
-for context *x* of decoder *d*. Segment *s* of a refilled line goes to decoder s
-mod ``CODECS``, and the j-th job of a decoder counted from reset uses context j
-mod 2. The reader makes the same count. It sends a 4-beat read burst for a
-context when the context's credit, 16 minus the words present minus the words
-in flight, is at least 4. The last burst of a segment carries size mod 4 beats
-when that is not zero. Sending only on credit keeps ``m_axi_rready`` high, so
-one full region never holds up the read channel for the others.
+``refill_stage`` is 128 words, held as 32 blocks of 4 words that the eight
+decoder contexts share. Context c = 2d + x is context *x* of decoder *d*.
+Segment *s* of a refilled line goes to decoder s mod ``CODECS``, and the j-th
+job of a decoder counted from reset uses context j mod 2. The reader makes the
+same count. The words of each context form one stream, and word *w* of the
+stream lies in word w mod 4 of the context's block number w / 4, counted in
+the order the blocks were claimed. Each context keeps up to eight blocks in a
+queue in that order.
+
+The reader claims the lowest free block when a read burst reaches into a block
+that the context does not yet hold. A burst that stays inside a partly filled
+block needs no claim. Read bursts carry 4 beats, and the last burst of a
+segment carries size mod 4 beats when that is not zero. A block returns to the
+free list when the decoder requests its fourth word. ``ref_words_avail`` gives
+the decoder the words present and not yet requested, up to 31.
+
+A context may claim while it holds fewer blocks than its cap. The cap follows
+the size of the segment being fetched, so that the words in flight cover the
+read latency at size / 256 words per ``clk_mem`` cycle:
+
+============== ===== ======= ======= ======= ======= ======= =======
+segment words  1-10  11-20   21-30   31-40   41-50   51-60   61-62
+cap (blocks)   2     3       4       5       6       7       8
+============== ===== ======= ======= ======= ======= ======= =======
+
+While blocks of an earlier, larger segment are still held, the larger cap
+applies. Two blocks are reserved for every context: a context that holds two or
+more blocks may claim only while the blocks held, counting each context as at
+least two, total fewer than 32. Contexts with credit are served round robin,
+one read burst at most every two ``clk_mem`` cycles.
+
+Order is kept within each context, because its bursts leave in stream order on
+one AXI ID, the read data returns in that order, and the decoder reads the
+stream in the same sequence. No context is starved. A context that holds fewer
+than two blocks can always claim one, because the reserve keeps a block free
+for it, and it is served within eight grants. Every burst returns within the
+read latency because ``m_axi_rready`` stays high. A context whose decoder has
+its job consumes the blocks it holds, since all of them belong to that job, so
+its count falls below two within bounded time and its next block follows.
+Sending only on credit keeps ``m_axi_rready`` high, so one context never holds
+up the read channel for the others.
 
 Throughput and latency
 ======================
@@ -245,11 +278,11 @@ Read-latency coverage
 A decoder context decodes one pixel per ``clk_mem`` cycle, because each decoder
 alternates its two contexts over a two-cycle bit-pointer loop. A segment then
 lasts 256 ``clk_mem`` cycles. At 80% compression a segment is about 25.6 words,
-so a context uses 25.6 / 256 = 0.1 words per ``clk_mem`` cycle. With 4-beat
-bursts on credit, a context keeps up to 16 - 4 = 12 words in flight, which
-covers a read latency of
+so a context uses 25.6 / 256 = 0.1 words per ``clk_mem`` cycle. A segment of 26 words gets a cap of 4 blocks, so with
+4-beat bursts on credit a context keeps up to 16 - 4 = 12 words in flight,
+which covers a read latency of
 
-    (REFILL_REGION_WORDS - READ_BURST) / 0.1 = (16 - 4) / 0.1 = 120 clk_mem cycles
+    (4 * 4 - READ_BURST) / 0.1 = (16 - 4) / 0.1 = 120 clk_mem cycles
 
 for ``CODECS`` = 4. The sustained workload is checked at a read latency of 100
 ``clk_mem`` cycles. With more codecs each context needs only 4 / ``CODECS`` of
@@ -258,9 +291,12 @@ cycles.
 
 Coverage falls where compression varies along a line, because the rate of a
 context follows the size of its current segment. A 40-word segment uses 40 /
-256 = 0.156 words per cycle, and a 16-word region then covers only 12 / 0.156
-= 77 cycles. The regions stay at 16 words, and this shortfall is an open finding
-(*Line-spill FIFO design review*, S1).
+256 = 0.156 words per cycle, and a fixed 16-word region would cover only 12 /
+0.156 = 77 cycles. The shared blocks give such a context a cap of 5 blocks.
+Where segments 0 to 3 of every line take 40 words and the other twelve take 20
+(78% of raw), the contexts together need about 126 of the 128 words, so the
+sharing has almost no room left. The bench run ``uneven`` measures this case,
+and it does not yet reach the line rate (*Line-spill FIFO design review*, S1).
 
 Pass-through latency
 --------------------

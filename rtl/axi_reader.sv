@@ -22,8 +22,10 @@ module axi_reader
   output logic [7:0] desc_push_line,
   input  logic desc_full,
 
-  // refill regions
-  input  logic [2*CODECS-1:0][4:0] words_freed,
+  // refill blocks
+  input  logic [2*CODECS-1:0][3:0] blocks_held,
+  output logic claim,
+  output logic [2:0] claim_context,
   output logic fill_valid,
   output logic [2:0] fill_context,
   output logic [127:0] fill_data,
@@ -52,6 +54,7 @@ module axi_reader
   localparam int CONTEXTS = 2 * CODECS;
   localparam int LINES = 4;
   localparam int BURST_DEPTH = 32;
+  localparam int BLOCKS = 32;
 
   logic [15:0] region_size;
 
@@ -83,15 +86,31 @@ module axi_reader
   logic dispatch_go;
   logic dispatch_job;
 
+  // queued context jobs, one behind each active job
+  logic [CONTEXTS-1:0] queued_valid;
+  logic [CONTEXTS-1:0][1:0] queued_entry;
+  logic [CONTEXTS-1:0][15:0] queued_slot;
+  logic [CONTEXTS-1:0][5:0] queued_words;
+  logic [CONTEXTS-1:0] promote;
+
   // context jobs
   logic [CONTEXTS-1:0] job_active;
   logic [CONTEXTS-1:0][1:0] job_entry;
   logic [CONTEXTS-1:0][29:0] job_kb;
   logic [CONTEXTS-1:0][5:0] job_offset;
   logic [CONTEXTS-1:0][5:0] job_left;
-  logic [CONTEXTS-1:0][4:0] request_pointer;
   logic [CONTEXTS-1:0][2:0] burst_words;
   logic [CONTEXTS-1:0] request;
+
+  // block credit
+  logic [CONTEXTS-1:0][1:0] stream_offset;
+  logic [CONTEXTS-1:0] new_block;
+  logic [CONTEXTS-1:0][3:0] job_cap;
+  logic [CONTEXTS-1:0][3:0] carry_cap;
+  logic [CONTEXTS-1:0][4:0] job_blocks;
+  logic [CONTEXTS-1:0][3:0] cap;
+  logic [CONTEXTS-1:0] credit;
+  logic blocks_spare;
 
   // AR selection
   logic [CONTEXTS-1:0] pick;
@@ -129,7 +148,7 @@ module axi_reader
   assign dispatch_decoder = dispatch_segment[1:0];
   assign dispatch_context = {dispatch_decoder, decoder_context[dispatch_decoder]};
   assign dispatch_words = dispatch_size[dispatch_segment];
-  assign dispatch_go = dispatch_active && !job_active[dispatch_context];
+  assign dispatch_go = dispatch_active && !queued_valid[dispatch_context];
   assign dispatch_job = dispatch_go && (dispatch_words != 6'd0);
   assign dispatch_slot_next = (dispatch_slot + 16'd1 == region_size) ? 16'd0 : dispatch_slot + 16'd1;
 
@@ -162,13 +181,73 @@ module axi_reader
     end
   end
 
-  // size each context's next burst and check its room
+  // Reserve two blocks for every context and share the rest. A context
+  // holding one block or none may then always claim, so a decoder working on
+  // its job is never locked out by blocks fetched ahead for later lines. Two
+  // are needed because a burst can fill the end of one block and start the
+  // next.
+  always_comb begin
+    logic [6:0] reserved;
+    reserved = 7'd0;
+    for (int c = 0; c < CONTEXTS; c++) begin
+      reserved = reserved + ((blocks_held[c] < 4'd2) ? 7'd2 : 7'(blocks_held[c]));
+    end
+    blocks_spare = reserved < 7'(BLOCKS);
+  end
+
+  // Keep the larger cap of an earlier job while its blocks are still held, so
+  // that a long segment followed by a short one is not cut short at its end.
+  always_comb begin
+    for (int c = 0; c < CONTEXTS; c++) begin
+      cap[c] = job_cap[c];
+      if (5'(blocks_held[c]) > job_blocks[c] && carry_cap[c] > job_cap[c]) begin
+        cap[c] = carry_cap[c];
+      end
+    end
+  end
+
+  // Register the credit of each context. It lags a claim by a cycle, which is
+  // safe because the AR register keeps claims at least two cycles apart, and
+  // a late release only delays a claim.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      credit <= '0;
+    end else begin
+      for (int c = 0; c < CONTEXTS; c++) begin
+        credit[c] <= (blocks_held[c] < cap[c]) && (blocks_held[c] < 4'd2 || blocks_spare);
+      end
+    end
+  end
+
+  // Size each burst and see whether it reaches into a new block. A burst that
+  // stays inside a partly filled block goes without credit, since its room is
+  // already held.
   always_comb begin
     for (int c = 0; c < CONTEXTS; c++) begin
       burst_words[c] = (job_left[c] > 6'd4) ? 3'd4 : job_left[c][2:0];
-      request[c] = job_active[c] && ((request_pointer[c] - words_freed[c]) + 5'(burst_words[c]) <= 5'd16);
+      new_block[c] = (stream_offset[c] == 2'd0) || (3'(stream_offset[c]) + burst_words[c] > 3'd4);
+      request[c] = job_active[c] && (!new_block[c] || credit[c]);
     end
   end
+
+  // Allow a context enough blocks to cover the read latency at its segment's
+  // rate of size / 256 words per cycle, plus the block being decoded.
+  function automatic logic [3:0] block_cap(logic [5:0] words);
+    if (words > 6'd60) begin
+      return 4'd8;
+    end else if (words > 6'd50) begin
+      return 4'd7;
+    end else if (words > 6'd40) begin
+      return 4'd6;
+    end else if (words > 6'd30) begin
+      return 4'd5;
+    end else if (words > 6'd20) begin
+      return 4'd4;
+    end else if (words > 6'd10) begin
+      return 4'd3;
+    end
+    return 4'd2;
+  endfunction
 
   // keep only the lowest set bit
   function automatic logic [CONTEXTS-1:0] lowest(logic [CONTEXTS-1:0] bits);
@@ -191,22 +270,43 @@ module axi_reader
   assign ar_go = (|pick) && !ar_pending && !burst_full && !quiesce;
   assign pick_ends_job = job_left[pick_index] == 6'(burst_words[pick_index]);
 
+  // queue each dispatched job behind its context's active job
+  assign promote = queued_valid & ~job_active;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      queued_valid <= '0;
+    end else begin
+      for (int c = 0; c < CONTEXTS; c++) begin
+        if (dispatch_job && dispatch_context == 3'(c)) begin
+          queued_valid[c] <= 1'b1;
+        end else if (promote[c]) begin
+          queued_valid[c] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (dispatch_job) begin
+      queued_entry[dispatch_context] <= dispatch_entry;
+      queued_slot[dispatch_context] <= dispatch_slot;
+      queued_words[dispatch_context] <= dispatch_words;
+    end
+  end
+
   // run the context jobs
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       job_active <= '0;
-      request_pointer <= '0;
       pick_mask <= '0;
     end else begin
       if (ar_go) begin
         pick_mask <= ~(pick | (pick - CONTEXTS'(1)));
-        request_pointer[pick_index] <= request_pointer[pick_index] + 5'(burst_words[pick_index]);
-        if (pick_ends_job) begin
-          job_active[pick_index] <= 1'b0;
-        end
       end
-      if (dispatch_job) begin
-        job_active[dispatch_context] <= 1'b1;
+      job_active <= job_active | promote;
+      if (ar_go && pick_ends_job) begin
+        job_active[pick_index] <= 1'b0;
       end
     end
   end
@@ -215,12 +315,18 @@ module axi_reader
     if (ar_go) begin
       job_offset[pick_index] <= job_offset[pick_index] + 6'(burst_words[pick_index]);
       job_left[pick_index] <= job_left[pick_index] - 6'(burst_words[pick_index]);
+      job_blocks[pick_index] <= job_blocks[pick_index] + 5'(new_block[pick_index]);
     end
-    if (dispatch_job) begin
-      job_entry[dispatch_context] <= dispatch_entry;
-      job_kb[dispatch_context] <= cfg_base + 30'(dispatch_slot);
-      job_offset[dispatch_context] <= 6'd0;
-      job_left[dispatch_context] <= dispatch_words;
+    for (int c = 0; c < CONTEXTS; c++) begin
+      if (promote[c]) begin
+        job_entry[c] <= queued_entry[c];
+        job_cap[c] <= block_cap(queued_words[c]);
+        carry_cap[c] <= cap[c];
+        job_blocks[c] <= 5'd0;
+        job_kb[c] <= cfg_base + 30'(queued_slot[c]);
+        job_offset[c] <= 6'd0;
+        job_left[c] <= queued_words[c];
+      end
     end
   end
 
@@ -243,6 +349,18 @@ module axi_reader
   end
 
   assign arvalid = ar_pending;
+
+  // claim a block with each burst that reaches into one
+  assign claim = ar_go && new_block[pick_index];
+  assign claim_context = pick_index;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stream_offset <= '0;
+    end else if (ar_go) begin
+      stream_offset[pick_index] <= stream_offset[pick_index] + 2'(burst_words[pick_index]);
+    end
+  end
 
   // record each burst's context, length and line
   assign burst_full = (burst_tail - burst_head) == 6'(BURST_DEPTH);

@@ -109,7 +109,9 @@ module dram_path
   line_entry_t desc_push_entry;
   logic [7:0] desc_push_line;
   logic desc_full;
-  logic [2*CODECS-1:0][4:0] words_freed;
+  logic [2*CODECS-1:0][3:0] blocks_held;
+  logic claim;
+  logic [2:0] claim_context;
   logic fill_valid;
   logic [2:0] fill_context;
   logic [127:0] fill_data;
@@ -228,7 +230,9 @@ module dram_path
     .desc_push_entry(desc_push_entry),
     .desc_push_line(desc_push_line),
     .desc_full(desc_full),
-    .words_freed(words_freed),
+    .blocks_held(blocks_held),
+    .claim(claim),
+    .claim_context(claim_context),
     .fill_valid(fill_valid),
     .fill_context(fill_context),
     .fill_data(fill_data),
@@ -262,10 +266,12 @@ module dram_path
     .desc_ready(desc_ready),
     .desc_entry(desc_entry),
     .desc_line(desc_line),
+    .claim(claim),
+    .claim_context(claim_context),
+    .blocks_held(blocks_held),
     .fill_valid(fill_valid),
     .fill_context(fill_context),
     .fill_data(fill_data),
-    .words_freed(words_freed),
     .desc_push(desc_push),
     .desc_push_entry(desc_push_entry),
     .desc_push_line(desc_push_line),

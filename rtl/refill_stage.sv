@@ -21,11 +21,15 @@ module refill_stage
   output line_entry_t desc_entry,
   output logic [7:0] desc_line,
 
+  // block claims (clk_mem)
+  input  logic claim,
+  input  logic [2:0] claim_context,
+  output logic [2*CODECS-1:0][3:0] blocks_held,
+
   // read data (clk_mem)
   input  logic fill_valid,
   input  logic [2:0] fill_context,
   input  logic [127:0] fill_data,
-  output logic [2*CODECS-1:0][4:0] words_freed,
 
   // descriptor push (clk_mem)
   input  logic desc_push,
@@ -36,10 +40,28 @@ module refill_stage
 
   localparam int CONTEXTS = 2 * CODECS;
   localparam int DESC_DEPTH = 4;
+  localparam int STAGE_WORDS = 128;
+  localparam int BLOCKS = STAGE_WORDS / READ_BURST;
 
-  // region pointers
-  logic [CONTEXTS-1:0][4:0] fill_pointer;
-  logic [CONTEXTS-1:0][4:0] read_pointer;
+  // block states
+  logic [BLOCKS-1:0] claim_toggle;
+  logic [BLOCKS-1:0] release_toggle;
+  logic [BLOCKS-1:0] release_seen;
+  logic [BLOCKS-1:0] free_mask;
+  logic [4:0] free_block;
+
+  // Each context's words form one stream, four words a block, and the
+  // context's blocks are queued in stream order. Word w of the stream lies in
+  // word w mod 4 of queue entry (w / 4) mod 8.
+  logic [CONTEXTS-1:0][7:0][4:0] queue_block;
+  logic [CONTEXTS-1:0][4:0] claim_count;
+
+  // stream positions
+  logic [CONTEXTS-1:0][6:0] fill_count;
+  logic [CONTEXTS-1:0][6:0] request_count;
+  logic [4:0] fill_block;
+  logic [CONTEXTS-1:0][4:0] head_block;
+  logic [CONTEXTS-1:0][BLOCKS-1:0] head_release;
 
   // read arbitration
   logic [CONTEXTS-1:0] read_take;
@@ -50,38 +72,76 @@ module refill_stage
   logic [2:0] ready_index;
   logic [127:0] macro_data;
 
-  // write read data into the context ring
+  // A block is free while its claim and release toggles agree. The release
+  // toggles are sampled once into clk_mem, on the same edge as the request
+  // counts, so that the free blocks and the held counts agree.
+  assign free_mask = ~(claim_toggle ^ release_seen);
+
+  // pick the lowest free block
+  always_comb begin
+    free_block = 5'd0;
+    for (int b = BLOCKS - 1; b >= 0; b--) begin
+      if (free_mask[b]) begin
+        free_block = 5'(b);
+      end
+    end
+  end
+
+  // claim a block and count the blocks each context holds
   always_ff @(posedge clk_mem) begin
     if (!rst_mem_n) begin
-      fill_pointer <= '0;
-      words_freed <= '0;
+      claim_toggle <= '0;
+      release_seen <= '0;
+      claim_count <= '0;
+      blocks_held <= '0;
     end else begin
-      if (fill_valid) begin
-        fill_pointer[fill_context] <= fill_pointer[fill_context] + 5'd1;
+      release_seen <= release_toggle;
+      if (claim) begin
+        claim_toggle[free_block] <= !claim_toggle[free_block];
+        claim_count[claim_context] <= claim_count[claim_context] + 5'd1;
       end
-      words_freed <= read_pointer;
+      for (int c = 0; c < CONTEXTS; c++) begin
+        blocks_held[c] <= 4'(claim_count[c] + 5'(claim && claim_context == 3'(c)) - request_count[c][6:2]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk_mem) begin
+    if (claim) begin
+      queue_block[claim_context][claim_count[claim_context][2:0]] <= free_block;
+    end
+  end
+
+  // write each beat at its context's stream position
+  assign fill_block = queue_block[fill_context][fill_count[fill_context][4:2]];
+
+  always_ff @(posedge clk_mem) begin
+    if (!rst_mem_n) begin
+      fill_count <= '0;
+    end else if (fill_valid) begin
+      fill_count[fill_context] <= fill_count[fill_context] + 7'd1;
     end
   end
 
   sram_128x64_2clk u_low (
     .wclk(clk_mem),
     .we(fill_valid),
-    .waddr({fill_context, fill_pointer[fill_context][3:0]}),
+    .waddr({fill_block, fill_count[fill_context][1:0]}),
     .wdata(fill_data[63:0]),
     .rclk(clk_isp),
     .re(|read_take),
-    .raddr({ready_index, read_pointer[ready_index][3:0]}),
+    .raddr({head_block[ready_index], request_count[ready_index][1:0]}),
     .rdata(macro_data[63:0])
   );
 
   sram_128x64_2clk u_high (
     .wclk(clk_mem),
     .we(fill_valid),
-    .waddr({fill_context, fill_pointer[fill_context][3:0]}),
+    .waddr({fill_block, fill_count[fill_context][1:0]}),
     .wdata(fill_data[127:64]),
     .rclk(clk_isp),
     .re(|read_take),
-    .raddr({ready_index, read_pointer[ready_index][3:0]}),
+    .raddr({head_block[ready_index], request_count[ready_index][1:0]}),
     .rdata(macro_data[127:64])
   );
 
@@ -93,6 +153,23 @@ module refill_stage
       if (ref_rd_ready[c]) begin
         ready_index = 3'(c);
       end
+    end
+  end
+
+  // Register each context's head block from its request count. The copy is a
+  // cycle behind a new head, which is safe because a context is never granted
+  // two cycles running.
+  always_ff @(posedge clk_isp) begin
+    for (int c = 0; c < CONTEXTS; c++) begin
+      head_block[c] <= queue_block[c][request_count[c][4:2]];
+    end
+  end
+
+  // release the head block with its last word
+  always_comb begin
+    for (int c = 0; c < CONTEXTS; c++) begin
+      head_release[c] = '0;
+      head_release[c][head_block[c]] = read_take[c] && (request_count[c][1:0] == 2'd3);
     end
   end
 
@@ -113,10 +190,23 @@ module refill_stage
     grant_next = (above != '0) ? lowest(above) : lowest(candidate);
   end
 
-  // count words present from the fill pointer less the reads
   always_ff @(posedge clk_isp) begin
     if (!rst_isp_n) begin
-      read_pointer <= '0;
+      release_toggle <= '0;
+    end else begin
+      logic [BLOCKS-1:0] released;
+      released = '0;
+      for (int c = 0; c < CONTEXTS; c++) begin
+        released = released | head_release[c];
+      end
+      release_toggle <= release_toggle ^ released;
+    end
+  end
+
+  // count words present from the fill count less the requests
+  always_ff @(posedge clk_isp) begin
+    if (!rst_isp_n) begin
+      request_count <= '0;
       ref_words_avail <= '0;
       ref_rd_ready <= '0;
       grant_mask <= '0;
@@ -124,8 +214,10 @@ module refill_stage
       ref_rd_data_valid <= '0;
     end else begin
       for (int c = 0; c < CONTEXTS; c++) begin
-        read_pointer[c] <= read_pointer[c] + 5'(read_take[c]);
-        ref_words_avail[c] <= fill_pointer[c] - read_pointer[c] - 5'(read_take[c]);
+        logic [6:0] present;
+        present = fill_count[c] - request_count[c] - 7'(read_take[c]);
+        request_count[c] <= request_count[c] + 7'(read_take[c]);
+        ref_words_avail[c] <= (present > 7'd31) ? 5'd31 : present[4:0];
       end
       ref_rd_ready <= grant_next;
       if (grant_next != '0) begin

@@ -73,3 +73,9 @@ reason = "a lockup latch on the launching tree at each change of clock tree in a
 what = "unread_input"
 names = ["m_axi_bresp[0]", "m_axi_rresp[0]", "m_axi_rlast"]
 reason = "an error is any response with bit 1 set (SLVERR or DECERR), so bit 0 is not needed; read beats are counted from ARLEN, so RLAST is not needed"
+
+# Sustained line rate where compression varies along the line (segments 0 to 3
+# at about 40 words, the rest at about 20, 78% of raw)
+[[goal]]
+figure = "bench_uneven_line_cycles"
+max = 1024

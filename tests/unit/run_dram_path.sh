@@ -43,6 +43,7 @@ runs=(
   "quiesce 6 +lines=40"
   "quiesce 7 +lines=40"
   "rate 8 +lines=16"
+  "uneven 10 +lines=16"
 )
 
 passed=0

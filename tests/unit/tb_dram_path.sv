@@ -127,6 +127,7 @@ module tb_dram_path;
   int short_percent = 0;
   int region_effective;
   bit rate_mode;
+  bit uneven_mode;
   int errors = 0;
 
   // line plan of the current phase
@@ -210,6 +211,8 @@ module tb_dram_path;
         pick = $urandom % 100;
         if (segment >= line_segments[line_id]) begin
           segment_size[line_id][segment] = 0;
+        end else if (uneven_mode) begin
+          segment_size[line_id][segment] = (segment < 4) ? 40 : 20;
         end else if (rate_mode) begin
           segment_size[line_id][segment] = 26;
         end else if (pick < 10) begin
@@ -384,6 +387,18 @@ module tb_dram_path;
     end
   end
 
+  // words reported present can never exceed the staging buffer
+  always @(posedge clk_isp) begin
+    int present;
+    present = 0;
+    for (int c = 0; c < 2 * CODECS; c++) begin
+      present += int'(ref_words_avail[c]);
+    end
+    if (rst_isp_n && traffic_enable && present > 128) begin
+      fail($sformatf("contexts report %0d words present in a 128-word buffer", present));
+    end
+  end
+
   // descriptors and decoder jobs
   int desc_count;
   int job_line [CODECS][MAX_JOBS];
@@ -475,9 +490,6 @@ module tb_dram_path;
         pending_word[c].delete();
         pending_cycle[c].delete();
       end else begin
-        if (ref_words_avail[c] > 5'd16) begin
-          fail($sformatf("context %0d reports %0d words", c, ref_words_avail[c]));
-        end
 
         // start the next job of this context
         if (lane_job[c] < 0 && lane_next[c] < job_count[d]) begin
@@ -809,7 +821,8 @@ module tb_dram_path;
     void'($value$plusargs("region_kb=%d", region_setting));
     void'($value$plusargs("short=%d", short_percent));
     void'($urandom(seed));
-    rate_mode = test_name == "rate";
+    uneven_mode = test_name == "uneven";
+    rate_mode = test_name == "rate" || uneven_mode;
     if (rate_mode) begin
       region_setting = 4096;
     end
@@ -844,7 +857,7 @@ module tb_dram_path;
 
     case (test_name)
       "quiesce": run_quiesce();
-      "rate": begin
+      "rate", "uneven": begin
         run_phase(line_total, 1'b0);
         report_rate();
       end
