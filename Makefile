@@ -226,7 +226,7 @@ early: $(GLOBAL_PLACE_DIR)/$(DESIGN).def
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_THREADS) --early $<
 
 # Sign-off's lock, design and bench groups
-BENCH_CHECKS ?= lock,design,bench,mutants
+BENCH_CHECKS ?= lock,design,bench,coverage,mutants,goals
 bench-signoff:
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_THREADS) --only $(BENCH_CHECKS) --out $(BUILD)/signoff/bench
 

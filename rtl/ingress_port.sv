@@ -94,7 +94,10 @@ module ingress_port (
 
   // accept beats into the two-entry buffer
   assign s_axis_tready = ready_q & rst_n & rst_port_n;
-  assign push = s_axis_tvalid & s_axis_tready;
+
+  // Accept on the registered ready. The raw reset only gates the port, so it
+  // never reaches the buffer flops between clock edges.
+  assign push = s_axis_tvalid & ready_q & rst_n;
   assign buffer_count_next = buffer_count + {1'b0, push} - {1'b0, pop};
   assign port_in_line_next = push ? ~s_axis_tlast : port_in_line;
 

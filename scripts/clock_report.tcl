@@ -14,7 +14,7 @@ set limit(chain) 300
 set trees {clk_isp clk_mem}
 set hold_pattern hold*
 set slvt_pattern *_SL
-set buffer_patterns {BUF* INV* HB*}
+set buffer_patterns {BUF* INV* CKINV* HB*}
 set gate_pattern ICG*
 set staging_master fakeregfile_128x64
 
@@ -356,9 +356,9 @@ foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   set length 0
   while {1} {
-    set next [expr {$net eq "NULL" ? {} : [scan_next $net 0]}]
+    set next [expr {$net eq "NULL" ? {} : [lsort -unique [scan_next $net 0]]}]
     if {[llength $next] != 1} {
-      lappend broken "scan_in\[$index\] after $length flops"
+      lappend broken "scan_in\[$index\] after $length flops, next [llength $next] ([join $next { }])"
       break
     }
     set next [lindex $next 0]

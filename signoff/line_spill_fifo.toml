@@ -48,6 +48,22 @@ scheme = "qualified"
 from = ["u_config.cmd_*", "u_config.snap_*"]
 reason = "held data, sampled only after the synchronized request toggle has arrived"
 
+# Scan outputs of the clk_ring chains in functional mode
+[[crossing]]
+scheme = "other"
+from = ["u_config.*", "u_ring.*"]
+to = ["scan_out"]
+modes = ["func"]
+reason = "scan_out carries no data in functional mode; the last flop of each clk_ring chain drives its port, which the functional SDC times against clk_isp"
+
+# The ring reset's test-mode bypass in the netlist
+[[crossing]]
+scheme = "other"
+from = ["rst_ring_n"]
+to = ["u_config.*", "u_ring.*"]
+modes = ["func"]
+reason = "with test_mode held at 0 these flops see only the synchronized ring reset; synthesis maps the bypass multiplexer with a consensus term, so the port stays in the cone structurally while adding nothing to its function"
+
 # Reset ports in functional mode, each into its own domain's synchronizer
 [[crossing]]
 scheme = "synchroniser"
