@@ -47,6 +47,11 @@ module line_spill_fifo_tb;
   localparam int PASSTHROUGH_LIMIT = 10;
   localparam int LINE_CYCLES_LIMIT = 1024;
 
+  // Refill read-ahead
+  localparam int DECODER_CONTEXTS = 8;
+  localparam int BLOCK_WORDS = 4;
+  localparam int CAP_BLOCKS_11_TO_20 = 3;
+
   // Egress ready patterns
   localparam int EGRESS_HOLD = 0;
   localparam int EGRESS_OPEN = 1;
@@ -114,6 +119,7 @@ module line_spill_fifo_tb;
   logic [15:0] ring_out;
   logic ring_out_valid;
 
+  logic test_mode = 1'b0;
   logic [SCAN_CHAINS-1:0] scan_out;
 
   line_spill_fifo dut (
@@ -158,7 +164,7 @@ module line_spill_fifo_tb;
     .ring_out(ring_out),
     .ring_out_valid(ring_out_valid),
     .scan_en(1'b0),
-    .test_mode(1'b0),
+    .test_mode(test_mode),
     .scan_in({SCAN_CHAINS{1'b0}}),
     .scan_out(scan_out)
   );
@@ -462,6 +468,38 @@ module line_spill_fifo_tb;
       end
     endcase
     line.tag_segments();
+    return line;
+  endfunction
+
+  // Smooth line whose every segment codes to words_min..words_max words
+  function automatic line_record make_sized_line(int beats, bit sof, int words_min, int words_max);
+    line_record line;
+    word_queue_t words;
+    line = new(next_serial, sof, beats);
+    next_serial++;
+    for (int s = 0; s < line.segments(); s++) begin
+      int first;
+      int noise;
+      int size;
+      first = SEGMENT_PIXELS * s;
+      noise = 150;
+      size = 0;
+
+      // Adjust the noise until the segment lands in the range
+      for (int attempt = 0; attempt < 60; attempt++) begin
+        fill_smooth(line, first, segment_pixel_count(line.beats, s), noise);
+        line.set_pixel(first, segment_tag(line.serial, s));
+        size = line.reference_words(s, words);
+        if (size >= words_min && size <= words_max) begin
+          break;
+        end
+        noise = (size < words_min) ? noise + noise / 8 + 1 : noise - noise / 8 - 1;
+        noise = (noise < 0) ? 0 : noise;
+      end
+      if (size < words_min || size > words_max) begin
+        fail($sformatf("no noise level gave segment %0d a size of %0d to %0d words", s, words_min, words_max));
+      end
+    end
     return line;
   endfunction
 
@@ -1326,6 +1364,11 @@ module line_spill_fifo_tb;
       note("random start state, all resets at their minimum length");
       pulse_resets(1'b1, 1'b1, 1'b1);
     end else begin
+      // Leave test mode once two ring edges have loaded the ring synchronizer
+      repeat (2) @(posedge clk_ring);
+      #(RING_DRIVE_DELAY);
+      test_mode = 1'b0;
+      wait_isp_cycles(4);
       #0.2;
       pulse_resets(1'b1, 1'b1, 1'b1, 12);
     end
@@ -1509,11 +1552,47 @@ module line_spill_fifo_tb;
 
   task automatic test_escape();
     line_record longest;
+    line_record sized;
+    longint reads_before;
+    longint reads_seen;
+    int spilled_before;
     start_run(BASE_MAIN, 512);
     read_latency = 30;
     egress_mode = EGRESS_HOLD;
 
+    // Hold the sets with two small lines and spill one line of 17 to 20 word segments.
+    // No set is free for a refill, so every word read stays in the refill blocks, and
+    // each context may hold at most its cap of 3 blocks. The run starts from reset, so
+    // no context carries the larger cap of an earlier segment.
+    spilled_before = lines_spilled;
+    reads_before = read_beats;
+    send_queue.push_back(make_line(16, 1'b1, CONTENT_SMOOTH));
+    send_queue.push_back(make_line(16, 1'b0, CONTENT_SMOOTH));
+    sized = make_sized_line(LINE_BEATS_MAX, 1'b0, 17, 20);
+    send_queue.push_back(sized);
+    wait_spilled(spilled_before + 1);
+
+    // Wait for the reads to stop
+    do begin
+      reads_seen = read_beats;
+      wait_isp_cycles(400);
+    end while (read_beats != reads_seen || memory_open != 0);
+    reads_seen = read_beats - reads_before;
+    note($sformatf("%0d words read ahead with refill blocked, at most %0d allowed", reads_seen,
+                   DECODER_CONTEXTS * CAP_BLOCKS_11_TO_20 * BLOCK_WORDS));
+    if (reads_seen > DECODER_CONTEXTS * CAP_BLOCKS_11_TO_20 * BLOCK_WORDS) begin
+      fail($sformatf("%0d words read ahead of the decoders, over the cap of %0d blocks in each of %0d contexts",
+                     reads_seen, CAP_BLOCKS_11_TO_20, DECODER_CONTEXTS));
+    end
+    if (reads_seen == 0) begin
+      fail("no word was read ahead while refill was blocked");
+    end
+    egress_mode = EGRESS_OPEN;
+    wait_drained("read-ahead with refill blocked");
+
     // Two small lines hold the sets, so the rest spill
+    egress_mode = EGRESS_HOLD;
+    spilled_before = lines_spilled;
     send_queue.push_back(make_line(16, 1'b1, CONTENT_SMOOTH));
     send_queue.push_back(make_line(16, 1'b0, CONTENT_SMOOTH));
     longest = make_line(LINE_BEATS_MAX, 1'b0, CONTENT_ESCAPE);
@@ -1523,7 +1602,7 @@ module line_spill_fifo_tb;
     send_queue.push_back(make_line(65, 1'b0, CONTENT_NOISE));
     send_queue.push_back(make_line(333, 1'b0, CONTENT_ESCAPE));
     send_queue.push_back(make_line(1, 1'b0, CONTENT_ESCAPE));
-    wait_spilled(3);
+    wait_spilled(spilled_before + 3);
     egress_mode = EGRESS_OPEN;
     wait_drained("escape-heavy and noise lines");
     $display("FIGURE escape_segment_words %0d", max_segment_words);
@@ -1534,6 +1613,7 @@ module line_spill_fifo_tb;
 
   task automatic test_short();
     int lengths[11] = '{3, 5, 63, 65, 127, 129, 1, 2, 255, 257, 1023};
+    int spilled_before;
     start_run(BASE_MAIN, 512);
     read_latency = 20;
     egress_mode = EGRESS_OPEN;
@@ -1543,6 +1623,29 @@ module line_spill_fifo_tb;
       send_queue.push_back(make_line(1, i % 8 == 0, CONTENT_RAMP));
     end
     wait_drained("one-beat lines back to back");
+
+    // Full lines and one-beat lines while the write channels stall, so encoder
+    // jobs wait behind their records across line ends
+    spilled_before = lines_spilled;
+    egress_mode = EGRESS_HOLD;
+    ready_gap_pct = 75;
+    for (int i = 0; i < 24; i++) begin
+      send_queue.push_back(make_line(1, i == 0, CONTENT_RAMP));
+    end
+    for (int i = 0; i < 5; i++) begin
+      send_queue.push_back(make_line(LINE_BEATS_MAX, 1'b0, CONTENT_SMOOTH));
+      send_queue.push_back(make_line(1, 1'b0, CONTENT_RAMP));
+    end
+
+    // Wait until every line is taken and the writes have caught up
+    do begin
+      @(posedge clk_isp);
+    end while (send_queue.size() > 0 || ingress_busy);
+    wait_isp_cycles(3000);
+    note($sformatf("%0d lines spilled with stalled writes", lines_spilled - spilled_before));
+    ready_gap_pct = 0;
+    egress_mode = EGRESS_OPEN;
+    wait_drained("lines with stalled writes");
 
     // Odd lengths
     ingress_gap_pct = 10;
@@ -1745,6 +1848,32 @@ module line_spill_fifo_tb;
     wait_spilled(lines_spilled + 1);
     egress_mode = EGRESS_OPEN;
     wait_drained("spill after reconfiguration");
+
+    // Enter test mode with every reset high, which leaves the internal resets high
+    align_to_isp(DRIVE_DELAY);
+    test_mode = 1'b1;
+    note("ring reset in test mode");
+    wait_isp_cycles(8);
+    check_configuration_in_use("in test mode");
+
+    // Pulse the ring reset, which now follows its port directly
+    @(posedge clk_ring);
+    #(RING_DRIVE_DELAY);
+    pulse_resets(1'b0, 1'b0, 1'b1);
+    @(posedge clk_ring);
+    #(RING_DRIVE_DELAY);
+    check_configuration_in_use("after a ring reset in test mode");
+
+    // Leave test mode and send lines through DRAM again
+    align_to_isp(DRIVE_DELAY);
+    test_mode = 1'b0;
+    wait_isp_cycles(8);
+    egress_mode = EGRESS_HOLD;
+    queue_frame(3, 128, CONTENT_SMOOTH);
+    wait_spilled(lines_spilled + 1);
+    egress_mode = EGRESS_OPEN;
+    wait_drained("spill after test mode");
+    check_configuration_in_use("after test mode");
   endtask
 
   // Wait for a write burst half sent and a read outstanding
@@ -1942,6 +2071,15 @@ module line_spill_fifo_tb;
     memory_seed = 32'(seed) ^ 32'h5EED_0001;
     expected = new();
     limit_ns = 400000.0;
+
+    // Hold every reset from the first instant, in test mode so that it acts before any
+    // clock edge, and no logic runs from the start state. The reset_all run starts unreset.
+    if (test_name != "reset_all") begin
+      test_mode = 1'b1;
+      rst_isp_n = 1'b0;
+      rst_mem_n = 1'b0;
+      rst_ring_n = 1'b0;
+    end
 
     fork
       run_isp_and_mem_clocks();
