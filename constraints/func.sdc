@@ -113,7 +113,7 @@ set_input_delay {*}$ring_outside -min 0 $ring_in
 set_output_delay {*}$ring_outside -max 5000 $ring_out
 set_output_delay {*}$ring_outside -min 0 $ring_out
 
-# The reset ports assert asynchronously and are released through the reset
+# The reset ports are asynchronous and are sampled by the reset
 # synchronizers, so they get a settling bound instead of a port budget: one
 # period of the clock of their own domain.
 set_max_delay 943 -ignore_clock_latency -from [get_ports rst_isp_n]

@@ -338,11 +338,11 @@ full integration) gave 72,838 cells and 17,144 registers, of which 16,884
 become scan flops. Four codecs therefore already exceed the 50,000-cell
 estimate, and five or six would move further from it, so ``CODECS`` stays at 4,
 the floor for throughput. The estimate above is corrected by this figure, not
-the function. The flops are counted again at each synthesis (18,182 registers
-and 74,894 cells after the refill credit change). At 280 flops a chain, 16,884
-scan flops need 61 chains, and ``SCAN_CHAINS`` is 64 so that the chains stay
-near 270 flops when the count grows. The layout's stitch then gave 64 chains
-with the longest at 273 flops, two of them holding the ``clk_ring`` flops alone.
+the function. At 280 flops a chain, 16,884 scan flops needed 61 chains, and
+``SCAN_CHAINS`` was first set to 64. The shared refill blocks then brought the
+registers to 18,001 (73,273 cells, synthesis of the sign-off run 07), past 64
+chains of 280, so ``SCAN_CHAINS`` is 72. The layout's stitch gives 72 chains of
+at most 254 flops, with the ``clk_ring`` flops in chains of their own.
 
 Most of the growth over the table lies in storage registers. The kit has no
 enable flop, so every held register bit costs a multiplexer, and the decoders'
@@ -488,6 +488,24 @@ um2 of standard cells and 10,960 um2 of macros (seven 256x128 at 16.72 x 84 um,
 four 128x64 at 8.36 x 33.6 um), the core is about 34,200 um2, near 219 x 156
 um. The outline is fixed at RTL freeze from the synthesized area with scan
 flops.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit c33a262. Its synthesis gave 73,273 cells and
+18,001 scan flops, 12,061.5 um2 of standard cells with 10,954.9 um2 of macros,
+and the outline was fixed from that area at 54% utilization and 1.4:1 (sign-off
+run 07):
+
+============ ============================ ============
+outline      width x height               area
+============ ============================ ============
+core         245.322 x 174.960 um         42,921 um2
+die          249.642 x 179.280 um         44,756 um2
+============ ============================ ============
+
+The floorplan counts 7,771 taps and reaches 54.15% utilization. After freeze an
+RTL change needs a reason from a report, a review or a failing test.
 
 The seven tall macros stand in one row along the north edge, in R0 and MY only,
 because their pins lie on one vertical edge on M4. Each set's two macros face

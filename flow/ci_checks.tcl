@@ -31,8 +31,38 @@ if {$unmatched} {
 # Find unconstrained endpoints and unclocked registers
 check_setup -verbose -unconstrained_endpoints -no_clock > $out_dir/check_setup_$mode.rpt
 set report [open $out_dir/check_setup_$mode.rpt]
-set unconstrained [llength [lsearch -all [split [read $report] \n] "  *"]]
+set endpoints [lsearch -all -inline [split [read $report] \n] "  *"]
 close $report
+
+# Take the first stage of a reset synchronizer as bounded: its only path
+# comes from a reset port under set_max_delay, which carries no clock.
+set unconstrained 0
+foreach endpoint $endpoints {
+  set source ""
+  if {[regexp {^\s*(.+)/D$} $endpoint -> name]} {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} {
+      set net [[$inst findITerm D] getNet]
+      for {set depth 0} {$depth < 4 && $net ne "NULL"} {incr depth} {
+        set bterms [$net getBTerms]
+        if {[llength $bterms]} {
+          set source [[lindex $bterms 0] getName]
+          break
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || [[$driver getInst] findITerm A] eq "NULL"} {
+          break
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+      }
+    }
+  }
+  if {$source in $ci(asynchronous_ports)} {
+    puts "ci check: [string trim $endpoint] bounded by the maximum delay from $source"
+  } else {
+    incr unconstrained
+  }
+}
 if {$unconstrained} {
   lappend failures "$unconstrained unconstrained endpoints or unclocked pins in $mode mode"
 }

@@ -93,6 +93,11 @@ for {set pass 0} {$pass < 3} {incr pass} {
 # Snap the core to whole sites and pairs of rows
 set core_width [expr {round($core_width / $site_width) * $site_width}]
 set core_height [expr {round($core_height / (2 * $row_height)) * 2 * $row_height}]
+# Keep the outline fixed at RTL freeze
+if {[info exists floorplan(frozen_core)]} {
+  puts [format "floorplan: sized %.3f x %.3f um, frozen at %s um" $core_width $core_height $floorplan(frozen_core)]
+  lassign $floorplan(frozen_core) core_width core_height
+}
 set margin $floorplan(core_margin)
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]

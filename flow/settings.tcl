@@ -3,6 +3,10 @@
 # Floorplan
 set floorplan(utilization) 54.0
 set floorplan(aspect) 1.4
+
+# Outline fixed at RTL freeze: the core that 54% and 1.4:1 gave for the
+# synthesized area with scan flops of the frozen RTL (sign-off run 07)
+set floorplan(frozen_core) {245.322 174.960}
 set floorplan(core_margin) 2.16
 set floorplan(site) asap7sc7p5t
 set floorplan(row_height) 0.270
@@ -81,3 +85,6 @@ set place(setup_margin) 0.0
 # gets a margin.
 set eco(setup_margin) 0.0
 set eco(hold_margin) 5.0
+
+# CI checks: inputs bounded by set_max_delay alone, with no clock
+set ci(asynchronous_ports) {rst_isp_n rst_mem_n rst_ring_n}

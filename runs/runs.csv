@@ -4,3 +4,5 @@ name,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit
 03_eco,eco,40.6,0,10.1,0,0,12497,875ab87
 04_signoff,signoff,45.8,0,8.1,0,0,12499,875ab87
 05_grid_density,signoff,49.5,0,9.9,0,0,12552,875ab87
+06_resets_and_crossings,signoff,54.8,0,9.7,0,0,13165,642b178
+07_signoff,signoff,55.2,0,4.9,0,0,13226,c33a262

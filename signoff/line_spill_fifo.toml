@@ -51,7 +51,7 @@ reason = "held data, sampled only after the synchronized request toggle has arri
 # Scan outputs of the clk_ring chains in functional mode
 [[crossing]]
 scheme = "other"
-from = ["u_config.*", "u_ring.*"]
+from = ["u_config.*"]
 to = ["scan_out"]
 modes = ["func"]
 reason = "scan_out carries no data in functional mode; the last flop of each clk_ring chain drives its port, which the functional SDC times against clk_isp"
