@@ -99,3 +99,8 @@ max = 1024
 [[goal]]
 figure = "bench_max_passthrough_cycles"
 max = 10
+
+# Outline fixed at RTL freeze: die 249.642 x 179.280 um, core at 54% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 44756
