@@ -200,43 +200,62 @@ last burst of a segment carries the rest.
 
 ``refill_stage`` is 128 words, held as 32 blocks of 4 words that the eight
 decoder contexts share. Context c = 2d + x is context *x* of decoder *d*.
-Segment *s* of a refilled line goes to decoder s mod ``CODECS``, and the j-th
-job of a decoder counted from reset uses context j mod 2. The reader makes the
-same count. The words of each context form one stream, and word *w* of the
-stream lies in word w mod 4 of the context's block number w / 4, counted in
-the order the blocks were claimed. Each context keeps up to eight blocks in a
-queue in that order.
 
-The reader claims the lowest free block when a read burst reaches into a block
-that the context does not yet hold. A burst that stays inside a partly filled
-block needs no claim. Read bursts carry 4 beats, and the last burst of a
-segment carries size mod 4 beats when that is not zero. A block returns to the
-free list when the decoder requests its fourth word. ``ref_words_avail`` gives
-the decoder the words present and not yet requested, up to 31.
+A refilled line is decoded in pair order. Positions 0 to 15 of the order are
+given out in turn, position *p* to decoder p mod ``CODECS``, and the j-th job of
+a decoder counted from reset uses context j mod 2. The reader makes the same
+count. Position *p* holds segment k or k + 8 of pair k = p mod 8: the first of
+the two while p < 8, the second after. The pair order, one bit a pair, is
+chosen from the sizes in the index entry when the reader takes the entry, and
+travels with the entry to the sequencer. Pair 0 keeps its order. For
+k = 1 to 7, pair k is swapped (segment k + 8 first) when its segments differ in
+size, segment k + 8 exists, and the larger one would otherwise join the wave
+that already has more words, counted over the pairs before it. Both segments of
+a pair go to the same decoder and context, because k and k + 8 are equal
+modulo 4, so only the order of one context's jobs changes. Egress drains a
+refilled set only after all its segments are written, so the order does not
+reach the egress port.
 
-A context may claim while it holds fewer blocks than its cap. The cap follows
-the size of the segment being fetched, so that the words in flight cover the
-read latency at size / 256 words per ``clk_mem`` cycle:
+The words of each context form one stream, and word *w* of the stream lies in
+word w mod 4 of the context's block number w / 4, counted in the order the
+blocks were claimed. Each context keeps up to eight blocks in a queue in that
+order. A block returns to the free list when the decoder requests its fourth
+word. ``ref_words_avail`` gives the decoder the words present and not yet
+requested, up to 31.
 
-============== ===== ======= ======= ======= ======= ======= =======
-segment words  1-10  11-20   21-30   31-40   41-50   51-60   61-62
-cap (blocks)   2     3       4       5       6       7       8
-============== ===== ======= ======= ======= ======= ======= =======
+Every read burst ends on a block boundary of its context's stream or at the
+end of its segment, so that no block is held partly fetched. A burst carries 4
+beats, except the first burst of a segment, which is cut to the next block
+boundary where the stream does not start on one, and the last, which carries
+the rest. A burst that starts on a block boundary claims the lowest free block.
 
-While blocks of an earlier, larger segment are still held, the larger cap
-applies. Two blocks are reserved for every context: a context that holds two or
+A context's lead is the words it has asked for and the decoder has not yet
+requested. A context may send its next burst while its lead is below its
+target
+
+    target = ceil(7 * size / 16) + 2 words
+
+which covers 112 ``clk_mem`` cycles at the segment's rate of size / 256 words a
+cycle, and two more words for the decoder's own fetch. While words of the
+context's previous job are still being requested, the larger of the two
+targets holds, so that a long segment followed by a short one is not cut short
+at its end. A burst that claims a block also needs a free block within the
+reserve. Two blocks are reserved for every context: a context that holds two or
 more blocks may claim only while the blocks held, counting each context as at
-least two, total fewer than 32. Contexts with credit are served round robin,
-one read burst at most every two ``clk_mem`` cycles.
+least two, total fewer than 32, and no context holds more than eight. One burst
+leaves at most every two ``clk_mem`` cycles, and it goes to the context whose
+lead lies furthest below its target, the first from above the last one served
+among equals. A shortage of blocks therefore falls on the contexts with words
+to spare.
 
 Order is kept within each context, because its bursts leave in stream order on
 one AXI ID, the read data returns in that order, and the decoder reads the
 stream in the same sequence. No context is starved. A context that holds fewer
 than two blocks can always claim one, because the reserve keeps a block free
-for it, and it is served within eight grants. Every burst returns within the
-read latency because ``m_axi_rready`` stays high. A context whose decoder has
-its job consumes the blocks it holds, since all of them belong to that job, so
-its count falls below two within bounded time and its next block follows.
+for it, and the most urgent context is served next. Every burst returns within
+the read latency because ``m_axi_rready`` stays high. A context whose decoder
+has its job consumes the blocks it holds, since all of them belong to that job,
+so its count falls below two within bounded time and its next block follows.
 Sending only on credit keeps ``m_axi_rready`` high, so one context never holds
 up the read channel for the others.
 
@@ -264,6 +283,12 @@ AXI, each direction  1 beat per clk_mem cycle         0.8 beats per clk_mem cycl
 ``CODECS`` = 4 is therefore the smallest count that sustains spill and refill
 together. Three codecs would reach 75% of the line rate.
 
+Encoders have no headroom either. Escapes fill a 32-bit chunk of the packer
+every cycle, and a full word may wait a few cycles for the spill stage's write
+port, which the four encoders share. The packer therefore queues four chunks
+ahead of its word register, which covers a wait of up to four cycles without
+stalling the coder.
+
 AXI bandwidth
 -------------
 
@@ -277,26 +302,52 @@ Read-latency coverage
 
 A decoder context decodes one pixel per ``clk_mem`` cycle, because each decoder
 alternates its two contexts over a two-cycle bit-pointer loop. A segment then
-lasts 256 ``clk_mem`` cycles. At 80% compression a segment is about 25.6 words,
-so a context uses 25.6 / 256 = 0.1 words per ``clk_mem`` cycle. A segment of 26 words gets a cap of 4 blocks, so with
-4-beat bursts on credit a context keeps up to 16 - 4 = 12 words in flight,
-which covers a read latency of
+lasts 256 ``clk_mem`` cycles, whatever its size, and a context uses size / 256
+words a cycle. Four codecs decode at exactly the line rate, so a context never
+regains a cycle it stalls. The eight contexts run a full line in two waves of
+eight segments (positions 0 to 7, then 8 to 15 of the pair order), each wave
+256 ``clk_mem`` cycles long.
 
-    (4 * 4 - READ_BURST) / 0.1 = (16 - 4) / 0.1 = 120 clk_mem cycles
+Read latency is counted from the AR handshake to the first R beat, and the
+sustained workload runs at 100 ``clk_mem`` cycles. A wave of W words then keeps
+100 * W / 256 words in flight. Each context also holds words that it has
+fetched and not yet passed on: the requested words of its head block (up to
+3, 1.5 on average) and the rest of its last burst above its target (up to 3).
+The targets of one wave, plus 1.5 words a context, give the refill words a wave
+occupies:
 
-for ``CODECS`` = 4. The sustained workload is checked at a read latency of 100
-``clk_mem`` cycles. With more codecs each context needs only 4 / ``CODECS`` of
-its full rate at the line rate, so the coverage grows to 30 * ``CODECS``
-cycles.
+=============================== ======== ========= ========== ========== ===========
+line (words a segment)          raw      W a wave  in flight  targets    occupied
+=============================== ======== ========= ========== ========== ===========
+sustained workload (25 each)    78%      200       78         104        116 of 128
+S1 in segment order (4 x 38,    79%      236       92         124        136 of 128
+12 x 21)
+S1 in pair order                79%      202       79         110        122 of 128
+large segments 1, 5, 9, 13      79%      202       79         110        122 of 128
+worst 80% line in pair order    80%      up to 235 up to 92   up to 127  up to 139
+=============================== ======== ========= ========== ========== ===========
 
-Coverage falls where compression varies along a line, because the rate of a
-context follows the size of its current segment. A 40-word segment uses 40 /
-256 = 0.156 words per cycle, and a fixed 16-word region would cover only 12 /
-0.156 = 77 cycles. The shared blocks give such a context a cap of 5 blocks.
-Where segments 0 to 3 of every line take 40 words and the other twelve take 20
-(78% of raw), the contexts together need about 126 of the 128 words, so the
-sharing has almost no room left. The bench run ``uneven`` measures this case,
-and it does not yet reach the line rate (*Line-spill FIFO design review*, S1).
+A target covers 112 cycles at its segment's rate, so the targets exceed the
+words in flight by the margin that the AR pacing, the fill and the decoder's
+fetch need. In segment order the uneven line of S1 needs more words than the
+stage holds, and the pair order brings it to the level of the workload. The
+pair order keeps the two waves of any line within the largest size difference
+of one pair (at most 61 words). The worst 80% line puts that difference into
+one wave, and then needs more than the 128 words at a read latency of 100.
+
+The line rate therefore holds at a read latency of up to 100 ``clk_mem``
+cycles for lines whose waves, after the pair order, each hold at most about 200
+words (78% of raw when the waves are even). This covers the sustained workload
+and the patterns of S1. A line at 80% whose waves differ holds the line rate at
+a read latency of up to 100 * 205 / W cycles for its larger wave of W words
+(down to about 87 cycles at W = 235). Measured at a read latency of 100 over 64
+lines (bench runs ``workload``, ``uneven``, ``uneven_end`` and ``uneven_alt``),
+the workload and the patterns with the large segments at the end or
+alternating hold 1,024 cycles a line, and S1 misses it by about 1.5 cycles a
+line (*Line-spill FIFO design review*, S1). There the stage is nearly full, and
+the few stalls that remain (a decoder waiting on the shared set write port, or
+for the first word of its next job) are never regained, because the decoders
+have no headroom.
 
 Pass-through latency
 --------------------
