@@ -205,6 +205,7 @@ $(ROUTED_PICTURE): $(ROUTE_DIR)/$(DESIGN).def flow/routed_picture.tcl
 # Floorplan and scan targets of the placed design
 CHECKED_DEF ?= $(PLACE_DIR)/$(DESIGN).def
 check-floorplan: $(FLOORPLAN_DIR)/$(DESIGN).def $(CHECKED_DEF)
+	@mkdir -p $(CI_DIR)
 	$(call step,check floorplan,$(CI_DIR)/check_floorplan.log,FLOORPLAN_DEF=$(FLOORPLAN_DIR)/$(DESIGN).def PLACED_DEF=$(CHECKED_DEF) $(LAYOUT) scripts/check_floorplan.tcl)
 
 # The floorplan check must fail on its own bad case and on a missing input

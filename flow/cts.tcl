@@ -83,19 +83,47 @@ delay_root clk_mem $mean(clk_isp)
 delay_root clk_ring $mean(clk_isp)
 set mean(clk_mem) [mean_arrival clk_mem]
 
+# Arrival and place of the driver of a clock net, the port for the root
+proc net_driver {net} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    lassign [[$net getBTerms] getFirstPinLocation] found x y
+    return [list 0.0 $x $y]
+  }
+  lassign [[$driver getInst] getLocation] x y
+  list [get_property [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] arrival_max_rise] $x $y
+}
+
+# Feed a branch's head buffer from a net, beside its driver, and return
+# the arrival at a pin of the branch
+proc feed_head {head_inst net pin} {
+  lassign [net_driver $net] arrival x y
+  set input [$head_inst findITerm A]
+  $input disconnect
+  $input connect $net
+  $head_inst setLocation $x $y
+  estimate_parasitics -placement
+  get_property $pin arrival_max_rise
+}
+
 # Hang each group of macro clock pins on the tree by a branch of its own:
 # a head buffer beside the feeding driver, which keeps the long wire off
 # weak drivers such as the clock gates, and a tail buffer beside the pins.
 # The feeding net is chosen below the old net, so that a gated macro stays
-# gated, by the branch's delay as measured, in up to three passes.
+# gated, by the branch's delay as measured, in up to four passes. Pads and
+# the size of the last buffer then trim the arrival.
 proc hang_macro_clocks {name iterms root_net target} {
-  # Find the nets of the tree below the old net
+  # Find the nets of the tree below the old net, each with the one above
   set nets [list $root_net]
+  set parents [dict create]
   for {set i 0} {$i < [llength $nets]} {incr i} {
-    foreach iterm [[lindex $nets $i] getITerms] {
+    set net [lindex $nets $i]
+    foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
       if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
-        lappend nets [[$inst findITerm Y] getNet]
+        set child [[$inst findITerm Y] getNet]
+        lappend nets $child
+        dict set parents $child $net
       }
     }
   }
@@ -114,58 +142,103 @@ proc hang_macro_clocks {name iterms root_net target} {
     $iterm connect $root_net
   }
   set pins [lmap iterm $iterms {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
+  set pin [lindex $pins 0]
   set tail [insert_buffer -buffer_cell BUFx16f_ASAP7_75t_L -load_pins $pins -location [list $x $y] \
     -buffer_name ${name}_tail -net_name ${name}_tail]
   set head [insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -load_pins [get_pins [get_full_name $tail]/A] \
     -location [list $x $y] -buffer_name ${name}_head -net_name ${name}_head]
   set head_inst [sta::sta_to_db_inst $head]
-  set input [$head_inst findITerm A]
 
-  # Move the head to the net that meets the target best, by the branch's
-  # delay as last measured and 0.2 ps for each micron between its ends
+  # Feed the head from the net that meets the target best. A net tried
+  # before counts by its measured arrival, the others by the branch's
+  # delay as last measured and 0.2 ps for each micron between its ends.
   set branch_delay 60.0
-  for {set pass 0} {$pass < 3} {incr pass} {
+  set tried [dict create]
+  for {set pass 0} {$pass < 4} {incr pass} {
     set best_error 1e9
     foreach net $nets {
-      set driver [$net getFirstOutput]
-      if {$driver eq "NULL"} {
-        set arrival 0.0
-        lassign [[$net getBTerms] getFirstPinLocation] found driver_x driver_y
-      } else {
-        set arrival [get_property [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] arrival_max_rise]
-        lassign [[$driver getInst] getLocation] driver_x driver_y
-      }
+      lassign [net_driver $net] arrival driver_x driver_y
       set distance [expr {abs($driver_x / 1000.0 - $x) + abs($driver_y / 1000.0 - $y)}]
-      set error [expr {abs($arrival + $branch_delay + 0.2 * $distance - $target)}]
+      if {[dict exists $tried $net]} {
+        set error [expr {abs([dict get $tried $net] - $target)}]
+      } else {
+        set error [expr {abs($arrival + $branch_delay + 0.2 * $distance - $target)}]
+      }
       if {$error < $best_error} {
-        lassign [list $net $error $arrival $distance $driver_x $driver_y] \
-          best best_error best_arrival best_distance best_x best_y
+        lassign [list $net $error $arrival $distance] best best_error best_arrival best_distance
       }
     }
-    $input disconnect
-    $input connect $best
-    $head_inst setLocation $best_x $best_y
-    estimate_parasitics -placement
-    set arrival [get_property [lindex $pins 0] arrival_max_rise]
+    if {[dict exists $tried $best]} {
+      break
+    }
+    set arrival [feed_head $head_inst $best $pin]
+    dict set tried $best $arrival
     if {abs($arrival - $target) < 8.0} {
       break
     }
     set branch_delay [expr {$arrival - $best_arrival - 0.2 * $best_distance}]
   }
-  puts [format "clock tree: %s fed from %s, %.1f ps for a target of %.1f ps" \
-    $name [$best getName] $arrival $target]
-  set_dont_touch [list $head $tail]
-  return [list $head $tail]
+
+  # Keep the latest net tried that is not late. Where every one was late,
+  # go up the tree from the earliest until the branch is early.
+  set best {}
+  set earliest {}
+  dict for {net arrival} $tried {
+    if {$arrival < $target + 8.0 && ($best eq {} || $arrival > [dict get $tried $best])} {
+      set best $net
+    }
+    if {$earliest eq {} || $arrival < [dict get $tried $earliest]} {
+      set earliest $net
+    }
+  }
+  if {$best eq {}} {
+    set best $earliest
+    while {[dict get $tried $best] >= $target + 8.0 && [dict exists $parents $best]} {
+      set best [dict get $parents $best]
+      dict set tried $best [feed_head $head_inst $best $pin]
+    }
+  }
+  set arrival [feed_head $head_inst $best $pin]
+
+  # Pad the branch beside the pins while it is early, as where the tree
+  # has no level near the target
+  set buffers [list $head $tail]
+  while {$target - $arrival > 8.0 && [llength $buffers] < 12} {
+    lappend buffers [insert_buffer -net [[[$head_inst findITerm Y] getNet] getName] \
+      -buffer_cell BUFx4_ASAP7_75t_L -location [list $x $y] -buffer_name ${name}_pad -net_name ${name}_pad]
+    estimate_parasitics -placement
+    set arrival [get_property $pin arrival_max_rise]
+  }
+
+  # Size the last pad, or the head, for the closest arrival
+  set knob [expr {[llength $buffers] > 2 ? [lindex $buffers end] : $head}]
+  set best_size [get_property $knob ref_name]
+  set best_error [expr {abs($arrival - $target)}]
+  foreach size $::clock_buffers {
+    replace_cell $knob $size
+    estimate_parasitics -placement
+    set error [expr {abs([get_property $pin arrival_max_rise] - $target)}]
+    if {$error < $best_error} {
+      set best_size $size
+      set best_error $error
+    }
+  }
+  replace_cell $knob $best_size
+  estimate_parasitics -placement
+  set arrival [get_property $pin arrival_max_rise]
+  puts [format "clock tree: %s fed from %s with %d pads, %.1f ps for a target of %.1f ps" \
+    $name [$best getName] [expr {[llength $buffers] - 2}] $arrival $target]
+  set_dont_touch $buffers
+  return $buffers
 }
 
-# Hang the macro groups 30 ps ahead of the mean of their clock
-set macro_lead 30.0
+# Hang the macro groups ahead of the mean of their clock
 set macro_buffers {}
 dict for {key iterms} $groups {
   set clock [dict get $clocks $key]
   set name [string map {. _ \\ {} [ {} ] {}} [[[lindex $iterms 0] getInst] getName]]_[lindex $key 1]
   lappend macro_buffers {*}[hang_macro_clocks $name $iterms [dict get $roots $key] \
-    [expr {$mean($clock) - $macro_lead}]]
+    [expr {$mean($clock) - $cts(macro_lead)}]]
 }
 estimate_parasitics -placement
 
@@ -238,6 +311,36 @@ foreach scene {slow fast shift_slow shift_fast} {
 }
 report_tns -max
 report_tns -min
+
+# Report the read paths of the set and index macros at the slow corner
+set read_macros [get_cells -hier -filter "ref_name == fakeram_256x128"]
+set read_slacks {}
+foreach pin [get_pins -of_objects $read_macros -filter "is_clock"] {
+  set path [lindex [find_timing_paths -from $pin -scenes slow -path_delay max -group_path_count 1] 0]
+  lappend read_slacks [get_property $path slack]
+  puts [format "clock tree: read paths from %s worst setup %.1f ps to %s" [get_full_name $pin] \
+    [get_property $path slack] [get_full_name [get_property $path endpoint]]]
+}
+puts [format "clock tree: read paths worst setup %.1f ps" [tcl::mathfunc::min {*}$read_slacks]]
+
+# Check the lead of every set and index macro, now that repair and
+# legalization have moved the tree
+set off_lead 0
+foreach pin [get_pins -of_objects $read_macros -filter "is_clock"] {
+  set clock [get_name [get_property $pin clocks]]
+  set lead [expr {[mean_arrival $clock] - [get_property $pin arrival_max_rise]}]
+  if {abs($lead - $cts(macro_lead)) > $cts(macro_lead_tolerance)} {
+    set verdict FAIL
+    incr off_lead
+  } else {
+    set verdict PASS
+  }
+  puts [format "clock tree: %s %s %.1f ps ahead of the %s mean, for %.0f +/- %.0f ps" $verdict \
+    [get_full_name $pin] $lead $clock $cts(macro_lead) $cts(macro_lead_tolerance)]
+}
+if {$off_lead > 0} {
+  error "clock tree: $off_lead set and index macro clocks off their lead"
+}
 
 # Save the trees
 write_db $out_dir/$design.odb

@@ -13,6 +13,37 @@ read_sdc constraints/func.sdc
 # enable gets its buffer tree
 unset_case_analysis [get_ports scan_en]
 set_routing_layers -signal $routing(signal_layers) -clock $routing(clock_layers)
+
+# Move each clock gate of a macro pair to the middle of the pair's clock
+# pins, at the north end of the set's channel. Left among its registers,
+# 70 to 90 um from the pins, the gate's branch alone takes longer than the
+# lead that the macros need. Legalization below gives the gate its site.
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set moved_gates {}
+foreach gate [get_cells -hier -filter "ref_name =~ ICG*"] {
+  set inst [sta::sta_to_db_inst $gate]
+  set xs {}
+  set ys {}
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  if {$xs eq {}} {
+    continue
+  }
+  set master [$inst getMaster]
+  set x [expr {([tcl::mathop::+ {*}$xs] / [llength $xs] - [$master getWidth] / 2) / double($dbu)}]
+  set y [expr {([tcl::mathop::+ {*}$ys] / [llength $ys] - [$master getHeight] / 2) / double($dbu)}]
+  lassign [$inst getLocation] old_x old_y
+  place_inst -name [$inst getName] -location [list $x $y]
+  lappend moved_gates $inst
+  puts [format "detailed place: %s moved %.1f um to the clock pins of %d macros" [get_full_name $gate] \
+    [expr {abs($x - $old_x / double($dbu)) + abs($y - $old_y / double($dbu))}] [llength $xs]]
+}
 estimate_parasitics -placement
 
 # Buffer the ports, then repair slew, load and fanout and legalize
@@ -24,6 +55,12 @@ detailed_placement
 repair_timing -setup -setup_margin $place(setup_margin)
 detailed_placement
 check_placement
+
+# Fix the moved gates, because the tree builder otherwise pulls a gate
+# back among its registers
+foreach inst $moved_gates {
+  $inst setPlacementStatus FIRM
+}
 
 # Connect the supplies of the new buffers
 global_connect

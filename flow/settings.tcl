@@ -80,9 +80,15 @@ set cells(use) {SDFH*_ASAP7_75t_L DFFASRHQNx1_ASAP7_75t_L DLLx1_ASAP7_75t_L TAPC
 set place(density) 0.62
 set place(setup_margin) 0.0
 
-# ECO after routing, in ps. Sign-off reads hold a few ps away from the
-# flow, and the shift ports end routing within a picosecond of 0, so hold
-# gets a margin.
+# Clock trees, in ps. The set and index macros lead the mean arrival of
+# their registers by this much, within the tolerance after repair.
+set cts(macro_lead) 30.0
+set cts(macro_lead_tolerance) 10.0
+
+# ECO after routing, in ps. The flow and sign-off both count the SDC's
+# 8 ps hold uncertainty, and sign-off has read hold up to 0.2 ps below the
+# flow. The hold margin covers that many times over, and it also repairs
+# the shift ports, which can end routing within a picosecond of 0.
 set eco(setup_margin) 0.0
 set eco(hold_margin) 5.0
 
