@@ -91,8 +91,8 @@ architecture is reviewed the same way and adds its rows here.
    * - S1
      - serious
      - Refill misses the line rate when compression varies along the line. With segments 0 to 3 at 40 words, the rest at 20, and a 100-cycle read latency, a 16-word region covers only 77 cycles.
-     - The 128 refill words are shared as 32 blocks with a cap per context that follows its segment size. This took the case from 1,117 to 1,085 cycles a line. The miss stays open with that figure.
-     - run uneven, sign-off goal bench_uneven_line_cycles
+     - The 128 refill words are shared as 32 blocks. A first fix with a cap per context by segment size took the case from 1,117 to 1,085 cycles a line. The refill now keeps each context's lead of words at a target from its segment size, aligns read bursts to the blocks, serves the context furthest below its target, and decodes each line in a pair order that evens its two waves. The encoders' packer queue was deepened for a spill-side loss found on the way. Measured over 64 lines at a read latency of 100, S1 is now about 1,024.4 cycles a line, and it holds 1,024 at 80. The miss at 100 stays open (runs/08_line_rate.rst gives the attempts).
+     - runs uneven, uneven_end and uneven_alt, sign-off goals bench_uneven_line_cycles and the two new patterns
    * - S2
      - serious
      - After a reset in mid-line, the rest of one line and the start of the next are joined into one line.
@@ -108,3 +108,91 @@ architecture is reviewed the same way and adds its rows here.
      - A spill between the writes of BASE_LO and BASE_HI uses a base made of one old and one new half.
      - Shadow registers applied together by COMMIT.
      - run config
+
+Review of the refill credit change
+----------------------------------
+
+The change to the refill credit and order was reviewed before the RTL changed,
+by a reader who had only the requirements and the changed specification and
+worked concrete lines through it. Its findings and what became of them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 45 42
+
+   * - row
+     - severity
+     - finding
+     - disposition
+   * - C1
+     - error
+     - The pair order keeps both segments of a pair on one decoder only for ``CODECS`` = 4.
+     - The specification defines the pair order for four codecs only, the count built.
+   * - C2
+     - error
+     - After a line of 12 or 6 segments the decoders' job counts differ, so the contexts of later full lines start half a line apart and the words that run together no longer follow the waves (up to 225 words at once).
+     - Left open and listed. The throughput target covers full lines, and a reset realigns the counts. Run ``short`` covers the function only.
+   * - C3
+     - error
+     - The bound of 61 words between the waves holds only for full lines.
+     - The specification says so.
+   * - C4
+     - error
+     - Egress drains a refilled set only once it is complete, against the role table and the words "behind them".
+     - The role table and the text are corrected. Run ``workload`` holds 1,024.0 cycles a line with the two sets taking turns.
+   * - C5
+     - error
+     - While a context fetches its next job the larger of the two targets holds, so the targets peak at the change of jobs (124 for S1 in pair order, not 110).
+     - The budget table gives the peak. It is the cause of the remaining S1 miss.
+   * - C6
+     - error
+     - The occupied column left out the words above the target.
+     - Corrected to 3 words a context on top of the targets.
+   * - C7
+     - editorial
+     - The worst-line figures did not follow exactly.
+     - The row gives ranges.
+   * - C8
+     - error
+     - The class of lines was stated loosely, and S1 was said to be covered and to miss.
+     - Rewritten from the measured runs: 100 cycles for even lines up to 78%, 80 cycles for lines like S1. The requirement's 80% at 100 cycles stays open.
+   * - C9
+     - error
+     - ``ref_words_avail`` could need 32.
+     - It saturates at 31, which the specification now says.
+   * - C10
+     - ambiguity
+     - A 62-word segment reaches the eight-block limit before its target.
+     - Stated, with the 107 cycles it covers.
+   * - C11
+     - ambiguity
+     - A block can hold the end of one job and the start of the next, so the progress argument's reasons were wrong.
+     - Wording and argument corrected.
+   * - C12
+     - ambiguity
+     - Urgency is counted in words, and a context refused by the reserve might block the pick.
+     - A context requests only with credit, so a refused one is passed over. Words are kept as the measure.
+   * - C13
+     - error
+     - A packer word can wait 7 cycles at a segment end, and four 62-word segments coded together overfill the spill regions.
+     - The bench runs show no coder stall. The spill-side limit for such lines is stated in the class of lines and left open.
+   * - C14
+     - ambiguity
+     - One AXI ID or one per context, and no bound on reads in flight.
+     - The manager has one ID, and at most 32 bursts are in flight.
+   * - C15
+     - error
+     - The protocol models do not check the shared-block credit.
+     - Listed under what the models leave out. The testbench runs exercise it.
+   * - C16
+     - editorial
+     - Wording of a first burst that also ends its segment, and ties in the pick.
+     - Corrected.
+   * - C17
+     - editorial
+     - Refill regions still named in several places.
+     - Corrected.
+   * - C18
+     - ambiguity
+     - Whether positions past a short line's last segment are jobs.
+     - They are not, which the specification now says.

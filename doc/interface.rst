@@ -112,8 +112,10 @@ rule                    value
 write burst             1 to 16 beats (``m_axi_awlen`` 0 to 15), inside one 1 KB slot
 write bursts of a       from offset 0 of the slot, 16 beats each, the last one carrying
 segment                 the rest of the segment's ``size`` words
-read burst              4 beats (``m_axi_arlen`` 3), the last of a segment size mod 4
-                        beats when that is not zero, inside one 1 KB slot
+read burst              1 to 4 beats (``m_axi_arlen`` 0 to 3), inside one 1 KB slot.
+                        Only the first burst of a segment (cut to a 4-word block
+                        boundary of its context's stream) and the last may be short.
+read bursts in flight   at most 32
 4 KB boundary           never crossed, because no burst leaves its 1 KB-aligned slot
 slot address            SPILL_BASE + ((slot_kb + s) mod REGION_KB) * 1024
 write responses         in order, ``m_axi_bready`` high outside reset

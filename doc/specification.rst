@@ -39,7 +39,7 @@ unit                clock        function
 ``spill_stage``     isp to mem   two 128x64 two-clock macros, one 32-word region per encoder
 ``axi_writer``      mem          write bursts, write responses, index entry on completion
 ``spill_index``     mem          256x128 macro holding a ring of 256 line entries
-``axi_reader``      mem          index read, read bursts on credit, read data to the refill regions
+``axi_reader``      mem          index read, read bursts on credit, read data to the refill blocks
 ``refill_stage``    mem to isp   two 128x64 two-clock macros, 32 blocks of 4 words shared by the decoder contexts
 ``segment_decoder`` isp          two segment contexts alternating, two-cycle bit-pointer loop
 ``egress_port``     isp          set reads, bypass, words to beats, TLAST and TUSER
@@ -72,7 +72,7 @@ role         writer     reader     granularity  when
 ============ ========== ========== ============ ======================================
 pass-through ingress    egress     word         no earlier line is spilled
 spill        ingress    encoders   segment      the line must go to DRAM
-refill       decoders   egress     segment      the oldest DRAM line comes back
+refill       decoders   egress     line         the oldest DRAM line comes back
 ============ ========== ========== ============ ======================================
 
 At every line start the sequencer decides to keep or spill the line. The line
@@ -87,7 +87,10 @@ The spill set keeps its role until the backlog is empty at a line start.
 
 The backlog counts a spilled line from its first beat until its refill into a
 set is complete. The decoders refill the oldest DRAM line into a free set that
-is not the spill set, and egress drains it behind them. Egress takes lines
+is not the spill set, and egress drains it once all its segments are written.
+While a backlog exists, two sets take turns: the decoders fill one while egress
+drains the other, and egress reads ahead of its port, so the set it drains is
+free again about when the decoders need it. Egress takes lines
 strictly in arrival order. Because sets are given out in line order, the line
 at the head of the order always owns a set or gets the next free one.
 
@@ -210,24 +213,29 @@ chosen from the sizes in the index entry when the reader takes the entry, and
 travels with the entry to the sequencer. Pair 0 keeps its order. For
 k = 1 to 7, pair k is swapped (segment k + 8 first) when its segments differ in
 size, segment k + 8 exists, and the larger one would otherwise join the wave
-that already has more words, counted over the pairs before it. Both segments of
-a pair go to the same decoder and context, because k and k + 8 are equal
-modulo 4, so only the order of one context's jobs changes. Egress drains a
-refilled set only after all its segments are written, so the order does not
-reach the egress port.
+that already has more words, counted over the pairs before it. With ``CODECS`` = 4
+both segments of a pair go to the same decoder and context, because k and
+k + 8 are equal modulo 4, so only the order of one context's jobs changes. The
+pair order assumes this and is defined for four codecs only. A line of fewer
+than 16 segments has no job for the positions past its last segment, and pairs
+whose second segment does not exist keep their order. Egress drains a refilled
+set only after all its segments are written, so the order does not reach the
+egress port.
 
 The words of each context form one stream, and word *w* of the stream lies in
 word w mod 4 of the context's block number w / 4, counted in the order the
 blocks were claimed. Each context keeps up to eight blocks in a queue in that
 order. A block returns to the free list when the decoder requests its fourth
 word. ``ref_words_avail`` gives the decoder the words present and not yet
-requested, up to 31.
+requested, saturated at 31.
 
 Every read burst ends on a block boundary of its context's stream or at the
-end of its segment, so that no block is held partly fetched. A burst carries 4
+end of its segment, so that a burst never spans two blocks. A burst carries 4
 beats, except the first burst of a segment, which is cut to the next block
 boundary where the stream does not start on one, and the last, which carries
-the rest. A burst that starts on a block boundary claims the lowest free block.
+the rest (a first burst that also ends the segment carries the whole segment).
+A burst that starts on a block boundary claims the lowest free block. A block
+can therefore hold the end of one job and the start of the context's next.
 
 A context's lead is the words it has asked for and the decoder has not yet
 requested. A context may send its next burst while its lead is below its
@@ -236,26 +244,31 @@ target
     target = ceil(7 * size / 16) + 2 words
 
 which covers 112 ``clk_mem`` cycles at the segment's rate of size / 256 words a
-cycle, and two more words for the decoder's own fetch. While words of the
+cycle, and two more words for the decoder's own fetch. Segments of more than
+about 55 words reach the eight-block limit first (a lead of 28 to 32 words
+covers about 107 cycles at 62 words). While words of the
 context's previous job are still being requested, the larger of the two
 targets holds, so that a long segment followed by a short one is not cut short
 at its end. A burst that claims a block also needs a free block within the
 reserve. Two blocks are reserved for every context: a context that holds two or
 more blocks may claim only while the blocks held, counting each context as at
-least two, total fewer than 32, and no context holds more than eight. One burst
-leaves at most every two ``clk_mem`` cycles, and it goes to the context whose
-lead lies furthest below its target, the first from above the last one served
-among equals. A shortage of blocks therefore falls on the contexts with words
-to spare.
+least two, total fewer than 32, and no context holds more than eight. A context
+requests a burst only while it has credit, so a context that the reserve
+refuses is passed over. One burst leaves at most every two ``clk_mem`` cycles,
+and it goes to the requesting context whose lead lies furthest below its target
+in words (saturated to -16 to +15 and registered with the credit), the lowest
+context number among equals. A shortage of blocks therefore falls on the
+contexts with words to spare. Up to 32 bursts are in flight.
 
-Order is kept within each context, because its bursts leave in stream order on
-one AXI ID, the read data returns in that order, and the decoder reads the
+Order is kept within each context, because its bursts leave in stream order,
+the manager has a single AXI ID so the read data returns in that order, and the decoder reads the
 stream in the same sequence. No context is starved. A context that holds fewer
 than two blocks can always claim one, because the reserve keeps a block free
 for it, and the most urgent context is served next. Every burst returns within
 the read latency because ``m_axi_rready`` stays high. A context whose decoder
-has its job consumes the blocks it holds, since all of them belong to that job,
-so its count falls below two within bounded time and its next block follows.
+has its job consumes the blocks it holds, since all of them belong to that job
+or to the context's next job, which the decoder takes in turn, so its count
+falls below two within bounded time and its next block follows.
 Sending only on credit keeps ``m_axi_rready`` high, so one context never holds
 up the read channel for the others.
 
@@ -310,44 +323,60 @@ eight segments (positions 0 to 7, then 8 to 15 of the pair order), each wave
 
 Read latency is counted from the AR handshake to the first R beat, and the
 sustained workload runs at 100 ``clk_mem`` cycles. A wave of W words then keeps
-100 * W / 256 words in flight. Each context also holds words that it has
-fetched and not yet passed on: the requested words of its head block (up to
-3, 1.5 on average) and the rest of its last burst above its target (up to 3).
-The targets of one wave, plus 1.5 words a context, give the refill words a wave
-occupies:
+100 * W / 256 words in flight. The stage must also hold, for each context, its
+lead up to its target, up to 3 words of its last burst above the target (1.5 on
+average) and the requested words of its head block (up to 3, 1.5 on average).
+A context starts fetching its next job about 112 cycles before its current job
+ends, and until then the larger of the two targets holds, so the targets peak
+at the change of jobs. The budget for a read latency of 100, with 3 words a
+context on top of the targets:
 
-=============================== ======== ========= ========== ========== ===========
-line (words a segment)          raw      W a wave  in flight  targets    occupied
-=============================== ======== ========= ========== ========== ===========
-sustained workload (25 each)    78%      200       78         104        116 of 128
-S1 in segment order (4 x 38,    79%      236       92         124        136 of 128
+=============================== ===== ========= ========= ======== ======== ==========
+line (words a segment)          raw   W a wave  in flight targets  targets  occupied
+                                                          in wave  at peak  at peak
+=============================== ===== ========= ========= ======== ======== ==========
+sustained workload (25 each)    78%   200       78        104      104      128 of 128
+S1 in segment order (4 x 38,    79%   236       92        124      124      148 of 128
 12 x 21)
-S1 in pair order                79%      202       79         110        122 of 128
-large segments 1, 5, 9, 13      79%      202       79         110        122 of 128
-worst 80% line in pair order    80%      up to 235 up to 92   up to 127  up to 139
-=============================== ======== ========= ========== ========== ===========
+S1 in pair order                79%   202       79        110      124      148 of 128
+large segments 12 to 15         79%   202       79        110      124      148 of 128
+large segments 1, 5, 9, 13      79%   202       79        110      110      134 of 128
+80% line, 16 segments           80%   205-235   80-92     105-126  up to    over 128
+                                                                   about 190
+=============================== ===== ========= ========= ======== ======== ==========
 
-A target covers 112 cycles at its segment's rate, so the targets exceed the
-words in flight by the margin that the AR pacing, the fill and the decoder's
-fetch need. In segment order the uneven line of S1 needs more words than the
-stage holds, and the pair order brings it to the level of the workload. The
-pair order keeps the two waves of any line within the largest size difference
-of one pair (at most 61 words). The worst 80% line puts that difference into
-one wave, and then needs more than the 128 words at a read latency of 100.
+The column "occupied" counts every context at its worst at once, which does
+not happen: the workload runs at the line rate with its estimate at the limit.
+The pair order evens the words of the two waves (within the size difference of
+one pair, at most 61 words, for a full line), but it does not lower the peak at
+the change of jobs, where every context that has a large segment in either wave
+keeps the large target.
 
-The line rate therefore holds at a read latency of up to 100 ``clk_mem``
-cycles for lines whose waves, after the pair order, each hold at most about 200
-words (78% of raw when the waves are even). This covers the sustained workload
-and the patterns of S1. A line at 80% whose waves differ holds the line rate at
-a read latency of up to 100 * 205 / W cycles for its larger wave of W words
-(down to about 87 cycles at W = 235). Measured at a read latency of 100 over 64
-lines (bench runs ``workload``, ``uneven``, ``uneven_end`` and ``uneven_alt``),
-the workload and the patterns with the large segments at the end or
-alternating hold 1,024 cycles a line, and S1 misses it by about 1.5 cycles a
-line (*Line-spill FIFO design review*, S1). There the stage is nearly full, and
-the few stalls that remain (a decoder waiting on the shared set write port, or
-for the first word of its next job) are never regained, because the decoders
-have no headroom.
+Measured over 64 lines at the line rate with a backlog in DRAM (bench runs
+``workload``, ``uneven``, ``uneven_end`` and ``uneven_alt``), the stall-free
+refill holds as follows:
+
+=============================== ========================================================
+line                            read latency that holds 1,024 cycles a line
+=============================== ========================================================
+sustained workload              100 ``clk_mem`` cycles
+large segments 1, 5, 9, 13      100
+large segments 0 to 3 (S1)      80 (1,024.0 at 80, 1,024.04 at 90, about 1,024.4 at 100)
+large segments 12 to 15         90 (about 1,024.1 at 100)
+=============================== ========================================================
+
+The line rate is therefore promised at a read latency of up to 100 ``clk_mem``
+cycles for lines of even compression up to 78% of raw, and at up to 80 cycles
+for lines whose compression varies along the line as in S1. At 100 cycles S1
+misses by less than half a cycle a line (*Line-spill FIFO design review*, S1):
+there the stage is full at the change of jobs, and the few stalls left (a
+decoder waiting for its share of the set write port, or for the first word of
+its next job) are never regained, because four decoders have no headroom. An
+80% line with all its large segments in one wave needs more words than the
+stage holds and is not covered at 100 cycles. On the spill side a line whose
+four large segments are coded together (for example four of 62 words) can fill
+the 32-word spill regions faster than the AXI write channel drains them, and
+ingress then waits.
 
 Pass-through latency
 --------------------
@@ -684,9 +713,9 @@ The models led to these rules, which the RTL follows.
 * The backlog can exceed the index lines in use. The reader frees an index line
   as soon as every read of the line has returned, while the line stays in the
   backlog until its refill into a set is complete, and its data can wait in the
-  descriptor FIFO and the refill regions while new lines spill. The backlog
+  descriptor FIFO and the refill blocks while new lines spill. The backlog
   is at most 256 index lines plus 4 descriptors plus one segment in each of the
-  128 refill-region words, 388 lines, so its counter needs at least 9 bits and
+  128 refill words, 388 lines, so its counter needs at least 9 bits and
   must never wrap.
 * A spilled line start and a refill completion fall in one cycle. The backlog
   counter applies both changes.
@@ -737,8 +766,13 @@ What the models leave out
   close at 1,024 beats and slot wrap inside a line are left to the testbench
   runs ``short`` and ``ring_wrap``.
 * AXI error responses, more than one outstanding burst per direction, 16-beat
-  write bursts and the 4-beat read credit in words (a region holds one segment
-  in the model).
+  write bursts, and the shared refill blocks with their lead-based credit, pair
+  order and reserve (a region holds one segment in the model). The credit's
+  progress argument under "Staging regions and read-burst credit" is reasoned,
+  not model-checked, and the testbench runs exercise it.
+* The refill order. The pipeline model lets the decoders complete a refilled
+  line's segments in any order, so the pair order is one of the orders it
+  covers.
 * ENABLE, COMMIT, the register ring and the wait for the configuration image.
 * In the message model, the encoders take their jobs in strict order with no
   job register, and counters from the mem side are seen at once.
@@ -763,7 +797,7 @@ M5   backpressure downstream released after a spill so sets free while DRAM hold
 M6   ring_wrap    minimum region (16 KB) with long read latency, lines spilling while a refill's reads are outstanding
 M7   workload     read data for line n+1 arriving before the decoders finish line n
 M8   backpressure downstream resumes while upstream keeps sending and the spill set still holds its role
-M9   workload     long read latency and slow decoders, so a region is full when the next read could go
+M9   workload     long read latency and slow decoders, so a context's lead is at its target when the next read could go
 M10  backpressure last write response of a line delayed while the reader is idle
 M11  reset_isp    ``rst_isp_n`` after an AW is accepted and before its first W beat
 M12  reset_mem    ``rst_mem_n`` while upstream is in mid-line, upstream continuing
