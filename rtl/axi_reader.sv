@@ -19,11 +19,13 @@ module axi_reader
   // descriptor push
   output logic desc_push,
   output line_entry_t desc_push_entry,
+  output logic [7:0] desc_push_order,
   output logic [7:0] desc_push_line,
   input  logic desc_full,
 
   // refill blocks
   input  logic [2*CODECS-1:0][3:0] blocks_held,
+  input  logic [2*CODECS-1:0][6:0] words_taken,
   output logic claim,
   output logic [2:0] claim_context,
   output logic fill_valid,
@@ -77,8 +79,11 @@ module axi_reader
   logic [15:0][5:0] dispatch_size;
   logic [3:0] dispatch_last;
   logic [3:0] dispatch_segment;
+  logic [3:0] dispatch_position;
+  logic [7:0] dispatch_order;
+  logic [15:0] dispatch_base;
+  logic [16:0] dispatch_sum;
   logic [15:0] dispatch_slot;
-  logic [15:0] dispatch_slot_next;
   logic [CODECS-1:0] decoder_context;
   logic [1:0] dispatch_decoder;
   logic [2:0] dispatch_context;
@@ -105,17 +110,19 @@ module axi_reader
   // block credit
   logic [CONTEXTS-1:0][1:0] stream_offset;
   logic [CONTEXTS-1:0] new_block;
-  logic [CONTEXTS-1:0][3:0] job_cap;
-  logic [CONTEXTS-1:0][3:0] carry_cap;
-  logic [CONTEXTS-1:0][4:0] job_blocks;
-  logic [CONTEXTS-1:0][3:0] cap;
+  logic [CONTEXTS-1:0][6:0] issued_count;
+  logic [CONTEXTS-1:0][6:0] job_start;
+  logic [CONTEXTS-1:0][5:0] job_target;
+  logic [CONTEXTS-1:0][5:0] carry_target;
+  logic [CONTEXTS-1:0][5:0] target;
+  logic [CONTEXTS-1:0][6:0] lead;
+  logic [CONTEXTS-1:0][6:0] carry_words;
   logic [CONTEXTS-1:0] credit;
   logic blocks_spare;
 
   // AR selection
-  logic [CONTEXTS-1:0] pick;
   logic [2:0] pick_index;
-  logic [CONTEXTS-1:0] pick_mask;
+  logic [CONTEXTS-1:0][4:0] urgency;
   logic ar_go;
   logic ar_pending;
   logic pick_ends_job;
@@ -142,15 +149,18 @@ module axi_reader
   assign index_ready = load_line;
   assign desc_push = load_line;
   assign desc_push_entry = index_entry;
+  assign desc_push_order = pair_order(index_entry);
   assign desc_push_line = index_line;
 
   // give segment s to decoder s mod CODECS, alternating its two contexts
+  assign dispatch_segment = order_segment(dispatch_order, dispatch_position);
   assign dispatch_decoder = dispatch_segment[1:0];
   assign dispatch_context = {dispatch_decoder, decoder_context[dispatch_decoder]};
   assign dispatch_words = dispatch_size[dispatch_segment];
   assign dispatch_go = dispatch_active && !queued_valid[dispatch_context];
   assign dispatch_job = dispatch_go && (dispatch_words != 6'd0);
-  assign dispatch_slot_next = (dispatch_slot + 16'd1 == region_size) ? 16'd0 : dispatch_slot + 16'd1;
+  assign dispatch_sum = 17'(dispatch_base) + 17'(dispatch_segment);
+  assign dispatch_slot = (dispatch_sum >= 17'(region_size)) ? 16'(dispatch_sum - 17'(region_size)) : dispatch_sum[15:0];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -159,7 +169,7 @@ module axi_reader
     end else begin
       if (load_line) begin
         dispatch_active <= 1'b1;
-      end else if (dispatch_go && dispatch_segment == dispatch_last) begin
+      end else if (dispatch_go && dispatch_position == dispatch_last) begin
         dispatch_active <= 1'b0;
       end
       if (dispatch_go) begin
@@ -173,11 +183,11 @@ module axi_reader
       dispatch_entry <= table_head[1:0];
       dispatch_size <= index_entry.size;
       dispatch_last <= index_entry.beats_m1[9:6];
-      dispatch_segment <= 4'd0;
-      dispatch_slot <= index_entry.slot_kb;
+      dispatch_position <= 4'd0;
+      dispatch_order <= desc_push_order;
+      dispatch_base <= index_entry.slot_kb;
     end else if (dispatch_go) begin
-      dispatch_segment <= dispatch_segment + 4'd1;
-      dispatch_slot <= dispatch_slot_next;
+      dispatch_position <= dispatch_position + 4'd1;
     end
   end
 
@@ -195,79 +205,95 @@ module axi_reader
     blocks_spare = reserved < 7'(BLOCKS);
   end
 
-  // Keep the larger cap of an earlier job while its blocks are still held, so
-  // that a long segment followed by a short one is not cut short at its end.
+  // Keep each context's words ahead of its decoder: the words fetched and
+  // not yet taken are its lead. The larger target of an earlier job holds
+  // while that job's words are still being taken, so that a long segment
+  // followed by a short one is not cut short at its end.
   always_comb begin
     for (int c = 0; c < CONTEXTS; c++) begin
-      cap[c] = job_cap[c];
-      if (5'(blocks_held[c]) > job_blocks[c] && carry_cap[c] > job_cap[c]) begin
-        cap[c] = carry_cap[c];
+      lead[c] = issued_count[c] - words_taken[c];
+      carry_words[c] = job_start[c] - words_taken[c];
+      target[c] = job_target[c];
+      if (carry_words[c] != 7'd0 && !carry_words[c][6] && carry_target[c] > job_target[c]) begin
+        target[c] = carry_target[c];
       end
     end
   end
 
-  // Register the credit of each context. It lags a claim by a cycle, which is
-  // safe because the AR register keeps claims at least two cycles apart, and
-  // a late release only delays a claim.
+  // Register the credit of each context. A burst that opens a block also
+  // needs a free block, within the reserve and the eight-block queue. The
+  // credit lags a burst by a cycle, which is safe because the AR register
+  // keeps bursts at least two cycles apart, and a late release only delays
+  // a claim.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       credit <= '0;
     end else begin
       for (int c = 0; c < CONTEXTS; c++) begin
-        credit[c] <= (blocks_held[c] < cap[c]) && (blocks_held[c] < 4'd2 || blocks_spare);
+        credit[c] <= (lead[c] < 7'(target[c]))
+                     && (!new_block[c] || ((blocks_held[c] < 4'd7) && (blocks_held[c] < 4'd2 || blocks_spare)));
       end
     end
   end
 
-  // Size each burst and see whether it reaches into a new block. A burst that
-  // stays inside a partly filled block goes without credit, since its room is
-  // already held.
+  // Size each burst to end on a block boundary, so that a context never
+  // holds a block only partly fetched
   always_comb begin
     for (int c = 0; c < CONTEXTS; c++) begin
-      burst_words[c] = (job_left[c] > 6'd4) ? 3'd4 : job_left[c][2:0];
-      new_block[c] = (stream_offset[c] == 2'd0) || (3'(stream_offset[c]) + burst_words[c] > 3'd4);
-      request[c] = job_active[c] && (!new_block[c] || credit[c]);
+      burst_words[c] = (job_left[c] > 6'(3'd4 - 3'(stream_offset[c]))) ? 3'd4 - 3'(stream_offset[c]) : job_left[c][2:0];
+      new_block[c] = (stream_offset[c] == 2'd0);
+      request[c] = job_active[c] && credit[c];
     end
   end
 
-  // Allow a context enough blocks to cover the read latency at its segment's
-  // rate of size / 256 words per cycle, plus the block being decoded.
-  function automatic logic [3:0] block_cap(logic [5:0] words);
-    if (words > 6'd60) begin
-      return 4'd8;
-    end else if (words > 6'd50) begin
-      return 4'd7;
-    end else if (words > 6'd40) begin
-      return 4'd6;
-    end else if (words > 6'd30) begin
-      return 4'd5;
-    end else if (words > 6'd20) begin
-      return 4'd4;
-    end else if (words > 6'd10) begin
-      return 4'd3;
-    end
-    return 4'd2;
+  // Keep enough words ahead to cover 112 cycles at the segment's rate of
+  // size / 256 words per cycle, and two more for the decoder's fetch
+  function automatic logic [5:0] lead_target(logic [5:0] words);
+    logic [8:0] scaled;
+    scaled = (9'(words) << 3) - 9'(words) + 9'd15;
+    return 6'(scaled[8:4]) + 6'd2;
   endfunction
 
-  // keep only the lowest set bit
-  function automatic logic [CONTEXTS-1:0] lowest(logic [CONTEXTS-1:0] bits);
-    return bits & ~(bits - CONTEXTS'(1));
-  endfunction
-
-  // pick one context a cycle, round robin from above the last pick
-  always_comb begin
-    logic [CONTEXTS-1:0] above;
-    above = request & pick_mask;
-    pick = (above != '0) ? lowest(above) : lowest(request);
-    pick_index = 3'd0;
+  // Rank each context by its lead less its target, saturated to five bits
+  // and registered with the credit, for a short pick
+  always_ff @(posedge clk) begin
     for (int c = 0; c < CONTEXTS; c++) begin
-      if (pick[c]) begin
-        pick_index = 3'(c);
+      logic signed [8:0] slack;
+      slack = 9'(lead[c]) - 9'(target[c]);
+      if (slack < -9'sd16) begin
+        urgency[c] <= 5'd0;
+      end else if (slack > 9'sd15) begin
+        urgency[c] <= 5'd31;
+      end else begin
+        urgency[c] <= 5'(slack + 9'sd16);
       end
     end
   end
 
-  assign ar_go = (|pick) && !ar_pending && !burst_full && !quiesce;
+  // Pick the requesting context whose lead lies furthest below its target,
+  // so that a shortage of blocks falls on the contexts with words to spare.
+  // A tree of pairs picks the lower context among equals.
+  always_comb begin
+    logic [CONTEXTS-1:0][5:0] rank;
+    logic [3:0][5:0] rank_two;
+    logic [3:0][2:0] index_two;
+    logic [1:0][5:0] rank_four;
+    logic [1:0][2:0] index_four;
+    for (int c = 0; c < CONTEXTS; c++) begin
+      rank[c] = {!request[c], urgency[c]};
+    end
+    for (int k = 0; k < 4; k++) begin
+      rank_two[k] = (rank[2 * k + 1] < rank[2 * k]) ? rank[2 * k + 1] : rank[2 * k];
+      index_two[k] = (rank[2 * k + 1] < rank[2 * k]) ? 3'(2 * k + 1) : 3'(2 * k);
+    end
+    for (int k = 0; k < 2; k++) begin
+      rank_four[k] = (rank_two[2 * k + 1] < rank_two[2 * k]) ? rank_two[2 * k + 1] : rank_two[2 * k];
+      index_four[k] = (rank_two[2 * k + 1] < rank_two[2 * k]) ? index_two[2 * k + 1] : index_two[2 * k];
+    end
+    pick_index = (rank_four[1] < rank_four[0]) ? index_four[1] : index_four[0];
+  end
+
+  assign ar_go = (|request) && !ar_pending && !burst_full && !quiesce;
   assign pick_ends_job = job_left[pick_index] == 6'(burst_words[pick_index]);
 
   // queue each dispatched job behind its context's active job
@@ -299,11 +325,7 @@ module axi_reader
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       job_active <= '0;
-      pick_mask <= '0;
     end else begin
-      if (ar_go) begin
-        pick_mask <= ~(pick | (pick - CONTEXTS'(1)));
-      end
       job_active <= job_active | promote;
       if (ar_go && pick_ends_job) begin
         job_active[pick_index] <= 1'b0;
@@ -315,14 +337,13 @@ module axi_reader
     if (ar_go) begin
       job_offset[pick_index] <= job_offset[pick_index] + 6'(burst_words[pick_index]);
       job_left[pick_index] <= job_left[pick_index] - 6'(burst_words[pick_index]);
-      job_blocks[pick_index] <= job_blocks[pick_index] + 5'(new_block[pick_index]);
     end
     for (int c = 0; c < CONTEXTS; c++) begin
       if (promote[c]) begin
         job_entry[c] <= queued_entry[c];
-        job_cap[c] <= block_cap(queued_words[c]);
-        carry_cap[c] <= cap[c];
-        job_blocks[c] <= 5'd0;
+        job_target[c] <= lead_target(queued_words[c]);
+        carry_target[c] <= target[c];
+        job_start[c] <= issued_count[c];
         job_kb[c] <= cfg_base + 30'(queued_slot[c]);
         job_offset[c] <= 6'd0;
         job_left[c] <= queued_words[c];
@@ -357,8 +378,10 @@ module axi_reader
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       stream_offset <= '0;
+      issued_count <= '0;
     end else if (ar_go) begin
       stream_offset[pick_index] <= stream_offset[pick_index] + 2'(burst_words[pick_index]);
+      issued_count[pick_index] <= issued_count[pick_index] + 7'(burst_words[pick_index]);
     end
   end
 

@@ -68,6 +68,7 @@ module line_sequencer
   input  logic desc_valid,
   output logic desc_ready,
   input  line_entry_t desc_entry,
+  input  logic [7:0] desc_order,
   input  logic [7:0] desc_line,
   // counters from the mem side
   input  logic [15:0] lines_freed,
@@ -162,6 +163,7 @@ module line_sequencer
   // refill issue
   logic refill_active;
   logic [1:0] refill_set;
+  logic [3:0] refill_position;
   logic [3:0] refill_segment;
   logic refill_last;
   logic [$clog2(C)-1:0] refill_decoder;
@@ -562,24 +564,25 @@ module line_sequencer
     end
   end
 
-  // issue decoder jobs of the refilled line in segment order
+  // issue decoder jobs of the refilled line in the balanced pair order
+  assign refill_segment = order_segment(desc_order, refill_position);
   assign refill_decoder = codec_of(refill_segment);
-  assign refill_last = refill_segment == desc_entry.beats_m1[9:6];
+  assign refill_last = refill_position == desc_entry.beats_m1[9:6];
   assign job_load = refill_active & (~dec_job_valid[refill_decoder] | dec_job_ready[refill_decoder]);
-  assign refill_pixels = refill_last ? 9'(({3'd0, desc_entry.beats_m1[5:0]} + 9'd1) << 2) : 9'd256;
+  assign refill_pixels = (refill_segment == desc_entry.beats_m1[9:6]) ? 9'(({3'd0, desc_entry.beats_m1[5:0]} + 9'd1) << 2) : 9'd256;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       refill_active <= 1'b0;
-      refill_segment <= '0;
+      refill_position <= '0;
       refill_set <= '0;
     end else begin
       if (refill_start) begin
         refill_active <= 1'b1;
-        refill_segment <= '0;
+        refill_position <= '0;
         refill_set <= first_free;
       end else if (job_load) begin
-        refill_segment <= refill_segment + 4'd1;
+        refill_position <= refill_position + 4'd1;
         if (refill_last) begin
           refill_active <= 1'b0;
         end

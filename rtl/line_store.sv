@@ -63,6 +63,7 @@ module line_store
   input  logic desc_valid,
   output logic desc_ready,
   input  line_entry_t desc_entry,
+  input  logic [7:0] desc_order,
   input  logic [7:0] desc_line,
   // counters from the mem side
   input  logic [15:0] lines_freed,
@@ -248,6 +249,7 @@ module line_store
     .desc_valid(desc_valid),
     .desc_ready(desc_ready),
     .desc_entry(desc_entry),
+    .desc_order(desc_order),
     .desc_line(desc_line),
     .lines_freed(lines_freed),
     .slots_freed(slots_freed),

@@ -42,4 +42,27 @@ package lsf_pkg;
     logic [15:0][5:0] size;
   } line_entry_t;
 
+  // Balance the two waves of a refilled line. The eight contexts decode
+  // segments k and k+8 as two jobs, so bit k set decodes k+8 first. Each
+  // pair is put the way that brings the words of the two waves closer.
+  function automatic logic [7:0] pair_order(line_entry_t entry);
+    logic signed [10:0] balance;
+    logic signed [10:0] difference;
+    logic [7:0] swap;
+    balance = '0;
+    swap = '0;
+    for (int k = 0; k < 8; k++) begin
+      difference = 11'(entry.size[k]) - 11'(entry.size[k + 8]);
+      swap[k] = (entry.size[k + 8] != 6'd0) && (balance != 11'sd0) && (difference != 11'sd0)
+                && ((balance < 11'sd0) == (difference < 11'sd0));
+      balance = swap[k] ? balance - difference : balance + difference;
+    end
+    return swap;
+  endfunction
+
+  // segment decoded at a position of the refill order
+  function automatic logic [3:0] order_segment(logic [7:0] order, logic [3:0] position);
+    return {position[3] ^ order[position[2:0]], position[2:0]};
+  endfunction
+
 endpackage

@@ -64,10 +64,10 @@ module segment_encoder_packer (
   logic chunk_push;
   logic chunk_take;
   logic [32:0] chunk_in;
-  logic [32:0] chunk_entry [2];
-  logic chunk_write;
-  logic chunk_read;
-  logic [1:0] chunk_count;
+  logic [32:0] chunk_entry [4];
+  logic [1:0] chunk_write;
+  logic [1:0] chunk_read;
+  logic [2:0] chunk_count;
   logic [31:0] chunk;
   logic chunk_last;
 
@@ -76,8 +76,9 @@ module segment_encoder_packer (
   assign chunk_in = flush_pending ? {1'b1, 1'b0, pending_bits} : {code_last && chunk_exact, merged[31:0]};
 
   // Stall on the registered chunk count only, so that word_ready drives
-  // no more than the word register and this queue.
-  assign advance = chunk_count != 2'd2;
+  // no more than the word register and this queue. Four entries ride out
+  // a few cycles of word_ready low while escapes fill a chunk every cycle.
+  assign advance = chunk_count != 3'd4;
 
   assign {chunk_last, chunk} = chunk_entry[chunk_read];
 
@@ -90,17 +91,17 @@ module segment_encoder_packer (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      chunk_write <= 1'b0;
-      chunk_read <= 1'b0;
+      chunk_write <= '0;
+      chunk_read <= '0;
       chunk_count <= '0;
     end else begin
       if (chunk_push) begin
-        chunk_write <= !chunk_write;
+        chunk_write <= chunk_write + 2'd1;
       end
       if (chunk_take) begin
-        chunk_read <= !chunk_read;
+        chunk_read <= chunk_read + 2'd1;
       end
-      chunk_count <= chunk_count + 2'(chunk_push) - 2'(chunk_take);
+      chunk_count <= chunk_count + 3'(chunk_push) - 3'(chunk_take);
     end
   end
 
@@ -117,7 +118,7 @@ module segment_encoder_packer (
   // of a segment only from its record.
   assign word_valid = word_full && !record_valid;
   assign word_accept = word_valid && word_ready;
-  assign chunk_take = (chunk_count != 2'd0) && (!word_full || word_accept);
+  assign chunk_take = (chunk_count != 3'd0) && (!word_full || word_accept);
   assign word = word_chunks;
 
   // fill the word a chunk at a time, zeros above a segment's last chunk
