@@ -320,3 +320,4 @@ clock-report-bad:
 model:
 	model/run_models.sh
 	model/run_models.sh faults
+include flow/handoff.mk
