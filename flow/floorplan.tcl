@@ -210,6 +210,17 @@ set side_y1 [expr {$row_y - $macros(halo) - $pins(side_margin)}]
 set_io_pin_constraint -pin_names $ingress_ports -region left:$side_y0-$side_y1
 set_io_pin_constraint -pin_names $egress_ports -region right:$side_y0-$side_y1
 
+# Keep each stream's data bits in order from south to north, so that the
+# abutting stages can meet them bit by bit
+foreach prefix {s_axis m_axis} {
+  set ordered {}
+  for {set bit 0} {$bit < 64} {incr bit} {
+    lappend ordered "${prefix}_tdata\[$bit\]"
+  }
+  lappend ordered ${prefix}_tuser ${prefix}_tlast ${prefix}_tvalid ${prefix}_tready
+  set_io_pin_constraint -group -order -pin_names $ordered
+}
+
 # AXI on the south edge around the staging macros, writes west, reads east
 set axi_x0 [expr {$spill_x1 - 2 * $short_width - $macros(stage_channel) - $pins(axi_margin)}]
 set axi_x1 [expr {$refill_x0 + 2 * $short_width + $macros(stage_channel) + $pins(axi_margin)}]
