@@ -242,7 +242,7 @@ unit:
 	    && echo "unit: $$test passed" || { tail -20 $(BUILD)/unit_$$(basename $$test .sh).log; echo "unit: $$test FAILED"; status=1; }; \
 	done; exit $$status
 
-ci: unit bench-signoff ci-flow equiv check-floorplan check-floorplan-bad scan-shift scan-shift-bad xprop xprop-bad early
+ci: unit bench-signoff ci-flow equiv check-floorplan check-floorplan-bad scan-shift scan-shift-bad xprop xprop-bad early check-views check-views-bad
 
 # Scan shift, four-state and clock checks
 SIMULATE := tools/simulate.sh

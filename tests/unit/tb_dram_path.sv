@@ -62,6 +62,7 @@ module tb_dram_path;
   logic desc_valid;
   logic desc_ready;
   line_entry_t desc_entry;
+  logic [7:0] desc_order;
   logic [7:0] desc_line;
 
   // counters
@@ -435,10 +436,33 @@ module tb_dram_path;
           end
         end
         line_jobs_left[line_id] = line_segments[line_id];
-        for (int segment = 0; segment < line_segments[line_id]; segment++) begin
-          job_line[segment % CODECS][job_count[segment % CODECS]] = line_id;
-          job_segment[segment % CODECS][job_count[segment % CODECS]] = segment;
-          job_count[segment % CODECS]++;
+
+        // check the pair order against the balance of the two waves
+        begin
+          int balance;
+          logic [7:0] order;
+          balance = 0;
+          order = '0;
+          for (int k = 0; k < 8; k++) begin
+            int difference;
+            difference = segment_size[line_id][k] - ((k + 8 < line_segments[line_id]) ? segment_size[line_id][k + 8] : 0);
+            if (k + 8 < line_segments[line_id] && balance != 0 && difference != 0 && ((balance < 0) == (difference < 0))) begin
+              order[k] = 1'b1;
+            end
+            balance = order[k] ? balance - difference : balance + difference;
+          end
+          if (desc_order != order) begin
+            fail($sformatf("descriptor of line %0d: pair order %b, expected %b", line_id, desc_order, order));
+          end
+
+          // jobs by position, position p to decoder p mod CODECS
+          for (int position = 0; position < line_segments[line_id]; position++) begin
+            int segment;
+            segment = (position % 8) + 8 * ((position / 8) ^ int'(order[position % 8]));
+            job_line[position % CODECS][job_count[position % CODECS]] = line_id;
+            job_segment[position % CODECS][job_count[position % CODECS]] = segment;
+            job_count[position % CODECS]++;
+          end
         end
         desc_count++;
       end
