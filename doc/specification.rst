@@ -623,10 +623,18 @@ clk_mem tree against clk_isp tree at crossing flops and
 staging-macro pins                                          40 ps    80 ps
 =========================================================== ======== =========
 
-The set and index macros are clocked about 30 ps ahead of their registers' mean
-arrival, within the skew target, to cut the hold buffers on their 50 ps input
-hold. Their clock pins are taken off the tree builder's macro tree and hung on
-the register tree afterwards. Clock nets are routed on M5 to M7 with double
+The set and index macros are clocked 30 ps ahead of the mean arrival of their
+registers, within 10 ps, to cut the hold buffers on their 50 ps input hold.
+Their clock pins are taken off the tree builder's macro tree and hung on the
+register tree afterwards, each group by a branch of its own that is padded and
+sized where no level of the tree meets the target, and the tree stage fails
+when a set or index macro lands outside the window. The clock gate of each
+line set is placed beside the clock pins of its two macros and fixed before
+the tree is built, because from among its registers, 60 to 85 um away, the
+gated branch alone arrives later than the target. The read paths out of these
+macros do not need the early clock: they keep over 500 ps of setup slack at
+the slow corner (588 ps in the tree stage of the sign-off layout), so the lead
+serves the input hold only. Clock nets are routed on M5 to M7 with double
 spacing on trunks. Skew, insertion delay and tree balance are measured by the
 project's own clock script, because sign-off counts only the registers.
 
@@ -667,6 +675,13 @@ hold uncertainty                   8 ps                         as the limit
 hold buffers                       10% of standard-cell area    6%, about 450 um2, scan-shift paths included
 SLVT cells                         32% of cells                 SLVT only on paths that need it
 ================================== ============================ =====================================
+
+The ECO after routing repairs hold to a margin of 5 ps in both modes at both
+corners. The margin comes on top of the 8 ps hold uncertainty that the SDC
+gives every clock, which sign-off counts as well. Sign-off has read hold
+within 0.2 ps of the flow's final timing, so the margin covers the difference
+between the two analyses, and a larger one would only add hold buffers to the
+routed design.
 
 Protocol models
 ===============
