@@ -194,8 +194,17 @@ $(PICTURE): $(PLACE_DIR)/$(DESIGN).def flow/picture.tcl
 	@echo "picture: wrote $@"
 
 # Picture of the routed layout
-ROUTED_PICTURE := runs/$(DESIGN).png
+ROUTED_PICTURE := runs/$(DESIGN)_routed.png
 routed-picture: $(ROUTED_PICTURE)
+
+# Picture of the final placement with the units in colours
+UNIT_PICTURE := runs/$(DESIGN).png
+.PHONY: unit-picture
+unit-picture: $(UNIT_PICTURE)
+
+$(UNIT_PICTURE): $(FINAL_DIR)/$(DESIGN).def scripts/unit_picture.py
+	@mkdir -p $(@D)
+	$(PYTHON_EXE) scripts/unit_picture.py --def $< --lef $(CELL_LEFS) $(MACRO_LEFS) --out $@
 
 $(ROUTED_PICTURE): $(ROUTE_DIR)/$(DESIGN).def flow/routed_picture.tcl
 	@mkdir -p $(@D)
