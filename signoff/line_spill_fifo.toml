@@ -35,6 +35,15 @@ reason = "scan flops, chains and lockup latches are added after the floorplan an
 [power]
 workload = "test=workload"
 
+# Scan outputs of the clk_ring chains in functional mode, taken before the
+# entries below, since a chain can end on any ring-side flop
+[[crossing]]
+scheme = "other"
+from = ["u_config.*"]
+to = ["scan_out"]
+modes = ["func"]
+reason = "scan_out carries no data in functional mode; the last flop of each clk_ring chain drives its port, which the functional SDC times against clk_isp"
+
 # Request and acknowledge toggles between clk_ring and clk_isp, and the ring
 # reset seen by the engine, each through a two-flop sync_bit
 [[crossing]]
@@ -47,14 +56,6 @@ reason = "toggles and a level, each into a two-flop synchronizer of its receivin
 scheme = "qualified"
 from = ["u_config.cmd_*", "u_config.snap_*"]
 reason = "held data, sampled only after the synchronized request toggle has arrived"
-
-# Scan outputs of the clk_ring chains in functional mode
-[[crossing]]
-scheme = "other"
-from = ["u_config.*"]
-to = ["scan_out"]
-modes = ["func"]
-reason = "scan_out carries no data in functional mode; the last flop of each clk_ring chain drives its port, which the functional SDC times against clk_isp"
 
 # The ring reset's test-mode bypass in the netlist
 [[crossing]]
