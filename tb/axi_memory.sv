@@ -42,6 +42,7 @@ module axi_memory (
 
   localparam logic [1:0] RESP_OKAY = 2'b00;
   localparam logic [1:0] RESP_SLVERR = 2'b10;
+  localparam int READ_BURSTS_IN_FLIGHT = 32;
 
   // Storage, one 16-byte beat per entry
   word_t storage [longint];
@@ -245,6 +246,11 @@ module axi_memory (
         end
       end
       read_beat <= current_read_beat;
+
+      // Check the read bursts in flight after this edge's accept and retire
+      if (read_address.size() > READ_BURSTS_IN_FLIGHT) begin
+        fault($sformatf("%0d read bursts in flight (limit %0d)", read_address.size(), READ_BURSTS_IN_FLIGHT));
+      end
 
       // Present the next write response
       if (bvalid && bready !== 1'b1) begin

@@ -962,10 +962,12 @@ module line_spill_fifo_tb;
     if (offset != target.read_words) begin
       fail($sformatf("read at %010h out of order in slot %0d (word %0d, expected %0d)", burst.address, slot, offset, target.read_words));
     end
-    if (offset + burst.beats > target.size) begin
+    if (burst.beats > READ_BURST_MAX) begin
+      fail($sformatf("read burst at %010h of %0d beats, over %0d", burst.address, burst.beats, READ_BURST_MAX));
+    end else if (offset + burst.beats > target.size) begin
       fail($sformatf("read at %010h runs past the %0d words of line %0d segment %0d", burst.address, target.size, line.serial, target.segment));
-    end else if (burst.beats != READ_BURST_MAX && offset + burst.beats != target.size) begin
-      fail($sformatf("short read burst at %010h before the end of its segment", burst.address));
+    end else if (burst.beats < READ_BURST_MAX && offset != 0 && offset + burst.beats != target.size) begin
+      fail($sformatf("short read burst at %010h (word %0d, %0d beats) neither first nor last in its segment", burst.address, offset, burst.beats));
     end
     target.read_words = offset + burst.beats;
     burst.target = target;
