@@ -96,3 +96,13 @@ reason = "an error is any response with bit 1 set (SLVERR or DECERR), so bit 0 i
 [[goal]]
 figure = "bench_uneven_line_cycles"
 max = 1024
+
+# The same with the large segments at the line's end (12 to 15)
+[[goal]]
+figure = "bench_uneven_end_line_cycles"
+max = 1024
+
+# The same with every fourth segment large (1, 5, 9 and 13)
+[[goal]]
+figure = "bench_uneven_alt_line_cycles"
+max = 1024

@@ -46,6 +46,12 @@ module line_spill_fifo_tb;
   localparam int ERROR_LIMIT = 30;
   localparam int PASSTHROUGH_LIMIT = 10;
   localparam int LINE_CYCLES_LIMIT = 1024;
+  localparam real LINE_CYCLES_GROSS = 1.02 * LINE_CYCLES_LIMIT;
+
+  // Line-rate windows, in lines
+  localparam int SETTLE_LINES = 6;
+  localparam int STEADY_LINES = 64;
+  localparam int TAIL_LINES = 2;
 
   // Refill read-ahead
   localparam int DECODER_CONTEXTS = 8;
@@ -64,6 +70,11 @@ module line_spill_fifo_tb;
   localparam int CONTENT_NOISE = 2;
   localparam int CONTENT_ESCAPE = 3;
   localparam int CONTENT_RAMP = 4;
+
+  // Large segments of the uneven lines
+  localparam logic [15:0] LARGE_START = 16'h000F;
+  localparam logic [15:0] LARGE_END = 16'hF000;
+  localparam logic [15:0] LARGE_ALTERNATE = 16'h2222;
 
   // Noise amplitudes coding to about 78% and 65% of raw
   localparam int NOISE_WORKLOAD = 1100;
@@ -175,12 +186,15 @@ module line_spill_fifo_tb;
   int ready_gap_pct = 0;
   int write_error_period = 0;
   int read_error_period = 0;
+  bit read_error_every_beat = 1'b0;
+  int error_pair_at = 0;
   logic [39:0] active_base = BASE_MAIN;
   int active_region_kb = 1024;
   int memory_faults;
   int memory_write_errors;
   int memory_read_errors;
   int memory_open;
+  bit memory_error_paired;
   logic [31:0] memory_seed = 32'h0;
 
   axi_memory u_memory (
@@ -191,6 +205,8 @@ module line_spill_fifo_tb;
     .ready_gap_pct(ready_gap_pct),
     .write_error_period(write_error_period),
     .read_error_period(read_error_period),
+    .read_error_every_beat(read_error_every_beat),
+    .error_pair_at(error_pair_at),
     .region_base(active_base),
     .region_kb(active_region_kb),
     .awaddr(m_axi_awaddr),
@@ -216,7 +232,8 @@ module line_spill_fifo_tb;
     .faults(memory_faults),
     .write_errors(memory_write_errors),
     .read_errors(memory_read_errors),
-    .open_transactions(memory_open)
+    .open_transactions(memory_open),
+    .error_paired(memory_error_paired)
   );
 
   // Run state
@@ -439,7 +456,7 @@ module line_spill_fifo_tb;
     end
   endfunction
 
-  function automatic line_record make_line(int beats, bit sof, int content, int noise = NOISE_WORKLOAD);
+  function automatic line_record make_line(int beats, bit sof, int content, int noise = NOISE_WORKLOAD, logic [15:0] escaped = LARGE_START);
     line_record line;
     int pixels;
     line = new(next_serial, sof, beats);
@@ -462,8 +479,10 @@ module line_spill_fifo_tb;
       end
       default: begin
         fill_smooth(line, 0, pixels, NOISE_LOW);
-        for (int s = 0; s < 4 && s * SEGMENT_PIXELS < pixels; s++) begin
-          fill_escape(line, s);
+        for (int s = 0; s * SEGMENT_PIXELS < pixels; s++) begin
+          if (escaped[s]) begin
+            fill_escape(line, s);
+          end
         end
       end
     endcase
@@ -1386,7 +1405,7 @@ module line_spill_fifo_tb;
   endtask
 
   // Cycles per line over the steady-state lines, as the slope of a straight-line fit
-  function automatic real spacing(int which, int first, int last);
+  function automatic real spacing(int which, int first, int last, output int used);
     real index[$];
     real stamp[$];
     real index_mean;
@@ -1407,7 +1426,8 @@ module line_spill_fifo_tb;
         stamp.push_back((which == 2) ? line.spill_cycle_sum / line.spill_beats : line.refill_cycle_sum / line.refill_beats);
       end
     end
-    if (index.size() < 2) begin
+    used = index.size();
+    if (used < 2) begin
       return 0.0;
     end
     index_mean = 0.0;
@@ -1467,69 +1487,82 @@ module line_spill_fifo_tb;
     end
   endtask
 
-  task automatic test_workload(bit uneven);
+  // Build a backlog in DRAM with egress held, then measure both streams at full rate
+  task automatic measure_line_rate(string figure, int content, logic [15:0] escaped, bit gross_fails);
+    string names[4] = '{"ingress", "egress", "spill", "refill"};
     logic [15:0] spilled_before;
     logic [15:0] refilled_before;
+    int spilled_start;
+    int refilled_start;
+    longint coded_start;
+    longint raw_start;
+    int first;
     int count;
-    int steady_first;
-    int steady_last;
-    real ingress_spacing;
-    real egress_spacing;
-    real spill_spacing;
-    real refill_spacing;
+    real cycles[4];
+    int used[4];
     real worst;
-    int rounded;
-    string figure;
-    start_run(BASE_MAIN, 1024);
-    read_latency = 100;
     ring_read(REG_SPILLED, spilled_before);
     ring_read(REG_REFILLED, refilled_before);
+    spilled_start = lines_spilled;
+    refilled_start = lines_refilled;
+    coded_start = coded_words;
+    raw_start = raw_words;
+    first = accepted_lines.size();
 
-    // Build a backlog in DRAM, then run both streams at full rate
-    count = uneven ? 18 : 20;
+    count = SETTLE_LINES + STEADY_LINES + TAIL_LINES;
     egress_mode = EGRESS_HOLD;
     for (int i = 0; i < count; i++) begin
-      send_queue.push_back(make_line(LINE_BEATS_MAX, i % 10 == 0, uneven ? CONTENT_UNEVEN : CONTENT_SMOOTH));
+      send_queue.push_back(make_line(LINE_BEATS_MAX, i % 10 == 0, content, NOISE_WORKLOAD, escaped));
     end
-    wait_spilled(4);
-    note($sformatf("backlog of %0d lines in DRAM, egress released", lines_spilled));
+    wait_spilled(spilled_start + 4);
+    note($sformatf("backlog of %0d lines in DRAM, egress released", lines_spilled - spilled_start));
     egress_mode = EGRESS_OPEN;
     wait_drained("sustained spill and refill");
 
-    // Measure over the lines after the backlog settles
-    steady_first = 6;
-    steady_last = count - 2;
-    ingress_spacing = spacing(0, steady_first, steady_last);
-    egress_spacing = spacing(1, steady_first, steady_last);
-    spill_spacing = spacing(2, steady_first, steady_last);
-    refill_spacing = spacing(3, steady_first, steady_last);
-    note($sformatf("cycles per line: ingress %0.1f, egress %0.1f, spill %0.1f, refill %0.1f",
-                   ingress_spacing, egress_spacing, spill_spacing, refill_spacing));
-    worst = ingress_spacing;
-    worst = (egress_spacing > worst) ? egress_spacing : worst;
-    worst = (spill_spacing > worst) ? spill_spacing : worst;
-    worst = (refill_spacing > worst) ? refill_spacing : worst;
+    // Fit each stream over the lines after the backlog settles
+    worst = 0.0;
+    foreach (cycles[which]) begin
+      cycles[which] = spacing(which, first + SETTLE_LINES, first + count - TAIL_LINES, used[which]);
+      if (used[which] < STEADY_LINES) begin
+        fail($sformatf("%s: only %0d of %0d steady-state lines to measure", names[which], used[which], STEADY_LINES));
+      end
+      worst = (cycles[which] > worst) ? cycles[which] : worst;
+    end
+    note($sformatf("cycles per line over %0d lines: ingress %0.2f, egress %0.2f, spill %0.2f, refill %0.2f, coded to %0.1f%% of raw",
+                   STEADY_LINES, cycles[0], cycles[1], cycles[2], cycles[3],
+                   100.0 * real'(coded_words - coded_start) / real'(raw_words - raw_start)));
+    $display("FIGURE %s %0.1f", figure, worst);
 
-    // Round to whole cycles, since the AXI timing of single lines scatters by a few cycles
-    rounded = int'($floor(worst + 0.5));
-    if (spill_spacing == 0.0 || refill_spacing == 0.0) begin
-      fail("too few steady-state lines went through DRAM to measure spill and refill");
+    // A sign-off goal holds each figure to the limit. The run fails only beyond 2% over, a gross loss,
+    // because AXI jitter moves the fit by tenths of a cycle. The uneven patterns only note a miss.
+    if (gross_fails && worst > LINE_CYCLES_GROSS) begin
+      fail($sformatf("%0.2f clk_isp cycles per line, more than 2%% over the limit of %0d", worst, LINE_CYCLES_LIMIT));
+    end else if (worst > LINE_CYCLES_LIMIT) begin
+      note($sformatf("%0.2f clk_isp cycles per line, over the limit of %0d", worst, LINE_CYCLES_LIMIT));
     end
-    figure = "line_cycles";
-    if (uneven) begin
-      figure = "uneven_line_cycles";
-    end
-    $display("FIGURE %s %0d", figure, rounded);
+    check_line_counters(spilled_before, refilled_before, lines_spilled - spilled_start, lines_refilled - refilled_start);
+  endtask
+
+  task automatic test_workload();
+    start_run(BASE_MAIN, 1024);
+    read_latency = 100;
+    measure_line_rate("line_cycles", CONTENT_SMOOTH, '0, 1'b1);
     $display("FIGURE compressed_pct %0.1f", 100.0 * real'(coded_words) / real'(raw_words));
-    // The uneven rate is held to the limit by a sign-off goal on its figure, so
-    // that a miss there leaves the rest of the run and the mutant runs standing.
-    if (!uneven && rounded > LINE_CYCLES_LIMIT) begin
-      fail($sformatf("%0d clk_isp cycles per line, limit %0d", rounded, LINE_CYCLES_LIMIT));
+  endtask
+
+  // Large segments at the start of the line, at its end or on every fourth segment, or all three in turn
+  task automatic test_uneven(string pattern);
+    start_run(BASE_MAIN, 1024);
+    read_latency = 100;
+    if (pattern == "" || pattern == "start") begin
+      measure_line_rate("uneven_line_cycles", CONTENT_UNEVEN, LARGE_START, 1'b0);
     end
-    if (uneven && rounded > LINE_CYCLES_LIMIT) begin
-      note($sformatf("%0d clk_isp cycles per line, over the limit of %0d", rounded, LINE_CYCLES_LIMIT));
+    if (pattern == "" || pattern == "end") begin
+      measure_line_rate("uneven_end_line_cycles", CONTENT_UNEVEN, LARGE_END, 1'b0);
     end
-    check_line_counters(spilled_before, refilled_before, lines_spilled, lines_refilled);
+    if (pattern == "" || pattern == "alt") begin
+      measure_line_rate("uneven_alt_line_cycles", CONTENT_UNEVEN, LARGE_ALTERNATE, 1'b0);
+    end
   endtask
 
   task automatic test_backpressure();
@@ -1591,6 +1624,22 @@ module line_spill_fifo_tb;
     end
     egress_mode = EGRESS_OPEN;
     wait_drained("read-ahead with refill blocked");
+
+    // Hold the sets with two small lines and spill a line of ten segments, the last of one beat,
+    // then let the refill start once every read has landed. Decoder 1 takes that 4-pixel segment
+    // as its other context ends, so its only word waits a cycle at the set write port behind
+    // decoder 2, and the decoder must keep its clock running until the word is taken.
+    egress_mode = EGRESS_HOLD;
+    send_queue.push_back(make_line(16, 1'b1, CONTENT_SMOOTH));
+    send_queue.push_back(make_line(16, 1'b0, CONTENT_SMOOTH));
+    send_queue.push_back(make_line(9 * SEGMENT_BEATS + 1, 1'b0, CONTENT_SMOOTH));
+    wait_spilled(lines_spilled + 1);
+    do begin
+      reads_seen = read_beats;
+      wait_isp_cycles(400);
+    end while (read_beats != reads_seen || memory_open != 0);
+    egress_mode = EGRESS_OPEN;
+    wait_drained("short last segment on decoder 1");
 
     // Two small lines hold the sets, so the rest spill
     egress_mode = EGRESS_HOLD;
@@ -1761,6 +1810,31 @@ module line_spill_fifo_tb;
     expect_register(REG_STATUS, 16'h1 << STATUS_AXI_ERROR, 16'h1 << STATUS_AXI_ERROR, "after error responses");
     ring_write(REG_STATUS, 16'h1 << STATUS_AXI_ERROR, 16'h0000);
     expect_register(REG_STATUS, 16'h0000, 16'h1 << STATUS_AXI_ERROR, "after clearing STATUS");
+
+    // Fail every response until ERR_COUNT saturates. The count meets 16'hFFFE with a B and an R error
+    // in the same cycle, which must still end at 16'hFFFF.
+    wait_drained("errors counted");
+    write_error_period = 1;
+    read_error_period = 1;
+    read_error_every_beat = 1'b1;
+    error_pair_at = 16'hFFFE;
+    ready_gap_pct = 0;
+    read_latency = 20;
+    egress_mode = EGRESS_HOLD;
+    queue_frame(4, LINE_BEATS_MAX, CONTENT_NOISE);
+    wait_spilled(lines_spilled + 2);
+    egress_mode = EGRESS_OPEN;
+    while (!memory_error_paired) begin
+      if (send_queue.size() < 2) begin
+        send_queue.push_back(make_line(LINE_BEATS_MAX, 1'b0, CONTENT_NOISE));
+      end
+      @(posedge clk_isp);
+    end
+    note($sformatf("B and R error together after %0d error responses", error_pair_at));
+    wait_drained("every response an error");
+    note($sformatf("%0d error responses in all", memory_write_errors + memory_read_errors));
+    await_register(REG_ERR_COUNT, 16'hFFFF, 16'hFFFF, "ERR_COUNT after more than 65,535 error responses");
+    expect_register(REG_STATUS, 16'h1 << STATUS_AXI_ERROR, 16'h1 << STATUS_AXI_ERROR, "after saturating ERR_COUNT");
   endtask
 
   // Words for other nodes pass with the hop count lowered, the rest unchanged
@@ -2095,8 +2169,11 @@ module line_spill_fifo_tb;
     note($sformatf("clk_isp %0.3f ns, clk_mem %0.3f ns, clk_ring %0.1f ns", period_ns, 2.0 * period_ns, RING_PERIOD));
     case (test_name)
       "passthrough": test_passthrough();
-      "workload": test_workload(1'b0);
-      "uneven": test_workload(1'b1);
+      "workload": test_workload();
+      "uneven": test_uneven("");
+      "uneven_start": test_uneven("start");
+      "uneven_end": test_uneven("end");
+      "uneven_alt": test_uneven("alt");
       "backpressure": test_backpressure();
       "escape": test_escape();
       "short": test_short();
