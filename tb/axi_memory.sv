@@ -8,6 +8,8 @@ module axi_memory (
   input  int ready_gap_pct,
   input  int write_error_period,
   input  int read_error_period,
+  input  bit read_error_every_beat,
+  input  int error_pair_at,
   input  logic [39:0] region_base,
   input  int region_kb,
 
@@ -35,7 +37,8 @@ module axi_memory (
   output int faults,
   output int write_errors,
   output int read_errors,
-  output int open_transactions
+  output int open_transactions,
+  output bit error_paired
 );
 
   import lsf_ref_pkg::*;
@@ -77,12 +80,14 @@ module axi_memory (
   longint random_state = 1;
   int write_bursts = 0;
   int read_bursts = 0;
+  int errors_given = 0;
 
   initial begin
     faults = 0;
     write_errors = 0;
     read_errors = 0;
     open_transactions = 0;
+    error_paired = 1'b0;
   end
 
   function automatic int unsigned next_random();
@@ -135,11 +140,17 @@ module axi_memory (
       cycle = 0;
       random_state = {seed, ~seed} | 64'h1;
       open_transactions = 0;
+      errors_given = 0;
+      error_paired = 1'b0;
     end else begin
       int current_write_beat;
       int current_read_beat;
       bit response_taken;
       bit read_taken;
+      bit response_offered;
+      bit beat_offered;
+      bit response_failing;
+      bit beat_failing;
       current_write_beat = write_beat;
       current_read_beat = read_beat;
       cycle++;
@@ -252,31 +263,52 @@ module axi_memory (
         fault($sformatf("%0d read bursts in flight (limit %0d)", read_address.size(), READ_BURSTS_IN_FLIGHT));
       end
 
-      // Present the next write response
+      // Offer the next write response and read beat
+      response_offered = !(bvalid && bready !== 1'b1) && response_code.size() > 0 && response_due[0] <= cycle && !gap();
+      beat_offered = !(rvalid && rready !== 1'b1) && read_address.size() > 0 && read_due[0] <= cycle && !gap();
+      response_failing = response_offered && response_code[0] != RESP_OKAY;
+      beat_failing = beat_offered && read_failing_beat[0] >= 0 && (read_error_every_beat || read_failing_beat[0] == current_read_beat);
+
+      // Hold back responses so that error number error_pair_at + 1 and + 2 go out together on B and R
+      if (error_pair_at > 0 && !error_paired) begin
+        if (errors_given == error_pair_at) begin
+          if (!(response_failing && beat_failing)) begin
+            response_offered = 1'b0;
+            beat_offered = 1'b0;
+          end
+        end else if (response_failing && beat_failing && errors_given + 2 > error_pair_at) begin
+          response_offered = 1'b0;
+          response_failing = 1'b0;
+        end
+      end
+      if (error_pair_at > 0 && errors_given == error_pair_at && response_offered && beat_offered) begin
+        error_paired = 1'b1;
+      end
+      errors_given += int'(response_offered && response_failing) + int'(beat_offered && beat_failing);
+
+      // Present the write response
       if (bvalid && bready !== 1'b1) begin
         bvalid <= 1'b1;
-      end else if (response_code.size() > 0 && response_due[0] <= cycle && !gap()) begin
+      end else if (response_offered) begin
         bvalid <= 1'b1;
         bresp <= response_code[0];
       end else begin
         bvalid <= 1'b0;
       end
 
-      // Present the next read beat, all ones where it carries an error
+      // Present the read beat, all ones where it carries an error
       if (rvalid && rready !== 1'b1) begin
         rvalid <= 1'b1;
-      end else if (read_address.size() > 0 && read_due[0] <= cycle && !gap()) begin
+      end else if (beat_offered) begin
         longint beat_address;
-        bit failing;
         beat_address = longint'(read_address[0] >> 4) + current_read_beat;
-        failing = read_failing_beat[0] == current_read_beat;
         rvalid <= 1'b1;
         rdata <= storage.exists(beat_address) ? storage[beat_address] : unwritten(beat_address);
-        if (failing) begin
+        if (beat_failing) begin
           rdata <= {128{1'b1}};
           read_errors++;
         end
-        rresp <= failing ? RESP_SLVERR : RESP_OKAY;
+        rresp <= beat_failing ? RESP_SLVERR : RESP_OKAY;
         rlast <= current_read_beat == read_length[0] - 1;
       end else begin
         rvalid <= 1'b0;
