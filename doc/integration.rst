@@ -2,133 +2,432 @@
 Line-spill FIFO integration notes
 =================================
 
-The engine is one hardened block, placed four times in the SoC, once per camera
-pipe between the HDR merge and demosaic stages. This note tells you what the SoC
-must provide around each copy. The ports and their budgets are listed in the
-*Line-spill FIFO interface*, section Ports, and the behaviour behind them in the
-*Line-spill FIFO specification*.
+The line-spill FIFO engine (``line_spill_fifo``) is one hardened block, built
+flat in ASAP7, that the SoC places four times, once per camera pipe between the
+HDR merge and demosaic stages. This note tells you what the SoC must provide
+around each copy. The behaviour behind the ports is in the *Line-spill FIFO
+specification*, and the ports, registers and ring commands in the
+*Line-spill FIFO interface*.
+
+Figures of the layout come from sign-off run 07 on commit c33a262 unless a table
+names another run. Pin positions, insertion delays and slacks change from run to
+run, so take them from the hand-off views of the release that you integrate.
+
+Outline and pins
+================
+
+The block is a rectangle of 249.642 x 179.280 um (run 07), long east-west. Pin
+positions below are in um from its south-west corner. Stream pins are on M4 on
+the west and east edges, and all other signal pins are on M5 on the north and
+south edges. The exact position of each pin is in the LEF.
+
+============ ====== ===================================================== ================================
+edge         layer  pins                                                  position (run 07)
+============ ====== ===================================================== ================================
+west         M4     ingress stream, ``s_axis_*`` (68 pins)                y 80.364 to 86.796
+east         M4     egress stream, ``m_axis_*`` (68 pins)                 y 80.364 to 86.796
+south        M5     AXI write channels, ``m_axi_aw*``, ``m_axi_w*``,      x 71.148 to 124.812
+                    ``m_axi_b*`` (185 pins)
+south        M5     AXI read channels, ``m_axi_ar*``, ``m_axi_r*``        x 124.908 to 178.476
+                    (183 pins)
+north        M5     clocks, resets and ``scan_en`` (7 pins)               x 121.836 to 128.748
+north        M5     register ring, ``ring_in*`` and ``ring_out*``         x 151.596 to 154.764
+                    (34 pins)
+north        M5     ``scan_out`` (72 pins)                                x 154.860 to 162.348
+north        M5     ``scan_in`` (72 pins)                                 x 0.780 to 248.844
+north        M5     ``test_mode``                                         x 179.724
+top          M9     ``VDD`` and ``VSS``, 11 straps each                   see Power
+============ ====== ===================================================== ================================
+
+The upstream stage abuts the west edge, so its stream pins must meet the
+block's ``s_axis_*`` pins on M4 at the same heights, with no channel between
+them. The egress stream on the east edge reaches the demosaic stage, and the AXI
+manager on the south edge reaches the NoC router, each across a channel within
+the port budgets below. The stream pins lie in the band below the macro row,
+because the macros block M4 higher up on both edges.
+
+The LEF marks the block's wires and power straps on M1 to M9 as
+obstructions. Route nothing across the block on those layers except where the
+LEF leaves room.
 
 Clocks
 ======
 
-``clk_isp`` comes from the ISP PLL at 1.06 GHz. ``clk_mem`` comes from the same
-PLL, divided by two at the SoC top, and its rising edges must be aligned with
-every other ``clk_isp`` rising edge, because paths between the two are timed as
-ordinary paths of one ``clk_isp`` period. Deliver ``clk_mem`` to the block's
-``clk_mem`` port as the divided clock itself, so the block sees it and its phase
-at its boundary. ``clk_ring`` is the SoC configuration clock at 100 MHz and is
-asynchronous to both. In scan shift all three ports carry the 200 MHz shift
-clock.
+``clk_isp`` comes from the ISP PLL at 1.06 GHz (943 ps). ``clk_mem`` is
+``clk_isp`` divided by two at the SoC top (1,886 ps). ``clk_ring`` is the SoC
+configuration clock at 100 MHz and is asynchronous to both. Deliver ``clk_mem``
+to the block's ``clk_mem`` port as the divided clock itself, so that the block
+sees the clock and its phase at its boundary.
 
-The Liberty model carries the insertion delay of each clock tree. Balance the
-SoC's ``clk_isp`` and ``clk_mem`` delivery so that the two arrive at the block's
-ports with the same phase relation as at the divider.
+Alignment of clk_mem to clk_isp
+-------------------------------
 
-Resets
-======
+Each rising edge of ``clk_mem`` must arrive at its port at the same time as a
+rising edge of ``clk_isp`` at its port. Paths between the two clocks are timed as
+ordinary paths of one ``clk_isp`` period, with no synchronizer, so any offset
+between the two ports moves straight into their slack. A late ``clk_mem`` reduces
+the hold slack of paths from ``clk_isp`` to ``clk_mem`` and the setup slack of
+paths the other way. An early ``clk_mem`` does the opposite.
 
-Each reset port is active low, asserted asynchronously and released
-synchronously inside the block. Keep the clocks running while a reset is low,
-and hold each reset for at least the minimum length given in the specification,
-section Minimum reset length.
+The worst slack of the paths between the two clocks inside the block was as
+follows in run 07. The slacks already include the clock uncertainty of the
+constraints (28 ps setup on ``clk_isp``, 57 ps on ``clk_mem``, 8 ps hold), so
+the offsets below come on top of it.
 
-* Assert ``rst_mem_n`` together with the reset of the NoC port that the engine's
-  AXI manager connects to, and release them together. The engine drops its AXI
-  state at once and expects the NoC port to do the same.
-* ``rst_isp_n`` also resets the neighbouring ISP stages on the two streams.
-  Asserted alone it lets the engine finish its AXI traffic before its mem side
-  resets, so the NoC port can stay live.
-* ``rst_ring_n`` resets the ring node only. A ring command sent during a ring
-  reset is dropped (interface, section Requests that meet).
+======================== ======= ============ ============
+crossing                 check   SS           FF
+======================== ======= ============ ============
+clk_isp to clk_mem       setup   +55.2 ps     +306.6 ps
+clk_isp to clk_mem       hold    +106.5 ps    +34.1 ps
+clk_mem to clk_isp       setup   +255.7 ps    +569.7 ps
+clk_mem to clk_isp       hold    +46.2 ps     +21.1 ps
+======================== ======= ============ ============
 
-The order of release between ``rst_isp_n`` and ``rst_mem_n`` is free. The engine
-leaves reset once both are high, and it then waits for its configuration image
-before it takes a beat.
+The smallest slack on each side sets how far the two ports may drift apart
+before a timed crossing fails:
 
-Register ring
-=============
+=============================================== ============== ======================================
+offset of clk_mem at its port                   limit          set by
+=============================================== ============== ======================================
+late (after its clk_isp edge)                   34.1 ps        hold, clk_isp to clk_mem, FF
+early (before its clk_isp edge)                 21.1 ps        hold, clk_mem to clk_isp, FF
+late, slow corner alone                         106.5 ps       hold, clk_isp to clk_mem, SS
+early, slow corner alone                        46.2 ps        hold, clk_mem to clk_isp, SS
+=============================================== ============== ======================================
 
-The four engines sit on the SoC's 16-bit register ring in a daisy chain, each
-node registering ``ring_in`` to ``ring_out`` in one ``clk_ring`` cycle. Connect
-``ring_out`` and ``ring_out_valid`` of each engine to ``ring_in`` and
-``ring_in_valid`` of the next, and the last engine's output back to the ring
-master. An engine is addressed by hop count, the number of engines between the
-ring master and it, so the first engine on the chain is hop 0 and the fourth is
-hop 3. A reply travels on to the end of the chain unchanged, so it reaches the
-master after one cycle for each node it passes. No strap pins are needed.
+Keep the offset of ``clk_mem`` at its port within the first two limits at
+every corner. The typical corner lies inside them, with hold slacks of
++60.3 ps and +30.8 ps on the two crossings (run 07). The slacks already allow
+for the block's trees, which meet within 39.7 ps at the crossing flops and
+staging-macro pins (run 07), so do not skew one port against the other to make
+up for them.
 
-To set up an engine, write BASE_LO, BASE_HI and REGION_KB, write CTRL with
-COMMIT and ENABLE set, and read STATUS to see that bit 2 (commit refused) is
-clear. Give each engine its own DRAM region, because each engine owns
-its slots. The registers are listed in the interface, section Register map.
+Insertion delay
+---------------
 
-AXI
-===
+The block's port budgets count from the mean clock arrival at its registers.
+Balance the SoC tree so that the registers of the neighbours on each interface
+see their clock edge this long after the edge at the block's clock port. The
+Liberty models carry the tree delays as clock-tree paths at each corner.
 
-Each engine is an AXI4 manager with one ID, INCR bursts of 16-byte beats and
-all strobes high, so tie the interconnect's ID, size, burst, lock, cache,
-protection, QoS and strobe inputs for this manager to those values. Its bursts
-never cross a 4 KB boundary. The write and read channels need no ordering
-between them. Plan the NoC port for the bandwidth and read latency derived in the
-specification, sections AXI bandwidth and Read-latency coverage.
+========== =================== =================== ============================
+clock      mean at registers,  mean at registers,  latest clock pin, SS, macros
+           SS                  FF                  included
+========== =================== =================== ============================
+clk_isp    264.7 ps            155.7 ps            303.6 ps
+clk_mem    278.1 ps            170.6 ps            300.0 ps
+clk_ring   275.3 ps            166.8 ps            not measured
+========== =================== =================== ============================
 
-Pins by edge
+The registers of ``clk_isp`` spread from 255.7 to 275.8 ps at SS and those of
+``clk_mem`` from 273.0 to 282.3 ps (run 07). The ``clk_mem`` and ``clk_ring``
+trees are delayed at their roots to meet the ``clk_isp`` registers, so that a
+shift clock that reaches the three ports together reaches all registers
+together.
+
+Port budgets
 ============
 
-================ =========== ===================================================
-edge             layer       pins
-================ =========== ===================================================
-west             M4          ingress stream, in the band south of the macro row
-east             M4          egress stream, in the band south of the macro row
-south            M5          AXI write channels in the west half, read channels in the east half
-north            M5          register ring and test ports
-north mid-edge   M5          clocks and resets
-================ =========== ===================================================
+The budgets below are the input and output delays of the functional mode, the
+time that the logic outside the block may use before an input reaches its pin
+or after an output leaves it. They are measured from the clock edge at the
+block's mean register arrival in the table above. Minimum delays are 0 ps, so
+hold at the ports needs no more than aligned clocks. Inputs are timed as
+driven by a ``BUFx4_ASAP7_75t_R``.
 
-The upstream stage abuts the west edge. The egress stream on the east edge and
-the AXI manager on the south edge reach their neighbours across channels, within
-the port budgets of the interface.
+===================== ==================================== ========== ========== ========== ===========
+interface             ports                                clock      input      output     output load
+===================== ==================================== ========== ========== ========== ===========
+ingress stream, west  ``s_axis_tdata``, ``s_axis_tvalid``, clk_isp    377 ps     377 ps     4 fF
+                      ``s_axis_tlast``, ``s_axis_tuser``
+                      in, ``s_axis_tready`` out
+egress stream, east   ``m_axis_tready`` in, the other      clk_isp    377 ps     377 ps     4 fF
+                      ``m_axis_*`` out
+AXI manager, south    ``m_axi_*``                          clk_mem    1,040 ps   1,040 ps   10 fF
+register ring, north  ``ring_in*``, ``ring_out*``          clk_ring   5.0 ns     5.0 ns     5 fF
+test ports, north     ``scan_en``, ``test_mode``,          clk_isp    377 ps     377 ps     5 fF
+                      ``scan_in``, ``scan_out``
+===================== ==================================== ========== ========== ========== ===========
+
+In the functional mode ``scan_en`` and ``test_mode`` are held at 0, so tie them
+low outside test. The reset ports have no budget against a clock, because each
+is sampled by a synchronizer. Inside the block each reaches its synchronizer
+within one period of its domain (943 ps for ``rst_isp_n``, 1,886 ps for
+``rst_mem_n`` and 10 ns for ``rst_ring_n``). In scan shift all ports have
+2.0 ns in and out against the shift clock, with 5 fF on each output.
+
+Register ring and configuration
+===============================
+
+The four engines sit on the SoC's 16-bit register ring in a daisy chain, and
+each node registers ``ring_in`` to ``ring_out`` in one ``clk_ring`` cycle.
+Connect ``ring_out`` and ``ring_out_valid`` of each engine to ``ring_in`` and
+``ring_in_valid`` of the next, and the last engine's output back to the ring
+master. An engine is addressed by its hop count, the number of engines between
+the ring master and it, so the first engine on the chain is hop 0 and the fourth
+is hop 3. No strap pins are needed. A reply travels on to the end of the chain
+unchanged.
+
+Give each engine a separate DRAM region that overlaps no other, because an
+engine writes and reads the slots of its region without regard to the others. ``SPILL_BASE`` is aligned to 1 KB
+and the region holds ``REGION_KB`` slots of 1 KB, at least 16.
+
+``BASE_LO``, ``BASE_HI`` and ``REGION_KB`` are shadows. A COMMIT (CTRL bit 1)
+applies the three together, but only while the backlog is empty, which means
+that no line is spilled, in DRAM or being refilled. At any other time, and before
+the configuration image has landed after a reset, the COMMIT is refused.
+STATUS bit 2 is then set, and the values in use and the shadows stay as they
+were. Set up an engine after a reset of all three domains as follows.
+
+1. Write ``BASE_LO``, ``BASE_HI`` and ``REGION_KB``.
+2. Write CTRL with COMMIT set and ENABLE clear (0x0002).
+3. Read ``ACTIVE_LO``, ``ACTIVE_HI``, ``ACTIVE_KB`` and STATUS until either the
+   ACTIVE registers show the new region or STATUS bit 2 is set. Both follow
+   the engine across the clock crossing, so they change a few ``clk_ring``
+   cycles after the COMMIT, not at once.
+4. If STATUS bit 2 is set, clear it by writing 0x0004 to STATUS and go back to
+   step 2.
+5. Write CTRL with ENABLE set (0x0001).
+
+Keep COMMIT and ENABLE in separate writes. Every CTRL write also carries
+ENABLE to the engine, so a refused COMMIT with ENABLE set would start the
+engine on the region in use, which after a full reset is 16 KB at address 0. To
+move the region of a running engine, write the new shadows, write CTRL with
+ENABLE clear, let the downstream stage drain the lines, and then follow steps 2
+to 5.
+
+After a reset of ``rst_isp_n`` or ``rst_mem_n`` with ``rst_ring_n`` held high,
+the engine gets the configuration in use and ENABLE again from the ring side
+without any write. After a reset of ``rst_ring_n`` alone, the ring registers
+reload from the configuration that the engine still uses.
+
+AXI manager
+===========
+
+Each engine is an AXI4 manager with one ID, INCR bursts of 16-byte beats and all
+strobes high. Tie the interconnect's ID, size, burst, lock, cache, protection,
+QoS and strobe inputs for this manager to those values. Bursts never cross a
+4 KB boundary, and the write and read channels need no order between them.
+``m_axi_bready`` and ``m_axi_rready`` are high whenever the manager is out of
+reset. Plan the NoC port for the bandwidth and read latency in the
+specification, sections AXI bandwidth and Read-latency coverage.
 
 Power
 =====
 
-The block's supply pins are the M9 straps. M8 and M9 carry power from the SoC
-above, and signal routing inside the block stays on M1 to M7. The block's static
-IR drop stays within 3% per rail measured from its M9 pins, and the drop above
-those pins belongs to the SoC.
+The block's supply pins are its M9 straps, and the top grid connects to them
+from above. Signal routing inside the block stays at or below M7, and the block
+builds its grid up to M9.
+
+========== ======================================== ========== =================
+layer      use                                      width      pitch per net
+========== ======================================== ========== =================
+M1, M2     rails along the cell rows                0.018 um   one per row
+M5         straps over the core                     0.216 um   10.8 um
+M5         straps over the macros to their M4 pins  0.216 um   5.4 um
+M6         straps                                   0.288 um   10.8 um
+M7         straps                                   0.544 um   10.8 um
+M8         straps                                   1.600 um   10.8 um
+M9         straps, the block's supply pins          1.600 um   21.6 um
+========== ======================================== ========== =================
+
+The M9 pins run north to south over y 2.151 to 177.129 um, 11 for ``VDD`` at
+x = 12.76 + 21.6 k um and 11 for ``VSS`` at x = 10.16 + 21.6 k um (k = 0 to 10,
+centres, run 07).
+
+=========================================== ==================== ===========
+figure (run 07)                             value                limit
+=========================================== ==================== ===========
+static IR drop, ``VDD``                     2.25% (15.7 mV)      3%
+static IR drop, ``VSS``                     1.98% (13.9 mV)      3%
+power, sustained workload, TT               96.6 mW              none
+=========================================== ==================== ===========
+
+The drop is measured from ideal supplies on the block's M9 pins at 0.70 V. The
+power and the drop rest on estimated macro powers (3.0 mW for each 256x128 and
+1.5 mW for each 128x64 macro), so both are estimates. The 3% per rail is the
+block's share alone. The top grid's drop to the M9 pins adds to it, so budget
+the top's drop at these pins as the chip's IR-drop limit less the block's 3%.
+
+Resets
+======
+
+Each domain has an active-low reset port. A two-flop synchronizer on the
+domain's clock samples the port, so outside test mode the reset asserts and
+releases on the second rising edge of that clock after the port changes. No reset inside the
+block is asserted asynchronously. The valid and ready outputs are also gated by
+their raw reset port where they leave the block, so that they fall as soon as
+the port falls, before any clock edge. The isp and mem domains form one reset
+group. Either of their ports resets both domains, and both leave reset together
+on a ``clk_isp`` edge that is also a ``clk_mem`` rising edge.
+
+What the outputs do
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 24 24 16 20
+
+   * - output
+     - ``rst_isp_n`` alone
+     - ``rst_mem_n`` alone
+     - ``rst_ring_n`` alone
+     - all three together
+   * - ``s_axis_tready``
+     - low at once
+     - low from the third ``clk_mem`` rising edge after the port falls
+     - unchanged
+     - low at once
+   * - ``m_axis_tvalid``
+     - low at once, also in mid-line
+     - low from the third ``clk_mem`` rising edge after the port falls, also
+       in mid-line
+     - unchanged
+     - low at once
+   * - ``m_axis_tlast``, ``m_axis_tuser``
+     - 0 from the third ``clk_isp`` rising edge
+     - 0 one ``clk_isp`` edge after ``m_axis_tvalid`` falls
+     - unchanged
+     - 0 from the third ``clk_isp`` rising edge
+   * - ``m_axi_awvalid``, ``m_axi_arvalid``
+     - a new AW or AR can still leave within 5 ``clk_mem`` cycles, then none
+       until release
+     - low at once
+     - unchanged
+     - low at once
+   * - ``m_axi_wvalid``
+     - completes the W data of every burst whose AW was accepted
+     - low at once
+     - unchanged
+     - low at once
+   * - ``m_axi_bready``, ``m_axi_rready``
+     - high until every write response and read beat owed has arrived
+     - low at once
+     - unchanged
+     - low at once
+   * - AXI valid and ready outputs, later
+     - low once the quiesce has ended and the mem side is reset
+     - low
+     - unchanged
+     - low
+   * - ``ring_out_valid``
+     - unchanged
+     - unchanged
+     - low at once
+     - low at once
+
+The other outputs (``m_axis_tdata``, AXI addresses, lengths and write data,
+``ring_out``) carry nothing while their valid is low. Whenever ``rst_mem_n`` is
+low together with ``rst_isp_n``, there is no quiesce, and a ``rst_mem_n`` that
+falls during the quiesce of a ``rst_isp_n`` cuts it short. When all three
+resets are asserted, the configuration returns to its reset values (ENABLE
+clear, ``SPILL_BASE`` 0, ``REGION_KB`` 16).
+
+A group reset drops all lines in the engine and in DRAM. The quiesce after
+``rst_isp_n`` alone can last as long as the longest outstanding read, hundreds
+of ``clk_mem`` cycles, and the group stays in reset until it ends, even if the
+port has been released. After the group leaves reset, ``s_axis_tready`` stays
+low until the configuration image has landed and ENABLE is set. Ingress then
+accepts and drops beats until one with TUSER, so the first line that leaves
+after any group reset starts with TUSER. ``SPILLED``, ``REFILLED`` and
+``ERR_COUNT`` start again from 0. ``rst_ring_n`` alone drops any ring command or
+reply passing through the node, including those for engines further on the
+chain.
+
+Minimum length
+--------------
+
+Clocks must run while a reset is low. At power-up the valid and ready outputs
+are low as soon as their reset ports are low, and the other outputs are unknown
+until the first clock edges. The lengths cover the synchronizers, the
+group hold and the clock gates, and in test mode, where the internal resets
+follow the ports directly, the port alone must cover them. The specification
+derives them in section Minimum reset length.
+
+=============== ==================================================
+reset           minimum low time
+=============== ==================================================
+``rst_isp_n``   8 ``clk_mem`` cycles (16 ``clk_isp`` cycles)
+``rst_mem_n``   8 ``clk_mem`` cycles (16 ``clk_isp`` cycles)
+``rst_ring_n``  4 ``clk_ring`` cycles
+=============== ==================================================
+
+Reset wiring and order
+----------------------
+
+* Drive ``rst_mem_n`` from the same reset as the NoC port that the AXI manager
+  connects to, so that both assert and release together. The raw port drops
+  the AXI valid and ready outputs in mid-burst, and the engine forgets all
+  outstanding bursts, so the NoC port must forget them too.
+* Drive ``rst_isp_n`` from the same reset as the upstream and downstream stream
+  stages. Its raw port drops ``s_axis_tready`` and ``m_axis_tvalid`` between
+  clock edges, which only a neighbour in reset can accept.
+* Keep the NoC port and ``clk_mem`` running while ``rst_isp_n`` is low alone,
+  until the quiesce has ended, because the engine must collect the write
+  responses and read beats that it is owed.
+* Drive ``rst_ring_n`` from the same reset as the ring master and the other
+  ring nodes, and send no ring command until ``rst_ring_n`` has been high for
+  2 ``clk_ring`` cycles.
+* Release ``rst_isp_n`` and ``rst_mem_n`` in either order. The engine leaves
+  reset once both are high.
+
+The downstream stage must abandon an open line when it sees TUSER on a first
+beat, because ``rst_mem_n`` alone can cut a line that it is receiving without
+resetting it. It must also accept that the pixels of a line that met an AXI
+error response are undefined, while the line keeps its length, its TLAST and
+its place in the order.
+
+Scan
+====
+
+Every flop except the six of the reset synchronizers is a scan flop, stitched by
+location into 72 chains from ``scan_in[i]`` to ``scan_out[i]``. Chains mix
+``clk_isp`` and ``clk_mem`` flops, with the ``clk_isp`` flops first, and a
+lockup latch on the ``clk_isp`` tree stands at the change of tree. The
+``clk_ring`` flops form separate chains.
+
+============================================== =====================
+figure (run 07)                                value
+============================================== =====================
+chains                                         72
+flops in chains                                17,995
+chains 0 to 69 (``clk_isp`` and ``clk_mem``)   253 or 254 flops
+chains 70 and 71 (``clk_ring``)                142 flops
+longest chain                                  254 flops (limit 300)
+lockup latches                                 48
+============================================== =====================
+
+To shift, set ``scan_en`` and ``test_mode`` high, hold the three reset ports
+high, and drive one 200 MHz shift clock into all three clock ports, aligned as
+in the functional mode. ``test_mode`` makes each internal reset follow its port
+directly and ``scan_en`` opens the clock gates of the line sets and codecs.
+ASAP7 scan flops have only an inverted output, so each flop inverts the data,
+and a chain of odd length delivers its input inverted. The constraints cover the
+functional mode and the shift only. A capture cycle (``scan_en`` low,
+``test_mode`` high) is not timed as a separate mode.
 
 Hand-off views
 ==============
 
-Run ``make gds`` and ``make views`` in the block's checkout. They build these
-views in the build folder.
+Run ``make handoff`` in the block's checkout to build these views in
+``build/handoff/``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 60
+   :widths: 30 70
 
    * - view
      - contents
-   * - GDS, ``final/line_spill_fifo.gds``
+   * - GDS
      - the routed block merged with the kit's cells
-   * - LEF, ``views/line_spill_fifo.lef``
-     - the abstract with outline, pins and blockages
-   * - Liberty, ``views/line_spill_fifo_slow.lib`` and ``views/line_spill_fifo_fast.lib``
-     - timing models at the slow and fast corners, with the clock insertion delays as clock latencies
-   * - netlist, ``final/line_spill_fifo.v``
+   * - LEF
+     - the abstract with outline, pins and obstructions
+   * - Liberty, slow and fast
+     - timing models at the slow and fast corners, with the clock trees as
+       clock-tree paths
+   * - netlist
      - the final gate-level netlist
-   * - SPEF, ``final/line_spill_fifo.spef``
+   * - SPEF
      - parasitics extracted from the final layout
-   * - SDC, ``final/line_spill_fifo_func.sdc`` and ``final/line_spill_fifo_shift.sdc``
-     - constraints of the ``func`` and ``shift`` modes
-
-Downstream stage
-================
-
-The engine starts every line that it sends after a reset with TUSER, because it
-accepts no beat after a reset until one with TUSER. A reset of ``rst_mem_n``
-alone can cut a line that the downstream stage is receiving. The downstream stage
-must therefore abandon an open line when it sees TUSER on a first beat, and treat
-that beat as the start of a new frame. It must also accept that the pixels of a
-line that met an AXI error are undefined, while the line keeps its length, its
-TLAST and its place in the order.
+   * - SDC, ``func`` and ``shift``
+     - the constraints of the two modes
