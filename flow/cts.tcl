@@ -237,8 +237,12 @@ set macro_buffers {}
 dict for {key iterms} $groups {
   set clock [dict get $clocks $key]
   set name [string map {. _ \\ {} [ {} ] {}} [[[lindex $iterms 0] getInst] getName]]_[lindex $key 1]
+  set lead $cts(macro_lead)
+  if {[string match fakeregfile* [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
+    set lead $cts(stage_lead)
+  }
   lappend macro_buffers {*}[hang_macro_clocks $name $iterms [dict get $roots $key] \
-    [expr {$mean($clock) - $cts(macro_lead)}]]
+    [expr {$mean($clock) - $lead}]]
 }
 estimate_parasitics -placement
 

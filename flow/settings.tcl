@@ -84,6 +84,10 @@ set place(setup_margin) 0.0
 # their registers by this much, within the tolerance after repair.
 set cts(macro_lead) 30.0
 set cts(macro_lead_tolerance) 10.0
+# The staging macros are hung at the mean of their clock. Their branches
+# leave the tree high up, and the extracted wires bring them about 25 ps
+# earlier than the estimate, which with a lead pushed clk_isp skew past 80 ps.
+set cts(stage_lead) 0.0
 
 # ECO after routing, in ps. The flow and sign-off both count the SDC's
 # 8 ps hold uncertainty, and sign-off has read hold up to 0.2 ps below the

@@ -8,6 +8,8 @@ set limit(hold_share) 10.0
 set limit(slvt_share) 32.0
 set limit(utilization) 54.0
 set limit(utilization_tolerance) 0.5
+# Once the outline is frozen, an RTL change may add this many points
+set limit(frozen_growth) 4.0
 set limit(chain) 300
 
 # Cells by name. The repair names its hold buffers hold<N>.
@@ -319,8 +321,15 @@ while {[gets $floorplan_def line] >= 0} {
 close $floorplan_def
 set at_floorplan [expr {100.0 * $floorplan_area / $core_area}]
 set now [expr {100.0 * $placed_area / $core_area}]
-result [verdict [expr {$floorplan_cells > 0 && abs($at_floorplan - $limit(utilization)) <= $limit(utilization_tolerance)}]] \
-  "utilization" [format "%.2f%% at the floorplan, %.2f%% now, limit %.1f%% at the floorplan" $at_floorplan $now $limit(utilization)]
+# With a frozen outline the utilization follows the RTL: it may grow by
+# the allowance, never fall below the sizing target
+set low [expr {$limit(utilization) - $limit(utilization_tolerance)}]
+set high [expr {$limit(utilization) + $limit(utilization_tolerance)}]
+if {[info exists floorplan(frozen_core)]} {
+  set high [expr {$limit(utilization) + $limit(frozen_growth)}]
+}
+result [verdict [expr {$floorplan_cells > 0 && $at_floorplan >= $low && $at_floorplan <= $high}]] \
+  "utilization" [format "%.2f%% at the floorplan, %.2f%% now, limit %.1f%% to %.1f%% at the floorplan" $at_floorplan $now $low $high]
 
 # Scan chains: follow each from scan_in to scan_out through SI and QN
 proc scan_next {net depth} {
