@@ -91,7 +91,7 @@ architecture is reviewed the same way and adds its rows here.
    * - S1
      - serious
      - Refill misses the line rate when compression varies along the line. With segments 0 to 3 at 40 words, the rest at 20, and a 100-cycle read latency, a 16-word region covers only 77 cycles.
-     - The 128 refill words are shared as 32 blocks. A first fix with a cap per context by segment size took the case from 1,117 to 1,085 cycles a line. The refill now keeps each context's lead of words at a target from its segment size, aligns read bursts to the blocks, serves the context furthest below its target, and decodes each line in a pair order that evens its two waves. The encoders' packer queue was deepened for a spill-side loss found on the way. Measured over 64 lines at a read latency of 100, S1 is now about 1,024.4 cycles a line, and it holds 1,024 at 80. The miss at 100 stays open (runs/08_line_rate.rst gives the attempts).
+     - The 128 refill words are shared as 32 blocks. A first fix with a cap per context by segment size took the case from 1,117 to 1,085 cycles a line. The refill now keeps each context's lead of words at a target from its segment size, aligns read bursts to the blocks, serves the context furthest below its target, and decodes each line in a pair order that evens its two waves. The encoders' packer queue was deepened for a spill-side loss found on the way. Measured over 64 lines at a read latency of 100, S1 is now 1,024.5 cycles a line (sign-off run 09), and it holds 1,024 at 80. The miss at 100 stays open (runs/08_line_rate.rst gives the attempts).
      - runs uneven, uneven_end and uneven_alt, sign-off goals bench_uneven_line_cycles and the two new patterns
    * - S2
      - serious

@@ -9,20 +9,20 @@ around each copy. The behaviour behind the ports is in the *Line-spill FIFO
 specification*, and the ports, registers and ring commands in the
 *Line-spill FIFO interface*.
 
-Figures of the layout come from sign-off run 07 on commit c33a262 unless a table
+Figures of the layout come from sign-off run 09 on commit 1056cfc unless a table
 names another run. Pin positions, insertion delays and slacks change from run to
 run, so take them from the hand-off views of the release that you integrate.
 
 Outline and pins
 ================
 
-The block is a rectangle of 249.642 x 179.280 um (run 07), long east-west. Pin
+The block is a rectangle of 249.642 x 179.280 um (run 09), long east-west. Pin
 positions below are in um from its south-west corner. Stream pins are on M4 on
 the west and east edges, and all other signal pins are on M5 on the north and
 south edges. The exact position of each pin is in the LEF.
 
 ============ ====== ===================================================== ================================
-edge         layer  pins                                                  position (run 07)
+edge         layer  pins                                                  position (run 09)
 ============ ====== ===================================================== ================================
 west         M4     ingress stream, ``s_axis_*`` (68 pins)                y 80.364 to 86.796
 east         M4     egress stream, ``m_axis_*`` (68 pins)                 y 80.364 to 86.796
@@ -30,21 +30,25 @@ south        M5     AXI write channels, ``m_axi_aw*``, ``m_axi_w*``,      x 71.1
                     ``m_axi_b*`` (185 pins)
 south        M5     AXI read channels, ``m_axi_ar*``, ``m_axi_r*``        x 124.908 to 178.476
                     (183 pins)
-north        M5     clocks, resets and ``scan_en`` (7 pins)               x 121.836 to 128.748
+north        M5     clocks, resets and ``scan_en`` (7 pins)               x 103.596 to 128.748
 north        M5     register ring, ``ring_in*`` and ``ring_out*``         x 151.596 to 154.764
                     (34 pins)
-north        M5     ``scan_out`` (72 pins)                                x 154.860 to 162.348
+north        M5     ``scan_out`` (72 pins)                                x 155.916 to 165.228
 north        M5     ``scan_in`` (72 pins)                                 x 0.780 to 248.844
-north        M5     ``test_mode``                                         x 179.724
+north        M5     ``test_mode``                                         x 148.140
 top          M9     ``VDD`` and ``VSS``, 11 straps each                   see Power
 ============ ====== ===================================================== ================================
 
-The upstream stage abuts the west edge, so its stream pins must meet the
-block's ``s_axis_*`` pins on M4 at the same heights, with no channel between
-them. The egress stream on the east edge reaches the demosaic stage, and the AXI
-manager on the south edge reaches the NoC router, each across a channel within
-the port budgets below. The stream pins lie in the band below the macro row,
-because the macros block M4 higher up on both edges.
+Each stream is one ordered group on a 0.096 um pitch. From the south it holds
+``tdata[0]`` at y 80.364 um, ``tdata[1]`` to ``tdata[63]``, then ``tuser``,
+``tlast``, ``tvalid`` and ``tready`` at y 86.796 um. The west and east edges
+use the same order at the same heights, so two copies placed side by side meet
+pin for pin. The upstream stage abuts the west edge, so its stream pins must
+meet the block's ``s_axis_*`` pins on M4 at the same heights, with no channel
+between them. The egress stream on the east edge reaches the demosaic stage,
+and the AXI manager on the south edge reaches the NoC router, each across a
+channel within the port budgets below. The stream pins lie in the band below
+the macro row, because the macros block M4 higher up on both edges.
 
 The LEF marks the block's wires and power straps on M1 to M9 as
 obstructions. Route nothing across the block on those layers except where the
@@ -70,17 +74,17 @@ the hold slack of paths from ``clk_isp`` to ``clk_mem`` and the setup slack of
 paths the other way. An early ``clk_mem`` does the opposite.
 
 The worst slack of the paths between the two clocks inside the block was as
-follows in run 07. The slacks already include the clock uncertainty of the
+follows in run 09. The slacks already include the clock uncertainty of the
 constraints (28 ps setup on ``clk_isp``, 57 ps on ``clk_mem``, 8 ps hold), so
 the offsets below come on top of it.
 
 ======================== ======= ============ ============
 crossing                 check   SS           FF
 ======================== ======= ============ ============
-clk_isp to clk_mem       setup   +55.2 ps     +306.6 ps
-clk_isp to clk_mem       hold    +106.5 ps    +34.1 ps
-clk_mem to clk_isp       setup   +255.7 ps    +569.7 ps
-clk_mem to clk_isp       hold    +46.2 ps     +21.1 ps
+clk_isp to clk_mem       setup   +25.7 ps     +313.6 ps
+clk_isp to clk_mem       hold    +92.4 ps     +30.6 ps
+clk_mem to clk_isp       setup   +241.9 ps    +563.8 ps
+clk_mem to clk_isp       hold    +62.1 ps     +34.2 ps
 ======================== ======= ============ ============
 
 The smallest slack on each side sets how far the two ports may drift apart
@@ -89,17 +93,17 @@ before a timed crossing fails:
 =============================================== ============== ======================================
 offset of clk_mem at its port                   limit          set by
 =============================================== ============== ======================================
-late (after its clk_isp edge)                   34.1 ps        hold, clk_isp to clk_mem, FF
-early (before its clk_isp edge)                 21.1 ps        hold, clk_mem to clk_isp, FF
-late, slow corner alone                         106.5 ps       hold, clk_isp to clk_mem, SS
-early, slow corner alone                        46.2 ps        hold, clk_mem to clk_isp, SS
+late (after its clk_isp edge)                   30.6 ps        hold, clk_isp to clk_mem, FF
+early (before its clk_isp edge)                 25.7 ps        setup, clk_isp to clk_mem, SS
+late, slow corner alone                         92.4 ps        hold, clk_isp to clk_mem, SS
+early, slow corner alone                        25.7 ps        setup, clk_isp to clk_mem, SS
 =============================================== ============== ======================================
 
 Keep the offset of ``clk_mem`` at its port within the first two limits at
 every corner. The typical corner lies inside them, with hold slacks of
-+60.3 ps and +30.8 ps on the two crossings (run 07). The slacks already allow
-for the block's trees, which meet within 39.7 ps at the crossing flops and
-staging-macro pins (run 07), so do not skew one port against the other to make
++54.0 ps and +47.5 ps on the two crossings (run 09). The slacks already allow
+for the block's trees, which meet within 41.3 ps at the crossing flops and
+staging-macro pins (run 09), so do not skew one port against the other to make
 up for them.
 
 Insertion delay
@@ -114,16 +118,21 @@ Liberty models carry the tree delays as clock-tree paths at each corner.
 clock      mean at registers,  mean at registers,  latest clock pin, SS, macros
            SS                  FF                  included
 ========== =================== =================== ============================
-clk_isp    264.7 ps            155.7 ps            303.6 ps
-clk_mem    278.1 ps            170.6 ps            300.0 ps
-clk_ring   275.3 ps            166.8 ps            not measured
+clk_isp    266.4 ps            159.8 ps            313.4 ps
+clk_mem    280.8 ps            174.5 ps            306.7 ps
+clk_ring   277.9 ps            168.4 ps            not measured
 ========== =================== =================== ============================
 
-The registers of ``clk_isp`` spread from 255.7 to 275.8 ps at SS and those of
-``clk_mem`` from 273.0 to 282.3 ps (run 07). The ``clk_mem`` and ``clk_ring``
-trees are delayed at their roots to meet the ``clk_isp`` registers, so that a
-shift clock that reaches the three ports together reaches all registers
-together.
+The registers of ``clk_isp`` spread from 256.0 to 292.1 ps at SS and those of
+``clk_mem`` from 271.1 to 288.0 ps (run 09). The macros are not counted in the
+mean. The six set macros and the index macro are clocked ahead of their
+registers to ease their input hold, with a target of 30 ps. At SS they lead the
+mean by 23.3 to 26.1 ps (set macros) and 12.7 ps (index macro) in run 09, so
+the earliest pin of each tree is one of these macros. The clock gate of each
+line set is placed beside its macro pair to make that lead possible. The
+``clk_mem`` and ``clk_ring`` trees are delayed at their roots to meet the
+``clk_isp`` registers, so that a shift clock that reaches the three ports
+together reaches all registers together.
 
 Port budgets
 ============
@@ -233,14 +242,14 @@ M9         straps, the block's supply pins          1.600 um   21.6 um
 
 The M9 pins run north to south over y 2.151 to 177.129 um, 11 for ``VDD`` at
 x = 12.76 + 21.6 k um and 11 for ``VSS`` at x = 10.16 + 21.6 k um (k = 0 to 10,
-centres, run 07).
+centres, run 09).
 
 =========================================== ==================== ===========
-figure (run 07)                             value                limit
+figure (run 09)                             value                limit
 =========================================== ==================== ===========
-static IR drop, ``VDD``                     2.25% (15.7 mV)      3%
-static IR drop, ``VSS``                     1.98% (13.9 mV)      3%
-power, sustained workload, TT               96.6 mW              none
+static IR drop, ``VDD``                     2.22% (15.5 mV)      3%
+static IR drop, ``VSS``                     1.84% (12.9 mV)      3%
+power, sustained workload, TT               105.5 mW             none
 =========================================== ==================== ===========
 
 The drop is measured from ideal supplies on the block's M9 pins at 0.70 V. The
@@ -387,14 +396,14 @@ lockup latch on the ``clk_isp`` tree stands at the change of tree. The
 ``clk_ring`` flops form separate chains.
 
 ============================================== =====================
-figure (run 07)                                value
+figure (run 09)                                value
 ============================================== =====================
 chains                                         72
-flops in chains                                17,995
-chains 0 to 69 (``clk_isp`` and ``clk_mem``)   253 or 254 flops
+flops in chains                                18,503
+chains 0 to 69 (``clk_isp`` and ``clk_mem``)   260 or 261 flops
 chains 70 and 71 (``clk_ring``)                142 flops
-longest chain                                  254 flops (limit 300)
-lockup latches                                 48
+longest chain                                  261 flops (limit 300)
+lockup latches                                 49
 ============================================== =====================
 
 To shift, set ``scan_en`` and ``test_mode`` high, hold the three reset ports
@@ -409,25 +418,85 @@ functional mode and the shift only. A capture cycle (``scan_en`` low,
 Hand-off views
 ==============
 
-Run ``make handoff`` in the block's checkout to build these views in
-``build/handoff/``.
+Run ``make handoff`` in the block's checkout to build every view into
+``build/handoff/``, together with any part of the layout that is missing or out
+of date. ``MANIFEST.txt`` in the same folder lists each file with its view, its
+corner or mode, the stage that wrote it and its SHA-256 checksum.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 32 46 11 11
 
-   * - view
+   * - file
      - contents
-   * - GDS
+     - corner or mode
+     - stage
+   * - ``line_spill_fifo.gds``
      - the routed block merged with the kit's cells
-   * - LEF
+     - all
+     - gds
+   * - ``line_spill_fifo.lef``
      - the abstract with outline, pins and obstructions
-   * - Liberty, slow and fast
-     - timing models at the slow and fast corners, with the clock trees as
-       clock-tree paths
-   * - netlist
+     - all
+     - views
+   * - ``line_spill_fifo_slow.lib``
+     - timing model, with the clock trees as clock-tree paths
+     - slow
+     - views
+   * - ``line_spill_fifo_fast.lib``
+     - timing model, with the clock trees as clock-tree paths
+     - fast
+     - views
+   * - ``line_spill_fifo_model_slow.sdc``
+     - the constraints that the slow model was written from
+     - slow
+     - views
+   * - ``line_spill_fifo_model_fast.sdc``
+     - the constraints that the fast model was written from
+     - fast
+     - views
+   * - ``line_spill_fifo.v``
      - the final gate-level netlist
-   * - SPEF
+     - all
+     - finish
+   * - ``line_spill_fifo.spef``
      - parasitics extracted from the final layout
-   * - SDC, ``func`` and ``shift``
-     - the constraints of the two modes
+     - all
+     - finish
+   * - ``line_spill_fifo_func.sdc``
+     - the functional constraints, resolved on the trees of both corners
+     - func
+     - views
+   * - ``line_spill_fifo_shift.sdc``
+     - the scan-shift constraints, resolved on the trees of both corners
+     - shift
+     - views
+
+Every SDC loads on its own, with no ``source`` and no path of the build
+machine.
+
+Checking the views
+------------------
+
+Sign-off does not judge the views of a block that is hardened flat, so
+``make check-views`` is their only check. It holds the views in
+``build/handoff/`` to the final layout and fails on any of the following:
+
+* a file that is missing or differs from its checksum in the manifest
+* an SDC that sources another file, names a machine path or does not load alone
+* a LEF size, pin layer, pin edge or pin shape that differs from the final DEF
+* a layout shape on M1 to M9 that the LEF obstructions do not cover
+* a setup, hold or clock-to-output arc of a Liberty model that differs by more
+  than 5 ps from a flat timing of the final netlist and SPEF at its corner
+* such an arc that only one of the model and the flat timing has
+
+The models' clock-tree paths, combinational arcs and pulse-width and period
+limits are not compared. In run 09 the check passed, and the largest
+differences between the models and the flat timing were these:
+
+======= ========= ========= ======================== ==========================
+corner  setup     hold      clock-to-output, latest  clock-to-output, earliest
+======= ========= ========= ======================== ==========================
+slow    0.59 ps   0.34 ps   0.73 ps                  0.63 ps
+fast    0.32 ps   0.13 ps   0.46 ps                  0.32 ps
+======= ========= ========= ======================== ==========================

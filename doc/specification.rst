@@ -353,7 +353,9 @@ the change of jobs, where every context that has a large segment in either wave
 keeps the large target.
 
 Measured over 64 lines at the line rate with a backlog in DRAM (bench runs
-``workload``, ``uneven``, ``uneven_end`` and ``uneven_alt``), the stall-free
+``workload`` and ``uneven``, which measures the three uneven patterns in turn;
+the figures at 100 cycles are those of sign-off run 09, the others come from
+the same measurement at the read latency named, runs/08), the stall-free
 refill holds as follows:
 
 =============================== ========================================================
@@ -361,14 +363,14 @@ line                            read latency that holds 1,024 cycles a line
 =============================== ========================================================
 sustained workload              100 ``clk_mem`` cycles
 large segments 1, 5, 9, 13      100
-large segments 0 to 3 (S1)      80 (1,024.0 at 80, 1,024.04 at 90, about 1,024.4 at 100)
-large segments 12 to 15         90 (about 1,024.1 at 100)
+large segments 0 to 3 (S1)      80 (1,024.0 at 80, 1,024.04 at 90, 1,024.5 at 100)
+large segments 12 to 15         90 (1,024.4 at 100)
 =============================== ========================================================
 
 The line rate is therefore promised at a read latency of up to 100 ``clk_mem``
 cycles for lines of even compression up to 78% of raw, and at up to 80 cycles
 for lines whose compression varies along the line as in S1. At 100 cycles S1
-misses by less than half a cycle a line (*Line-spill FIFO design review*, S1):
+misses by half a cycle a line (*Line-spill FIFO design review*, S1):
 there the stage is full at the change of jobs, and the few stalls left (a
 decoder waiting for its share of the set write port, or for the first word of
 its next job) are never regained, because four decoders have no headroom. An
@@ -587,6 +589,14 @@ die          249.642 x 179.280 um         44,756 um2
 The floorplan counts 7,771 taps and reaches 54.15% utilization. After freeze an
 RTL change needs a reason from a report, a review or a failing test.
 
+One change followed, at commit 78a04d2: the refill's lead-based credit, aligned
+bursts and pair order, and the encoders' deeper packer queue, because the goal
+on the line rate under uneven compression failed (*Line-spill FIFO design
+review*, S1). Its synthesis gives 75,650 cells and 18,503 scan flops, and the
+floorplan reaches 54.99% utilization in the same outline (run 09). The
+floorplan check allows the utilization of the frozen outline to grow by up to
+4 points over the sizing target.
+
 The seven tall macros stand in one row along the north edge, in R0 and MY only,
 because their pins lie on one vertical edge on M4. Each set's two macros face
 each other across a channel of about 12 um that holds the set's write and read
@@ -633,8 +643,13 @@ line set is placed beside the clock pins of its two macros and fixed before
 the tree is built, because from among its registers, 60 to 85 um away, the
 gated branch alone arrives later than the target. The read paths out of these
 macros do not need the early clock: they keep over 500 ps of setup slack at
-the slow corner (588 ps in the tree stage of the sign-off layout), so the lead
-serves the input hold only. Clock nets are routed on M5 to M7 with double
+the slow corner (563.5 ps in the tree stage of run 09), so the lead
+serves the input hold only. The window is held at the tree stage, against
+the tree's estimate of the wires. Extracted, run 09 measured leads of 12.7 ps
+(index) to 26.1 ps at the slow corner, so after routing the leads come out a
+few ps to 17 ps short of the plan. The staging macros are hung at the mean of their
+clock, because their branches leave the tree high up and the extracted wires
+bring them about 25 ps earlier than the tree's estimate. Clock nets are routed on M5 to M7 with double
 spacing on trunks. Skew, insertion delay and tree balance are measured by the
 project's own clock script, because sign-off counts only the registers.
 
