@@ -235,8 +235,9 @@ check-floorplan-bad:
 early: $(GLOBAL_PLACE_DIR)/$(DESIGN).def
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_THREADS) --early $<
 
-# Sign-off's lock, design and bench groups
-BENCH_CHECKS ?= lock,design,bench,coverage,mutants,goals
+# Sign-off's lock, design and bench groups. The goals need the layout's
+# figures (the locked die area among them), so make signoff judges them.
+BENCH_CHECKS ?= lock,design,bench,coverage,mutants
 bench-signoff:
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_THREADS) --only $(BENCH_CHECKS) --out $(BUILD)/signoff/bench
 
