@@ -76,9 +76,10 @@ load stuck at 1) cannot be reached at the ports: the parked pixel always sits
 at an index of 0 mod 8 and never ends its word, so the following pixels load
 the right slot before the word is written; a copy of the RTL with the
 mutation passed all twelve runs with identical figures. Survivor 3 (codec 3
-may keep one decoder word slot fewer) slows the workload to about 1,031
-cycles, inside the bench's 2% gross-loss margin, and only the sign-off goal
-on the figure would catch it. Survivor 17 (one bit of the pair order's size
+may keep one decoder word slot fewer) stays within 0.5% of the workload's line
+rate with the lead-based refill: a trial with the bench's gross-loss margin
+cut from 2% to 0.5% still let it survive, so only the sign-off goal on the
+figure could catch it. Survivor 17 (one bit of the pair order's size
 difference) changes the order of some jobs without changing data; a check of
 the read order against the pair order at the AXI port would catch it, and is
 not written yet.
