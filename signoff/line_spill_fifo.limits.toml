@@ -104,3 +104,17 @@ max = 10
 [[goal]]
 figure = "die_area_um2"
 max = 44756
+
+# Sustained line rate where compression varies along the line: large segments
+# at the start (0 to 3), at the end (12 to 15) and on every fourth (1, 5, 9, 13)
+[[goal]]
+figure = "bench_uneven_line_cycles"
+max = 1024
+
+[[goal]]
+figure = "bench_uneven_end_line_cycles"
+max = 1024
+
+[[goal]]
+figure = "bench_uneven_alt_line_cycles"
+max = 1024

@@ -91,18 +91,3 @@ what = "unread_input"
 names = ["m_axi_bresp[0]", "m_axi_rresp[0]", "m_axi_rlast"]
 reason = "an error is any response with bit 1 set (SLVERR or DECERR), so bit 0 is not needed; read beats are counted from ARLEN, so RLAST is not needed"
 
-# Sustained line rate where compression varies along the line (segments 0 to 3
-# at about 40 words, the rest at about 20, 78% of raw)
-[[goal]]
-figure = "bench_uneven_line_cycles"
-max = 1024
-
-# The same with the large segments at the line's end (12 to 15)
-[[goal]]
-figure = "bench_uneven_end_line_cycles"
-max = 1024
-
-# The same with every fourth segment large (1, 5, 9 and 13)
-[[goal]]
-figure = "bench_uneven_alt_line_cycles"
-max = 1024
