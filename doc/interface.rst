@@ -109,8 +109,8 @@ addresses.
 ======================= ================================================================
 rule                    value
 ======================= ================================================================
-write burst             1 to 16 beats (``m_axi_awlen`` 0 to 15), inside one 1 KB slot
-write bursts of a       from offset 0 of the slot, 16 beats each, the last one carrying
+write burst             1 to 8 beats (``m_axi_awlen`` 0 to 7), inside one 1 KB slot
+write bursts of a       from offset 0 of the slot, 8 beats each, the last one carrying
 segment                 the rest of the segment's ``size`` words
 read burst              1 to 4 beats (``m_axi_arlen`` 0 to 3), inside one 1 KB slot.
                         Only the first burst of a segment (cut to a 4-word block
@@ -208,6 +208,10 @@ COMMIT while the backlog is not empty  Refused, with STATUS bit 2 set. The value
                                        they were.
 STATUS clear in the cycle of an event  The new event wins and its bit stays set.
 ENABLE written 0 inside a line         The line completes, and ingress stops before the next line's first beat.
+ENABLE in the write of a refused       The write's ENABLE is dropped: ENABLE keeps the value it had before the write,
+COMMIT                                 in the engine at once and in CTRL once STATUS bit 2 is set. Write ENABLE again
+                                       after a COMMIT that is accepted. An ENABLE in the write of an accepted COMMIT
+                                       applies with the new values.
 ring command during a ring reset       Dropped. Send commands only after ``rst_ring_n`` has been high for 2
                                        ``clk_ring`` cycles.
 ====================================== ==============================================================================

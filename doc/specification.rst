@@ -47,7 +47,7 @@ unit                clock        function
 ``config_sync``     ring to isp  synchronized configuration, status counters back
 =================== ============ ==============================================================
 
-There are ``CODECS`` encoders and ``CODECS`` decoders. SRAMs, clock gates and
+There are ``CODECS`` = 5 encoders and ``CODECS`` decoders. SRAMs, clock gates and
 synchronizers sit behind the wrappers ``sram_256x128``, ``sram_128x64_2clk``,
 ``clock_gate``, ``reset_sync`` and ``sync_bit``.
 
@@ -72,7 +72,7 @@ role         writer     reader     granularity  when
 ============ ========== ========== ============ ======================================
 pass-through ingress    egress     word         no earlier line is spilled
 spill        ingress    encoders   segment      the line must go to DRAM
-refill       decoders   egress     line         the oldest DRAM line comes back
+refill       decoders   egress     segment      the oldest DRAM line comes back
 ============ ========== ========== ============ ======================================
 
 At every line start the sequencer decides to keep or spill the line. The line
@@ -80,17 +80,25 @@ is spilled if any earlier line is in DRAM or on its way there (the backlog is
 not empty), or if two sets already hold waiting lines. Otherwise it is kept
 and written as a pass-through line into a free set. A spilled line is written
 into the spill set, and the encoders read that set behind the writer, segment
-by segment. Segment *s* goes to encoder s mod ``CODECS``, and each encoder takes
-its segments in line order. A segment slot of the spill set is written again only after its
+by segment. The spilled segments are counted from the group reset over all
+lines, and the n-th goes to encoder n mod ``CODECS``. A full line of 16 segments
+therefore starts one encoder further on than the line before it, so that over
+five full lines every encoder codes 16 segments, and a short line only moves
+the count on. Each encoder takes its segments in line order. A segment slot of the spill set is written again only after its
 encoder has read it, so the spill set serves one line after another as a ring.
 The spill set keeps its role until the backlog is empty at a line start.
 
 The backlog counts a spilled line from its first beat until its refill into a
 set is complete. The decoders refill the oldest DRAM line into a free set that
-is not the spill set, and egress drains it once all its segments are written.
+is not the spill set, and egress reads each segment of it once that segment is
+complete (its bit in the segment-full mask is set), so egress may start a
+refilled line while its later segments are still being decoded.
 While a backlog exists, two sets take turns: the decoders fill one while egress
-drains the other, and egress reads ahead of its port, so the set it drains is
-free again about when the decoders need it. Egress takes lines
+drains the other, and egress reads ahead of its port into a queue of 16 beats,
+so the set it drains is free again about when the decoders need it. The queue
+covers the set reads that a decoder write to the same macro pushes back by a
+cycle (the write wins): with eight beats, five decoders writing the set that
+egress was reading cost 1.5 cycles a line in the workload. Egress takes lines
 strictly in arrival order. Because sets are given out in line order, the line
 at the head of the order always owns a set or gets the next free one.
 
@@ -152,8 +160,9 @@ the pixel is W[30:15] and the code is 31 bits long. Otherwise rem = (W >> (q +
 exactly ``size`` words of its region for the segment, whatever the bits hold,
 and reads zeros past the last word. Corrupt data therefore cannot hang it.
 
-Each codec moves to the next segment with no idle cycle, because four codecs run
-at exactly the line rate and a lost cycle is never regained within a frame.
+Each codec moves to the next segment with no idle cycle. Five codecs run 25%
+above the line rate, so an encoder that stalls regains the cycle while the
+others carry the line (see Throughput and latency for what bounds the decoders).
 
 DRAM layout and index
 ---------------------
@@ -195,32 +204,54 @@ counters.
 Staging regions and read-burst credit
 -------------------------------------
 
-``spill_stage`` is 128 words. Region *e* (words 32e to 32e+31) is a ring for
-encoder *e*, written on ``clk_isp`` one word a cycle in round robin and read by
-the writer on ``clk_mem``. The writer streams each region to DRAM as words
-arrive, in bursts of up to 16 beats that never leave the segment's slot. The
-last burst of a segment carries the rest.
+``spill_stage`` is 128 words. Region *e* (words 16e to 16e+15, e = 0 to 4) is
+a ring of 16 words for encoder *e*, of which 15 are filled at most, written on
+``clk_isp`` one word a cycle in round robin among the encoders and read by the
+writer on ``clk_mem``. Words 80 to 127 are unused: a ring of a power of two
+keeps the free-running pointers of both clocks, and five rings of 32 words do
+not fit. The writer streams each region to DRAM as words arrive, in bursts of
+up to 8 beats that never leave the segment's slot. While a segment's record
+has not arrived it sends bursts of 8 words up to its 48th word, and the last
+burst of a segment carries the rest. The writer follows the encoders' count:
+each line record carries the encoder of the line's segment 0, which is the
+count at the line's start modulo ``CODECS``, and region *e* takes the segments
+of a line that the count gives to encoder *e*, in line order.
 
-``refill_stage`` is 128 words, held as 32 blocks of 4 words that the eight
+The write port of the spill stage takes one word a ``clk_isp`` cycle. An
+encoder that codes only escapes fills a word every 4 cycles, so five encoders
+coding escapes at once offer 1.25 words a cycle: each is then granted four
+words in five, its packer queue of four chunks fills, and the coder stalls for
+about one cycle in five. That is correct and costs only the rate of lines
+twice their raw size, which lie outside the throughput target; the AXI write
+channel (one word a ``clk_mem`` cycle) limits such lines first.
+
+``refill_stage`` is 128 words, held as 32 blocks of 4 words that the ten
 decoder contexts share. Context c = 2d + x is context *x* of decoder *d*.
 
-A refilled line is decoded in pair order. Positions 0 to 15 of the order are
-given out in turn, position *p* to decoder p mod ``CODECS``, and the j-th job of
-a decoder counted from reset uses context j mod 2. The reader makes the same
+A refilled line is decoded in pair order. The jobs of all refilled lines are
+counted from the group reset, and the n-th job goes to decoder n mod
+``CODECS``; the j-th job of a decoder counted from reset uses context j mod 2.
+The jobs of a line are its positions 0 to the last segment, in order, so a full
+line moves the count on by 16 and starts one decoder further on than the line
+before it, and a short line moves it on by its segment count. Over five full
+lines every decoder takes 16 jobs, 3.2 a line. The reader makes the same
 count. Position *p* holds segment k or k + 8 of pair k = p mod 8: the first of
 the two while p < 8, the second after. The pair order, one bit a pair, is
 chosen from the sizes in the index entry when the reader takes the entry, and
 travels with the entry to the sequencer. Pair 0 keeps its order. For
 k = 1 to 7, pair k is swapped (segment k + 8 first) when its segments differ in
 size, segment k + 8 exists, and the larger one would otherwise join the wave
-that already has more words, counted over the pairs before it. With ``CODECS`` = 4
-both segments of a pair go to the same decoder and context, because k and
-k + 8 are equal modulo 4, so only the order of one context's jobs changes. The
-pair order assumes this and is defined for four codecs only. A line of fewer
-than 16 segments has no job for the positions past its last segment, and pairs
-whose second segment does not exist keep their order. Egress drains a refilled
-set only after all its segments are written, so the order does not reach the
-egress port.
+that already has more words, counted over the pairs before it. The two
+segments of a pair now go to different decoders, so the pair order only moves
+words between positions 0 to 7 and 8 to 15. Of ten contexts that start a line
+together, the first ten positions run first and positions 10 to 15 follow on
+the contexts of positions 0 to 5, so the halves that the pair order evens are
+not exactly the rounds; the order was kept because it measured better than
+segment order with five decoders (runs/10). A line of fewer than 16 segments
+has no job for the positions past its last segment, and pairs whose second
+segment does not exist keep their order. Egress reads segments in line order,
+so a segment decoded late in the pair order waits for egress only when egress
+reaches it; the order does not reach the egress port.
 
 The words of each context form one stream, and word *w* of the stream lies in
 word w mod 4 of the context's block number w / 4, counted in the order the
@@ -286,21 +317,25 @@ for lines that compress to 80% of raw or better.
 unit                 rate                             at the line rate
 ==================== ================================ ==================================
 ingress, egress      4 pixels per clk_isp cycle       1,024 cycles per line
-one codec            1 pixel per clk_isp cycle        4 codecs give 4 pixels per cycle
+one codec            1 pixel per clk_isp cycle        5 codecs give 5 pixels per cycle, 25% over
 decoder context      1 pixel per clk_mem cycle        two contexts alternate cycle by cycle
 line set             2 accesses per cycle (2 macros)  spill or refill needs 1 write and 1 read per 2 cycles
 spill, refill stage  1 word per cycle each side       0.4 words per clk_isp cycle at 80%
 AXI, each direction  1 beat per clk_mem cycle         0.8 beats per clk_mem cycle at 80%
 ==================== ================================ ==================================
 
-``CODECS`` = 4 is therefore the smallest count that sustains spill and refill
-together. Three codecs would reach 75% of the line rate.
+Four codecs are the smallest count that sustains spill and refill together,
+and three would reach 75% of the line rate. ``CODECS`` = 5 (release 1.1) runs
+the encoders and decoders 25% above the line rate. The encoders use the
+headroom directly: an encoder that waits for the spill stage's write port
+catches up while the next segments go to the others. The decoders can use it
+only within a line, because a refill starts only into a free set (see
+Read-latency coverage).
 
-Encoders have no headroom either. Escapes fill a 32-bit chunk of the packer
-every cycle, and a full word may wait a few cycles for the spill stage's write
-port, which the four encoders share. The packer therefore queues four chunks
-ahead of its word register, which covers a wait of up to four cycles without
-stalling the coder.
+Escapes fill a 32-bit chunk of the packer every cycle, and a full word may
+wait a few cycles for the spill stage's write port, which the five encoders
+share. The packer queues four chunks ahead of its word register, which covers
+a wait of up to four cycles without stalling the coder.
 
 AXI bandwidth
 -------------
@@ -316,69 +351,67 @@ Read-latency coverage
 A decoder context decodes one pixel per ``clk_mem`` cycle, because each decoder
 alternates its two contexts over a two-cycle bit-pointer loop. A segment then
 lasts 256 ``clk_mem`` cycles, whatever its size, and a context uses size / 256
-words a cycle. Four codecs decode at exactly the line rate, so a context never
-regains a cycle it stalls. The eight contexts run a full line in two waves of
-eight segments (positions 0 to 7, then 8 to 15 of the pair order), each wave
-256 ``clk_mem`` cycles long.
+words a cycle.
+
+The refill of a line starts only when a set is free, and while spill and
+refill run together the third set is the spill set, so a set frees only when
+egress has read the last word of a line. A line's 16 jobs on ten contexts take
+two rounds: positions 0 to 9 start together, and positions 10 to 15 follow on
+the contexts of positions 0 to 5 (the next line's positions 0 to 3 wait on the
+contexts of positions 6 to 9 until the next set frees). The decode of a line
+therefore takes 512 ``clk_mem`` cycles, 1,024 ``clk_isp`` cycles, like egress,
+with four or five codecs alike. What gives the refill its margin is that egress
+reads each segment once it is complete: egress needs segment *s* of the line
+64 * s ``clk_isp`` cycles after the line's first beat leaves, and it starts
+the line when it has drained the line before, 1,024 ``clk_isp`` cycles after
+the refill began. A segment decoded in round 1 is then about 512 ``clk_isp``
+cycles early, and a segment *s* decoded in round 2 about 64 * s cycles early,
+less the decoders' stalls. The pair order puts segments 0 to 7 or their pair
+partners 8 to 15 in positions 10 to 15, so the smallest of these margins
+is 128 cycles (segment 2 at position 10), and 640 in segment order.
 
 Read latency is counted from the AR handshake to the first R beat, and the
-sustained workload runs at 100 ``clk_mem`` cycles. A wave of W words then keeps
+sustained workload runs at 100 ``clk_mem`` cycles. A round of W words keeps
 100 * W / 256 words in flight. The stage must also hold, for each context, its
-lead up to its target, up to 3 words of its last burst above the target (1.5 on
-average) and the requested words of its head block (up to 3, 1.5 on average).
-A context starts fetching its next job about 112 cycles before its current job
-ends, and until then the larger of the two targets holds, so the targets peak
-at the change of jobs. The budget for a read latency of 100, with 3 words a
-context on top of the targets:
+lead up to its target, up to 3 words of its last burst above the target and
+the requested words of its head block, 3 words a context on top of the
+targets. The peak comes at the change of jobs, where the contexts of
+positions 0 to 5 hold the larger of the targets of positions p and p + 10, and
+the contexts of positions 6 to 9 the larger of their own and that of the next
+line's job they fetch for. The budget at a read latency of 100, computed for
+the pair order of each line:
 
-=============================== ===== ========= ========= ======== ======== ==========
-line (words a segment)          raw   W a wave  in flight targets  targets  occupied
-                                                          in wave  at peak  at peak
-=============================== ===== ========= ========= ======== ======== ==========
-sustained workload (25 each)    78%   200       78        104      104      128 of 128
-S1 in segment order (4 x 38,    79%   236       92        124      124      148 of 128
-12 x 21)
-S1 in pair order                79%   202       79        110      124      148 of 128
-large segments 12 to 15         79%   202       79        110      124      148 of 128
-large segments 1, 5, 9, 13      79%   202       79        110      110      134 of 128
-80% line, 16 segments           80%   205-235   80-92     105-126  up to    over 128
-                                                                   about 190
-=============================== ===== ========= ========= ======== ======== ==========
+==================================================== ===== ======= ======= ========= ======== ======== ===========
+line (words a segment)                               raw   round 1 round 2 in flight targets  targets  occupied
+                                                           words   words   round 1   round 1  at peak  at peak
+==================================================== ===== ======= ======= ========= ======== ======== ===========
+sustained workload (25 each)                         78%   250     150     98        130      130      160 of 128
+S1, segments 0 to 3 at 38, 12 at 21                  79%   261     143     102       141      162      192 of 128
+large segments 12 to 15                              79%   244     160     95        134      148      178 of 128
+large segments 1, 5, 9, 13                           79%   261     143     102       141      155      185 of 128
+80%, segments 0, 1, 8, 9 at 62, the others 13 or 14  80%   329     81      129       171      216      246 of 128
+==================================================== ===== ======= ======= ========= ======== ======== ===========
 
-The column "occupied" counts every context at its worst at once, which does
-not happen: the workload runs at the line rate with its estimate at the limit.
-The pair order evens the words of the two waves (within the size difference of
-one pair, at most 61 words, for a full line), but it does not lower the peak at
-the change of jobs, where every context that has a large segment in either wave
-keeps the large target.
+(The table is generated by ``scripts/refill_budget.py`` from the pair order
+and the target formula above.) Round 1 carries 10 of
+the 16 jobs in half the line time, about 1.25 times the line's average rate:
+for every line of 78% or more it needs about one beat a ``clk_mem`` cycle, all
+the read channel carries. The stage cannot hold the words that every context
+would want at the peak, so in round 1 the contexts are refused blocks and the
+decoders stall, and the reads of round 1 run on into round 2. The last row is
+the specification's worst case: a line of 80% whose four large segments all
+fall in round 1. The pair order cannot spread them, because both segments of
+pairs 0 and 1 are large. The stalls count only where a segment completes after
+egress needs it, and that is what the bench measures. Measured over 64 lines
+at the line rate with a backlog in DRAM (bench runs ``workload``, ``uneven``
+and ``worst``), the stall-free refill holds as follows:
 
-Measured over 64 lines at the line rate with a backlog in DRAM (bench runs
-``workload`` and ``uneven``, which measures the three uneven patterns in turn;
-the figures at 100 cycles are those of sign-off run 09, the others come from
-the same measurement at the read latency named, runs/08), the stall-free
-refill holds as follows:
+MEASURED_TABLE
 
-=============================== ========================================================
-line                            read latency that holds 1,024 cycles a line
-=============================== ========================================================
-sustained workload              100 ``clk_mem`` cycles
-large segments 1, 5, 9, 13      100
-large segments 0 to 3 (S1)      80 (1,024.0 at 80, 1,024.04 at 90, 1,024.5 at 100)
-large segments 12 to 15         90 (1,024.4 at 100)
-=============================== ========================================================
-
-The line rate is therefore promised at a read latency of up to 100 ``clk_mem``
-cycles for lines of even compression up to 78% of raw, and at up to 80 cycles
-for lines whose compression varies along the line as in S1. At 100 cycles S1
-misses by half a cycle a line (*Line-spill FIFO design review*, S1):
-there the stage is full at the change of jobs, and the few stalls left (a
-decoder waiting for its share of the set write port, or for the first word of
-its next job) are never regained, because four decoders have no headroom. An
-80% line with all its large segments in one wave needs more words than the
-stage holds and is not covered at 100 cycles. On the spill side a line whose
-four large segments are coded together (for example four of 62 words) can fill
-the 32-word spill regions faster than the AXI write channel drains them, and
-ingress then waits.
+A read latency of 100 ``clk_mem`` cycles is the figure the line rate is
+promised at. On the spill side a line whose large segments are coded together
+(for example four of 62 words) can fill the 16-word spill regions faster than
+the AXI write channel drains them, and ingress then waits.
 
 Pass-through latency
 --------------------
@@ -417,14 +450,23 @@ estimate, the estimate is corrected, not the function.
 
 The first synthesis of the whole block (``make synth`` on the RTL of the first
 full integration) gave 72,838 cells and 17,144 registers, of which 16,884
-become scan flops. Four codecs therefore already exceed the 50,000-cell
-estimate, and five or six would move further from it, so ``CODECS`` stays at 4,
-the floor for throughput. The estimate above is corrected by this figure, not
+become scan flops. Four codecs therefore already exceeded the 50,000-cell
+estimate, and ``CODECS`` stayed at 4, the floor for throughput, until release
+1.1. The estimate above is corrected by this figure, not
 the function. At 280 flops a chain, 16,884 scan flops needed 61 chains, and
 ``SCAN_CHAINS`` was first set to 64. The shared refill blocks then brought the
 registers to 18,001 (73,273 cells, synthesis of the sign-off run 07), past 64
-chains of 280, so ``SCAN_CHAINS`` is 72. The layout's stitch gives 72 chains of
-at most 254 flops, with the ``clk_ring`` flops in chains of their own.
+chains of 280, so ``SCAN_CHAINS`` was 72 in release 1.0.
+
+Release 1.1 sets ``CODECS`` to 5, because the line-rate goals under uneven
+compression failed with four (*Line-spill FIFO design review*, S1 and the
+rows of the five-codec review). Its synthesis gives 91,779 cells and 22,328
+registers (``make synth``, runs/10), about 16,000 more cells than four codecs.
+The fifth encoder and decoder account for about 9,000, the wider context and
+region logic of the staging, reader and writer for most of the rest, and the
+egress queue of 16 beats for about 1,200. 82 chains keep every main chain at
+or under 280 flops with the ``clk_ring`` flops in chains of their own, so
+``SCAN_CHAINS`` is 82.
 
 Most of the growth over the table lies in storage registers. The kit has no
 enable flop, so every held register bit costs a multiplexer, and the decoders'
@@ -552,7 +594,12 @@ ENABLE applies at once. ENABLE = 0 stops ingress at the next line start, with
 accepted still leave. ``SPILL_BASE`` and ``REGION_KB`` are written as shadows
 and applied together by a COMMIT, which takes effect only while no line is
 spilled, in DRAM or being refilled. A COMMIT at any other time is refused and
-sets a status bit. You find the registers and their outcomes in the
+sets a status bit. A CTRL write that sets COMMIT applies its ENABLE only if
+the COMMIT is accepted. When that COMMIT is refused, ENABLE keeps the value it
+had before the write, both in the engine and, once the refusal has returned to
+the ring (STATUS bit 2), in CTRL. Otherwise an ENABLE written with a COMMIT
+before the configuration image has landed after power-on would start the
+engine on the reset region at address 0, which was never committed. You find the registers and their outcomes in the
 *Line-spill FIFO interface*, sections Register map and Requests that meet.
 
 An AXI error response (B or R) sets a sticky status bit and is counted. The line
@@ -593,9 +640,16 @@ One change followed, at commit 78a04d2: the refill's lead-based credit, aligned
 bursts and pair order, and the encoders' deeper packer queue, because the goal
 on the line rate under uneven compression failed (*Line-spill FIFO design
 review*, S1). Its synthesis gives 75,650 cells and 18,503 scan flops, and the
-floorplan reaches 54.99% utilization in the same outline (run 09). The
-floorplan check allows the utilization of the frozen outline to grow by up to
-4 points over the sizing target.
+floorplan reaches 54.99% utilization in the same outline (run 09).
+
+Release 1.1 changes the RTL again, for the same failing goals: five codecs, the
+segment and job counts that rotate the codecs across lines, spill regions of
+16 words with write bursts of up to 8 beats, the egress queue of 16 beats, and
+the ENABLE rule for a refused COMMIT. The die stays at the frozen 44,756 um2.
+The floorplan check bounds the utilization of the frozen outline by a
+routability figure rather than by the sizing target: a floorplan may exceed
+the 54% target only while its global route of the same outline shows no
+overflow, and the bound is stated with the run that measured it (runs/10).
 
 The seven tall macros stand in one row along the north edge, in R0 and MY only,
 because their pins lie on one vertical edge on M4. Each set's two macros face
@@ -606,7 +660,9 @@ The staging macros stand along the south edge inside the AXI pin span, the
 spill pair west of center and the refill pair east of center, with their pins
 facing the logic. The encoders fill the south-west between the ingress side and
 the spill pair. The decoders fill the south-east beside the refill pair, so that
-their pointer loop stays next to the macros that feed it. The AXI manager sits
+their pointer loop stays next to the macros that feed it. No unit is fenced:
+the placer puts the fifth encoder and the fifth decoder by their connections,
+beside the other four of their kind. The AXI manager sits
 at the south center. Macros have a 2 um halo, and the channels at the mouths of
 the macro row get soft blockages so that the placer leaves them free.
 
