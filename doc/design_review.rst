@@ -196,3 +196,90 @@ worked concrete lines through it. Its findings and what became of them:
      - ambiguity
      - Whether positions past a short line's last segment are jobs.
      - They are not, which the specification now says.
+
+Review of the five-codec change
+-------------------------------
+
+The change to five codecs (release 1.1) was reviewed before its RTL landed, by
+a reader who had only the requirements, the changed specification and the
+interface, and who worked S1, the line with large segments 12 to 15, the change
+of jobs, a short line followed by full lines, escapes on all five encoders,
+resets in mid-traffic, the 80% worst line and ENABLE with a refused COMMIT
+through them. Its findings and what became of them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 45 42
+
+   * - row
+     - severity
+     - finding
+     - disposition
+   * - F1
+     - error
+     - The line rate at a read latency of 100 is not shown: every budget row is over the 128-word stage, and the measured table was still empty.
+     - Open. The measured table is filled from the bench runs of the five-codec RTL once it lands (runs/10 gives the prototype's figures).
+   * - F2
+     - error
+     - The decoders have no headroom across lines, since two rounds of a line take exactly 1,024 ``clk_isp`` cycles whatever the codec count, so "25% above the line rate" holds only for the encoders.
+     - Agreed, and the specification says so: the margin comes from egress reading segments as they complete. The prototype measured four codecs with the deeper egress queue as close to the line rate as five (runs/10).
+   * - F3
+     - error
+     - Round 1 asks 0.98 to 1.29 beats a ``clk_mem`` cycle of the read channel, against the 20% left in the AXI bandwidth section.
+     - Open; the AXI bandwidth section is to be rewritten per round.
+   * - F4
+     - error
+     - The stated worst case is not the worst: five 62-word segments at 80% load round 1 more.
+     - Open. The bench cannot code a 62-word segment from its content generator (at most about 39 words), so the measured worst line uses 38-word segments at 0, 1, 8 and 9.
+   * - F5
+     - error
+     - The pair order evens positions 0 to 7 against 8 to 15, not the rounds (0 to 9 against 10 to 15); for the end pattern segment order is better on words.
+     - Open. Measured with the prototype, segment order was worse on all three uneven patterns (runs/10), so the order stays until a round-based order is tried.
+   * - F6
+     - error
+     - A full line after a short line can stall egress, for example a 6-segment line followed by S1.
+     - Open. The bench's after_short run measures it (1,024.0 in the prototype, runs/10).
+   * - F7
+     - error
+     - Contexts can park blocks for next-line jobs that cannot start until a set frees, and round 2 then goes short.
+     - Open; a rule that limits fetching beyond the next job is to be specified.
+   * - F8
+     - error
+     - "The last burst carries the rest" gives up to 14 beats for a 62-word segment, against the 8-beat limit.
+     - Open in the specification. The prototype RTL sends the rest in bursts of at most 8.
+   * - F9
+     - ambiguity
+     - Five shared resources are missing from the interface's table of requests that meet.
+     - Open.
+   * - F10
+     - ambiguity
+     - The counts that assign codecs are kept separately by the reader and the sequencer with no check.
+     - Open; the bench's read-order check compares the reader's order with the specification's count.
+   * - F11
+     - ambiguity
+     - The windows before a one-sided reset takes effect are not bounded for the new counts.
+     - Open.
+   * - F12
+     - error
+     - Dropping ENABLE with a refused COMMIT contradicts the write reply, and ENABLE without any COMMIT would still start the engine at address 0.
+     - Fixed in the specification: the engine runs only on a region committed since the ring reset, and ENABLE itself always applies in CTRL.
+   * - F13
+     - error
+     - The size table and the rule for choosing ``CODECS`` still speak of four codecs, and the cell figure of the egress queue is low.
+     - Open.
+   * - F14
+     - ambiguity
+     - The 82 scan chains cannot be checked without the flop counts.
+     - Open; the counts come with the landed synthesis.
+   * - F15
+     - error
+     - No utilization figure is stated for the frozen outline.
+     - Open; the prototype floorplan reached 61.22% with no global-route overflow (runs/10).
+   * - F16
+     - ambiguity
+     - The pass-through latency count leaves out the 16-beat egress queue.
+     - Open.
+   * - F17
+     - editorial
+     - The backlog bound omits the decoders' word slots.
+     - Open.

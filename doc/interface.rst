@@ -208,10 +208,10 @@ COMMIT while the backlog is not empty  Refused, with STATUS bit 2 set. The value
                                        they were.
 STATUS clear in the cycle of an event  The new event wins and its bit stays set.
 ENABLE written 0 inside a line         The line completes, and ingress stops before the next line's first beat.
-ENABLE in the write of a refused       The write's ENABLE is dropped: ENABLE keeps the value it had before the write,
-COMMIT                                 in the engine at once and in CTRL once STATUS bit 2 is set. Write ENABLE again
-                                       after a COMMIT that is accepted. An ENABLE in the write of an accepted COMMIT
-                                       applies with the new values.
+ENABLE in the write of a refused       ENABLE is set in CTRL, and the engine keeps the region it was committed to
+COMMIT                                 since the ring reset. If none was committed yet, the engine stays stopped until
+                                       a COMMIT is accepted, which then starts it. An ENABLE before the first
+                                       accepted COMMIT after a ring reset waits the same way.
 ring command during a ring reset       Dropped. Send commands only after ``rst_ring_n`` has been high for 2
                                        ``clk_ring`` cycles.
 ====================================== ==============================================================================

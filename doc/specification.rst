@@ -406,7 +406,8 @@ egress needs it, and that is what the bench measures. Measured over 64 lines
 at the line rate with a backlog in DRAM (bench runs ``workload``, ``uneven``
 and ``worst``), the stall-free refill holds as follows:
 
-MEASURED_TABLE
+The table of measured read latencies is filled from the bench runs of the
+five-codec RTL once it is built. The prototype's figures are in runs/10.
 
 A read latency of 100 ``clk_mem`` cycles is the figure the line rate is
 promised at. On the spill side a line whose large segments are coded together
@@ -594,12 +595,14 @@ ENABLE applies at once. ENABLE = 0 stops ingress at the next line start, with
 accepted still leave. ``SPILL_BASE`` and ``REGION_KB`` are written as shadows
 and applied together by a COMMIT, which takes effect only while no line is
 spilled, in DRAM or being refilled. A COMMIT at any other time is refused and
-sets a status bit. A CTRL write that sets COMMIT applies its ENABLE only if
-the COMMIT is accepted. When that COMMIT is refused, ENABLE keeps the value it
-had before the write, both in the engine and, once the refusal has returned to
-the ring (STATUS bit 2), in CTRL. Otherwise an ENABLE written with a COMMIT
-before the configuration image has landed after power-on would start the
-engine on the reset region at address 0, which was never committed. You find the registers and their outcomes in the
+sets a status bit. The engine runs only on a region committed since the ring
+reset: ENABLE applies at once in CTRL, but the engine starts only once a
+COMMIT has been accepted, and the first accepted COMMIT starts it if ENABLE is
+1. Otherwise an ENABLE written with a COMMIT that is refused, for example
+because it reached the engine before the configuration image after power-on,
+would start the engine on the reset region at address 0, which was never
+committed. A group reset alone keeps the committed region, because the image
+carries it. You find the registers and their outcomes in the
 *Line-spill FIFO interface*, sections Register map and Requests that meet.
 
 An AXI error response (B or R) sets a sticky status bit and is counted. The line
@@ -642,7 +645,7 @@ on the line rate under uneven compression failed (*Line-spill FIFO design
 review*, S1). Its synthesis gives 75,650 cells and 18,503 scan flops, and the
 floorplan reaches 54.99% utilization in the same outline (run 09).
 
-Release 1.1 changes the RTL again, for the same failing goals: five codecs, the
+Release 1.1 changes the RTL again, for the same failing goals (the change is specified here and not yet in the RTL at this commit): five codecs, the
 segment and job counts that rotate the codecs across lines, spill regions of
 16 words with write bursts of up to 8 beats, the egress queue of 16 beats, and
 the ENABLE rule for a refused COMMIT. The die stays at the frozen 44,756 um2.

@@ -7,3 +7,4 @@ name,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit
 06_resets_and_crossings,signoff,54.8,0,9.7,0,0,13165,642b178
 07_signoff,signoff,55.2,0,4.9,0,0,13226,c33a262
 09_release,signoff,25.7,0,7.5,0,0,13710,1056cfc
+10_five_codecs,prototype,16.8,0,9.3,0,,,uncommitted
