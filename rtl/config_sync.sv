@@ -47,6 +47,8 @@ module config_sync (
   logic ring_rst_isp_n;
   logic snap_valid;
   logic snap_enable;
+  logic cfg_committed;
+  logic snap_committed;
   logic [29:0] snap_base;
   logic [15:0] snap_kb;
   logic [15:0] snap_errors;
@@ -109,6 +111,7 @@ module config_sync (
     if (snap_capture) begin
       snap_valid <= cfg_valid;
       snap_enable <= cfg_enable;
+      snap_committed <= cfg_committed;
       snap_base <= cfg_base;
       snap_kb <= cfg_region_kb;
       snap_errors <= axi_err_count;
@@ -148,6 +151,7 @@ module config_sync (
   logic [2:0] overlong_seen;
   logic [2:0] refused_seen;
   logic loaded;
+  logic ring_committed;
 
   // A count that moves to a value other than zero is a new event. The
   // first snapshot after a ring reset only sets the counts seen.
@@ -259,6 +263,7 @@ module config_sync (
       refused_seen <= 3'd0;
       snap_ack <= 1'b0;
       loaded <= 1'b0;
+      ring_committed <= 1'b0;
     end else begin
       ring_enable <= enable_next;
       shadow_lo <= lo_next;
@@ -271,6 +276,9 @@ module config_sync (
       active_lo <= active_lo_next;
       active_hi <= active_hi_next;
       active_kb <= active_kb_next;
+      if (snap_take && snap_valid && snap_committed) begin
+        ring_committed <= 1'b1;
+      end
       if (snap_take) begin
         overlong_seen <= snap_overlong;
         refused_seen <= snap_refused;
@@ -313,6 +321,7 @@ module config_sync (
   logic cmd_image;
   logic cmd_commit;
   logic cmd_enable;
+  logic cmd_committed;
   logic [29:0] cmd_base;
   logic [15:0] cmd_kb;
 
@@ -394,6 +403,7 @@ module config_sync (
   always_ff @(posedge clk_ring) begin
     if (ring_rst_n && cmd_start) begin
       cmd_enable <= ring_enable;
+      cmd_committed <= ring_committed;
       if (image_pending) begin
         cmd_base <= {active_hi, active_lo};
         cmd_kb <= active_kb;
@@ -423,6 +433,13 @@ module config_sync (
   assign commit_accepted = cmd_arrived && cmd_commit && cfg_valid && backlog_empty;
   assign commit_refused = cmd_arrived && cmd_commit && !commit_accepted;
 
+  // The engine runs only on a region committed since the ring reset, so an
+  // ENABLE that comes before any accepted COMMIT (also one written with a
+  // refused COMMIT) waits for it rather than spilling to the reset region.
+  logic committed_next;
+
+  assign committed_next = cfg_committed || commit_accepted || (cmd_image && !cfg_valid && cmd_committed);
+
   // While in reset, follow the request so that a command sent before the
   // reset is dropped rather than applied afterwards.
   always_ff @(posedge clk_isp) begin
@@ -430,11 +447,13 @@ module config_sync (
       cmd_ack <= cmd_req_isp;
       cfg_valid <= 1'b0;
       cfg_enable <= 1'b0;
+      cfg_committed <= 1'b0;
       cfg_base <= BASE_RESET;
       cfg_region_kb <= REGION_KB_MIN;
     end else if (cmd_arrived) begin
       cmd_ack <= cmd_req_isp;
-      cfg_enable <= cmd_enable;
+      cfg_enable <= cmd_enable && committed_next;
+      cfg_committed <= committed_next;
       // Ignore an image once valid, because a late copy could undo a commit.
       if (cmd_image && !cfg_valid) begin
         cfg_valid <= 1'b1;

@@ -234,6 +234,7 @@ module test_config_sync;
 
   logic [7:0] unknown [4] = '{8'h0B, 8'h10, 8'h80, 8'hFF};
   logic [15:0] value;
+  int refused_runs = 0;
   logic [29:0] active_base;
   logic [15:0] active_kb;
   int falls_before;
@@ -269,7 +270,7 @@ module test_config_sync;
     expect_write(CTRL, 16'h0001, 16'h0001);
     expect_read(CTRL, 16'h0001);
     settle();
-    check(cfg_enable === 1'b1, "ENABLE reaches the engine");
+    check(cfg_enable === 1'b0, "ENABLE waits for a committed region");
     expect_write(CTRL, 16'hFFFC, 16'h0000);
     settle();
     check(cfg_enable === 1'b0, "ENABLE cleared in the engine");
@@ -299,7 +300,7 @@ module test_config_sync;
     // the shadows wait for COMMIT
     $display("test_config_sync: base written in two halves, then committed");
     settle();
-    expect_engine(1'b1, 30'd0, 16'd16, "shadows not applied");
+    expect_engine(1'b0, 30'd0, 16'd16, "shadows not applied, ENABLE waits for the commit");
     expect_active(30'd0, 16'd16);
     changes_before = base_changes;
     expect_write(CTRL, 16'h0003, 16'h0001);
@@ -503,6 +504,39 @@ module test_config_sync;
     expect_engine(1'b0, 30'd0, 16'd16, "reset image after both resets");
     expect_read(CTRL, 16'h0000);
     expect_active(30'd0, 16'd16);
+
+    // ENABLE with a COMMIT that races the power-on image at each delay: a
+    // refused COMMIT leaves no committed region, so the engine stays off
+    $display("test_config_sync: ENABLE with a refused COMMIT after power-on");
+    for (int delay = 0; delay < 12; delay++) begin
+      logic [15:0] low;
+      low = 16'(16'h3000 + delay);
+      @(negedge clk_ring);
+      ring_port_n = 1'b0;
+      ring_rst_n = 1'b0;
+      isp_rst_n = 1'b0;
+      repeat (4) @(negedge clk_ring);
+      ring_port_n = 1'b1;
+      ring_rst_n = 1'b1;
+      repeat (2) @(negedge clk_ring);
+      expect_write(BASE_LO, low, low);
+      isp_rst_n = 1'b1;
+      repeat (delay) @(negedge clk_ring);
+      expect_write(CTRL, 16'h0003, 16'h0001);
+      settle();
+      settle();
+      ring_read(STATUS, value);
+      if (value[2]) begin
+        expect_engine(1'b0, 30'd0, 16'd16, $sformatf("ENABLE held off by a refused COMMIT %0d cycles after reset", delay));
+        expect_write(CTRL, 16'h0003, 16'h0001);
+        settle();
+        expect_engine(1'b1, {14'h0000, low}, 16'd16, $sformatf("ENABLE applied with the next COMMIT after delay %0d", delay));
+      end else begin
+        expect_engine(1'b1, {14'h0000, low}, 16'd16, $sformatf("ENABLE and COMMIT applied %0d cycles after reset", delay));
+      end
+      refused_runs += value[2];
+    end
+    check(refused_runs > 0, "a COMMIT was refused at some delay");
 
     $display("PASS test_config_sync (%0d checks)", checks);
     $finish;
