@@ -27,9 +27,9 @@ module axi_reader
   input  logic [2*CODECS-1:0][3:0] blocks_held,
   input  logic [2*CODECS-1:0][6:0] words_taken,
   output logic claim,
-  output logic [2:0] claim_context,
+  output logic [CONTEXT_W-1:0] claim_context,
   output logic fill_valid,
-  output logic [2:0] fill_context,
+  output logic [CONTEXT_W-1:0] fill_context,
   output logic [127:0] fill_data,
 
   // status
@@ -53,7 +53,6 @@ module axi_reader
   output logic rready
 );
 
-  localparam int CONTEXTS = 2 * CODECS;
   localparam int LINES = 4;
   localparam int BURST_DEPTH = 32;
   localparam int BLOCKS = 32;
@@ -85,8 +84,8 @@ module axi_reader
   logic [16:0] dispatch_sum;
   logic [15:0] dispatch_slot;
   logic [CODECS-1:0] decoder_context;
-  logic [1:0] dispatch_decoder;
-  logic [2:0] dispatch_context;
+  logic [CODEC_W-1:0] dispatch_decoder;
+  logic [CONTEXT_W-1:0] dispatch_context;
   logic [5:0] dispatch_words;
   logic dispatch_go;
   logic dispatch_job;
@@ -121,19 +120,19 @@ module axi_reader
   logic blocks_spare;
 
   // AR selection
-  logic [2:0] pick_index;
+  logic [CONTEXT_W-1:0] pick_index;
   logic [CONTEXTS-1:0][4:0] urgency;
   logic ar_go;
   logic ar_pending;
   logic pick_ends_job;
 
   // bursts in flight
-  logic [6:0] burst_queue [BURST_DEPTH];
+  logic [CONTEXT_W+3:0] burst_queue [BURST_DEPTH];
   logic [5:0] burst_head;
   logic [5:0] burst_tail;
   logic burst_full;
   logic burst_empty;
-  logic [2:0] head_context;
+  logic [CONTEXT_W-1:0] head_context;
   logic [1:0] head_beats_m1;
   logic [1:0] head_entry;
   logic [1:0] beat_count;
@@ -152,9 +151,8 @@ module axi_reader
   assign desc_push_order = pair_order(index_entry);
   assign desc_push_line = index_line;
 
-  // give segment s to decoder s mod CODECS, alternating its two contexts
+  // give the n-th job since reset to decoder n mod CODECS, alternating its two contexts
   assign dispatch_segment = order_segment(dispatch_order, dispatch_position);
-  assign dispatch_decoder = dispatch_segment[1:0];
   assign dispatch_context = {dispatch_decoder, decoder_context[dispatch_decoder]};
   assign dispatch_words = dispatch_size[dispatch_segment];
   assign dispatch_go = dispatch_active && !queued_valid[dispatch_context];
@@ -166,6 +164,7 @@ module axi_reader
     if (!rst_n) begin
       dispatch_active <= 1'b0;
       decoder_context <= '0;
+      dispatch_decoder <= '0;
     end else begin
       if (load_line) begin
         dispatch_active <= 1'b1;
@@ -174,6 +173,7 @@ module axi_reader
       end
       if (dispatch_go) begin
         decoder_context[dispatch_decoder] <= !decoder_context[dispatch_decoder];
+        dispatch_decoder <= (int'(dispatch_decoder) == CODECS - 1) ? '0 : dispatch_decoder + 1'b1;
       end
     end
   end
@@ -273,24 +273,20 @@ module axi_reader
   // Pick the requesting context whose lead lies furthest below its target,
   // so that a shortage of blocks falls on the contexts with words to spare.
   // A tree of pairs picks the lower context among equals.
+  localparam int PICK_LEAVES = 1 << CONTEXT_W;
+
   always_comb begin
-    logic [CONTEXTS-1:0][5:0] rank;
-    logic [3:0][5:0] rank_two;
-    logic [3:0][2:0] index_two;
-    logic [1:0][5:0] rank_four;
-    logic [1:0][2:0] index_four;
-    for (int c = 0; c < CONTEXTS; c++) begin
-      rank[c] = {!request[c], urgency[c]};
+    logic [2*PICK_LEAVES-2:0][5:0] rank;
+    logic [2*PICK_LEAVES-2:0][CONTEXT_W-1:0] index;
+    for (int c = 0; c < PICK_LEAVES; c++) begin
+      rank[PICK_LEAVES - 1 + c] = (c < CONTEXTS) ? {!request[c], urgency[c]} : 6'h3f;
+      index[PICK_LEAVES - 1 + c] = CONTEXT_W'(c);
     end
-    for (int k = 0; k < 4; k++) begin
-      rank_two[k] = (rank[2 * k + 1] < rank[2 * k]) ? rank[2 * k + 1] : rank[2 * k];
-      index_two[k] = (rank[2 * k + 1] < rank[2 * k]) ? 3'(2 * k + 1) : 3'(2 * k);
+    for (int n = PICK_LEAVES - 2; n >= 0; n--) begin
+      rank[n] = (rank[2 * n + 2] < rank[2 * n + 1]) ? rank[2 * n + 2] : rank[2 * n + 1];
+      index[n] = (rank[2 * n + 2] < rank[2 * n + 1]) ? index[2 * n + 2] : index[2 * n + 1];
     end
-    for (int k = 0; k < 2; k++) begin
-      rank_four[k] = (rank_two[2 * k + 1] < rank_two[2 * k]) ? rank_two[2 * k + 1] : rank_two[2 * k];
-      index_four[k] = (rank_two[2 * k + 1] < rank_two[2 * k]) ? index_two[2 * k + 1] : index_two[2 * k];
-    end
-    pick_index = (rank_four[1] < rank_four[0]) ? index_four[1] : index_four[0];
+    pick_index = index[0];
   end
 
   assign ar_go = (|request) && !ar_pending && !burst_full && !quiesce;
@@ -304,7 +300,7 @@ module axi_reader
       queued_valid <= '0;
     end else begin
       for (int c = 0; c < CONTEXTS; c++) begin
-        if (dispatch_job && dispatch_context == 3'(c)) begin
+        if (dispatch_job && dispatch_context == CONTEXT_W'(c)) begin
           queued_valid[c] <= 1'b1;
         end else if (promote[c]) begin
           queued_valid[c] <= 1'b0;

@@ -77,6 +77,8 @@ module axi_writer
   logic [LINES-1:0][15:0][5:0] line_size;
   logic [LINES-1:0][4:0] line_segments_done;
   logic [LINES-1:0][5:0] line_bursts_open;
+  logic [LINES-1:0][CODEC_W-1:0] line_first;
+  logic [CODEC_W-1:0] segment_turn;
 
   logic start_accept;
   logic end_accept;
@@ -88,6 +90,7 @@ module axi_writer
   logic [CODECS-1:0][5:0] region_claimed;
   logic [CODECS-1:0] region_kb_valid;
   logic [CODECS-1:0][29:0] region_kb;
+  logic [CODECS-1:0] region_fresh;
 
   // region decisions
   logic [CODECS-1:0][1:0] region_entry;
@@ -105,18 +108,18 @@ module axi_writer
 
   // slot address unit, shared by the regions
   logic [CODECS-1:0] address_select;
-  logic [1:0] address_region;
+  logic [CODEC_W-1:0] address_region;
   logic [16:0] slot_sum;
   logic [16:0] slot_wrapped;
   logic [15:0] slot;
   logic address_busy;
   logic address_stale;
-  logic [1:0] address_region_held;
+  logic [CODEC_W-1:0] address_region_held;
   logic [15:0] address_slot;
 
   // selection
   logic [CODECS-1:0] pick;
-  logic [1:0] pick_index;
+  logic [CODEC_W-1:0] pick_index;
   logic [CODECS-1:0] pick_mask;
   logic pick_valid;
   logic pick_send;
@@ -169,24 +172,39 @@ module axi_writer
       region_remaining[e] = seg_size[e] - region_done[e];
       region_match[e] = seg_valid[e] && (seg_line[e] == line_number[region_entry[e]]) && (seg_slot[e] == region_segment[e]);
 
-      // size the burst from the record, or stream 16 words while it is still to come
+      // size the burst from the record, or stream 8 words while it is still to
+      // come, up to 48 words
       if (region_match[e]) begin
-        region_burst_words[e] = (region_remaining[e] > 6'd16) ? 5'd16 : region_remaining[e][4:0];
+        region_burst_words[e] = (region_remaining[e] > 6'(WRITE_BURST_MAX)) ? 5'(WRITE_BURST_MAX) : region_remaining[e][4:0];
         region_send[e] = (region_remaining[e] != 6'd0) && (region_available[e] >= {1'b0, region_burst_words[e]});
-        region_finish[e] = region_remaining[e] <= 6'd16;
+        region_finish[e] = region_remaining[e] <= 6'(WRITE_BURST_MAX);
       end else begin
-        region_burst_words[e] = 5'd16;
-        region_send[e] = !seg_valid[e] && (region_done[e] < 6'd48) && (region_available[e] >= 6'd16);
+        region_burst_words[e] = 5'(WRITE_BURST_MAX);
+        region_send[e] = !seg_valid[e] && (region_done[e] < 6'd48)
+                         && (region_available[e] >= 6'(WRITE_BURST_MAX));
         region_finish[e] = 1'b0;
       end
 
-      region_skip[e] = region_allocated[e] && region_past_end[e] && (region_done[e] == 6'd0);
-      region_eligible[e] = region_allocated[e] && region_kb_valid[e] && !region_past_end[e]
+      region_skip[e] = region_allocated[e] && !region_fresh[e] && region_past_end[e] && (region_done[e] == 6'd0);
+      region_eligible[e] = region_allocated[e] && !region_fresh[e] && region_kb_valid[e] && !region_past_end[e]
                            && ((region_send[e] && burst_room) || (region_finish[e] && region_remaining[e] == 6'd0));
     end
   end
 
   assign burst_room = !aw_pending && !write_queue_full && !response_full && !quiesce;
+
+  // the encoder of the segment after a line of last + 1 segments
+  function automatic logic [CODEC_W-1:0] turn_after(logic [CODEC_W-1:0] turn, logic [3:0] last);
+    int sum;
+    sum = int'(turn) + int'(last) + 1;
+    return CODEC_W'(sum % CODECS);
+  endfunction
+
+  // the first segment of a line that encoder e codes, where the line's
+  // segment 0 goes to encoder first
+  function automatic logic [CODEC_W-1:0] first_segment(logic [CODEC_W-1:0] e, logic [CODEC_W-1:0] first);
+    return (e >= first) ? e - first : CODEC_W'(int'(e) + CODECS - int'(first));
+  endfunction
 
   // keep only the lowest set bit
   function automatic logic [CODECS-1:0] lowest(logic [CODECS-1:0] bits);
@@ -198,10 +216,10 @@ module axi_writer
     logic [CODECS-1:0] above;
     above = region_eligible & pick_mask;
     pick = (above != '0) ? lowest(above) : lowest(region_eligible);
-    pick_index = 2'd0;
+    pick_index = '0;
     for (int e = 0; e < CODECS; e++) begin
       if (pick[e]) begin
-        pick_index = 2'(e);
+        pick_index = CODEC_W'(e);
       end
     end
   end
@@ -215,12 +233,12 @@ module axi_writer
   // take the first region whose slot address is out of date and not in hand
   always_comb begin
     address_select = '0;
-    address_region = 2'd0;
+    address_region = '0;
     for (int e = CODECS - 1; e >= 0; e--) begin
-      if (region_allocated[e] && !region_kb_valid[e] && !(address_busy && address_region_held == 2'(e))) begin
+      if (region_allocated[e] && !region_fresh[e] && !region_kb_valid[e] && !(address_busy && address_region_held == CODEC_W'(e))) begin
         address_select = '0;
         address_select[e] = 1'b1;
-        address_region = 2'(e);
+        address_region = CODEC_W'(e);
       end
     end
   end
@@ -265,6 +283,7 @@ module axi_writer
       for (int e = 0; e < CODECS; e++) begin
         region_line[e] <= 3'd0;
         region_segment[e] <= 4'(e);
+        region_fresh[e] <= 1'b0;
         region_done[e] <= 6'd0;
         region_claimed[e] <= 6'd0;
         region_kb_valid[e] <= 1'b0;
@@ -276,12 +295,19 @@ module axi_writer
       for (int e = 0; e < CODECS; e++) begin
         if (region_changed[e]) begin
           region_kb_valid[e] <= 1'b0;
-        end else if (address_busy && address_region_held == 2'(e) && !address_stale) begin
+        end else if (address_busy && address_region_held == CODEC_W'(e) && !address_stale) begin
           region_kb_valid[e] <= 1'b1;
+        end
+        // Segment n of the spilled segments since reset is coded by encoder
+        // n mod CODECS. A region that moves to a new line takes its first
+        // segment there once the line's start record gives the line's turn.
+        if (region_fresh[e] && region_allocated[e]) begin
+          region_fresh[e] <= 1'b0;
+          region_segment[e] <= 4'(first_segment(CODEC_W'(e), line_first[region_entry[e]]));
         end
         if (region_skip[e]) begin
           region_line[e] <= region_line[e] + 3'd1;
-          region_segment[e] <= 4'(e);
+          region_fresh[e] <= 1'b1;
         end
         if (pick[e] && pick_send) begin
           region_claimed[e] <= region_claimed[e] + 6'(region_burst_words[e]);
@@ -291,7 +317,7 @@ module axi_writer
           region_done[e] <= 6'd0;
           if ({1'b0, region_segment[e]} + 5'(CODECS) > 5'd15) begin
             region_line[e] <= region_line[e] + 3'd1;
-            region_segment[e] <= 4'(e);
+            region_fresh[e] <= 1'b1;
           end else begin
             region_segment[e] <= region_segment[e] + 4'(CODECS);
           end
@@ -342,6 +368,7 @@ module axi_writer
       table_head <= 3'd0;
       table_end <= 3'd0;
       table_tail <= 3'd0;
+      segment_turn <= '0;
       line_ended <= '0;
       line_segments_done <= '0;
       line_bursts_open <= '0;
@@ -351,6 +378,7 @@ module axi_writer
       end
       if (end_accept) begin
         table_end <= table_end + 3'd1;
+        segment_turn <= turn_after(segment_turn, rec_beats_m1[9:6]);
       end
       if (complete) begin
         table_tail <= table_tail + 3'd1;
@@ -382,6 +410,7 @@ module axi_writer
         line_number[t] <= rec_line;
         line_slot_kb[t] <= rec_slot_kb;
         line_sof[t] <= rec_sof;
+        line_first[t] <= segment_turn;
       end
       if (pick_finish && pick_entry == 2'(t)) begin
         line_size[t][region_segment[pick_index]] <= seg_size[pick_index];
@@ -422,13 +451,13 @@ module axi_writer
 
   always_ff @(posedge clk) begin
     if (pick_send) begin
-      write_queue[write_queue_tail[1:0]] <= {pick_index, region_claimed[pick_index][4:0], 4'(region_burst_words[pick_index] - 5'd1)};
+      write_queue[write_queue_tail[1:0]] <= {pick_index, region_claimed[pick_index][3:0], 4'(region_burst_words[pick_index] - 5'd1)};
     end
   end
 
   // W read pipeline
-  logic [1:0] queue_region;
-  logic [4:0] queue_start;
+  logic [CODEC_W-1:0] queue_region;
+  logic [3:0] queue_start;
   logic [3:0] queue_beats_m1;
   logic [3:0] beat_index;
   logic issue;
@@ -447,7 +476,7 @@ module axi_writer
   assign issue = !write_queue_empty && (!macro_full || move);
   assign issue_last = beat_index == queue_beats_m1;
   assign word_read = issue;
-  assign word_address = {queue_region, queue_start + {1'b0, beat_index}};
+  assign word_address = 7'({queue_region, queue_start + beat_index});
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -114,9 +114,9 @@ module dram_path
   logic [2*CODECS-1:0][3:0] blocks_held;
   logic [2*CODECS-1:0][6:0] words_taken;
   logic claim;
-  logic [2:0] claim_context;
+  logic [CONTEXT_W-1:0] claim_context;
   logic fill_valid;
-  logic [2:0] fill_context;
+  logic [CONTEXT_W-1:0] fill_context;
   logic [127:0] fill_data;
 
   // status and handshakes before the reset gate

@@ -29,10 +29,10 @@ module egress_port (
   input  logic rd_ready,
   output logic [1:0] rd_set,
   output logic [8:0] rd_addr,
-  output logic [4:0] rd_tag,
+  output logic [5:0] rd_tag,
   input  logic rd_data_valid,
   input  logic [127:0] rd_data,
-  input  logic [4:0] rd_data_tag,
+  input  logic [5:0] rd_data_tag,
   // beats from ingress
   input  logic bypass_valid,
   input  logic [63:0] bypass_data,
@@ -45,16 +45,16 @@ module egress_port (
   input  logic [1:0] pending_set
 );
 
-  localparam int DEPTH = 8;
+  localparam int DEPTH = 16;
 
   // beat queue with places reserved for set reads
   logic [DEPTH-1:0][63:0] entry_data;
   logic [DEPTH-1:0] entry_last;
   logic [DEPTH-1:0] entry_user;
   logic [DEPTH-1:0] entry_filled;
-  logic [2:0] alloc_ptr;
-  logic [2:0] head_ptr;
-  logic [3:0] used;
+  logic [3:0] alloc_ptr;
+  logic [3:0] head_ptr;
+  logic [4:0] used;
   logic [1:0] alloc_count;
   logic pop;
   logic queue_empty;
@@ -95,13 +95,13 @@ module egress_port (
   logic beat_user;
   logic output_free;
   logic direct;
-  logic [2:0] alloc_next;
+  logic [3:0] alloc_next;
 
   // read requests, a two-entry ring
   logic [1:0] request_valid;
   logic [1:0][1:0] request_set;
   logic [1:0][8:0] request_addr;
-  logic [1:0][4:0] request_tag;
+  logic [1:0][5:0] request_tag;
   logic request_read;
   logic request_write;
   logic request_accept;
@@ -109,7 +109,7 @@ module egress_port (
   // returning read data
   logic return_valid;
   logic [127:0] return_data;
-  logic [4:0] return_tag;
+  logic [5:0] return_tag;
 
   // output register
   logic out_valid;
@@ -117,9 +117,9 @@ module egress_port (
   logic out_last;
   logic out_user;
 
-  assign queue_empty = used == 4'd0;
+  assign queue_empty = used == 5'd0;
   assign head_ready = entry_filled[head_ptr];
-  assign alloc_next = alloc_ptr + 3'd1;
+  assign alloc_next = alloc_ptr + 4'd1;
 
   // Work on the line at the head of the order queue, with fetch_beat at zero between lines.
   assign line_pop = finish;
@@ -154,12 +154,12 @@ module egress_port (
   assign output_free = ~out_valid | m_axis_tready;
 
   // take one action per cycle: set read, pending beat or bypass beat
-  assign can_read = line_valid & visible & request_free & (used <= 4'(DEPTH - 2))
+  assign can_read = line_valid & visible & request_free & (used <= 5'(DEPTH - 2))
                     & (release_free | ~read_last);
   assign can_pend = line_valid & ~active_refill & pending_valid
-                    & (pending_set == active_set) & (pending_beat == active_beat) & (used < 4'(DEPTH));
+                    & (pending_set == active_set) & (pending_beat == active_beat) & (used < 5'(DEPTH));
   assign can_bypass = line_valid & ~active_refill & bypass_valid
-                      & (bypass_set == active_set) & (bypass_beat == active_beat) & (used < 4'(DEPTH))
+                      & (bypass_set == active_set) & (bypass_beat == active_beat) & (used < 5'(DEPTH))
                       & (release_free | ~bypass_last);
 
   // A beat in the bypass or pending register never lies in a readable word, because its word is
@@ -268,9 +268,9 @@ module egress_port (
     end else begin
       alloc_ptr <= alloc_ptr + {1'b0, alloc_count};
       if (pop) begin
-        head_ptr <= head_ptr + 3'd1;
+        head_ptr <= head_ptr + 4'd1;
       end
-      used <= used + {2'b0, alloc_count} - {3'b0, pop};
+      used <= used + {3'b0, alloc_count} - {4'b0, pop};
     end
   end
 
@@ -283,9 +283,9 @@ module egress_port (
         entry_filled[head_ptr] <= 1'b0;
       end
       if (return_valid) begin
-        entry_filled[return_tag[4:2]] <= 1'b1;
+        entry_filled[return_tag[5:2]] <= 1'b1;
         if (return_tag[1] && return_tag[0]) begin
-          entry_filled[return_tag[4:2] + 3'd1] <= 1'b1;
+          entry_filled[return_tag[5:2] + 4'd1] <= 1'b1;
         end
       end
       if (do_beat && !direct) begin
@@ -314,12 +314,12 @@ module egress_port (
     end
     if (return_valid) begin
       if (return_tag[1]) begin
-        entry_data[return_tag[4:2]] <= return_data[63:0];
+        entry_data[return_tag[5:2]] <= return_data[63:0];
         if (return_tag[0]) begin
-          entry_data[return_tag[4:2] + 3'd1] <= return_data[127:64];
+          entry_data[return_tag[5:2] + 4'd1] <= return_data[127:64];
         end
       end else begin
-        entry_data[return_tag[4:2]] <= return_data[127:64];
+        entry_data[return_tag[5:2]] <= return_data[127:64];
       end
     end
   end

@@ -183,9 +183,12 @@ module line_sequencer
   logic order_push;
   logic [1:0] order_push_set;
 
-  // segment index modulo the codec count
-  function automatic logic [$clog2(C)-1:0] codec_of(input logic [3:0] segment);
-    return $clog2(C)'(int'(segment) % C);
+  // segments counted from reset over all lines, modulo the codec count
+  logic [$clog2(C)-1:0] encoder_turn;
+  logic [$clog2(C)-1:0] decoder_turn;
+
+  function automatic logic [$clog2(C)-1:0] next_turn(input logic [$clog2(C)-1:0] turn);
+    return (int'(turn) == C - 1) ? '0 : turn + 1'b1;
   endfunction
 
   // classify the sets
@@ -510,7 +513,16 @@ module line_sequencer
   assign segment_full = wr_event & wr_spill & wr_segment_end;
   assign full_slot = wr_slot;
   assign full_pixels = wr_line_end ? 9'(({3'd0, wr_beats_m1[5:0]} + 9'd1) << 2) : 9'd256;
-  assign full_encoder = codec_of(full_slot);
+  assign full_encoder = encoder_turn;
+
+  // give the n-th spilled segment since reset to encoder n mod C
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      encoder_turn <= '0;
+    end else if (segment_full) begin
+      encoder_turn <= next_turn(encoder_turn);
+    end
+  end
 
   always_comb begin
     mask_set = '0;
@@ -564,9 +576,10 @@ module line_sequencer
     end
   end
 
-  // issue decoder jobs of the refilled line in the balanced pair order
+  // issue decoder jobs of the refilled line in the balanced pair order, the
+  // n-th job since reset to decoder n mod C
   assign refill_segment = order_segment(desc_order, refill_position);
-  assign refill_decoder = codec_of(refill_segment);
+  assign refill_decoder = decoder_turn;
   assign refill_last = refill_position == desc_entry.beats_m1[9:6];
   assign job_load = refill_active & (~dec_job_valid[refill_decoder] | dec_job_ready[refill_decoder]);
   assign refill_pixels = (refill_segment == desc_entry.beats_m1[9:6]) ? 9'(({3'd0, desc_entry.beats_m1[5:0]} + 9'd1) << 2) : 9'd256;
@@ -576,7 +589,11 @@ module line_sequencer
       refill_active <= 1'b0;
       refill_position <= '0;
       refill_set <= '0;
+      decoder_turn <= '0;
     end else begin
+      if (job_load) begin
+        decoder_turn <= next_turn(decoder_turn);
+      end
       if (refill_start) begin
         refill_active <= 1'b1;
         refill_position <= '0;

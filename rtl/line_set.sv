@@ -1,7 +1,7 @@
 // Line set
 
 module line_set #(
-  parameter int TAG_W = 9
+  parameter int TAG_W = 10
 ) (
   input  logic clk,
   input  logic rst_n,

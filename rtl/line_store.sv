@@ -75,7 +75,7 @@ module line_store
   output logic [15:0] st_refilled
 );
 
-  localparam int TAG_W = 9;
+  localparam int TAG_W = 10;
 
   // line start
   logic start_ready;
@@ -130,10 +130,10 @@ module line_store
   logic eg_rd_ready;
   logic [1:0] eg_rd_set;
   logic [8:0] eg_rd_addr;
-  logic [4:0] eg_rd_tag;
+  logic [5:0] eg_rd_tag;
   logic eg_rd_data_valid;
   logic [127:0] eg_rd_data;
-  logic [4:0] eg_rd_data_tag;
+  logic [5:0] eg_rd_data_tag;
 
   // set ports
   logic [2:0] set_wr_valid;

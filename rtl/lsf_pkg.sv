@@ -2,11 +2,14 @@
 
 package lsf_pkg;
 
-  // segment codecs per direction
-  localparam int CODECS = 4;
+  // segment codecs per direction, and the decoder contexts (two a decoder)
+  localparam int CODECS = 5;
+  localparam int CODEC_W = $clog2(CODECS);
+  localparam int CONTEXTS = 2 * CODECS;
+  localparam int CONTEXT_W = $clog2(CONTEXTS);
 
   // scan chains, no more than 280 flops each
-  localparam int SCAN_CHAINS = 72;
+  localparam int SCAN_CHAINS = 82;
 
   // data widths
   localparam int PIX_W = 16;
@@ -26,10 +29,10 @@ package lsf_pkg;
   localparam int RICE_START = 16;
 
   // staging regions and bursts
-  localparam int SPILL_REGION_WORDS = 32;
+  localparam int SPILL_REGION_WORDS = 16;
   localparam int REFILL_REGION_WORDS = 16;
   localparam int READ_BURST = 4;
-  localparam int WRITE_BURST_MAX = 16;
+  localparam int WRITE_BURST_MAX = 8;
 
   // DRAM index ring
   localparam int INDEX_LINES = 256;
@@ -42,9 +45,9 @@ package lsf_pkg;
     logic [15:0][5:0] size;
   } line_entry_t;
 
-  // Balance the two waves of a refilled line. The eight contexts decode
-  // segments k and k+8 as two jobs, so bit k set decodes k+8 first. Each
-  // pair is put the way that brings the words of the two waves closer.
+  // Balance the two halves of a refilled line's positions. Bit k set
+  // decodes segment k+8 before segment k, and each pair is put the way that
+  // brings the words of positions 0 to 7 and 8 to 15 closer.
   function automatic logic [7:0] pair_order(line_entry_t entry);
     logic signed [10:0] balance;
     logic signed [10:0] difference;

@@ -24,13 +24,13 @@ module refill_stage
 
   // block claims (clk_mem)
   input  logic claim,
-  input  logic [2:0] claim_context,
+  input  logic [CONTEXT_W-1:0] claim_context,
   output logic [2*CODECS-1:0][3:0] blocks_held,
   output logic [2*CODECS-1:0][6:0] words_taken,
 
   // read data (clk_mem)
   input  logic fill_valid,
-  input  logic [2:0] fill_context,
+  input  logic [CONTEXT_W-1:0] fill_context,
   input  logic [127:0] fill_data,
 
   // descriptor push (clk_mem)
@@ -41,7 +41,6 @@ module refill_stage
   output logic desc_full
 );
 
-  localparam int CONTEXTS = 2 * CODECS;
   localparam int DESC_DEPTH = 4;
   localparam int STAGE_WORDS = 128;
   localparam int BLOCKS = STAGE_WORDS / READ_BURST;
@@ -72,7 +71,7 @@ module refill_stage
   logic [CONTEXTS-1:0] candidate;
   logic [CONTEXTS-1:0] grant_next;
   logic [CONTEXTS-1:0] grant_mask;
-  logic [2:0] ready_index;
+  logic [CONTEXT_W-1:0] ready_index;
   logic [127:0] macro_data;
 
   // A block is free while its claim and release toggles agree. The release
@@ -106,7 +105,7 @@ module refill_stage
         claim_count[claim_context] <= claim_count[claim_context] + 5'd1;
       end
       for (int c = 0; c < CONTEXTS; c++) begin
-        blocks_held[c] <= 4'(claim_count[c] + 5'(claim && claim_context == 3'(c)) - request_count[c][6:2]);
+        blocks_held[c] <= 4'(claim_count[c] + 5'(claim && claim_context == CONTEXT_W'(c)) - request_count[c][6:2]);
       end
     end
   end
@@ -153,10 +152,10 @@ module refill_stage
   assign read_take = ref_rd_valid & ref_rd_ready;
 
   always_comb begin
-    ready_index = 3'd0;
+    ready_index = '0;
     for (int c = 0; c < CONTEXTS; c++) begin
       if (ref_rd_ready[c]) begin
-        ready_index = 3'(c);
+        ready_index = CONTEXT_W'(c);
       end
     end
   end

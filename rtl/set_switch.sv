@@ -4,7 +4,7 @@ module set_switch
   import lsf_pkg::*;
 #(
   parameter int C = CODECS,
-  parameter int TAG_W = 9
+  parameter int TAG_W = 10
 ) (
   input  logic clk,
   input  logic rst_n,
@@ -31,10 +31,10 @@ module set_switch
   output logic eg_rd_ready,
   input  logic [1:0] eg_rd_set,
   input  logic [8:0] eg_rd_addr,
-  input  logic [4:0] eg_rd_tag,
+  input  logic [5:0] eg_rd_tag,
   output logic eg_rd_data_valid,
   output logic [127:0] eg_rd_data,
-  output logic [4:0] eg_rd_data_tag,
+  output logic [5:0] eg_rd_data_tag,
   // encoder reads
   input  logic [C-1:0] enc_rd_valid,
   output logic [C-1:0] enc_rd_ready,
@@ -61,7 +61,7 @@ module set_switch
 );
 
   // Tag: {from encoder, encoder index, egress tag}.
-  localparam int ENC_W = TAG_W - 6;
+  localparam int ENC_W = TAG_W - 7;
 
   logic [C-1:0] write_request;
   logic [C-1:0] write_grant;
@@ -203,7 +203,7 @@ module set_switch
       end else begin
         set_rd_valid[s] = encoder_turn & (spill_set == s[1:0]);
         set_rd_addr[s] = enc_rd_addr[read_index];
-        set_rd_tag[s] = {1'b1, ENC_W'(read_index), 5'd0};
+        set_rd_tag[s] = {1'b1, ENC_W'(read_index), 6'd0};
       end
     end
   end
@@ -241,7 +241,7 @@ module set_switch
       if (set_rd_data_valid[s]) begin
         if (set_rd_data_tag[s][TAG_W-1]) begin
           for (int e = 0; e < C; e++) begin
-            if (set_rd_data_tag[s][TAG_W-2:5] == ENC_W'(e)) begin
+            if (set_rd_data_tag[s][TAG_W-2:6] == ENC_W'(e)) begin
               enc_rd_data_valid[e] = 1'b1;
             end
           end
@@ -249,7 +249,7 @@ module set_switch
         end else begin
           eg_rd_data_valid = 1'b1;
           eg_rd_data = eg_rd_data | set_rd_data[s];
-          eg_rd_data_tag = eg_rd_data_tag | set_rd_data_tag[s][4:0];
+          eg_rd_data_tag = eg_rd_data_tag | set_rd_data_tag[s][5:0];
         end
       end
     end

@@ -64,7 +64,7 @@ module spill_stage
   logic [CODECS-1:0] region_room;
   logic [CODECS-1:0] word_request;
   logic [CODECS-1:0] word_grant;
-  logic [1:0] grant_index;
+  logic [CODEC_W-1:0] grant_index;
   logic [CODECS-1:0] grant_mask;
 
   // macro write stage
@@ -85,10 +85,10 @@ module spill_stage
     logic [CODECS-1:0] above;
     above = word_request & grant_mask;
     word_grant = (above != '0) ? lowest(above) : lowest(word_request);
-    grant_index = 2'd0;
+    grant_index = '0;
     for (int e = 0; e < CODECS; e++) begin
       if (word_grant[e]) begin
-        grant_index = 2'(e);
+        grant_index = CODEC_W'(e);
       end
     end
   end
@@ -110,7 +110,7 @@ module spill_stage
 
   always_ff @(posedge clk_isp) begin
     if (|word_grant) begin
-      stage_address <= {grant_index, accept_pointer[grant_index][4:0]};
+      stage_address <= 7'({grant_index, accept_pointer[grant_index][3:0]});
       stage_data <= enc_word[grant_index];
     end
   end
@@ -139,7 +139,7 @@ module spill_stage
       region_room <= '0;
     end else begin
       for (int e = 0; e < CODECS; e++) begin
-        region_room[e] <= (accept_pointer[e] - read_pointer_isp[e]) < 6'd31;
+        region_room[e] <= (accept_pointer[e] - read_pointer_isp[e]) < 6'(SPILL_REGION_WORDS - 1);
       end
     end
   end
@@ -174,7 +174,7 @@ module spill_stage
       words_written <= '0;
     end else begin
       for (int e = 0; e < CODECS; e++) begin
-        if (word_read && word_address[6:5] == 2'(e)) begin
+        if (word_read && word_address[6:4] == 3'(e)) begin
           read_pointer[e] <= read_pointer[e] + 6'd1;
         end
       end
