@@ -4,6 +4,12 @@ module line_store_tb;
   import lsf_pkg::*;
 
   localparam int C = CODECS;
+
+  // segment and job counts since reset
+  int jobs_total = 0;
+  int last_spilled = -1;
+  int line_base [256];
+  bit base_known [256];
   localparam int LATENCY_LIMIT = 6;
 
   logic clk = 1'b0;
@@ -301,8 +307,10 @@ module line_store_tb;
   int enc_returned [C];
 
   // decoder stub state
-  int dec_queue_line [C][$];
-  int dec_queue_segment [C][$];
+  // Arrays of queues are sized to a power of two, because the simulator
+  // loses pushes into an array of queues of any other size.
+  int dec_queue_line [8][$];
+  int dec_queue_segment [8][$];
   bit dec_busy [C];
   int dec_line [C];
   int dec_segment [C];
@@ -387,8 +395,15 @@ module line_store_tb;
           enc_issued[e] = 0;
           enc_returned[e] = 0;
           line_pixels[enc_line[e]][enc_slot[e]] = int'(enc_job_pixels[e]);
-          if (enc_slot[e] % C != e) begin
-            fail($sformatf("encoder %0d got slot %0d", e, enc_slot[e]));
+          // the n-th spilled segment since reset goes to encoder n mod C
+          if (!base_known[enc_line[e]]) begin
+            line_base[enc_line[e]] = (last_spilled < 0) ? 0
+                                     : line_base[last_spilled] + nseg_of(line_beats_m1[last_spilled]);
+            base_known[enc_line[e]] = 1'b1;
+            last_spilled = enc_line[e];
+          end
+          if ((line_base[enc_line[e]] + enc_slot[e]) % C != e) begin
+            fail($sformatf("encoder %0d got line %0d slot %0d", e, enc_line[e], enc_slot[e]));
           end
         end
         if (enc_rd_valid[e] && enc_rd_ready[e]) begin
@@ -435,12 +450,15 @@ module line_store_tb;
             order[k] = (k + 8 < nseg_of(line_beats_m1[line])) && (rnd(2) == 1);
           end
 
-          // expect the jobs in that order, position p to decoder p mod C
+          // expect the jobs in that order, the n-th job since reset to decoder n mod C
           for (int p = 0; p < nseg_of(line_beats_m1[line]); p++) begin
             int s;
+            int decoder;
             s = (p % 8) + 8 * ((p / 8) ^ int'(order[p % 8]));
-            dec_queue_line[p % C].push_back(line);
-            dec_queue_segment[p % C].push_back(s);
+            decoder = jobs_total % C;
+            dec_queue_line[decoder].push_back(line);
+            dec_queue_segment[decoder].push_back(s);
+            jobs_total++;
           end
           desc_order <= order;
           desc_valid <= 1'b1;
@@ -496,6 +514,7 @@ module line_store_tb;
               freed_slots += nseg_of(line_beats_m1[line]);
               line_live[line] = 1'b0;
               line_captured[line] = 0;
+              base_known[line] = 1'b0;
               line_refilled[line] = 0;
               live_lines--;
               refill_done_count++;
@@ -538,6 +557,9 @@ module line_store_tb;
 
   task automatic reset_dut();
     rst_n = 1'b0;
+    jobs_total = 0;
+    last_spilled = -1;
+    foreach (base_known[l]) base_known[l] = 1'b0;
     rst_port_n = 1'b0;
     cfg_valid = 1'b0;
     cfg_enable = 1'b1;

@@ -304,7 +304,7 @@ module tb_dram_path;
     end
   end
 
-  // encoders, each taking segments s = e, e + 4, ... of every line in order
+  // encoders, each taking the segments that the count since reset gives it
   int encoder_line [CODECS];
   int encoder_segment [CODECS];
   int encoder_word [CODECS];
@@ -312,6 +312,18 @@ module tb_dram_path;
   int encoder_delay [CODECS];
   longint encoder_start [CODECS];
   int encoder_lag;
+  int job_total;
+
+  // the first segment of a line that encoder e codes, from the count of
+  // spilled segments before the line
+  function automatic int first_segment(int e, int line_index);
+    int earlier;
+    earlier = 0;
+    for (int l = 0; l < line_index; l++) begin
+      earlier += line_segments[l];
+    end
+    return (e - earlier % CODECS + CODECS) % CODECS;
+  endfunction
 
   always @(posedge clk_isp) begin
     for (int e = 0; e < CODECS; e++) begin
@@ -319,7 +331,7 @@ module tb_dram_path;
         enc_word_valid[e] <= 1'b0;
         enc_seg_valid[e] <= 1'b0;
         encoder_line[e] = 0;
-        encoder_segment[e] = e;
+        encoder_segment[e] = first_segment(e, 0);
         encoder_state[e] = 0;
         encoder_delay[e] = 0;
       end else begin
@@ -328,7 +340,7 @@ module tb_dram_path;
             // find the next segment of this encoder
             while (encoder_line[e] < line_count && encoder_segment[e] >= line_segments[encoder_line[e]]) begin
               encoder_line[e]++;
-              encoder_segment[e] = e;
+              encoder_segment[e] = first_segment(e, encoder_line[e]);
             end
             if (encoder_line[e] < line_count && start_pushed[encoder_line[e]]) begin
               if (rate_mode) begin
@@ -415,6 +427,7 @@ module tb_dram_path;
       desc_count = 0;
       for (int d = 0; d < CODECS; d++) begin
         job_count[d] = 0;
+        job_total = 0;
       end
     end else begin
       if (desc_valid && desc_ready) begin
@@ -455,13 +468,16 @@ module tb_dram_path;
             fail($sformatf("descriptor of line %0d: pair order %b, expected %b", line_id, desc_order, order));
           end
 
-          // jobs by position, position p to decoder p mod CODECS
+          // jobs by position, the n-th job since reset to decoder n mod CODECS
           for (int position = 0; position < line_segments[line_id]; position++) begin
             int segment;
+            int decoder;
             segment = (position % 8) + 8 * ((position / 8) ^ int'(order[position % 8]));
-            job_line[position % CODECS][job_count[position % CODECS]] = line_id;
-            job_segment[position % CODECS][job_count[position % CODECS]] = segment;
-            job_count[position % CODECS]++;
+            decoder = job_total % CODECS;
+            job_line[decoder][job_count[decoder]] = line_id;
+            job_segment[decoder][job_count[decoder]] = segment;
+            job_count[decoder]++;
+            job_total++;
           end
         end
         desc_count++;
@@ -484,8 +500,10 @@ module tb_dram_path;
   int lane_request_word [2*CODECS];
   int lane_window [2*CODECS];
   int lane_speed [2*CODECS];
-  int pending_word [2*CODECS][$];
-  longint pending_cycle [2*CODECS][$];
+  // Arrays of queues are sized to a power of two, because the simulator
+  // loses pushes into an array of queues of any other size.
+  int pending_word [16][$];
+  longint pending_cycle [16][$];
   int corrupt_seen;
   longint decoder_stalls;
 
