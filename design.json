@@ -76,6 +76,8 @@
     "plusargs": [
       "+test=passthrough",
       "+test=workload",
+      "+test=after_short",
+      "+test=worst",
       "+test=uneven",
       "+test=backpressure",
       "+test=escape",

@@ -48,15 +48,24 @@ module line_spill_fifo_tb;
   localparam int LINE_CYCLES_LIMIT = 1024;
   localparam real LINE_CYCLES_GROSS = 1.02 * LINE_CYCLES_LIMIT;
 
+  // Lines that hold the sets while egress is held. A line of up to 16 beats fits in the
+  // egress queue and frees its set, so these are longer.
+  localparam int HOLD_BEATS = 64;
+
   // Line-rate windows, in lines
   localparam int SETTLE_LINES = 6;
   localparam int STEADY_LINES = 64;
   localparam int TAIL_LINES = 2;
 
-  // Refill read-ahead
-  localparam int DECODER_CONTEXTS = 8;
+  // Refill contexts and read-ahead
+  localparam int DECODERS = 5;
+  localparam int DECODER_CONTEXTS = 2 * DECODERS;
   localparam int BLOCK_WORDS = 4;
   localparam int CAP_BLOCKS_11_TO_20 = 3;
+
+  // Worst-case line, 80% of the 512 raw words
+  localparam logic [15:0] LARGE_ROUND_ONE = 16'h0303;
+  localparam int WORST_LINE_WORDS = 410;
 
   // Egress ready patterns
   localparam int EGRESS_HOLD = 0;
@@ -70,6 +79,7 @@ module line_spill_fifo_tb;
   localparam int CONTENT_NOISE = 2;
   localparam int CONTENT_ESCAPE = 3;
   localparam int CONTENT_RAMP = 4;
+  localparam int CONTENT_WORST = 5;
 
   // Large segments of the uneven lines
   localparam logic [15:0] LARGE_START = 16'h000F;
@@ -311,6 +321,22 @@ module line_spill_fifo_tb;
   longint coded_words = 0;
   longint raw_words = 0;
 
+  // Read order per decoder context, counted from the group reset
+  int job_count = 0;
+  int schedule_next = 0;
+  int job_context[int];
+  line_record job_line[$];
+  int job_segment[$];
+  int job_size[$];
+  int job_owner[$];
+  int stream_words[DECODER_CONTEXTS];
+  int job_words[DECODER_CONTEXTS];
+  bit read_order_broken = 1'b0;
+  longint read_order_bursts = 0;
+
+  // Run options
+  int measure_latency = 100;
+
   // Ring bookkeeping
   logic [15:0] ring_seen[$];
   longint ring_words = 0;
@@ -456,6 +482,18 @@ module line_spill_fifo_tb;
     end
   endfunction
 
+  // Count the words of positions 0 to 9, the first job of each context
+  function automatic int round_one_words(const ref int sizes[16]);
+    logic [7:0] swaps;
+    int words;
+    swaps = pair_swaps(sizes);
+    words = 0;
+    for (int position = 0; position < DECODER_CONTEXTS; position++) begin
+      words += sizes[position_segment(swaps, position)];
+    end
+    return words;
+  endfunction
+
   function automatic line_record make_line(int beats, bit sof, int content, int noise = NOISE_WORKLOAD, logic [15:0] escaped = LARGE_START);
     line_record line;
     int pixels;
@@ -490,34 +528,93 @@ module line_spill_fifo_tb;
     return line;
   endfunction
 
+  // Fill one segment smoothly, adjusting the noise until it codes to words_min..words_max words
+  function automatic int size_segment(line_record line, int segment, int words_min, int words_max, int noise);
+    word_queue_t words;
+    int first;
+    int size;
+    first = SEGMENT_PIXELS * segment;
+    size = 0;
+    for (int attempt = 0; attempt < 60; attempt++) begin
+      fill_smooth(line, first, segment_pixel_count(line.beats, segment), noise);
+      line.set_pixel(first, segment_tag(line.serial, segment));
+      size = line.reference_words(segment, words);
+      if (size >= words_min && size <= words_max) begin
+        break;
+      end
+      noise = (size < words_min) ? noise + noise / 8 + 1 : noise - noise / 8 - 1;
+      noise = (noise < 0) ? 0 : noise;
+    end
+    if (size < words_min || size > words_max) begin
+      fail($sformatf("no noise level gave segment %0d a size of %0d to %0d words", segment, words_min, words_max));
+    end
+    return size;
+  endfunction
+
   // Smooth line whose every segment codes to words_min..words_max words
   function automatic line_record make_sized_line(int beats, bit sof, int words_min, int words_max);
     line_record line;
-    word_queue_t words;
     line = new(next_serial, sof, beats);
     next_serial++;
     for (int s = 0; s < line.segments(); s++) begin
-      int first;
-      int noise;
-      int size;
-      first = SEGMENT_PIXELS * s;
-      noise = 150;
-      size = 0;
+      void'(size_segment(line, s, words_min, words_max, 150));
+    end
+    return line;
+  endfunction
 
-      // Adjust the noise until the segment lands in the range
-      for (int attempt = 0; attempt < 60; attempt++) begin
-        fill_smooth(line, first, segment_pixel_count(line.beats, s), noise);
-        line.set_pixel(first, segment_tag(line.serial, s));
-        size = line.reference_words(s, words);
-        if (size >= words_min && size <= words_max) begin
-          break;
-        end
-        noise = (size < words_min) ? noise + noise / 8 + 1 : noise - noise / 8 - 1;
-        noise = (noise < 0) ? 0 : noise;
+  // Make a full line of about 80% of raw whose largest segments 0, 1, 8 and 9 all fall in round 1.
+  // No segment codes to 62 words: a pixel escapes only while k is 12 or less and every escape
+  // raises the statistic, so the escape segments end near 39 words and the others make up the rest.
+  function automatic line_record make_worst_line(bit sof, bit show);
+    line_record line;
+    word_queue_t words;
+    int sizes[16];
+    int large_words;
+    int small_words;
+    int small_count;
+    int share;
+    int total;
+    string listing;
+    line = new(next_serial, sof, LINE_BEATS_MAX);
+    next_serial++;
+    large_words = 0;
+    small_count = 0;
+    for (int s = 0; s < 16; s++) begin
+      if (LARGE_ROUND_ONE[s]) begin
+        fill_escape(line, s);
+        sizes[s] = line.reference_words(s, words);
+        large_words += sizes[s];
+      end else begin
+        small_count++;
       end
-      if (size < words_min || size > words_max) begin
-        fail($sformatf("no noise level gave segment %0d a size of %0d to %0d words", s, words_min, words_max));
+    end
+
+    // Spread the rest of the 410 words over the small segments
+    small_words = WORST_LINE_WORDS - large_words;
+    share = small_words / small_count;
+    total = large_words;
+    for (int s = 0; s < 16; s++) begin
+      if (!LARGE_ROUND_ONE[s]) begin
+        int target;
+        target = (WORST_LINE_WORDS - total) / small_count;
+        sizes[s] = size_segment(line, s, target, target + 1, NOISE_LOW);
+        total += sizes[s];
+        small_count--;
       end
+    end
+
+    // Check that the large segments are the largest and the line is near 410 words
+    for (int s = 0; s < 16; s++) begin
+      listing = {listing, $sformatf(" %0d", sizes[s])};
+      if (LARGE_ROUND_ONE[s] && sizes[s] <= share + 1) begin
+        fail($sformatf("worst-case line %0d: large segment %0d codes to only %0d words", line.serial, s, sizes[s]));
+      end
+    end
+    if (total < WORST_LINE_WORDS - 8 || total > WORST_LINE_WORDS + 8) begin
+      fail($sformatf("worst-case line %0d codes to %0d words, not about %0d", line.serial, total, WORST_LINE_WORDS));
+    end
+    if (show) begin
+      note($sformatf("worst-case line coded words by segment:%s, %0d in all, round 1 %0d", listing, total, round_one_words(sizes)));
     end
     return line;
   endfunction
@@ -550,6 +647,7 @@ module line_spill_fifo_tb;
     lines_in_dram = 0;
     last_spilled_out = null;
     dram_suspended = 1'b0;
+    restart_read_order();
   endfunction
 
   function automatic void ingress_accept(line_record line, int beat);
@@ -798,6 +896,143 @@ module line_spill_fifo_tb;
     end
   end
 
+  // Read-order model
+
+  // Put each pair so that the larger segment joins the wave with fewer words so far
+  function automatic logic [7:0] pair_swaps(const ref int sizes[16]);
+    logic [7:0] swaps;
+    int balance;
+    swaps = '0;
+    balance = sizes[0] - sizes[8];
+    for (int k = 1; k < 8; k++) begin
+      int difference;
+      difference = sizes[k] - sizes[k + 8];
+      swaps[k] = sizes[k + 8] != 0 && difference != 0 && balance != 0 && ((balance > 0) == (difference > 0));
+      balance += swaps[k] ? -difference : difference;
+    end
+    return swaps;
+  endfunction
+
+  function automatic int position_segment(logic [7:0] swaps, int position);
+    int pair;
+    pair = position % 8;
+    return (position >= 8) != swaps[pair] ? pair + 8 : pair;
+  endfunction
+
+  function automatic logic [7:0] line_swaps(line_record line);
+    int sizes[16];
+    word_queue_t words;
+    for (int s = 0; s < 16; s++) begin
+      sizes[s] = (s < line.segments()) ? line.reference_words(s, words) : 0;
+    end
+    return pair_swaps(sizes);
+  endfunction
+
+  // Give the n-th job since reset to decoder n mod 5, alternating its two contexts
+  function automatic int job_context_of(int job);
+    return 2 * (job % DECODERS) + (job / DECODERS) % 2;
+  endfunction
+
+  function automatic void restart_read_order();
+    job_count = 0;
+    schedule_next = accepted_lines.size();
+    job_context.delete();
+    job_line.delete();
+    job_segment.delete();
+    job_size.delete();
+    job_owner.delete();
+    for (int c = 0; c < DECODER_CONTEXTS; c++) begin
+      stream_words[c] = 0;
+      job_words[c] = 0;
+    end
+  endfunction
+
+  // Deal out the jobs of every spilled line up to this one, in line order
+  function automatic void schedule_refills(line_record upto);
+    while (schedule_next < accepted_lines.size()) begin
+      line_record line;
+      logic [7:0] swaps;
+      word_queue_t words;
+      line = accepted_lines[schedule_next];
+      schedule_next++;
+      if (line.spilled) begin
+        swaps = line_swaps(line);
+        for (int position = 0; position < line.segments(); position++) begin
+          int segment;
+          int context_index;
+          segment = position_segment(swaps, position);
+          context_index = job_context_of(job_count);
+          job_count++;
+          job_context[16 * line.serial + segment] = context_index;
+          job_line.push_back(line);
+          job_segment.push_back(segment);
+          job_size.push_back(line.reference_words(segment, words));
+          job_owner.push_back(context_index);
+        end
+      end
+      if (line == upto) begin
+        break;
+      end
+    end
+  endfunction
+
+  // Check that each context reads its jobs in turn, every segment from word 0, in bursts cut at its 4-word blocks
+  function automatic void check_read_order(dram_burst burst, dram_slot target, int offset);
+    int key;
+    int context_index;
+    int head;
+    int burst_words;
+    if (read_order_broken) begin
+      return;
+    end
+    key = 16 * target.line.serial + target.segment;
+    if (!job_context.exists(key)) begin
+      schedule_refills(target.line);
+    end
+    if (!job_context.exists(key)) begin
+      fail($sformatf("read of line %0d segment %0d, which no refill job covers", target.line.serial, target.segment));
+      read_order_broken = 1'b1;
+      return;
+    end
+    context_index = job_context[key];
+
+    // Find the context's oldest job still to read
+    head = -1;
+    foreach (job_owner[i]) begin
+      if (job_owner[i] == context_index) begin
+        head = i;
+        break;
+      end
+    end
+    if (head < 0 || job_line[head] != target.line || job_segment[head] != target.segment) begin
+      fail($sformatf("read order: context %0d reads line %0d segment %0d word %0d, its next job is %s", context_index, target.line.serial,
+                     target.segment, offset, (head < 0) ? "none" :
+                     $sformatf("line %0d segment %0d word %0d", job_line[head].serial, job_segment[head], job_words[context_index])));
+      read_order_broken = 1'b1;
+      return;
+    end
+    burst_words = BLOCK_WORDS - stream_words[context_index] % BLOCK_WORDS;
+    if (burst_words > job_size[head] - job_words[context_index]) begin
+      burst_words = job_size[head] - job_words[context_index];
+    end
+    if (offset != job_words[context_index] || burst.beats != burst_words) begin
+      fail($sformatf("read order: context %0d reads line %0d segment %0d word %0d in %0d beats, expected word %0d in %0d beats",
+                     context_index, target.line.serial, target.segment, offset, burst.beats, job_words[context_index], burst_words));
+      read_order_broken = 1'b1;
+      return;
+    end
+    read_order_bursts++;
+    stream_words[context_index] += burst.beats;
+    job_words[context_index] += burst.beats;
+    if (job_words[context_index] == job_size[head]) begin
+      job_line.delete(head);
+      job_segment.delete(head);
+      job_size.delete(head);
+      job_owner.delete(head);
+      job_words[context_index] = 0;
+    end
+  endfunction
+
   // DRAM scoreboard
 
   function automatic int slot_of(logic [39:0] address);
@@ -990,6 +1225,7 @@ module line_spill_fifo_tb;
     end
     target.read_words = offset + burst.beats;
     burst.target = target;
+    check_read_order(burst, target, offset);
   endfunction
 
   function automatic void read_beat_seen(logic [1:0] response);
@@ -1362,8 +1598,8 @@ module line_spill_fifo_tb;
       repeat (STALL_LIMIT) @(posedge clk_isp);
       activity = beats_in + beats_out + axi_beats + ring_words;
       if (activity == last_activity) begin
-        fail($sformatf("no progress in %0d clk_isp cycles: %0d lines to send, %0d waiting to leave, %0d spilled, %0d refilled, %0d AXI open",
-                       STALL_LIMIT, send_queue.size(), expected.size(), lines_spilled, lines_refilled, memory_open));
+        fail($sformatf("no progress in %0d clk_isp cycles: %0d lines to send, %0d waiting to leave, %0d spilled, %0d refilled, %0d AXI open, %0d words written and %0d read",
+                       STALL_LIMIT, send_queue.size(), expected.size(), lines_spilled, lines_refilled, memory_open, write_beats, read_beats));
         finish_run();
       end
       last_activity = activity;
@@ -1488,7 +1724,7 @@ module line_spill_fifo_tb;
   endtask
 
   // Build a backlog in DRAM with egress held, then measure both streams at full rate
-  task automatic measure_line_rate(string figure, int content, logic [15:0] escaped, bit gross_fails);
+  task automatic measure_line_rate(string figure, int content, logic [15:0] escaped, bit gross_fails, int lead_segments[$]);
     string names[4] = '{"ingress", "egress", "spill", "refill"};
     logic [15:0] spilled_before;
     logic [15:0] refilled_before;
@@ -1507,15 +1743,24 @@ module line_spill_fifo_tb;
     refilled_start = lines_refilled;
     coded_start = coded_words;
     raw_start = raw_words;
-    first = accepted_lines.size();
+    first = accepted_lines.size() + lead_segments.size();
+
+    // Lead with a frame of short lines where asked
+    egress_mode = EGRESS_HOLD;
+    foreach (lead_segments[i]) begin
+      send_queue.push_back(make_line(lead_segments[i] * SEGMENT_BEATS, i == 0, CONTENT_SMOOTH));
+    end
 
     count = SETTLE_LINES + STEADY_LINES + TAIL_LINES;
-    egress_mode = EGRESS_HOLD;
     for (int i = 0; i < count; i++) begin
-      send_queue.push_back(make_line(LINE_BEATS_MAX, i % 10 == 0, content, NOISE_WORKLOAD, escaped));
+      if (content == CONTENT_WORST) begin
+        send_queue.push_back(make_worst_line(i % 10 == 0, i == 0));
+      end else begin
+        send_queue.push_back(make_line(LINE_BEATS_MAX, i % 10 == 0, content, NOISE_WORKLOAD, escaped));
+      end
     end
     wait_spilled(spilled_start + 4);
-    note($sformatf("backlog of %0d lines in DRAM, egress released", lines_spilled - spilled_start));
+    note($sformatf("backlog of %0d lines in DRAM, egress released, read latency %0d", lines_spilled - spilled_start, read_latency));
     egress_mode = EGRESS_OPEN;
     wait_drained("sustained spill and refill");
 
@@ -1534,7 +1779,7 @@ module line_spill_fifo_tb;
     $display("FIGURE %s %0.1f", figure, worst);
 
     // A sign-off goal holds each figure to the limit. The run fails only beyond 2% over, a gross loss,
-    // because AXI jitter moves the fit by tenths of a cycle. The uneven patterns only note a miss.
+    // because AXI jitter moves the fit by tenths of a cycle. The uneven and worst-case patterns only note a miss.
     if (gross_fails && worst > LINE_CYCLES_GROSS) begin
       fail($sformatf("%0.2f clk_isp cycles per line, more than 2%% over the limit of %0d", worst, LINE_CYCLES_LIMIT));
     end else if (worst > LINE_CYCLES_LIMIT) begin
@@ -1544,24 +1789,43 @@ module line_spill_fifo_tb;
   endtask
 
   task automatic test_workload();
+    int none[$];
     start_run(BASE_MAIN, 1024);
-    read_latency = 100;
-    measure_line_rate("line_cycles", CONTENT_SMOOTH, '0, 1'b1);
+    read_latency = measure_latency;
+    measure_line_rate("line_cycles", CONTENT_SMOOTH, '0, 1'b1, none);
     $display("FIGURE compressed_pct %0.1f", 100.0 * real'(coded_words) / real'(raw_words));
+  endtask
+
+  // Full lines after a frame of short ones, so the job count meets them at another decoder
+  task automatic test_after_short();
+    int lead[$];
+    start_run(BASE_MAIN, 1024);
+    read_latency = measure_latency;
+    lead = '{6, 12, 6, 12, 6};
+    measure_line_rate("after_short_line_cycles", CONTENT_SMOOTH, '0, 1'b1, lead);
+  endtask
+
+  // Large segments 0, 1, 8 and 9, all in round 1 whatever the pair order
+  task automatic test_worst();
+    int none[$];
+    start_run(BASE_MAIN, 1024);
+    read_latency = measure_latency;
+    measure_line_rate("worst_line_cycles", CONTENT_WORST, LARGE_ROUND_ONE, 1'b0, none);
   endtask
 
   // Large segments at the start of the line, at its end or on every fourth segment, or all three in turn
   task automatic test_uneven(string pattern);
+    int none[$];
     start_run(BASE_MAIN, 1024);
-    read_latency = 100;
+    read_latency = measure_latency;
     if (pattern == "" || pattern == "start") begin
-      measure_line_rate("uneven_line_cycles", CONTENT_UNEVEN, LARGE_START, 1'b0);
+      measure_line_rate("uneven_line_cycles", CONTENT_UNEVEN, LARGE_START, 1'b0, none);
     end
     if (pattern == "" || pattern == "end") begin
-      measure_line_rate("uneven_end_line_cycles", CONTENT_UNEVEN, LARGE_END, 1'b0);
+      measure_line_rate("uneven_end_line_cycles", CONTENT_UNEVEN, LARGE_END, 1'b0, none);
     end
     if (pattern == "" || pattern == "alt") begin
-      measure_line_rate("uneven_alt_line_cycles", CONTENT_UNEVEN, LARGE_ALTERNATE, 1'b0);
+      measure_line_rate("uneven_alt_line_cycles", CONTENT_UNEVEN, LARGE_ALTERNATE, 1'b0, none);
     end
   endtask
 
@@ -1588,6 +1852,7 @@ module line_spill_fifo_tb;
   task automatic test_escape();
     line_record longest;
     line_record sized;
+    logic [7:0] swaps;
     longint reads_before;
     longint reads_seen;
     int spilled_before;
@@ -1595,14 +1860,14 @@ module line_spill_fifo_tb;
     read_latency = 30;
     egress_mode = EGRESS_HOLD;
 
-    // Hold the sets with two small lines and spill one line of 17 to 20 word segments.
+    // Hold the sets with two one-segment lines and spill one line of 17 to 20 word segments.
     // No set is free for a refill, so every word read stays in the refill blocks, and
-    // each context may hold at most its cap of 3 blocks. The run starts from reset, so
-    // no context carries the larger cap of an earlier segment.
+    // each of the ten contexts may hold at most its cap of 3 blocks, 30 of the 32. The run
+    // starts from reset, so no context carries the larger cap of an earlier segment.
     spilled_before = lines_spilled;
     reads_before = read_beats;
-    send_queue.push_back(make_line(16, 1'b1, CONTENT_SMOOTH));
-    send_queue.push_back(make_line(16, 1'b0, CONTENT_SMOOTH));
+    send_queue.push_back(make_line(HOLD_BEATS, 1'b1, CONTENT_SMOOTH));
+    send_queue.push_back(make_line(HOLD_BEATS, 1'b0, CONTENT_SMOOTH));
     sized = make_sized_line(LINE_BEATS_MAX, 1'b0, 17, 20);
     send_queue.push_back(sized);
     wait_spilled(spilled_before + 1);
@@ -1622,30 +1887,47 @@ module line_spill_fifo_tb;
     if (reads_seen == 0) begin
       fail("no word was read ahead while refill was blocked");
     end
+
+    // Check the cap context by context, from the read-order model
+    for (int c = 0; c < DECODER_CONTEXTS; c++) begin
+      if (stream_words[c] > CAP_BLOCKS_11_TO_20 * BLOCK_WORDS) begin
+        fail($sformatf("context %0d read %0d words ahead of its decoder, over its cap of %0d blocks", c, stream_words[c], CAP_BLOCKS_11_TO_20));
+      end
+    end
     egress_mode = EGRESS_OPEN;
     wait_drained("read-ahead with refill blocked");
 
-    // Hold the sets with two small lines and spill a line of ten segments, the last of one beat,
-    // then let the refill start once every read has landed. Decoder 1 takes that 4-pixel segment
-    // as its other context ends, so its only word waits a cycle at the set write port behind
-    // decoder 2, and the decoder must keep its clock running until the word is taken.
+    // Hold the sets with two one-segment lines and spill a line of eleven segments, the last of one beat,
+    // then let the refill start once every read has landed. The 4-pixel segment keeps position 10,
+    // so after the 16 jobs of the line before it goes to decoder 1 as the second job of its
+    // context, and starts as the decoder's other context ends. Its only word can then wait a cycle
+    // at the set write port behind another decoder, and the decoder must keep its clock running
+    // until the word is taken.
     egress_mode = EGRESS_HOLD;
-    send_queue.push_back(make_line(16, 1'b1, CONTENT_SMOOTH));
-    send_queue.push_back(make_line(16, 1'b0, CONTENT_SMOOTH));
-    send_queue.push_back(make_line(9 * SEGMENT_BEATS + 1, 1'b0, CONTENT_SMOOTH));
+    send_queue.push_back(make_line(HOLD_BEATS, 1'b1, CONTENT_SMOOTH));
+    send_queue.push_back(make_line(HOLD_BEATS, 1'b0, CONTENT_SMOOTH));
+    do begin
+      sized = make_line(10 * SEGMENT_BEATS + 1, 1'b0, CONTENT_SMOOTH);
+      swaps = line_swaps(sized);
+    end while (swaps[2]);
+    if (job_count != 16) begin
+      fail($sformatf("%0d refill jobs before the line with the short segment, expected 16", job_count));
+    end
+    note($sformatf("segment 10 of 4 pixels goes to decoder %0d context %0d", (job_count + 10) % DECODERS, job_context_of(job_count + 10)));
+    send_queue.push_back(sized);
     wait_spilled(lines_spilled + 1);
     do begin
       reads_seen = read_beats;
       wait_isp_cycles(400);
     end while (read_beats != reads_seen || memory_open != 0);
     egress_mode = EGRESS_OPEN;
-    wait_drained("short last segment on decoder 1");
+    wait_drained("short last segment on decoder 1 as its other context ends");
 
-    // Two small lines hold the sets, so the rest spill
+    // Two one-segment lines hold the sets, so the rest spill
     egress_mode = EGRESS_HOLD;
     spilled_before = lines_spilled;
-    send_queue.push_back(make_line(16, 1'b1, CONTENT_SMOOTH));
-    send_queue.push_back(make_line(16, 1'b0, CONTENT_SMOOTH));
+    send_queue.push_back(make_line(HOLD_BEATS, 1'b1, CONTENT_SMOOTH));
+    send_queue.push_back(make_line(HOLD_BEATS, 1'b0, CONTENT_SMOOTH));
     longest = make_line(LINE_BEATS_MAX, 1'b0, CONTENT_ESCAPE);
     send_queue.push_back(longest);
     send_queue.push_back(make_line(LINE_BEATS_MAX, 1'b0, CONTENT_NOISE));
@@ -1720,8 +2002,8 @@ module line_spill_fifo_tb;
     expect_register(REG_STATUS, 16'h0000, 16'h1 << STATUS_OVERLONG, "after clearing STATUS");
 
     egress_mode = EGRESS_HOLD;
-    send_queue.push_back(make_line(8, 1'b1, CONTENT_RAMP));
-    send_queue.push_back(make_line(8, 1'b0, CONTENT_RAMP));
+    send_queue.push_back(make_line(HOLD_BEATS, 1'b1, CONTENT_RAMP));
+    send_queue.push_back(make_line(HOLD_BEATS, 1'b0, CONTENT_RAMP));
     send_queue.push_back(make_line(1100, 1'b0, CONTENT_SMOOTH));
     send_queue.push_back(make_line(7, 1'b0, CONTENT_RAMP));
     wait_spilled(lines_spilled + 1);
@@ -1861,6 +2143,36 @@ module line_spill_fifo_tb;
     end
   endtask
 
+  // Offer a line and check that ingress takes it, or holds it back while ENABLE is 0
+  task automatic expect_ingress(bit open, string what);
+    int taken_before;
+    int waited;
+    // Let a CTRL write cross to the engine first
+    repeat (4) @(posedge clk_ring);
+    taken_before = accepted_lines.size();
+    send_queue.push_back(make_line(64, 1'b1, CONTENT_SMOOTH));
+    waited = 0;
+    while (accepted_lines.size() == taken_before && waited < 3000) begin
+      @(posedge clk_isp);
+      waited++;
+    end
+    if (open && accepted_lines.size() == taken_before) begin
+      fail($sformatf("%s: ingress took no line in %0d clk_isp cycles with ENABLE 1", what, waited));
+    end else if (!open && accepted_lines.size() != taken_before) begin
+      fail($sformatf("%s: ingress took a line with ENABLE 0", what));
+    end
+  endtask
+
+  // Write CTRL with COMMIT and ENABLE where a region is already committed, and
+  // check the refusal and that the written ENABLE applies on that region
+  task automatic refused_commit_enable(bit enable_written, string what);
+    ring_write(REG_CTRL, {14'd0, 1'b1, enable_written}, 16'h0000);
+    await_register(REG_STATUS, 16'h1 << STATUS_REFUSED, 16'h1 << STATUS_REFUSED, what);
+    expect_register(REG_CTRL, {15'd0, enable_written}, 16'h0001, {what, ", ENABLE in CTRL"});
+    expect_ingress(enable_written, {what, ", ENABLE in the engine"});
+    ring_write(REG_STATUS, 16'h1 << STATUS_REFUSED, 16'h0000);
+  endtask
+
   task automatic test_config();
     logic [15:0] value;
     bit answered;
@@ -1878,8 +2190,22 @@ module line_spill_fifo_tb;
     check_configuration_in_use("after a refused commit");
     ring_write(REG_STATUS, 16'h1 << STATUS_REFUSED, 16'h0000);
     expect_register(REG_STATUS, 16'h0000, 16'h1 << STATUS_REFUSED, "after clearing STATUS");
+
+    // ENABLE in the write of a commit refused for the backlog applies, either way,
+    // because the region in use was committed
+    refused_commit_enable(1'b0, "ENABLE 0 with a commit refused during a backlog");
+    refused_commit_enable(1'b1, "ENABLE 1 with a commit refused during a backlog");
+    check_configuration_in_use("after the refused commits with ENABLE");
     egress_mode = EGRESS_OPEN;
     wait_drained("old base kept after the refused commit");
+
+    // A commit right after a group reset comes before the configuration image and is refused
+    align_to_isp(0.37);
+    note("group reset, then a commit with ENABLE 1 at once");
+    pulse_resets(1'b1, 1'b1, 1'b0);
+    refused_commit_enable(1'b1, "ENABLE 1 with a commit right after a group reset, on the region committed before it");
+    check_configuration_in_use("after the commit refused at the group reset");
+    wait_drained("lines after the commit refused at the group reset");
 
     // Half-written base: new BASE_HI, spill, new BASE_LO, spill, then commit
     egress_mode = EGRESS_HOLD;
@@ -1924,6 +2250,16 @@ module line_spill_fifo_tb;
     wait_spilled(lines_spilled + 1);
     egress_mode = EGRESS_OPEN;
     wait_drained("spill after reconfiguration");
+
+    // ENABLE in the write of an accepted commit applies with the new values
+    ring_write(REG_CTRL, 16'h0000);
+    expect_ingress(1'b0, "ENABLE written 0 with no backlog");
+    configure(BASE_MAIN, 80, 1'b1);
+    egress_mode = EGRESS_HOLD;
+    queue_frame(4, 256, CONTENT_SMOOTH);
+    wait_spilled(lines_spilled + 1);
+    egress_mode = EGRESS_OPEN;
+    wait_drained("ENABLE 1 with an accepted commit, spilling to the new base");
 
     // Enter test mode with every reset high, which leaves the internal resets high
     align_to_isp(DRIVE_DELAY);
@@ -2126,6 +2462,9 @@ module line_spill_fifo_tb;
       fail($sformatf("%0d segments left in DRAM at the end", live));
     end
     note($sformatf("%0d lines out, %0d spilled, %0d refilled, %0d beats in, %0d beats out", lines_out, lines_spilled, lines_refilled, beats_in, beats_out));
+    if (read_order_bursts > 0) begin
+      note($sformatf("%0d read bursts checked against the order of their decoder contexts", read_order_bursts));
+    end
   endtask
 
   initial begin : main
@@ -2139,6 +2478,9 @@ module line_spill_fifo_tb;
     end
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
+    end
+    if ($value$plusargs("read_latency=%d", measure_latency)) begin
+      note($sformatf("line-rate runs at a read latency of %0d clk_mem cycles", measure_latency));
     end
     for (int i = 0; i < test_name.len(); i++) begin
       seed = seed * 31 + int'(test_name[i]);
@@ -2170,6 +2512,8 @@ module line_spill_fifo_tb;
     case (test_name)
       "passthrough": test_passthrough();
       "workload": test_workload();
+      "after_short": test_after_short();
+      "worst": test_worst();
       "uneven": test_uneven("");
       "uneven_start": test_uneven("start");
       "uneven_end": test_uneven("end");

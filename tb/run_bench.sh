@@ -9,6 +9,8 @@ cd "$root"
 runs=(
   "+test=passthrough"
   "+test=workload"
+  "+test=after_short"
+  "+test=worst"
   "+test=uneven"
   "+test=backpressure"
   "+test=escape"
@@ -24,6 +26,13 @@ period="+period_ns=0.943"
 build=${BUILD:-build/tb}
 jobs=${JOBS:-2}
 
+# Take a read latency for the line-rate runs, e.g. --latency 120 workload worst
+latency=""
+if [ "${1:-}" = "--latency" ]; then
+  latency="+read_latency=${2:?--latency needs a value}"
+  shift 2
+fi
+
 # Run only the tests named as arguments, if any
 if [ $# -gt 0 ]; then
   chosen=()
@@ -31,6 +40,11 @@ if [ $# -gt 0 ]; then
     chosen+=("+test=${name#+test=}")
   done
   runs=("${chosen[@]}")
+fi
+if [ -n "$latency" ]; then
+  for i in "${!runs[@]}"; do
+    runs[$i]="${runs[$i]} $latency"
+  done
 fi
 
 # Take the design files from design.json, the package first; DESIGN may name a netlist instead
@@ -59,7 +73,7 @@ echo "building in $build"
 if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
     -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique \
     --top-module line_spill_fifo_tb --Mdir "$build/obj" -o bench --build-jobs "$jobs" \
-    -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
+    --output-split 20000 -MAKEFLAGS "VM_PARALLEL_BUILDS=1 OPT_FAST=-O1 OPT_GLOBAL=-O1" \
     "${design[@]}" "${models[@]}" "${bench[@]}" > "$build/build.log" 2>&1; then
   grep -m 5 '%Error' "$build/build.log"
   echo "build failed, see $build/build.log"
