@@ -47,7 +47,10 @@ package lsf_pkg;
 
   // Balance the two halves of a refilled line's positions. Bit k set
   // decodes segment k+8 before segment k, and each pair is put the way that
-  // brings the words of positions 0 to 7 and 8 to 15 closer.
+  // brings the words of positions 0 to 7 and 8 to 15 closer. Pairs 2 and 3
+  // keep their order: swapped, segment 2 or 3 would be decoded in round 2
+  // (position 10 or 11), too late for egress, which needs it 128 or 192
+  // cycles into the line.
   function automatic logic [7:0] pair_order(line_entry_t entry);
     logic signed [10:0] balance;
     logic signed [10:0] difference;
@@ -56,7 +59,7 @@ package lsf_pkg;
     swap = '0;
     for (int k = 0; k < 8; k++) begin
       difference = 11'(entry.size[k]) - 11'(entry.size[k + 8]);
-      swap[k] = (entry.size[k + 8] != 6'd0) && (balance != 11'sd0) && (difference != 11'sd0)
+      swap[k] = (k != 2) && (k != 3) && (entry.size[k + 8] != 6'd0) && (balance != 11'sd0) && (difference != 11'sd0)
                 && ((balance < 11'sd0) == (difference < 11'sd0));
       balance = swap[k] ? balance - difference : balance + difference;
     end

@@ -20,7 +20,7 @@ def pair_swaps(size):
     swaps = []
     for k in range(8):
         difference = size[k] - size[k + 8]
-        swap = (size[k + 8] != 0 and balance != 0 and difference != 0
+        swap = (k not in (2, 3) and size[k + 8] != 0 and balance != 0 and difference != 0
                 and (balance < 0) == (difference < 0))
         swaps.append(swap)
         balance = balance - difference if swap else balance + difference

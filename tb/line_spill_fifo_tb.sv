@@ -898,7 +898,8 @@ module line_spill_fifo_tb;
 
   // Read-order model
 
-  // Put each pair so that the larger segment joins the wave with fewer words so far
+  // Put each pair so that the larger segment joins the wave with fewer words so far,
+  // except pairs 0, 2 and 3, which keep their order
   function automatic logic [7:0] pair_swaps(const ref int sizes[16]);
     logic [7:0] swaps;
     int balance;
@@ -907,7 +908,7 @@ module line_spill_fifo_tb;
     for (int k = 1; k < 8; k++) begin
       int difference;
       difference = sizes[k] - sizes[k + 8];
-      swaps[k] = sizes[k + 8] != 0 && difference != 0 && balance != 0 && ((balance > 0) == (difference > 0));
+      swaps[k] = k != 2 && k != 3 && sizes[k + 8] != 0 && difference != 0 && balance != 0 && ((balance > 0) == (difference > 0));
       balance += swaps[k] ? -difference : difference;
     end
     return swaps;

@@ -459,7 +459,7 @@ module tb_dram_path;
           for (int k = 0; k < 8; k++) begin
             int difference;
             difference = segment_size[line_id][k] - ((k + 8 < line_segments[line_id]) ? segment_size[line_id][k + 8] : 0);
-            if (k + 8 < line_segments[line_id] && balance != 0 && difference != 0 && ((balance < 0) == (difference < 0))) begin
+            if (k != 2 && k != 3 && k + 8 < line_segments[line_id] && balance != 0 && difference != 0 && ((balance < 0) == (difference < 0))) begin
               order[k] = 1'b1;
             end
             balance = order[k] ? balance - difference : balance + difference;
