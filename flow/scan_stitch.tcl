@@ -161,13 +161,28 @@ set lockups 0
 set report [open $::env(STAGE_DIR)/scan_chains.rpt w]
 set chain_index 0
 foreach chain $chains {
-  # End on a flop that is no synchronizer's first stage
-  if {$first_stage([lindex $chain end])} {
-    for {set i [expr {[llength $chain] - 2}]} {$i >= 0} {incr i -1} {
-      if {!$first_stage([lindex $chain $i])} {
-        set chain [concat [lreplace $chain $i $i] [list [lindex $chain $i]]]
+  # Let a synchronizer's first stage feed only a flop of its own clock: one
+  # that would end the chain or feed a lockup latch moves ahead of the
+  # nearest earlier flop of its clock that is no first stage
+  for {set i [expr {[llength $chain] - 1}]} {$i >= 0} {incr i -1} {
+    set inst [lindex $chain $i]
+    if {!$first_stage($inst)} {
+      continue
+    }
+    if {$i < [llength $chain] - 1 && $domain([lindex $chain [expr {$i + 1}]]) eq $domain($inst)} {
+      continue
+    }
+    set moved 0
+    for {set j [expr {$i - 1}]} {$j >= 0} {incr j -1} {
+      set other [lindex $chain $j]
+      if {$domain($other) eq $domain($inst) && !$first_stage($other)} {
+        set chain [linsert [lreplace $chain $i $i] $j $inst]
+        set moved 1
         break
       }
+    }
+    if {!$moved} {
+      error "scan stitch: no place in chain $chain_index for the first stage [$inst getName]"
     }
   }
 

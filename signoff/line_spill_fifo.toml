@@ -36,10 +36,11 @@ reason = "scan flops, chains and lockup latches are added after the floorplan an
 workload = "test=workload"
 
 # Scan outputs of the clk_ring chains in functional mode, taken before the
-# entries below, since a chain can end on any ring-side flop
+# entries below, since a chain can end on any ring-side flop (configuration
+# or ring node)
 [[crossing]]
 scheme = "other"
-from = ["u_config.*"]
+from = ["u_config.*", "u_ring.*"]
 to = ["scan_out"]
 modes = ["func"]
 reason = "scan_out carries no data in functional mode; the last flop of each clk_ring chain drives its port, which the functional SDC times against clk_isp"
