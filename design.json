@@ -76,8 +76,6 @@
     "plusargs": [
       "+test=passthrough",
       "+test=workload",
-      "+test=after_short",
-      "+test=worst",
       "+test=uneven",
       "+test=backpressure",
       "+test=escape",

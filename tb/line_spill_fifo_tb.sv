@@ -2515,7 +2515,11 @@ module line_spill_fifo_tb;
       "workload": test_workload();
       "after_short": test_after_short();
       "worst": test_worst();
-      "uneven": test_uneven("");
+      "uneven": begin
+        test_uneven("");
+        test_worst();
+        test_after_short();
+      end
       "uneven_start": test_uneven("start");
       "uneven_end": test_uneven("end");
       "uneven_alt": test_uneven("alt");

@@ -9,8 +9,6 @@ cd "$root"
 runs=(
   "+test=passthrough"
   "+test=workload"
-  "+test=after_short"
-  "+test=worst"
   "+test=uneven"
   "+test=backpressure"
   "+test=escape"
