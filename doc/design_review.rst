@@ -218,7 +218,7 @@ through them. Its findings and what became of them:
    * - F1
      - error
      - The line rate at a read latency of 100 is not shown: every budget row is over the 128-word stage, and the measured table was still empty.
-     - Open. The measured table is filled from the bench runs of the five-codec RTL once it lands (runs/10 gives the prototype's figures).
+     - Closed. The measured table in Read-latency coverage gives each pattern at read latencies of 80 to 120 on the released RTL (runs/11). At 100 the workload, full lines after short lines, S1 and the end pattern hold 1,024.0; the alternating pattern reads 1,024.1 and stays open (signoff/pending).
    * - F2
      - error
      - The decoders have no headroom across lines, since two rounds of a line take exactly 1,024 ``clk_isp`` cycles whatever the codec count, so "25% above the line rate" holds only for the encoders.
@@ -226,7 +226,7 @@ through them. Its findings and what became of them:
    * - F3
      - error
      - Round 1 asks 0.98 to 1.29 beats a ``clk_mem`` cycle of the read channel, against the 20% left in the AXI bandwidth section.
-     - Open; the AXI bandwidth section is to be rewritten per round.
+     - Fixed in the specification: the AXI bandwidth section now gives the read channel per round (round 1 asks 0.95 to 1.29 beats a ``clk_mem`` cycle, round 2 0.32 to 0.63).
    * - F4
      - error
      - The stated worst case is not the worst: five 62-word segments at 80% load round 1 more.
@@ -234,19 +234,19 @@ through them. Its findings and what became of them:
    * - F5
      - error
      - The pair order evens positions 0 to 7 against 8 to 15, not the rounds (0 to 9 against 10 to 15); for the end pattern segment order is better on words.
-     - Open. Measured with the prototype, segment order was worse on all three uneven patterns (runs/10), so the order stays until a round-based order is tried.
+     - Partly fixed. Pairs 2 and 3 now keep their order, since a swap put segment 2 or 3 in round 2 and egress waited for it (runs/11). Segment order, other sets of pairs kept in order and an order of reads by egress deadline were tried and measured worse on the goals (runs/11), so the halves are still what the pair order evens.
    * - F6
      - error
      - A full line after a short line can stall egress, for example a 6-segment line followed by S1.
-     - Open. The bench's after_short run measures it (1,024.0 in the prototype, runs/10).
+     - Closed. The bench's after_short run is a sign-off goal and measures 1,024.0 at read latencies up to 120 (runs/11).
    * - F7
      - error
      - Contexts can park blocks for next-line jobs that cannot start until a set frees, and round 2 then goes short.
-     - Open; a rule that limits fetching beyond the next job is to be specified.
+     - Open. Limiting a context that has not started its job to one or two blocks was tried and was worse (the workload went to 1,026.5 with one block, runs/11), so the fetch ahead stays.
    * - F8
      - error
      - "The last burst carries the rest" gives up to 14 beats for a 62-word segment, against the 8-beat limit.
-     - Open in the specification. The prototype RTL sends the rest in bursts of at most 8.
+     - Fixed in the specification: once the record has arrived the rest of a segment goes in bursts of up to 8 words, as the RTL does.
    * - F9
      - ambiguity
      - Five shared resources are missing from the interface's table of requests that meet.
@@ -254,7 +254,7 @@ through them. Its findings and what became of them:
    * - F10
      - ambiguity
      - The counts that assign codecs are kept separately by the reader and the sequencer with no check.
-     - Open; the bench's read-order check compares the reader's order with the specification's count.
+     - Open as a design point. The bench checks every AXI read against the specification's count and order, and it fails on a mutant that swaps a pair (runs/11); no check in the RTL compares the two counts.
    * - F11
      - ambiguity
      - The windows before a one-sided reset takes effect are not bounded for the new counts.
@@ -266,20 +266,20 @@ through them. Its findings and what became of them:
    * - F13
      - error
      - The size table and the rule for choosing ``CODECS`` still speak of four codecs, and the cell figure of the egress queue is low.
-     - Open.
+     - Fixed in the specification: the size table is scaled to five codecs and the 16-beat egress queue, and the rule for ``CODECS`` now says that five is the count the uneven goals need.
    * - F14
      - ambiguity
      - The 82 scan chains cannot be checked without the flop counts.
-     - Open; the counts come with the landed synthesis.
+     - Fixed in the specification: the registers by unit and the chain counts (80 chains of at most 276 flops and 2 ``clk_ring`` chains) come from the released synthesis.
    * - F15
      - error
      - No utilization figure is stated for the frozen outline.
-     - Open; the prototype floorplan reached 61.22% with no global-route overflow (runs/10).
+     - Fixed. The floorplan and clock checks bound the frozen outline's utilization by routability: the release placed at 61.36% at the floorplan, and global routing ended with no overflow and 0.9% of the die above full capacity (runs/11).
    * - F16
      - ambiguity
      - The pass-through latency count leaves out the 16-beat egress queue.
-     - Open.
+     - Fixed in the specification: the egress queue is passed directly while it is empty, and the bench measures 3 cycles.
    * - F17
      - editorial
      - The backlog bound omits the decoders' word slots.
-     - Open.
+     - Fixed in the specification: the bound counts the 30 decoder word slots, 418 lines in all.

@@ -211,8 +211,9 @@ writer on ``clk_mem``. Words 80 to 127 are unused: a ring of a power of two
 keeps the free-running pointers of both clocks, and five rings of 32 words do
 not fit. The writer streams each region to DRAM as words arrive, in bursts of
 up to 8 beats that never leave the segment's slot. While a segment's record
-has not arrived it sends bursts of 8 words up to its 48th word, and the last
-burst of a segment carries the rest. The writer follows the encoders' count:
+has not arrived it sends bursts of 8 words up to its 48th word. Once the
+record has arrived the rest goes in bursts of up to 8 words, each sent when
+its words are in the region, so a 62-word segment takes eight bursts. The writer follows the encoders' count:
 each line record carries the encoder of the line's segment 0, which is the
 count at the line's start modulo ``CODECS``, and region *e* takes the segments
 of a line that the count gives to encoder *e*, in line order.
@@ -238,10 +239,15 @@ lines every decoder takes 16 jobs, 3.2 a line. The reader makes the same
 count. Position *p* holds segment k or k + 8 of pair k = p mod 8: the first of
 the two while p < 8, the second after. The pair order, one bit a pair, is
 chosen from the sizes in the index entry when the reader takes the entry, and
-travels with the entry to the sequencer. Pair 0 keeps its order. For
-k = 1 to 7, pair k is swapped (segment k + 8 first) when its segments differ in
-size, segment k + 8 exists, and the larger one would otherwise join the wave
-that already has more words, counted over the pairs before it. The two
+travels with the entry to the sequencer. Pairs 0, 2 and 3 keep their order.
+For k = 1 and 4 to 7, pair k is swapped (segment k + 8 first) when its
+segments differ in size, segment k + 8 exists, and the larger one would
+otherwise join the wave that already has more words, counted over the pairs
+before it. Pairs 2 and 3 stay in order because a swap would decode segment 2
+or 3 at position 10 or 11, in round 2, and egress needs it only 128 or 192
+cycles after the line's first beat. With the swap allowed, the line with large
+segments 12 to 15 swapped pair 2 whenever noise made segment 10 the larger,
+and egress then waited 12 to 13 cycles for segment 2 (runs/11). The two
 segments of a pair now go to different decoders, so the pair order only moves
 words between positions 0 to 7 and 8 to 15. Of ten contexts that start a line
 together, the first ten positions run first and positions 10 to 15 follow on
@@ -345,6 +351,16 @@ At 80% compression a line of 4,096 pixels takes 0.8 * 4,096 * 16 bits, which is
 Each AXI direction carries 0.8 beats per ``clk_mem`` cycle, which leaves 20% for
 burst gaps, the padding of each segment's last word and bursts cut at slot ends.
 
+The write channel follows ingress and carries that rate evenly. The read
+channel does not, because a refilled line is decoded in two rounds of 256
+``clk_mem`` cycles, positions 0 to 9 in round 1 and 10 to 15 in round 2. Round 1
+asks for 244 to 329 words of the lines in the budget table of Read-latency
+coverage, 0.95 to 1.29 beats a ``clk_mem`` cycle, which is at or over all the
+channel carries, and round 2 asks for 81 to 160 words, 0.32 to 0.63 beats a
+cycle. The reads of round 1 therefore run on into round 2, and what the line
+rate needs is that every segment is complete when egress reaches it, not that
+round 1 ends on time.
+
 Read-latency coverage
 ---------------------
 
@@ -366,9 +382,9 @@ reads each segment once it is complete: egress needs segment *s* of the line
 the line when it has drained the line before, 1,024 ``clk_isp`` cycles after
 the refill began. A segment decoded in round 1 is then about 512 ``clk_isp``
 cycles early, and a segment *s* decoded in round 2 about 64 * s cycles early,
-less the decoders' stalls. The pair order puts segments 0 to 7 or their pair
-partners 8 to 15 in positions 10 to 15, so the smallest of these margins
-is 128 cycles (segment 2 at position 10), and 640 in segment order.
+less the decoders' stalls. The pair order puts segments 4 to 7 or their pair
+partners 12 to 15 in positions 12 to 15, so the smallest of these margins
+is 256 cycles (segment 4 at position 12), and 640 in segment order.
 
 Read latency is counted from the AR handshake to the first R beat, and the
 sustained workload runs at 100 ``clk_mem`` cycles. A round of W words keeps
@@ -386,10 +402,10 @@ line (words a segment)                               raw   round 1 round 2 in fl
                                                            words   words   round 1   round 1  at peak  at peak
 ==================================================== ===== ======= ======= ========= ======== ======== ===========
 sustained workload (25 each)                         78%   250     150     98        130      130      160 of 128
-S1, segments 0 to 3 at 38, 12 at 21                  79%   261     143     102       141      162      192 of 128
+S1, segments 0 to 3 at 38, 12 at 21                  79%   278     126     109       148      162      192 of 128
 large segments 12 to 15                              79%   244     160     95        134      148      178 of 128
 large segments 1, 5, 9, 13                           79%   261     143     102       141      155      185 of 128
-80%, segments 0, 1, 8, 9 at 62, the others 13 or 14  80%   329     81      129       171      216      246 of 128
+80%, segments 0, 1, 8, 9 at 62, the others 13 or 14  80%   329     81      129       171      214      244 of 128
 ==================================================== ===== ======= ======= ========= ======== ======== ===========
 
 (The table is generated by ``scripts/refill_budget.py`` from the pair order
@@ -406,8 +422,29 @@ egress needs it, and that is what the bench measures. Measured over 64 lines
 at the line rate with a backlog in DRAM (bench runs ``workload``, ``uneven``
 and ``worst``), the stall-free refill holds as follows:
 
-The table of measured read latencies is filled from the bench runs of the
-five-codec RTL once it is built. The prototype's figures are in runs/10.
+=============================== ====== ====== ====== ====== ====== ====== ====== ===============
+line                            80     90     95     100    105    110    120    holds 1,024.0
+                                                                                   up to
+=============================== ====== ====== ====== ====== ====== ====== ====== ===============
+sustained workload              1024.0 1024.0 1024.0 1024.0 1024.0 1024.0 1024.0 120 or more
+full lines after short lines    1024.0 1024.0 1024.0 1024.0 1024.0 1024.0 1024.0 120 or more
+S1, large segments 0 to 3       1024.0 1024.0 1024.0 1024.0 1024.0 1034.8 1095.2 105
+large segments 12 to 15         1024.0 1024.0 1024.0 1024.0 1024.0 1025.3 1069.7 105
+large segments 1, 5, 9, 13      1024.0 1024.0 1024.0 1024.1 1032.4 1060.3 1131.1 95
+80%, large 0, 1, 8, 9 (38 each) 1024.0 1024.0 1024.0 1024.2 1025.5 1044.7 1090.9 95
+=============================== ====== ====== ====== ====== ====== ====== ====== ===============
+
+The figures are ``clk_isp`` cycles a line at each read latency in ``clk_mem``
+cycles, from ``tb/run_bench.sh --latency N workload after_short uneven worst``
+on the RTL of commit 03d2550 (runs/11). The bench cannot code a 62-word
+segment, so the worst line uses 38-word large segments. At 100 the line with
+large segments 1, 5, 9 and 13 misses by a tenth although egress never waits:
+its refill stream, timed as the mean of each line's read beats, wanders by
+about 10 cycles from line to line, because the refill stage is oversubscribed
+at the peak (185 of 128 words in the budget table), and its fit reads
+1,024.06. The worst line misses at 100 because egress waits 10 cycles
+for segment 7 of one line, which the pair order decodes at position 15, the fourth job
+of the decoder that has four jobs of the line.
 
 A read latency of 100 ``clk_mem`` cycles is the figure the line rate is
 promised at. On the spill side a line whose large segments are coded together
@@ -421,7 +458,10 @@ With the line store empty, a beat must take no more than 10 ``clk_isp`` cycles
 from the ingress port to the egress port. Through the bypass a beat passes the
 input register, the bypass register and the output register, which is 3 cycles.
 Up to 3 more registers may be placed where the 64-bit stream crosses the macro
-field, so a beat takes at most 6 cycles. Without the bypass, the path through a
+field, so a beat takes at most 6 cycles. The egress queue adds no cycle on
+this path: while the queue is empty and the output register free, a bypass
+beat goes straight to the output register, and the queue fills only while
+egress is held back. The bench measures 3 cycles (run passthrough). Without the bypass, the path through a
 macro would take 8 cycles per beat (11 with the crossing registers), and an
 upstream pause inside a word would add its whole length.
 
@@ -431,43 +471,65 @@ Size
 ============================================================= ==============
 unit                                                          cells
 ============================================================= ==============
-four encoders                                                 12,000
-four decoders                                                 16,000
+five encoders                                                 15,000
+five decoders                                                 20,000
 line sets and their data multiplexers                         6,000
 staging, AXI writer and reader, index                         7,500
-ingress, egress, sequencer                                    3,000
+ingress, egress (16-beat queue), sequencer                    4,500
 ring node, synchronizers, registers                           2,000
 clock tree, repeaters on the set buses, hold and repair       7,500
-total                                                         54,000
+total                                                         62,500
 ============================================================= ==============
 
-``CODECS`` is set after the first synthesis, within 4 to 6, to the count whose
-placed cells come nearest to 50,000. Four is the floor for throughput, and the
-table sums to 54,000 with four, so 4 is expected. If four codecs exceed the
-estimate, the estimate is corrected, not the function.
+The table is the plan's estimate, with the codec rows scaled to five codecs
+and the egress row grown for its 16-beat queue. ``CODECS`` may be 3 to 6. Four
+is the smallest count that sustains spill and refill together, and five
+(release 1.1) is the count the uneven line-rate goals need. The estimate does
+not choose it: the cells that synthesis gives are what the floorplan is sized
+for.
 
-``SCAN_CHAINS`` is set after the first synthesis so that no chain holds more than
+``SCAN_CHAINS`` is set after synthesis so that no chain holds more than
 280 flops, 20 under the limit of 300.
 
 The first synthesis of the whole block (``make synth`` on the RTL of the first
 full integration) gave 72,838 cells and 17,144 registers, of which 16,884
 become scan flops. Four codecs therefore already exceeded the 50,000-cell
-estimate, and ``CODECS`` stayed at 4, the floor for throughput, until release
-1.1. The estimate above is corrected by this figure, not
-the function. At 280 flops a chain, 16,884 scan flops needed 61 chains, and
-``SCAN_CHAINS`` was first set to 64. The shared refill blocks then brought the
-registers to 18,001 (73,273 cells, synthesis of the sign-off run 07), past 64
-chains of 280, so ``SCAN_CHAINS`` was 72 in release 1.0.
+estimate, and ``CODECS`` stayed at 4 until release 1.1. At 280 flops a chain,
+16,884 scan flops needed 61 chains, and ``SCAN_CHAINS`` was first set to 64.
+The shared refill blocks then brought the registers to 18,001 (73,273 cells,
+synthesis of the sign-off run 07), past 64 chains of 280, so ``SCAN_CHAINS``
+was 72 in release 1.0.
 
 Release 1.1 sets ``CODECS`` to 5, because the line-rate goals under uneven
 compression failed with four (*Line-spill FIFO design review*, S1 and the
-rows of the five-codec review). Its synthesis gives 91,779 cells and 22,328
-registers (``make synth``, runs/10), about 16,000 more cells than four codecs.
-The fifth encoder and decoder account for about 9,000, the wider context and
-region logic of the staging, reader and writer for most of the rest, and the
-egress queue of 16 beats for about 1,200. 82 chains keep every main chain at
-or under 280 flops with the ``clk_ring`` flops in chains of their own, so
-``SCAN_CHAINS`` is 82.
+rows of the five-codec review). Its synthesis gives 92,131 cells and 22,332
+registers (synthesis of the sign-off run 11), about 19,000 more cells than four
+codecs. The registers by unit:
+
+======================================= =========
+unit                                    registers
+======================================= =========
+five decoders (1,604 each)              8,020
+five encoders (923 each)                4,615
+AXI reader                              1,716
+refill stage                            1,526
+egress port                             1,338
+AXI writer                              1,315
+spill stage                             1,019
+sequencer                               993
+line sets (three)                       531
+ingress port                            450
+configuration                           424
+set switch                              181
+spill index                             143
+ring node, resets and the rest          61
+total                                   22,332
+======================================= =========
+
+Of these, 22,040 are clocked by ``clk_isp`` or ``clk_mem`` and 286 by
+``clk_ring``. The six others are the reset synchronizers, which stay plain
+flops. 80 chains of at most 276 flops hold the first and 2 chains the
+``clk_ring`` flops, so ``SCAN_CHAINS`` is 82.
 
 Most of the growth over the table lies in storage registers. The kit has no
 enable flop, so every held register bit costs a multiplexer, and the decoders'
@@ -764,7 +826,7 @@ Line ordering through the sets, the index and two independent AXI channels is a
 main job of the block, so the protocol was model-checked in Murphi before the
 sequencer's RTL was written. Run ``make model`` to check both models, and
 ``model/run_models.sh faults`` to see each seeded fault fail with its own
-message. Each model must finish in under five minutes on two threads.
+message. Each model must finish in under twenty minutes on four threads.
 
 The message model has every unit as a process and every link as a message, with
 both AXI channels (AW, W and B, and AR and R, one ID, in order per channel) and
@@ -784,11 +846,13 @@ segment-full mask). It checks the same properties at cycle level.
 ========== ========== ========= ======= ===========================================================
 model      states     time      result  size
 ========== ========== ========= ======= ===========================================================
-message    5,191,352  131 s     pass    3 sets, 2 segments a line, 2 encoders, 2 decoders of 2
-                                        contexts, 2-entry index, 4 DRAM slots, 1 burst outstanding
+message    25,005,630 514 s     pass    3 sets, 2 segments a line, 3 encoders, 3 decoders of 2
+                                        contexts (so the codec count runs across lines, as the
+                                        running count of the RTL does), 2-entry index, 4 DRAM
+                                        slots, 1 burst outstanding
                                         per AXI direction, 2-beat write bursts, line tags modulo 4
                                         with TUSER on every fourth line
-pipeline   285,704    39 s      pass    3 sets, lines of 2 one-word segments (4 beats), 2-entry
+pipeline   285,704    27 s      pass    3 sets, lines of 2 one-word segments (4 beats), 2-entry
                                         index, 2 lines behind the staging
 seeded     11 faults  0 to 12 s fail    each fault fails with its own message, and the refill that
 faults                                  waits for the spill role fails the liveness check
@@ -804,8 +868,9 @@ The models led to these rules, which the RTL follows.
   backlog until its refill into a set is complete, and its data can wait in the
   descriptor FIFO and the refill blocks while new lines spill. The backlog
   is at most 256 index lines plus 4 descriptors plus one segment in each of the
-  128 refill words, 388 lines, so its counter needs at least 9 bits and
-  must never wrap.
+  128 refill words and in each of the 30 decoder word slots (three for each of
+  ten contexts), 418 lines, so its counter needs at least 9 bits and must
+  never wrap.
 * A spilled line start and a refill completion fall in one cycle. The backlog
   counter applies both changes.
 * Encoder jobs are dispatched from a count of spilled segments written and not
