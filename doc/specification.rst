@@ -826,7 +826,7 @@ Line ordering through the sets, the index and two independent AXI channels is a
 main job of the block, so the protocol was model-checked in Murphi before the
 sequencer's RTL was written. Run ``make model`` to check both models, and
 ``model/run_models.sh faults`` to see each seeded fault fail with its own
-message. Each model must finish in under twenty minutes on four threads.
+message. Each model must finish in under 25 minutes on four threads.
 
 The message model has every unit as a process and every link as a message, with
 both AXI channels (AW, W and B, and AR and R, one ID, in order per channel) and
@@ -846,15 +846,15 @@ segment-full mask). It checks the same properties at cycle level.
 ========== ========== ========= ======= ===========================================================
 model      states     time      result  size
 ========== ========== ========= ======= ===========================================================
-message    25,005,630 514 s     pass    3 sets, 2 segments a line, 3 encoders, 3 decoders of 2
-                                        contexts (so the codec count runs across lines, as the
-                                        running count of the RTL does), 2-entry index, 4 DRAM
-                                        slots, 1 burst outstanding
-                                        per AXI direction, 2-beat write bursts, line tags modulo 4
-                                        with TUSER on every fourth line
-pipeline   285,704    27 s      pass    3 sets, lines of 2 one-word segments (4 beats), 2-entry
+message    35,755,768 803 s     pass    3 sets, 3 segments a line, 2 encoders, 2 decoders of 2
+                                        contexts (so the codec count runs on across lines, as
+                                        the RTL's count from reset does), 2-entry index, 6 DRAM
+                                        slots, 1 burst outstanding per AXI direction, 2-beat
+                                        write bursts, line tags modulo 4 with TUSER on every
+                                        fourth line
+pipeline   285,704    26 s      pass    3 sets, lines of 2 one-word segments (4 beats), 2-entry
                                         index, 2 lines behind the staging
-seeded     11 faults  0 to 12 s fail    each fault fails with its own message, and the refill that
+seeded     11 faults  0 to 17 s fail    each fault fails with its own message, and the refill that
 faults                                  waits for the spill role fails the liveness check
 ========== ========== ========= ======= ===========================================================
 

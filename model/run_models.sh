@@ -4,8 +4,8 @@ set -euo pipefail
 
 here="$(cd "$(dirname "$0")" && pwd)"
 out="${MODEL_BUILD:-$here/../build/model}"
-threads="${MODEL_THREADS:-2}"
-limit="${MODEL_TIME_LIMIT:-300}"
+threads="${MODEL_THREADS:-4}"
+limit="${MODEL_TIME_LIMIT:-1500}"
 mkdir -p "$out"
 
 # build one checker from a model, with FAULT set
@@ -79,7 +79,7 @@ messages|2|stuck|DRAM slot read before its write was acknowledged
 messages|3|stuck|the AXI port still owes a transfer
 messages|4|stuck|lines left out of arrival order
 messages|5|stuck|DRAM slot written again before its refill read
-messages|6|stuck|lines left out of arrival order
+messages|6|stuck|segment content does not match its place in the line
 messages|7|off|liveness
 messages|8|stuck|refill region overrun
 pipeline|1|stuck|the backlog counts every spilled line

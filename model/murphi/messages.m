@@ -2,10 +2,10 @@
 
 const
   NSET: 3;
-  NSEG: 2;
+  NSEG: 3;
   CODECS: 2;
   NIDX: 2;
-  NSLOT: 4;
+  NSLOT: 6;
   NTAG: 4;
   WBEATS: 2;
   NLREC: 1;
@@ -90,9 +90,11 @@ var
     slots_used: 0..NSLOT;
     enc_line: idx_t;
     enc_seg: seg_t;
+    enc_turn: codec_t;
     ref_busy: boolean;
     ref_set: set_t;
     ref_seg: seg_t;
+    ref_turn: codec_t;
   end;
 
   -- spill staging
@@ -136,6 +138,7 @@ var
     busy: boolean;
     slot: slot_t;
     seg: seg_t;
+    turn: codec_t;
     context: array [codec_t] of ctx_t;
     owed: boolean;
     owed_slot: slot_t;
@@ -285,6 +288,8 @@ begin
   seq.slots_used := 0;
   seq.enc_line := 0;
   seq.enc_seg := 0;
+  seq.enc_turn := 0;
+  seq.ref_turn := 0;
   seq.ref_busy := false;
   undefine seq.ref_set;
   undefine seq.ref_seg;
@@ -348,6 +353,7 @@ begin
   rd.busy := false;
   undefine rd.slot;
   undefine rd.seg;
+  rd.turn := 0;
   for d: codec_t do
     rd.context[d] := 0;
   end;
@@ -513,13 +519,14 @@ end;
 
 rule "encoder codes a segment into its staging region"
   grp = RUN & seq.spill_valid & sets[seq.spill_set].pending > 0
-  & !spill_region[seq.enc_seg % CODECS].full
+  & !spill_region[seq.enc_turn].full
 ==>
 var e: codec_t;
 var k: set_t;
 var s: seg_t;
 begin
-  e := seq.enc_seg % CODECS;
+  e := seq.enc_turn;
+  seq.enc_turn := (seq.enc_turn + 1) % CODECS;
   k := seq.spill_set;
   s := seq.enc_seg;
   spill_region[e].full := true;
@@ -671,12 +678,13 @@ end;
 -- R beat, so that both hazards between the AXI channels show.
 rule "reader sends AR for a segment"
   grp = RUN & rd.busy & !rd.owed
-  & (!refill_region[rd.seg % CODECS][rd.context[rd.seg % CODECS]].full | FAULT = 8)
+  & (!refill_region[rd.turn][rd.context[rd.turn]].full | FAULT = 8)
 ==>
 var d: codec_t;
 var s: slot_t;
 begin
-  d := rd.seg % CODECS;
+  d := rd.turn;
+  rd.turn := (rd.turn + 1) % CODECS;
   s := (rd.slot + rd.seg) % NSLOT;
   if dram[s].st != S_ACKED then
     error "DRAM slot read before its write was acknowledged";
@@ -766,11 +774,12 @@ ruleset k: set_t do
 end;
 
 rule "sequencer sends a decoder job"
-  grp = RUN & seq.ref_busy & !dec_job[seq.ref_seg % CODECS].full
+  grp = RUN & seq.ref_busy & !dec_job[seq.ref_turn].full
 ==>
 var d: codec_t;
 begin
-  d := seq.ref_seg % CODECS;
+  d := seq.ref_turn;
+  seq.ref_turn := (seq.ref_turn + 1) % CODECS;
   dec_job[d].full := true;
   dec_job[d].seg := seq.ref_seg;
   dec_job[d].set := seq.ref_set;
