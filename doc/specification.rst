@@ -502,9 +502,9 @@ was 72 in release 1.0.
 
 Release 1.1 sets ``CODECS`` to 5, because the line-rate goals under uneven
 compression failed with four (*Line-spill FIFO design review*, S1 and the
-rows of the five-codec review). Its synthesis gives 92,131 cells and 22,332
-registers (synthesis of the sign-off run 11), about 19,000 more cells than four
-codecs. The registers by unit:
+rows of the five-codec review). Its synthesis gives 92,120 cells besides the 11
+macros, and 22,332 registers (sign-off run 11), about 16,500 more cells than
+four codecs (75,650 in run 09). The registers by unit:
 
 ======================================= =========
 unit                                    registers
@@ -707,14 +707,15 @@ on the line rate under uneven compression failed (*Line-spill FIFO design
 review*, S1). Its synthesis gives 75,650 cells and 18,503 scan flops, and the
 floorplan reaches 54.99% utilization in the same outline (run 09).
 
-Release 1.1 changes the RTL again, for the same failing goals (the change is specified here and not yet in the RTL at this commit): five codecs, the
-segment and job counts that rotate the codecs across lines, spill regions of
-16 words with write bursts of up to 8 beats, the egress queue of 16 beats, and
-the ENABLE rule for a refused COMMIT. The die stays at the frozen 44,756 um2.
-The floorplan check bounds the utilization of the frozen outline by a
-routability figure rather than by the sizing target: a floorplan may exceed
-the 54% target only while its global route of the same outline shows no
-overflow, and the bound is stated with the run that measured it (runs/10).
+Release 1.1 changes the RTL again, for the same failing goals: five codecs,
+the segment and job counts that rotate the codecs across lines, spill regions
+of 16 words with write bursts of up to 8 beats, the egress queue of 16 beats,
+the ENABLE rule for a refused COMMIT, and pairs 2 and 3 of the pair order kept
+in order. The die stays at the frozen 44,756 um2. The floorplan check bounds
+the utilization of the frozen outline by a routability figure rather than by
+the sizing target: up to 62% at the floorplan, which the five-codec prototype
+(runs/10, 61.22%) and the release (run 11, 61.36%) placed with no
+global-route overflow and 0.9% of the die above full capacity.
 
 The seven tall macros stand in one row along the north edge, in R0 and MY only,
 because their pins lie on one vertical edge on M4. Each set's two macros face

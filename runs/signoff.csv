@@ -1,21 +1,23 @@
 name,figure,value
+line_spill_fifo,bench_after_short_line_cycles,1024
 line_spill_fifo,bench_compressed_pct,78.1
 line_spill_fifo,bench_escape_segment_words,38
 line_spill_fifo,bench_line_cycles,1024
 line_spill_fifo,bench_passthrough_cycles,3
-line_spill_fifo,bench_uneven_alt_line_cycles,1024
-line_spill_fifo,bench_uneven_end_line_cycles,1024.4
-line_spill_fifo,bench_uneven_line_cycles,1024.5
-line_spill_fifo,cell_area_um2,13710.2
+line_spill_fifo,bench_uneven_alt_line_cycles,1024.1
+line_spill_fifo,bench_uneven_end_line_cycles,1024
+line_spill_fifo,bench_uneven_line_cycles,1024
+line_spill_fifo,bench_worst_line_cycles,1024
+line_spill_fifo,cell_area_um2,16512.4
 line_spill_fifo,core_area_um2,42921.5
 line_spill_fifo,die_area_um2,44755.8
-line_spill_fifo,excepted_endpoints,1133
+line_spill_fifo,excepted_endpoints,1143
 line_spill_fifo,exceptions,13
-line_spill_fifo,hold_slack_ns,0.007485
+line_spill_fifo,hold_slack_ns,0.009926
 line_spill_fifo,max_delays_ns,12.829
 line_spill_fifo,period_ns,0.943
-line_spill_fifo,power_mw,105.496
-line_spill_fifo,setup_slack_ns,0.025721
-line_spill_fifo,synth_cells,75650
-line_spill_fifo,timed_endpoints,77480
-line_spill_fifo,wire_length_um,615376
+line_spill_fifo,power_mw,111.579
+line_spill_fifo,setup_slack_ns,0.029572
+line_spill_fifo,synth_cells,92120
+line_spill_fifo,timed_endpoints,92828
+line_spill_fifo,wire_length_um,739402
