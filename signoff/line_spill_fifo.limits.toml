@@ -118,3 +118,14 @@ max = 1024
 [[goal]]
 figure = "bench_uneven_alt_line_cycles"
 max = 1024
+
+# Every line that compresses to 80% of raw or better: the specification's worst
+# line at 80%, and full lines after a frame of short lines, as when the line
+# width changes between frames
+[[goal]]
+figure = "bench_worst_line_cycles"
+max = 1024
+
+[[goal]]
+figure = "bench_after_short_line_cycles"
+max = 1024

@@ -91,10 +91,3 @@ reason = "a lockup latch on the launching tree at each change of clock tree in a
 what = "unread_input"
 names = ["m_axi_bresp[0]", "m_axi_rresp[0]", "m_axi_rlast"]
 reason = "an error is any response with bit 1 set (SLVERR or DECERR), so bit 0 is not needed; read beats are counted from ARLEN, so RLAST is not needed"
-
-
-# Sustained line rate of full lines after a frame of short ones, as when the
-# line width changes between frames
-[[goal]]
-figure = "bench_after_short_line_cycles"
-max = 1024
