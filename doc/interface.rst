@@ -197,6 +197,26 @@ staging macros                         Write and read sides run on their own clo
                                        pointer has freed it, so one word never sees both at once.
 index macro                            When a write and a read meet in one cycle, the write wins and the read waits a
                                        cycle.
+decoder writes to the sets            The five decoders share one registered set write a ``clk_isp`` cycle, granted
+                                       round robin from the decoder after the last grant. Egress reads first on a
+                                       set's read port, so the spill set's encoder reads take the cycles it leaves.
+encoder reads of the spill set         The five encoders share the spill set's read port, granted round robin, and
+                                       only in cycles that egress does not read the spill set.
+spill stage write port                 One word a ``clk_isp`` cycle, granted round robin from above the last grant
+                                       among the encoders with a word ready. An encoder that is passed over keeps
+                                       its word and its coder runs on for up to four chunks.
+writer's regions                       The writer picks one region a cycle for its next burst, round robin from above
+                                       the last pick.
+refill stage read port                 One word a ``clk_isp`` cycle, offered round robin to the decoder contexts with
+                                       a word present, never to the context served in the cycle before.
+refill blocks and AR channel           A burst leaves at most every two ``clk_mem`` cycles, to the context with credit
+                                       whose lead lies furthest below its target, the lowest context number among
+                                       equals. A burst that opens a block takes the lowest free block, within the
+                                       reserve of two blocks a context, and the blocks above the reserves go only to
+                                       contexts that fetch for the oldest line whose reads have not all returned.
+a set's slot, two refilled lines       A decoder of the set's next line writes slot s only after egress has drained
+                                       slot s of the set's line, so the two never meet on one slot. On other slots
+                                       of one macro the write wins, as above.
 AXI write and read channels            No order holds between them. The engine reads a slot only after the write
                                        response of its last write, and writes a slot only after the read data of
                                        its last read, so you may reorder them freely.

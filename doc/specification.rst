@@ -89,18 +89,18 @@ encoder has read it, so the spill set serves one line after another as a ring.
 The spill set keeps its role until the backlog is empty at a line start.
 
 The backlog counts a spilled line from its first beat until its refill into a
-set is complete. The decoders refill the oldest DRAM line into a free set that
-is not the spill set, and egress reads each segment of it once that segment is
-complete (its bit in the segment-full mask is set), so egress may start a
-refilled line while its later segments are still being decoded.
-While a backlog exists, two sets take turns: the decoders fill one while egress
-drains the other, and egress reads ahead of its port into a queue of 16 beats,
-so the set it drains is free again about when the decoders need it. The queue
-covers the set reads that a decoder write to the same macro pushes back by a
-cycle (the write wins): with eight beats, five decoders writing the set that
-egress was reading cost 1.5 cycles a line in the workload. Egress takes lines
-strictly in arrival order. Because sets are given out in line order, the line
-at the head of the order always owns a set or gets the next free one.
+set is complete. The decoders refill the DRAM lines in order, into sets that are
+not the spill set, and egress reads each segment of a refilled line once that
+segment is complete (its bit in the segment-full mask is set), so egress may
+start a refilled line while its later segments are still being decoded. While
+a backlog exists, two sets take turns, and the next line may start into the set
+that egress is reading, slot by slot behind egress (see Slot hand-over). Egress
+reads ahead of its port into a queue of 16 beats. The queue covers the set
+reads that a decoder write to the same macro pushes back by a cycle (the write
+wins): with eight beats, five decoders writing the set that egress was reading
+cost 1.5 cycles a line in the workload. Egress takes lines strictly in arrival
+order. Because sets and slots are given out in line order, the line at the
+head of the order always owns a set or gets the next free one.
 
 A spilled line may start only while fewer than 256 index lines are in use and
 at least 16 DRAM slots are free, enough for the longest line. Otherwise
@@ -111,6 +111,76 @@ encoder, which the slot's bit in the segment-full mask shows.
 Lines of a single beat that arrive faster than egress drains them can fill two
 sets and start a spill with no downstream stall. That is correct and costs only
 DRAM traffic. The throughput target covers full lines.
+
+Slot hand-over
+--------------
+
+A refill set is handed to the next refilled line slot by slot, as the spill set
+is handed from ingress to the encoders. The line that egress reads from a set,
+or will read next, is the set's line. A refilled line that starts into the set
+while egress reads the set's line is the set's next line. Each set keeps two
+masks of 16 bits, one bit a segment slot:
+
+============= ===================================================== =====================================================
+mask          set                                                   cleared
+============= ===================================================== =====================================================
+segment-full  a decoder has written the slot's last word            egress drains the slot, or the set is freed
+drained       egress drains the slot of the set's line              the set's line changes, or the set is freed
+============= ===================================================== =====================================================
+
+A set bit of the segment-full mask therefore means complete and not yet read.
+The segment-full mask alone cannot tell a slot that its line has not yet
+written from one that egress has read, and the drained mask does. Slot *s* is
+free for the next line when its drained bit is set, or when *s* lies past the
+last segment of the set's line, which never writes it.
+
+Egress drains slot *s* when the set accepts its read of the slot's last word
+(word 32s + 31, or the line's last word in the line's last segment). Because
+the egress queue reads ahead of the port, a slot counts as drained once its
+last word has left the macro, not when its last beat leaves the port. A read
+that a decoder write pushes back has not drained anything.
+
+The rules of the hand-over:
+
+* A refilled line takes a free set when there is one. Otherwise it may claim
+  the set that egress is reading, once that set is in the refill role and has
+  no next line. A pass-through set is never claimed, because egress takes some
+  of its beats from the bypass register and never reads them from the macro.
+  It is taken once egress has released it. The spill set is never claimed.
+* The decoder job for segment *s* of the next line is issued only once slot *s*
+  is free. Jobs are issued in line order and segment order (see Staging regions
+  and read-burst credit), so a job that waits for its slot holds back only jobs
+  that need later slots.
+* Egress releases a set once it has read the last word of the set's line and no
+  read to the set is in flight. A set with a next line keeps the refill role,
+  the next line becomes the set's line, and the drained mask is cleared. The
+  segment-full mask keeps the slots that the new line has completed. A set with
+  no next line is freed, and both masks are cleared.
+* The refill of the set's line is complete when each of its segments is full
+  or drained. The refill of the next line is complete when each of its
+  segments is full in a free slot. The backlog falls by one at each completion.
+* A line shorter than 16 segments leaves the slots past its last segment free
+  from the start, so its next line may write them at once. A next line's own
+  slots past its last segment are never written and stay free for the line
+  after it. Egress never reads past a line's last segment.
+
+Only the set that egress is reading can be claimed, and only by one line, so
+at most two refilled lines are decoded at once: the oldest line whose refill is
+incomplete and the line after it. The egress order then holds three lines at
+most (the line egress reads, the line in the other refill set and the next
+line), and the decoders are never more than one line ahead of egress. The jobs
+of a line are issued before every job of a later line, and each context takes
+its jobs in order, so a job of the oldest line never waits for a context that a
+later line holds. The blocks that a later line's contexts may hold are bounded
+in Staging regions and read-burst credit.
+
+A line is kept only while the backlog is empty, and a next line counts in the
+backlog until its refill is complete. No line is therefore kept while a set has
+a next line, and a claimed set never becomes a pass-through set. When the
+backlog empties at a line start, every refilled line in the store is complete,
+and the spill set is released as before. For the keep-or-spill decision, a set
+whose next line is waiting holds a waiting line even after egress has taken
+the last beat of the set's line.
 
 Bypass
 ------
@@ -229,35 +299,19 @@ channel (one word a ``clk_mem`` cycle) limits such lines first.
 ``refill_stage`` is 128 words, held as 32 blocks of 4 words that the ten
 decoder contexts share. Context c = 2d + x is context *x* of decoder *d*.
 
-A refilled line is decoded in pair order. The jobs of all refilled lines are
-counted from the group reset, and the n-th job goes to decoder n mod
-``CODECS``; the j-th job of a decoder counted from reset uses context j mod 2.
-The jobs of a line are its positions 0 to the last segment, in order, so a full
-line moves the count on by 16 and starts one decoder further on than the line
-before it, and a short line moves it on by its segment count. Over five full
-lines every decoder takes 16 jobs, 3.2 a line. The reader makes the same
-count. Position *p* holds segment k or k + 8 of pair k = p mod 8: the first of
-the two while p < 8, the second after. The pair order, one bit a pair, is
-chosen from the sizes in the index entry when the reader takes the entry, and
-travels with the entry to the sequencer. Pairs 0, 2 and 3 keep their order.
-For k = 1 and 4 to 7, pair k is swapped (segment k + 8 first) when its
-segments differ in size, segment k + 8 exists, and the larger one would
-otherwise join the wave that already has more words, counted over the pairs
-before it. Pairs 2 and 3 stay in order because a swap would decode segment 2
-or 3 at position 10 or 11, in round 2, and egress needs it only 128 or 192
-cycles after the line's first beat. With the swap allowed, the line with large
-segments 12 to 15 swapped pair 2 whenever noise made segment 10 the larger,
-and egress then waited 12 to 13 cycles for segment 2 (runs/11). The two
-segments of a pair now go to different decoders, so the pair order only moves
-words between positions 0 to 7 and 8 to 15. Of ten contexts that start a line
-together, the first ten positions run first and positions 10 to 15 follow on
-the contexts of positions 0 to 5, so the halves that the pair order evens are
-not exactly the rounds; the order was kept because it measured better than
-segment order with five decoders (runs/10). A line of fewer than 16 segments
-has no job for the positions past its last segment, and pairs whose second
-segment does not exist keep their order. Egress reads segments in line order,
-so a segment decoded late in the pair order waits for egress only when egress
-reaches it; the order does not reach the egress port.
+A refilled line is decoded in segment order. The jobs of all refilled lines
+are counted from the group reset, and the n-th job goes to decoder n mod
+``CODECS``. The j-th job of a decoder counted from reset uses context j mod 2.
+The jobs of a line are its segments 0 to the last, in order, so a full line
+moves the count on by 16 and starts one decoder further on than the line before
+it, and a short line moves it on by its segment count. Over five full lines
+every decoder takes 16 jobs, 3.2 a line. The reader makes the same count from
+the index entries and fetches each context's jobs in that order. Segment order
+is the order in which egress drains the slots, so a job of a next line never
+waits for a later slot than the jobs behind it. Releases 1.0 and 1.1 decoded
+in a pair order that evened the two rounds in which a line was decoded while
+a refill could start only into a free set. With the slot hand-over the rounds
+are gone, and the pair order would make an early job wait for a late slot.
 
 The words of each context form one stream, and word *w* of the stream lies in
 word w mod 4 of the context's block number w / 4, counted in the order the
@@ -289,7 +343,13 @@ targets holds, so that a long segment followed by a short one is not cut short
 at its end. A burst that claims a block also needs a free block within the
 reserve. Two blocks are reserved for every context: a context that holds two or
 more blocks may claim only while the blocks held, counting each context as at
-least two, total fewer than 32, and no context holds more than eight. A context
+least two, total fewer than 32, and no context holds more than eight. Only the
+head line may use the shared blocks above the reserves. The head line is the
+oldest line whose reads have not all returned. A context that fetches for a job
+of a later line may claim only while it holds fewer than two blocks, counting
+the blocks of its previous job that the decoder has not yet read. The jobs of
+the head line therefore never wait for blocks that a later line holds beyond
+the two that every context keeps. A context
 requests a burst only while it has credit, so a context that the reserve
 refuses is passed over. One burst leaves at most every two ``clk_mem`` cycles,
 and it goes to the requesting context whose lead lies furthest below its target
@@ -334,9 +394,11 @@ Four codecs are the smallest count that sustains spill and refill together,
 and three would reach 75% of the line rate. ``CODECS`` = 5 (release 1.1) runs
 the encoders and decoders 25% above the line rate. The encoders use the
 headroom directly: an encoder that waits for the spill stage's write port
-catches up while the next segments go to the others. The decoders can use it
-only within a line, because a refill starts only into a free set (see
-Read-latency coverage).
+catches up while the next segments go to the others. The decoders use it
+across lines since release 1.2, because the next line may start into the set
+that egress is reading, slot by slot behind egress. They run ahead of egress by
+up to a line, and a decoder that stalls for words catches up while egress
+drains the line before (see Read-latency coverage).
 
 Escapes fill a 32-bit chunk of the packer every cycle, and a full word may
 wait a few cycles for the spill stage's write port, which the five encoders
@@ -351,15 +413,15 @@ At 80% compression a line of 4,096 pixels takes 0.8 * 4,096 * 16 bits, which is
 Each AXI direction carries 0.8 beats per ``clk_mem`` cycle, which leaves 20% for
 burst gaps, the padding of each segment's last word and bursts cut at slot ends.
 
-The write channel follows ingress and carries that rate evenly. The read
-channel does not, because a refilled line is decoded in two rounds of 256
-``clk_mem`` cycles, positions 0 to 9 in round 1 and 10 to 15 in round 2. Round 1
-asks for 244 to 329 words of the lines in the budget table of Read-latency
-coverage, 0.95 to 1.29 beats a ``clk_mem`` cycle, which is at or over all the
-channel carries, and round 2 asks for 81 to 160 words, 0.32 to 0.63 beats a
-cycle. The reads of round 1 therefore run on into round 2, and what the line
-rate needs is that every segment is complete when egress reaches it, not that
-round 1 ends on time.
+The write channel follows ingress and carries that rate evenly. So does the
+read channel once the decoders are ahead of egress: the jobs of a line then
+start as egress drains the slots, one every 32 ``clk_mem`` cycles, about eight
+decode at a time, and the reads of a line spread over its 512 ``clk_mem``
+cycles. The eight consecutive segments with the most words set the peak, 200
+to 236 words in 256 cycles for the lines in the budget table of Read-latency
+coverage, 0.78 to 0.92 beats a ``clk_mem`` cycle. In releases 1.0 and 1.1 a
+line was decoded in two rounds, and round 1 asked up to 1.29 beats a cycle,
+more than the channel carries.
 
 Read-latency coverage
 ---------------------
@@ -369,82 +431,54 @@ alternates its two contexts over a two-cycle bit-pointer loop. A segment then
 lasts 256 ``clk_mem`` cycles, whatever its size, and a context uses size / 256
 words a cycle.
 
-The refill of a line starts only when a set is free, and while spill and
-refill run together the third set is the spill set, so a set frees only when
-egress has read the last word of a line. A line's 16 jobs on ten contexts take
-two rounds: positions 0 to 9 start together, and positions 10 to 15 follow on
-the contexts of positions 0 to 5 (the next line's positions 0 to 3 wait on the
-contexts of positions 6 to 9 until the next set frees). The decode of a line
-therefore takes 512 ``clk_mem`` cycles, 1,024 ``clk_isp`` cycles, like egress,
-with four or five codecs alike. What gives the refill its margin is that egress
-reads each segment once it is complete: egress needs segment *s* of the line
-64 * s ``clk_isp`` cycles after the line's first beat leaves, and it starts
-the line when it has drained the line before, 1,024 ``clk_isp`` cycles after
-the refill began. A segment decoded in round 1 is then about 512 ``clk_isp``
-cycles early, and a segment *s* decoded in round 2 about 64 * s cycles early,
-less the decoders' stalls. The pair order puts segments 4 to 7 or their pair
-partners 12 to 15 in positions 12 to 15, so the smallest of these margins
-is 256 cycles (segment 4 at position 12), and 640 in segment order.
+While spill and refill run together, the third set is the spill set, and two
+sets hold refilled lines. Egress reads line n from set A, line n + 1 waits in
+set B, and line n + 2 claims set A behind egress (see Slot hand-over). Egress
+drains slot s of line n 64 * (s + 1) ``clk_isp`` cycles after it starts the
+line, and needs segment s of line n + 2 2,048 + 64 * s cycles after that start,
+behind lines n and n + 1. A job that starts when its slot frees therefore has
+about 1,980 ``clk_isp`` cycles for a decode of 512. What the decoders must keep
+is the rate: ten contexts give 5,120 context cycles of ``clk_mem`` a line
+against the 4,096 that 16 segments take, so stalls of up to 1,024 context
+cycles a line, 64 a job on average, cost no line rate. While the decoders keep
+up they wait for slots, and the refill follows egress.
 
 Read latency is counted from the AR handshake to the first R beat, and the
-sustained workload runs at 100 ``clk_mem`` cycles. A round of W words keeps
-100 * W / 256 words in flight. The stage must also hold, for each context, its
-lead up to its target, up to 3 words of its last burst above the target and
-the requested words of its head block, 3 words a context on top of the
-targets. The peak comes at the change of jobs, where the contexts of
-positions 0 to 5 hold the larger of the targets of positions p and p + 10, and
-the contexts of positions 6 to 9 the larger of their own and that of the next
-line's job they fetch for. The budget at a read latency of 100, computed for
-the pair order of each line:
+sustained workload runs at 100 ``clk_mem`` cycles. A context keeps a lead of
+words up to its target, which covers 112 cycles of its segment's rate, so up to
+a read latency of about 112 a context decodes without waiting for words. Above
+that it decodes at about 112 / latency of its rate, and the headroom of five
+decoders carries the line rate up to about 140. The stage bounds the rate too.
+The words in flight are the latency times the words a cycle of the eight jobs
+that decode at once, and the stage must also hold, for each context, up to 3
+words of its last burst above the target and the requested words of its head
+block. The budget in steady state, with the decoders ahead of egress, for runs
+of equal lines:
 
-==================================================== ===== ======= ======= ========= ======== ======== ===========
-line (words a segment)                               raw   round 1 round 2 in flight targets  targets  occupied
-                                                           words   words   round 1   round 1  at peak  at peak
-==================================================== ===== ======= ======= ========= ======== ======== ===========
-sustained workload (25 each)                         78%   250     150     98        130      130      160 of 128
-S1, segments 0 to 3 at 38, 12 at 21                  79%   278     126     109       148      162      192 of 128
-large segments 12 to 15                              79%   244     160     95        134      148      178 of 128
-large segments 1, 5, 9, 13                           79%   261     143     102       141      155      185 of 128
-80%, segments 0, 1, 8, 9 at 62, the others 13 or 14  80%   329     81      129       171      214      244 of 128
-==================================================== ===== ======= ======= ========= ======== ======== ===========
+==================================================== ===== ======== ========= ======== =========== ========
+line (words a segment)                               raw   busiest  in flight targets  occupied    stage
+                                                           8 jobs   at 100    10 jobs  at peak     full at
+==================================================== ===== ======== ========= ======== =========== ========
+sustained workload (25 each)                         78%   200      78        130      160 of 128  125
+S1, segments 0 to 3 at 38, 12 at 21                  79%   236      92        148      178 of 128  106
+large segments 12 to 15                              79%   236      92        148      178 of 128  106
+large segments 1, 5, 9, 13                           79%   202      79        141      171 of 128  124
+80%, segments 0, 1, 8, 9 at 62, the others 13 or 14  80%   208      81        174      204 of 128  120
+==================================================== ===== ======== ========= ======== =========== ========
 
-(The table is generated by ``scripts/refill_budget.py`` from the pair order
-and the target formula above.) Round 1 carries 10 of
-the 16 jobs in half the line time, about 1.25 times the line's average rate:
-for every line of 78% or more it needs about one beat a ``clk_mem`` cycle, all
-the read channel carries. The stage cannot hold the words that every context
-would want at the peak, so in round 1 the contexts are refused blocks and the
-decoders stall, and the reads of round 1 run on into round 2. The last row is
-the specification's worst case: a line of 80% whose four large segments all
-fall in round 1. The pair order cannot spread them, because both segments of
-pairs 0 and 1 are large. The stalls count only where a segment completes after
-egress needs it, and that is what the bench measures. Measured over 64 lines
-at the line rate with a backlog in DRAM (bench runs ``workload``, ``uneven``
-and ``worst``), the stall-free refill holds as follows:
+(The table is generated by ``scripts/refill_budget.py``.) The busiest column
+gives the words of the eight consecutive jobs with the most words, the
+targets column those of ten consecutive jobs, and the last column the read
+latency at which the busiest eight jobs' leads, with 3 words a context, fill
+the 128 words. The targets still exceed the stage, so some contexts are refused
+blocks. A shortage falls on the contexts furthest above their targets, and a
+context whose job waits for its slot needs its words only when the slot frees,
+so refusals cost line rate only where they outlast the decoders' headroom.
+Four 62-word segments at 0, 1, 8 and 9 no longer fall together, because the
+jobs of a line no longer start together.
 
-=============================== ====== ====== ====== ====== ====== ====== ====== ===============
-line                            80     90     95     100    105    110    120    holds 1,024.0
-                                                                                   up to
-=============================== ====== ====== ====== ====== ====== ====== ====== ===============
-sustained workload              1024.0 1024.0 1024.0 1024.0 1024.0 1024.0 1024.0 120 or more
-full lines after short lines    1024.0 1024.0 1024.0 1024.0 1024.0 1024.0 1024.0 120 or more
-S1, large segments 0 to 3       1024.0 1024.0 1024.0 1024.0 1024.0 1034.8 1095.2 105
-large segments 12 to 15         1024.0 1024.0 1024.0 1024.0 1024.0 1025.3 1069.7 105
-large segments 1, 5, 9, 13      1024.0 1024.0 1024.0 1024.1 1032.4 1060.3 1131.1 95
-80%, large 0, 1, 8, 9 (38 each) 1024.0 1024.0 1024.0 1024.2 1025.5 1044.7 1090.9 95
-=============================== ====== ====== ====== ====== ====== ====== ====== ===============
-
-The figures are ``clk_isp`` cycles a line at each read latency in ``clk_mem``
-cycles, from ``tb/run_bench.sh --latency N workload after_short uneven worst``
-on the RTL of commit 03d2550 (runs/11). The bench cannot code a 62-word
-segment, so the worst line uses 38-word large segments. At 100 the line with
-large segments 1, 5, 9 and 13 misses by a tenth although egress never waits:
-its refill stream, timed as the mean of each line's read beats, wanders by
-about 10 cycles from line to line, because the refill stage is oversubscribed
-at the peak (185 of 128 words in the budget table), and its fit reads
-1,024.06. The worst line misses at 100 because egress waits 10 cycles
-for segment 7 of one line, which the pair order decodes at position 15, the fourth job
-of the decoder that has four jobs of the line.
+The measured line rates at read latencies of 80 to 160 follow in the table
+below once the release 1.2 RTL has been run through the latency sweep.
 
 A read latency of 100 ``clk_mem`` cycles is the figure the line rate is
 promised at. On the spill side a line whose large segments are coded together
@@ -602,6 +636,30 @@ domains, and both are released on the same ``clk_isp`` edge, which is also a
     Only the ring node and the ring side of ``config_sync`` are reset. The
     engine keeps running with the configuration in use, and ring reads return
     that configuration.
+
+Two refilled lines that share a set are dropped with every other line by
+either port. The slot masks, the claim and the sequencer's codec counts are
+isp-domain state, the reader's codec counts are mem-domain state, and the group
+clears both domains before it releases either.
+
+A one-sided reset takes effect in one domain before the other, and the table
+bounds what may still move in between. Nothing that moves in the window
+survives, because the other domain is reset before either is released, and
+both codec counts restart at zero on the same ``clk_isp`` edge, which is also
+a ``clk_mem`` rising edge.
+
+=================== ====================================== ============================================================
+reset               window                                 what may still move in the window
+=================== ====================================== ============================================================
+``rst_isp_n`` alone isp logic: 2 ``clk_isp`` edges after   The sequencer may issue up to 3 jobs and egress may drain
+                    the port falls, 3 with the edge just   up to 3 slots, with one claim or release. The mem side runs
+                    missed. Mem logic: after the quiesce   on: the reader may take jobs of entries it has loaded, and
+                                                           a new AW or AR may leave within 5 ``clk_mem`` cycles.
+``rst_mem_n`` alone mem logic: 3 ``clk_mem`` edges (6      The isp logic runs on for up to 8 ``clk_isp`` cycles after
+                    ``clk_isp`` cycles) after the port     the port falls. It may issue jobs, drain slots, and read
+                    falls. Isp logic: 2 ``clk_isp`` edges  refill words that the mem reset has already cleared.
+                    after the mem logic
+=================== ====================================== ============================================================
 
 After every group reset ``config_sync`` sends the whole register image again,
 and ``s_axis_tready`` stays low until the image has landed and ENABLE is 1.

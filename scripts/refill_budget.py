@@ -2,8 +2,9 @@
 """Refill staging budget for ten decoder contexts at a read latency of 100.
 
 Generates the budget table in the specification's section Read-latency
-coverage from the pair order and the target formula that the section gives.
-Run: python3 scripts/refill_budget.py (prints the table in reStructuredText).
+coverage from the segment order, the slot hand-over and the target formula
+that the section gives. Run: python3 scripts/refill_budget.py (prints the
+table in reStructuredText).
 """
 import math
 import sys
@@ -11,26 +12,9 @@ import sys
 LATENCY = 100
 CONTEXTS = 10
 SEGMENT_CYCLES = 256
+SLOT_CYCLES = 32
+STAGE_WORDS = 128
 EXTRA_WORDS = 3
-
-
-def pair_swaps(size):
-    """Pair order: bit k set decodes segment k + 8 before segment k."""
-    balance = 0
-    swaps = []
-    for k in range(8):
-        difference = size[k] - size[k + 8]
-        swap = (k not in (2, 3) and size[k + 8] != 0 and balance != 0 and difference != 0
-                and (balance < 0) == (difference < 0))
-        swaps.append(swap)
-        balance = balance - difference if swap else balance + difference
-    return swaps
-
-
-def positions(size):
-    """Segment decoded at each position of the pair order."""
-    swaps = pair_swaps(size)
-    return [p % 8 + (8 if (p >= 8) != swaps[p % 8] else 0) for p in range(16)]
 
 
 def target(words):
@@ -38,18 +22,26 @@ def target(words):
 
 
 def budget(size):
-    words = [size[s] for s in positions(size)]
-    targets = [target(w) for w in words]
-    first = CONTEXTS
-    second = 16 - CONTEXTS
-    round1 = sum(words[:first])
-    round2 = sum(words[first:])
-    flight = round(LATENCY * round1 / SEGMENT_CYCLES)
-    # contexts of positions 0 to 5 change to positions 10 to 15; those of
-    # positions 6 to 9 fetch for the next line's positions 0 to 3
-    peak = sum(max(targets[p], targets[p + first]) for p in range(second))
-    peak += sum(max(targets[p], targets[p - second]) for p in range(second, first))
-    return round1, round2, flight, sum(targets[:first]), peak, peak + EXTRA_WORDS * CONTEXTS
+    """Peaks over a steady run of equal lines with the decoders ahead of egress.
+
+    Jobs start in segment order, one each time egress drains a slot (every 32
+    clk_mem cycles), and last 256 cycles, so eight decode at once and the two
+    other contexts fetch for the next two jobs.
+    """
+    decoding = SEGMENT_CYCLES // SLOT_CYCLES
+    jobs = size * 3
+    busiest = 0
+    peak = 0
+    for first in range(16, 32):
+        window = jobs[first:first + decoding]
+        busiest = max(busiest, sum(window))
+        held = jobs[first:first + CONTEXTS]
+        peak = max(peak, sum(target(w) for w in held))
+    flight = round(LATENCY * busiest / SEGMENT_CYCLES)
+    occupied = peak + EXTRA_WORDS * CONTEXTS
+    # latency at which the busiest window's leads alone fill the stage
+    fill_latency = math.floor((STAGE_WORDS - EXTRA_WORDS * CONTEXTS) * SEGMENT_CYCLES / busiest)
+    return busiest, flight, peak, occupied, fill_latency
 
 
 LINES = [
@@ -62,19 +54,19 @@ LINES = [
 
 
 def main():
-    rule = "=" * 52 + " ===== ======= ======= ========= ======== ======== ==========="
+    rule = "=" * 52 + " ===== ======== ========= ======== =========== ========"
     print(rule)
-    print(f"{'line (words a segment)':52s} {'raw':5s} {'round 1':7s} {'round 2':7s} {'in flight':9s} "
-          f"{'targets':8s} {'targets':8s} {'occupied':11s}")
-    print(f"{'':52s} {'':5s} {'words':7s} {'words':7s} {'round 1':9s} {'round 1':8s} {'at peak':8s} {'at peak':11s}")
+    print(f"{'line (words a segment)':52s} {'raw':5s} {'busiest':8s} {'in flight':9s} {'targets':8s} "
+          f"{'occupied':11s} {'stage':8s}")
+    print(f"{'':52s} {'':5s} {'8 jobs':8s} {'at 100':9s} {'10 jobs':8s} {'at peak':11s} {'full at':8s}")
     print(rule)
     for name, size in LINES:
-        if len(size) != 16 or max(size) > 62:
-            sys.exit(f"bad line {name}")
-        r1, r2, flight, t1, peak, occupied = budget(size)
+        if len(size) != 16 or max(size) > 62 or min(size) < 1:
+            sys.exit(f"refill_budget: bad line {name}")
+        busiest, flight, peak, occupied, fill_latency = budget(size)
         raw = round(100 * sum(size) / 512)
-        print(f"{name:52s} {str(raw) + '%':5s} {r1:<7d} {r2:<7d} {flight:<9d} {t1:<8d} {peak:<8d} "
-              f"{str(occupied) + ' of 128':11s}")
+        print(f"{name:52s} {str(raw) + '%':5s} {busiest:<8d} {flight:<9d} {peak:<8d} "
+              f"{str(occupied) + ' of 128':11s} {fill_latency:<8d}")
     print(rule)
 
 
