@@ -91,7 +91,7 @@ architecture is reviewed the same way and adds its rows here.
    * - S1
      - serious
      - Refill misses the line rate when compression varies along the line. With segments 0 to 3 at 40 words, the rest at 20, and a 100-cycle read latency, a 16-word region covers only 77 cycles.
-     - The 128 refill words are shared as 32 blocks. A first fix with a cap per context by segment size took the case from 1,117 to 1,085 cycles a line. The refill now keeps each context's lead of words at a target from its segment size, aligns read bursts to the blocks, serves the context furthest below its target, and decodes each line in a pair order that evens its two waves. The encoders' packer queue was deepened for a spill-side loss found on the way. Measured over 64 lines at a read latency of 100, S1 is now 1,024.5 cycles a line (sign-off run 09), and it holds 1,024 at 80. The miss at 100 stays open (runs/08_line_rate.rst gives the attempts).
+     - The 128 refill words are shared as 32 blocks. A first fix with a cap per context by segment size took the case from 1,117 to 1,085 cycles a line. The refill now keeps each context's lead of words at a target from its segment size, aligns read bursts to the blocks, serves the context furthest below its target, and decodes each line in a pair order that evens its two waves. The encoders' packer queue was deepened for a spill-side loss found on the way. Measured over 64 lines at a read latency of 100, S1 is now 1,024.5 cycles a line (sign-off run 09), and it holds 1,024 at 80. The miss at 100 stays open (the run record *Line rate under uneven compression* gives the attempts).
      - runs uneven, uneven_end and uneven_alt, sign-off goals bench_uneven_line_cycles and the two new patterns
    * - S2
      - serious
@@ -218,11 +218,11 @@ through them. Its findings and what became of them:
    * - F1
      - error
      - The line rate at a read latency of 100 is not shown: every budget row is over the 128-word stage, and the measured table was still empty.
-     - Closed. The measured table in Read-latency coverage gives each pattern at read latencies of 80 to 120 on the released RTL (runs/11). At 100 the workload, full lines after short lines, S1 and the end pattern hold 1,024.0; the alternating pattern reads 1,024.1 and stays open (signoff/pending).
+     - Closed. The measured table in Read-latency coverage gives each pattern at read latencies of 80 to 120 on the released RTL (run record *Sign-off of release 1.1*). At 100 the workload, full lines after short lines, S1 and the end pattern hold 1,024.0; the alternating pattern reads 1,024.1 and stays open (signoff/pending).
    * - F2
      - error
      - The decoders have no headroom across lines, since two rounds of a line take exactly 1,024 ``clk_isp`` cycles whatever the codec count, so "25% above the line rate" holds only for the encoders.
-     - Agreed, and the specification says so: the margin comes from egress reading segments as they complete. The prototype measured four codecs with the deeper egress queue as close to the line rate as five (runs/10).
+     - Agreed, and the specification says so: the margin comes from egress reading segments as they complete. The prototype measured four codecs with the deeper egress queue as close to the line rate as five (run record *Run 10: five codecs, prototype*).
    * - F3
      - error
      - Round 1 asks 0.98 to 1.29 beats a ``clk_mem`` cycle of the read channel, against the 20% left in the AXI bandwidth section.
@@ -234,15 +234,15 @@ through them. Its findings and what became of them:
    * - F5
      - error
      - The pair order evens positions 0 to 7 against 8 to 15, not the rounds (0 to 9 against 10 to 15); for the end pattern segment order is better on words.
-     - Partly fixed. Pairs 2 and 3 now keep their order, since a swap put segment 2 or 3 in round 2 and egress waited for it (runs/11). Segment order, other sets of pairs kept in order and an order of reads by egress deadline were tried and measured worse on the goals (runs/11), so the halves are still what the pair order evens.
+     - Partly fixed. Pairs 2 and 3 now keep their order, since a swap put segment 2 or 3 in round 2 and egress waited for it (run record *Sign-off of release 1.1*). Segment order, other sets of pairs kept in order and an order of reads by egress deadline were tried and measured worse on the goals (run record *Sign-off of release 1.1*), so the halves are still what the pair order evens.
    * - F6
      - error
      - A full line after a short line can stall egress, for example a 6-segment line followed by S1.
-     - Closed. The bench's after_short run is a sign-off goal and measures 1,024.0 at read latencies up to 120 (runs/11).
+     - Closed. The bench's after_short run is a sign-off goal and measures 1,024.0 at read latencies up to 120 (run record *Sign-off of release 1.1*).
    * - F7
      - error
      - Contexts can park blocks for next-line jobs that cannot start until a set frees, and round 2 then goes short.
-     - Open. Limiting a context that has not started its job to one or two blocks was tried and was worse (the workload went to 1,026.5 with one block, runs/11), so the fetch ahead stays.
+     - Open. Limiting a context that has not started its job to one or two blocks was tried and was worse (the workload went to 1,026.5 with one block, run record *Sign-off of release 1.1*), so the fetch ahead stays.
    * - F8
      - error
      - "The last burst carries the rest" gives up to 14 beats for a 62-word segment, against the 8-beat limit.
@@ -254,7 +254,7 @@ through them. Its findings and what became of them:
    * - F10
      - ambiguity
      - The counts that assign codecs are kept separately by the reader and the sequencer with no check.
-     - Open as a design point. The bench checks every AXI read against the specification's count and order, and it fails on a mutant that swaps a pair (runs/11); no check in the RTL compares the two counts.
+     - Open as a design point. The bench checks every AXI read against the specification's count and order, and it fails on a mutant that swaps a pair (run record *Sign-off of release 1.1*); no check in the RTL compares the two counts.
    * - F11
      - ambiguity
      - The windows before a one-sided reset takes effect are not bounded for the new counts.
@@ -274,7 +274,7 @@ through them. Its findings and what became of them:
    * - F15
      - error
      - No utilization figure is stated for the frozen outline.
-     - Fixed. The floorplan and clock checks bound the frozen outline's utilization by routability: the release placed at 61.36% at the floorplan, and global routing ended with no overflow and 0.9% of the die above full capacity (runs/11).
+     - Fixed. The floorplan and clock checks bound the frozen outline's utilization by routability: the release placed at 61.36% at the floorplan, and global routing ended with no overflow and 0.9% of the die above full capacity (run record *Sign-off of release 1.1*).
    * - F16
      - ambiguity
      - The pass-through latency count leaves out the 16-beat egress queue.
@@ -283,3 +283,91 @@ through them. Its findings and what became of them:
      - editorial
      - The backlog bound omits the decoders' word slots.
      - Fixed in the specification: the bound counts the 30 decoder word slots, 418 lines in all.
+
+Review of the slot hand-over
+----------------------------
+
+The slot hand-over of release 1.2 was reviewed before its RTL changed, by a
+reader who had only the requirements, the changed specification and the
+interface, and who worked the alternating pattern and the worst line at read
+latencies of 100 and 120, egress held mid-line, a short line followed by full
+lines, the backlog emptying, each one-sided reset while two lines share a set
+and an AXI read error mid-ring through them. No slot written before egress has
+read it, and no deadlock, was found. Its findings and what became of them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 45 42
+
+   * - row
+     - severity
+     - finding
+     - disposition
+   * - H1
+     - error
+     - Holding every job of a later line to the two-block reserve stalls the first jobs of each line, which start while the line before is still the head line (about 160 cycles for a 38-word segment 0 at a read latency of 100).
+     - Fixed. A job whose decoder has started it may also use the shared blocks, since its slot is free and it consumes what it holds; only a later line's job that waits for its slot stays within its reserve. Measured with the bench runs uneven and worst before and after the change (run record *Sign-off of release 1.2*).
+   * - H2
+     - error
+     - The pooled budget of decoder time holds only if a stalled job does not hold back the jobs behind it; the documents did not say.
+     - Fixed in the specification: each decoder has one job register, issue waits for it, and the budget is stated per context. The measured table gives the outcome.
+   * - H3
+     - error
+     - The stage column of the budget table left out terms the text named, and the text claimed the shortage falls on contexts with words to spare, which the pick does not do for a waiting job.
+     - Fixed in the specification: the column gives the latency at which the words in flight alone fill the stage, and the text says that a waiting job of the head line competes as an equal.
+   * - H4
+     - error
+     - The measured line rate against read latency was missing.
+     - Fixed: the measured table in Read-latency coverage gives every pattern at read latencies of 80 to 160 on the release RTL.
+   * - H5
+     - error
+     - The bandwidth section covered only the steady state, while the decoders' catch-up after a stall asks up to 1.30 beats a cycle.
+     - Fixed in the specification: the catch-up is bounded by the read channel, one beat a cycle, 25% above the line's need at 80%.
+   * - H6
+     - error
+     - The spill set's release was stated two ways, and the claimed set's protection from becoming pass-through was argued from the backlog.
+     - Fixed in the specification: the spill set is released only at a kept line start, and a pass-through line goes only into a free set or the spill set released at its start.
+   * - H7
+     - error
+     - The protocol models did not cover the hand-over.
+     - Fixed: the pipeline model has the drained mask, the claim and the release, with seeded faults (Protocol models).
+   * - H8
+     - ambiguity
+     - The requirements ask the decoders to fill a free set ahead of egress demand.
+     - Stated in the specification: release 1.2 fills free slots of the set egress is reading, which is the requirement met at slot granularity.
+   * - H9
+     - ambiguity
+     - A line's completion could be counted twice, and REFILLED was not defined.
+     - Fixed in the specification and in the interface's register map: a line completes once, and REFILLED counts completions.
+   * - H10
+     - ambiguity
+     - The bound on lines decoded at once was wrong in steady state and after a long stall.
+     - Fixed in the specification: at most three refilled lines in the store, one of them a next line.
+   * - H11
+     - ambiguity
+     - The release of a pass-through set, whose last beats may come from the bypass, was not defined.
+     - Fixed: a set is released once egress has taken its line's last beat and no read to it is in flight.
+   * - H12
+     - ambiguity
+     - The interface left out the saturation and registering of the AR pick's rank.
+     - Fixed in the interface.
+   * - H13
+     - ambiguity
+     - ERR_COUNT per beat or per burst.
+     - Fixed in the interface: once per B or R beat with an error.
+   * - H14
+     - ambiguity
+     - The reset window bound was too tight, and after ``rst_mem_n`` alone egress may send beats of a dropped line.
+     - Fixed in the specification and the interface.
+   * - H15
+     - editorial
+     - Slots past a short set's line are written in job order, not at once.
+     - Corrected.
+   * - H16
+     - editorial
+     - The keep-or-spill sentence mixed the port with the macro read.
+     - Corrected.
+   * - H17
+     - editorial
+     - Text left from earlier releases (role table, queue figure, RTL freeze, interface slot row, the 140-cycle claim).
+     - Corrected, and the RTL freeze section has a release 1.2 entry.

@@ -96,7 +96,11 @@ and sets STATUS bit 1.
 Egress sends the lines in arrival order with their beats unchanged. TLAST is on
 each line's last beat, and TUSER is on a line's first beat when that beat had
 TUSER at ingress. ``m_axis_tdata`` holds the same pixels that arrived, except
-that the pixels of a line that met an AXI error response are undefined.
+that the pixels of a line that met an AXI error response are undefined. A
+reset of ``rst_mem_n`` alone resets the isp logic up to 8 ``clk_isp`` cycles
+after the port falls, and egress may send beats of a dropped line until then.
+That line ends without TLAST, and the next line after the reset starts with
+TUSER, on which the downstream stage abandons the open line.
 
 AXI manager
 ===========
@@ -120,8 +124,9 @@ read bursts in flight   at most 32
 slot address            SPILL_BASE + ((slot_kb + s) mod REGION_KB) * 1024
 write responses         in order, ``m_axi_bready`` high outside reset
 read data               in order, ``m_axi_rready`` high outside reset
-error response          any ``bresp`` or ``rresp`` other than 0 sets STATUS bit 0 and
-                        counts in ERR_COUNT, and the read data is still used
+error response          any ``bresp`` or ``rresp`` with bit 1 set sets STATUS bit 0 and
+                        counts once in ERR_COUNT for each B or R beat, and the read
+                        data is still used, so only that segment's pixels are undefined
 ======================= ================================================================
 
 A line's index entry is written only after every write response of the line
@@ -145,7 +150,7 @@ addr   name         access       reset   meaning
 0x04   STATUS       RW1C         0       bit 0 AXI error response, bit 1 line over 1,024 beats, bit 2 commit refused
 0x05   ERR_COUNT    RO           0       AXI error responses (B and R), saturating
 0x06   SPILLED      RO           0       lines written to DRAM, wraps
-0x07   REFILLED     RO           0       lines read back, wraps
+0x07   REFILLED     RO           0       lines whose refill into a set is complete, wraps
 0x08   ACTIVE_LO    RO           0       SPILL_BASE bits 25:10 in use
 0x09   ACTIVE_HI    RO           0       SPILL_BASE bits 39:26 in use
 0x0A   ACTIVE_KB    RO           16      region size in use
@@ -211,12 +216,17 @@ refill stage read port                 One word a ``clk_isp`` cycle, offered rou
                                        a word present, never to the context served in the cycle before.
 refill blocks and AR channel           A burst leaves at most every two ``clk_mem`` cycles, to the context with credit
                                        whose lead lies furthest below its target, the lowest context number among
-                                       equals. A burst that opens a block takes the lowest free block, within the
-                                       reserve of two blocks a context, and the blocks above the reserves go only to
-                                       contexts that fetch for the oldest line whose reads have not all returned.
-a set's slot, two refilled lines       A decoder of the set's next line writes slot s only after egress has drained
-                                       slot s of the set's line, so the two never meet on one slot. On other slots
-                                       of one macro the write wins, as above.
+                                       equals. The lead less the target is saturated to -16 to +15 words and
+                                       registered with the credit, so contexts more than 16 words short tie. A burst
+                                       that opens a block takes the lowest free block, within the reserve of two
+                                       blocks a context, and the blocks above the reserves go only to contexts that
+                                       fetch for the oldest line whose reads have not all returned, or whose decoder
+                                       has started the job they fetch for.
+a set's slot, two refilled lines       A decoder of the set's next line writes slot s only once egress has drained
+                                       slot s of the set's line, that is once the set has accepted egress's read of
+                                       the slot's last word, or at once where s lies past the last segment of the
+                                       set's line. The two therefore never meet on one slot. On other slots of one
+                                       macro the write wins, as above.
 AXI write and read channels            No order holds between them. The engine reads a slot only after the write
                                        response of its last write, and writes a slot only after the read data of
                                        its last read, so you may reorder them freely.

@@ -72,7 +72,7 @@ role         writer     reader     granularity  when
 ============ ========== ========== ============ ======================================
 pass-through ingress    egress     word         no earlier line is spilled
 spill        ingress    encoders   segment      the line must go to DRAM
-refill       decoders   egress     segment      the oldest DRAM line comes back
+refill       decoders   egress     segment      a DRAM line comes back, in line order
 ============ ========== ========== ============ ======================================
 
 At every line start the sequencer decides to keep or spill the line. The line
@@ -86,7 +86,7 @@ therefore starts one encoder further on than the line before it, so that over
 five full lines every encoder codes 16 segments, and a short line only moves
 the count on. Each encoder takes its segments in line order. A segment slot of the spill set is written again only after its
 encoder has read it, so the spill set serves one line after another as a ring.
-The spill set keeps its role until the backlog is empty at a line start.
+The spill set keeps its role until a line is kept at a line start.
 
 The backlog counts a spilled line from its first beat until its refill into a
 set is complete. The decoders refill the DRAM lines in order, into sets that are
@@ -98,8 +98,9 @@ that egress is reading, slot by slot behind egress (see Slot hand-over). Egress
 reads ahead of its port into a queue of 16 beats. The queue covers the set
 reads that a decoder write to the same macro pushes back by a cycle (the write
 wins): with eight beats, five decoders writing the set that egress was reading
-cost 1.5 cycles a line in the workload. Egress takes lines strictly in arrival
-order. Because sets and slots are given out in line order, the line at the
+cost 1.5 cycles a line in the workload (release 1.1, whose decoders wrote the
+set egress read only at the end of a line). Egress takes lines strictly in
+arrival order. Because sets and slots are given out in line order, the line at the
 head of the order always owns a set or gets the next free one.
 
 A spilled line may start only while fewer than 256 index lines are in use and
@@ -147,40 +148,55 @@ The rules of the hand-over:
   no next line. A pass-through set is never claimed, because egress takes some
   of its beats from the bypass register and never reads them from the macro.
   It is taken once egress has released it. The spill set is never claimed.
+  The requirements ask the decoders to fill a free set ahead of egress demand.
+  Release 1.2 meets that at the granularity of a slot: a decoder writes only
+  a slot that egress has freed, and the set as a whole may still hold the
+  line egress is reading.
 * The decoder job for segment *s* of the next line is issued only once slot *s*
   is free. Jobs are issued in line order and segment order (see Staging regions
   and read-burst credit), so a job that waits for its slot holds back only jobs
-  that need later slots.
-* Egress releases a set once it has read the last word of the set's line and no
-  read to the set is in flight. A set with a next line keeps the refill role,
+  that need later slots. Each decoder has one job register, and issue also
+  waits while the register of the next job's decoder is full, which it is
+  while both of that decoder's contexts are busy.
+* Egress releases a set once it has taken the last beat of the set's line, from
+  the macro or the bypass register, and no read to the set is in flight. A next
+  line that follows its set's line directly in the egress order waits until
+  the release has handed the set to it. A set with a next line keeps the refill role,
   the next line becomes the set's line, and the drained mask is cleared. The
   segment-full mask keeps the slots that the new line has completed. A set with
   no next line is freed, and both masks are cleared.
 * The refill of the set's line is complete when each of its segments is full
   or drained. The refill of the next line is complete when each of its
-  segments is full in a free slot. The backlog falls by one at each completion.
+  segments is full in a free slot. Each line completes once: a next line that
+  completes before the release is not counted again as the set's line. The
+  backlog falls by one at each completion, and REFILLED counts it.
 * A line shorter than 16 segments leaves the slots past its last segment free
-  from the start, so its next line may write them at once. A next line's own
-  slots past its last segment are never written and stay free for the line
-  after it. Egress never reads past a line's last segment.
+  from the start, and its next line writes them as its jobs reach them in
+  segment order, without waiting for egress. A next line's own slots past its
+  last segment are never written and stay free for the line after it. Egress
+  never reads past a line's last segment.
 
 Only the set that egress is reading can be claimed, and only by one line, so
-at most two refilled lines are decoded at once: the oldest line whose refill is
-incomplete and the line after it. The egress order then holds three lines at
-most (the line egress reads, the line in the other refill set and the next
-line), and the decoders are never more than one line ahead of egress. The jobs
-of a line are issued before every job of a later line, and each context takes
-its jobs in order, so a job of the oldest line never waits for a context that a
-later line holds. The blocks that a later line's contexts may hold are bounded
-in Staging regions and read-burst credit.
+the store holds at most three refilled lines, one of them a next line, and the
+egress order holds three lines at most (the line egress reads, the line in the
+other refill set and the next line). A line's jobs are issued no earlier than
+egress starts the line two before it, so in steady state egress reads line n
+while the decoders decode line n + 2. After a long stall of the oldest line's
+last job, the last job of line n, the jobs of line n + 1 and the first of line
+n + 2 can decode together. The jobs of a line are issued before every job of a
+later line, and each context takes its jobs in order, so a job of the oldest
+line never waits for a context that a later line holds. The blocks that a
+later line's contexts may hold are bounded in Staging regions and read-burst
+credit.
 
-A line is kept only while the backlog is empty, and a next line counts in the
-backlog until its refill is complete. No line is therefore kept while a set has
-a next line, and a claimed set never becomes a pass-through set. When the
-backlog empties at a line start, every refilled line in the store is complete,
-and the spill set is released as before. For the keep-or-spill decision, a set
-whose next line is waiting holds a waiting line even after egress has taken
-the last beat of the set's line.
+A pass-through line is written only into a free set, or into the spill set
+released at its own start, and a set with a next line is neither, so a claimed
+set never becomes a pass-through set. For the keep-or-spill decision, a set
+with a next line holds a waiting line even after egress has read the last word
+of the set's line. When the backlog empties while one set holds the line that
+egress reads with a next line and the other holds a waiting line, two sets
+hold waiting lines, so the next line start is still spilled and the spill set
+keeps its role. The spill set is released only at the start of a kept line.
 
 Bypass
 ------
@@ -229,6 +245,30 @@ the pixel is W[30:15] and the code is 31 bits long. Otherwise rem = (W >> (q +
 1), and p = pred + r mod 2^16. The decoder stops after n pixels and consumes
 exactly ``size`` words of its region for the segment, whatever the bits hold,
 and reads zeros past the last word. Corrupt data therefore cannot hang it.
+
+The size field and the 1 KB slot allow 62 words, but the code cannot produce
+a segment that large. 62 words need more than 7,808 bits, close to 31 bits for
+every pixel, and only an escape is that long. An escape needs m >= 15 * 2^k,
+so it is possible only while k is 12 or less, and its m is more than 15/8 of the
+statistic that chose k. A run of escapes therefore raises k by at least one
+every two pixels. At k = 13 and above a code is at most 21 bits, and the
+statistic must decay for several pixels before the next escape.
+
+The largest size is found by an exact search. Because k[i] depends on a[i-2]
+only through its bit length, the state of the coder before pixel i is a[i-1]
+together with k[i], which is 2^18 x 16 states, and every m from 0 to 65,535 can
+be chosen at every pixel. The longest code of 256 pixels is 5,004 bits, so a
+segment codes to at most 40 words. After 12 escapes at the start, the longest
+segments repeat a cycle of eight pixels (two escapes at k = 12, then six codes
+of 14 to 16 bits at k = 13 to 15), which is 19 bits a pixel. Without the search,
+weighing each code's bits against the growth of log2 a[i] + log2 a[i-1] over
+the segment bounds the code at 5,801 bits (46 words).
+
+A first pixel between 0x2000 and 0x3FFF, as in the testbench's segment tags,
+escapes with m = 2 * p[0] and leaves the statistic high. Such a segment codes
+to at most 4,905 to 4,912 bits depending on the value, which is 39 words for
+every value. You can generate both largest segments, the 40-word one and a
+39-word one that follows any such first pixel, with `scripts/segment_bound.py`.
 
 Each codec moves to the next segment with no idle cycle. Five codecs run 25%
 above the line rate, so an encoder that stalls regains the cycle while the
@@ -335,21 +375,24 @@ target
     target = ceil(7 * size / 16) + 2 words
 
 which covers 112 ``clk_mem`` cycles at the segment's rate of size / 256 words a
-cycle, and two more words for the decoder's own fetch. Segments of more than
-about 55 words reach the eight-block limit first (a lead of 28 to 32 words
-covers about 107 cycles at 62 words). While words of the
+cycle, and two more words for the decoder's own fetch. Only segments of more
+than about 55 words would reach the eight-block limit first, and the code
+produces at most 40 (see Segment code), whose target is 20 words. While words of the
 context's previous job are still being requested, the larger of the two
 targets holds, so that a long segment followed by a short one is not cut short
 at its end. A burst that claims a block also needs a free block within the
 reserve. Two blocks are reserved for every context: a context that holds two or
 more blocks may claim only while the blocks held, counting each context as at
-least two, total fewer than 32, and no context holds more than eight. Only the
-head line may use the shared blocks above the reserves. The head line is the
-oldest line whose reads have not all returned. A context that fetches for a job
-of a later line may claim only while it holds fewer than two blocks, counting
-the blocks of its previous job that the decoder has not yet read. The jobs of
-the head line therefore never wait for blocks that a later line holds beyond
-the two that every context keeps. A context
+least two, total fewer than 32, and no context holds more than eight. The
+shared blocks above the reserves serve the head line and jobs that have
+started. The head line is the oldest line whose reads have not all returned,
+and a job has started once its decoder has taken a word of it. A context that
+fetches for a job of a later line that has not started may claim only while it
+holds fewer than two blocks, counting the blocks of its previous job that the
+decoder has not yet read. No block above the reserve is therefore parked for a
+job that waits for its slot, and a started job of a later line consumes what it
+holds within its decode. The jobs of the head line never wait for blocks that
+a waiting job of a later line holds beyond the two that every context keeps. A context
 requests a burst only while it has credit, so a context that the reserve
 refuses is passed over. One burst leaves at most every two ``clk_mem`` cycles,
 and it goes to the requesting context whose lead lies furthest below its target
@@ -423,6 +466,13 @@ coverage, 0.78 to 0.92 beats a ``clk_mem`` cycle. In releases 1.0 and 1.1 a
 line was decoded in two rounds, and round 1 asked up to 1.29 beats a cycle,
 more than the channel carries.
 
+After a stall the decoders catch up at the rate of the read channel, not of
+ten contexts: all ten decoding the worst line's jobs 0 to 9 would ask 1.30
+beats a ``clk_mem`` cycle. The channel carries one beat a cycle, 1.25 times the
+0.8 of a line at 80%, so the catch-up is bounded by the same 25% as the
+decoders' headroom, less the burst gaps. R beats that queue behind such a
+catch-up add to the read latency that the contexts see.
+
 Read-latency coverage
 ---------------------
 
@@ -441,14 +491,18 @@ about 1,980 ``clk_isp`` cycles for a decode of 512. What the decoders must keep
 is the rate: ten contexts give 5,120 context cycles of ``clk_mem`` a line
 against the 4,096 that 16 segments take, so stalls of up to 1,024 context
 cycles a line, 64 a job on average, cost no line rate. While the decoders keep
-up they wait for slots, and the refill follows egress.
+up they wait for slots, and the refill follows egress. The budget is per
+context, because a job waits for its own context and, through the decoder's
+job register, holds back issue: a stall of x cycles on one job delays the jobs
+after it by x less the spare time of their contexts.
 
 Read latency is counted from the AR handshake to the first R beat, and the
 sustained workload runs at 100 ``clk_mem`` cycles. A context keeps a lead of
 words up to its target, which covers 112 cycles of its segment's rate, so up to
 a read latency of about 112 a context decodes without waiting for words. Above
 that it decodes at about 112 / latency of its rate, and the headroom of five
-decoders carries the line rate up to about 140. The stage bounds the rate too.
+decoders would carry the line rate up to about 140 if the stage held every
+lead. The stage bounds the rate first.
 The words in flight are the latency times the words a cycle of the eight jobs
 that decode at once, and the stage must also hold, for each context, up to 3
 words of its last burst above the target and the requested words of its head
@@ -459,30 +513,38 @@ of equal lines:
 line (words a segment)                               raw   busiest  in flight targets  occupied    stage
                                                            8 jobs   at 100    10 jobs  at peak     full at
 ==================================================== ===== ======== ========= ======== =========== ========
-sustained workload (25 each)                         78%   200      78        130      160 of 128  125
-S1, segments 0 to 3 at 38, 12 at 21                  79%   236      92        148      178 of 128  106
-large segments 12 to 15                              79%   236      92        148      178 of 128  106
-large segments 1, 5, 9, 13                           79%   202      79        141      171 of 128  124
-80%, segments 0, 1, 8, 9 at 62, the others 13 or 14  80%   208      81        174      204 of 128  120
+sustained workload (25 each)                         78%   200      78        130      160 of 128  163
+S1, segments 0 to 3 at 38, 12 at 21                  79%   236      92        148      178 of 128  138
+large segments 12 to 15                              79%   236      92        148      178 of 128  138
+large segments 1, 5, 9, 13                           79%   202      79        141      171 of 128  162
+80%, segments 0, 1, 8, 9 at 39, the others 21 or 22  80%   206      80        152      182 of 128  159
 ==================================================== ===== ======== ========= ======== =========== ========
 
 (The table is generated by ``scripts/refill_budget.py``.) The busiest column
 gives the words of the eight consecutive jobs with the most words, the
 targets column those of ten consecutive jobs, and the last column the read
-latency at which the busiest eight jobs' leads, with 3 words a context, fill
-the 128 words. The targets still exceed the stage, so some contexts are refused
-blocks. A shortage falls on the contexts furthest above their targets, and a
-context whose job waits for its slot needs its words only when the slot frees,
-so refusals cost line rate only where they outlast the decoders' headroom.
-Four 62-word segments at 0, 1, 8 and 9 no longer fall together, because the
-jobs of a line no longer start together.
+latency at which the busiest eight jobs' words in flight alone fill the 128
+words. The words above the targets, the head blocks and the reserves of the
+contexts that wait come on top, so the stage limits the line rate below that
+latency, and the measured table gives where. The targets still exceed the
+stage, so some contexts are refused blocks. The pick serves the context
+furthest below its target, and that can be a context whose job still waits for
+its slot. A waiting job of a later line holds no more than its reserve, but a
+waiting job of the head line competes with the decoding ones as an equal. A
+context whose job waits needs its words only when the slot frees, so
+refusals cost line rate only where they outlast the decoders' headroom.
+The worst line's four large segments at 0, 1, 8 and 9 no longer fall together,
+because the jobs of a line no longer start together. A line whose large
+segments follow each other (for example eight of 39 words at 0 to 7) asks 312
+words of eight jobs, 1.22 beats a ``clk_mem`` cycle, for half a line, and
+relies on the decoders' lead over egress to ride it out.
 
 The measured line rates at read latencies of 80 to 160 follow in the table
 below once the release 1.2 RTL has been run through the latency sweep.
 
 A read latency of 100 ``clk_mem`` cycles is the figure the line rate is
 promised at. On the spill side a line whose large segments are coded together
-(for example four of 62 words) can fill the 16-word spill regions faster than
+(for example four of 39 words) can fill the 16-word spill regions faster than
 the AXI write channel drains them, and ingress then waits.
 
 Pass-through latency
@@ -651,14 +713,15 @@ a ``clk_mem`` rising edge.
 =================== ====================================== ============================================================
 reset               window                                 what may still move in the window
 =================== ====================================== ============================================================
-``rst_isp_n`` alone isp logic: 2 ``clk_isp`` edges after   The sequencer may issue up to 3 jobs and egress may drain
-                    the port falls, 3 with the edge just   up to 3 slots, with one claim or release. The mem side runs
-                    missed. Mem logic: after the quiesce   on: the reader may take jobs of entries it has loaded, and
-                                                           a new AW or AR may leave within 5 ``clk_mem`` cycles.
+``rst_isp_n`` alone isp logic: 2 ``clk_isp`` edges after   The sequencer may issue a job, and egress drain a slot, in
+                    the port falls, 3 with the edge just   each of up to 3 cycles, with claims and releases among them.
+                    missed. Mem logic: after the quiesce   The mem side runs on: the reader may take jobs of entries it
+                                                           has loaded, and a new AW or AR may leave within 5
+                                                           ``clk_mem`` cycles.
 ``rst_mem_n`` alone mem logic: 3 ``clk_mem`` edges (6      The isp logic runs on for up to 8 ``clk_isp`` cycles after
-                    ``clk_isp`` cycles) after the port     the port falls. It may issue jobs, drain slots, and read
-                    falls. Isp logic: 2 ``clk_isp`` edges  refill words that the mem reset has already cleared.
-                    after the mem logic
+                    ``clk_isp`` cycles) after the port     the port falls. It may issue jobs, drain slots, read refill
+                    falls. Isp logic: 2 ``clk_isp`` edges  words that the mem reset has already cleared, and send beats
+                    after the mem logic                    of a dropped line, which then ends without TLAST.
 =================== ====================================== ============================================================
 
 After every group reset ``config_sync`` sends the whole register image again,
@@ -772,7 +835,7 @@ the ENABLE rule for a refused COMMIT, and pairs 2 and 3 of the pair order kept
 in order. The die stays at the frozen 44,756 um2. The floorplan check bounds
 the utilization of the frozen outline by a routability figure rather than by
 the sizing target: up to 62% at the floorplan, which the five-codec prototype
-(runs/10, 61.22%) and the release (run 11, 61.36%) placed with no
+(run record *Run 10: five codecs, prototype*, 61.22%) and the release (run record *Sign-off of release 1.1*, 61.36%) placed with no
 global-route overflow and 0.9% of the die above full capacity.
 
 The seven tall macros stand in one row along the north edge, in R0 and MY only,

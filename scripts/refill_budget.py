@@ -39,8 +39,8 @@ def budget(size):
         peak = max(peak, sum(target(w) for w in held))
     flight = round(LATENCY * busiest / SEGMENT_CYCLES)
     occupied = peak + EXTRA_WORDS * CONTEXTS
-    # latency at which the busiest window's leads alone fill the stage
-    fill_latency = math.floor((STAGE_WORDS - EXTRA_WORDS * CONTEXTS) * SEGMENT_CYCLES / busiest)
+    # latency at which the busiest window's words in flight alone fill the stage
+    fill_latency = math.floor(STAGE_WORDS * SEGMENT_CYCLES / busiest)
     return busiest, flight, peak, occupied, fill_latency
 
 
@@ -49,7 +49,7 @@ LINES = [
     ("S1, segments 0 to 3 at 38, 12 at 21", [38] * 4 + [21] * 12),
     ("large segments 12 to 15", [21] * 12 + [38] * 4),
     ("large segments 1, 5, 9, 13", [21, 38, 21, 21] * 4),
-    ("80%, segments 0, 1, 8, 9 at 62, the others 13 or 14", [62, 62] + [13] * 6 + [62, 62] + [14] * 6),
+    ("80%, segments 0, 1, 8, 9 at 39, the others 21 or 22", [39, 39] + [21] * 6 + [39, 39] + [22, 22] + [21] * 4),
 ]
 
 
@@ -61,7 +61,7 @@ def main():
     print(f"{'':52s} {'':5s} {'8 jobs':8s} {'at 100':9s} {'10 jobs':8s} {'at peak':11s} {'full at':8s}")
     print(rule)
     for name, size in LINES:
-        if len(size) != 16 or max(size) > 62 or min(size) < 1:
+        if len(size) != 16 or max(size) > 40 or min(size) < 1:
             sys.exit(f"refill_budget: bad line {name}")
         busiest, flight, peak, occupied, fill_latency = budget(size)
         raw = round(100 * sum(size) / 512)
