@@ -19,7 +19,6 @@ module axi_reader
   // descriptor push
   output logic desc_push,
   output line_entry_t desc_push_entry,
-  output logic [7:0] desc_push_order,
   output logic [7:0] desc_push_line,
   input  logic desc_full,
 
@@ -79,7 +78,6 @@ module axi_reader
   logic [3:0] dispatch_last;
   logic [3:0] dispatch_segment;
   logic [3:0] dispatch_position;
-  logic [7:0] dispatch_order;
   logic [15:0] dispatch_base;
   logic [16:0] dispatch_sum;
   logic [15:0] dispatch_slot;
@@ -118,6 +116,7 @@ module axi_reader
   logic [CONTEXTS-1:0][6:0] carry_words;
   logic [CONTEXTS-1:0] credit;
   logic blocks_spare;
+  logic [CONTEXTS-1:0] head_line;
 
   // AR selection
   logic [CONTEXT_W-1:0] pick_index;
@@ -148,11 +147,10 @@ module axi_reader
   assign index_ready = load_line;
   assign desc_push = load_line;
   assign desc_push_entry = index_entry;
-  assign desc_push_order = pair_order(index_entry);
   assign desc_push_line = index_line;
 
   // give the n-th job since reset to decoder n mod CODECS, alternating its two contexts
-  assign dispatch_segment = order_segment(dispatch_order, dispatch_position);
+  assign dispatch_segment = dispatch_position;
   assign dispatch_context = {dispatch_decoder, decoder_context[dispatch_decoder]};
   assign dispatch_words = dispatch_size[dispatch_segment];
   assign dispatch_go = dispatch_active && !queued_valid[dispatch_context];
@@ -184,7 +182,6 @@ module axi_reader
       dispatch_size <= index_entry.size;
       dispatch_last <= index_entry.beats_m1[9:6];
       dispatch_position <= 4'd0;
-      dispatch_order <= desc_push_order;
       dispatch_base <= index_entry.slot_kb;
     end else if (dispatch_go) begin
       dispatch_position <= dispatch_position + 4'd1;
@@ -220,6 +217,15 @@ module axi_reader
     end
   end
 
+  // Only the oldest line with reads outstanding, and jobs that their decoder
+  // has started, may use the blocks above the reserves. A later line's job
+  // that waits for its slot then parks no more than the reserve.
+  always_comb begin
+    for (int c = 0; c < CONTEXTS; c++) begin
+      head_line[c] = (job_entry[c] == table_tail[1:0]) | carry_words[c][6];
+    end
+  end
+
   // Register the credit of each context. A burst that opens a block also
   // needs a free block, within the reserve and the eight-block queue. The
   // credit lags a burst by a cycle, which is safe because the AR register
@@ -231,7 +237,8 @@ module axi_reader
     end else begin
       for (int c = 0; c < CONTEXTS; c++) begin
         credit[c] <= (lead[c] < 7'(target[c]))
-                     && (!new_block[c] || ((blocks_held[c] < 4'd7) && (blocks_held[c] < 4'd2 || blocks_spare)));
+                     && (!new_block[c] || ((blocks_held[c] < 4'd7)
+                                           && (blocks_held[c] < 4'd2 || (blocks_spare && head_line[c]))));
       end
     end
   end

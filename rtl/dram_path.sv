@@ -43,7 +43,6 @@ module dram_path
   output logic desc_valid,
   input  logic desc_ready,
   output line_entry_t desc_entry,
-  output logic [7:0] desc_order,
   output logic [7:0] desc_line,
 
   // counters (clk_mem)
@@ -108,7 +107,6 @@ module dram_path
   // reader to refill regions
   logic desc_push;
   line_entry_t desc_push_entry;
-  logic [7:0] desc_push_order;
   logic [7:0] desc_push_line;
   logic desc_full;
   logic [2*CODECS-1:0][3:0] blocks_held;
@@ -231,7 +229,6 @@ module dram_path
     .index_line(index_line),
     .desc_push(desc_push),
     .desc_push_entry(desc_push_entry),
-    .desc_push_order(desc_push_order),
     .desc_push_line(desc_push_line),
     .desc_full(desc_full),
     .blocks_held(blocks_held),
@@ -270,7 +267,6 @@ module dram_path
     .desc_valid(desc_valid),
     .desc_ready(desc_ready),
     .desc_entry(desc_entry),
-    .desc_order(desc_order),
     .desc_line(desc_line),
     .claim(claim),
     .claim_context(claim_context),
@@ -281,7 +277,6 @@ module dram_path
     .fill_data(fill_data),
     .desc_push(desc_push),
     .desc_push_entry(desc_push_entry),
-    .desc_push_order(desc_push_order),
     .desc_push_line(desc_push_line),
     .desc_full(desc_full)
   );

@@ -24,6 +24,10 @@ module egress_port (
   // drained sets
   output logic release_valid,
   output logic [1:0] release_set,
+  // drained slots of refilled sets
+  output logic drain_valid,
+  output logic [1:0] drain_set,
+  output logic [3:0] drain_slot,
   // set reads
   output logic rd_valid,
   input  logic rd_ready,
@@ -102,6 +106,7 @@ module egress_port (
   logic [1:0][1:0] request_set;
   logic [1:0][8:0] request_addr;
   logic [1:0][5:0] request_tag;
+  logic [1:0] request_drain;
   logic request_read;
   logic request_write;
   logic request_accept;
@@ -232,6 +237,7 @@ module egress_port (
       request_set[request_write] <= active_set;
       request_addr[request_write] <= word;
       request_tag[request_write] <= {alloc_ptr, take_low, take_high};
+      request_drain[request_write] <= active_refill & (read_last | (take_high & (word[4:0] == 5'd31)));
     end
   end
 
@@ -239,6 +245,11 @@ module egress_port (
   assign rd_set = request_set[request_read];
   assign rd_addr = request_addr[request_read];
   assign rd_tag = request_tag[request_read];
+
+  // A refilled slot is drained once the set accepts the read of its last word
+  assign drain_valid = request_accept & request_drain[request_read];
+  assign drain_set = request_set[request_read];
+  assign drain_slot = request_addr[request_read][8:5];
 
   // Register read data where it arrives from the sets, before it is spread over the queue.
   always_ff @(posedge clk) begin

@@ -42,6 +42,9 @@ module line_sequencer
   input  logic line_pop,
   input  logic release_valid,
   input  logic [1:0] release_set,
+  input  logic drain_valid,
+  input  logic [1:0] drain_set,
+  input  logic [3:0] drain_slot,
   // encoders
   output logic [C-1:0] enc_job_valid,
   input  logic [C-1:0] enc_job_ready,
@@ -68,7 +71,6 @@ module line_sequencer
   input  logic desc_valid,
   output logic desc_ready,
   input  line_entry_t desc_entry,
-  input  logic [7:0] desc_order,
   input  logic [7:0] desc_line,
   // counters from the mem side
   input  logic [15:0] lines_freed,
@@ -93,7 +95,7 @@ module line_sequencer
   role_t [2:0] role;
   logic [2:0] free;
   logic [2:0] holding;
-  logic [2:0] drained;
+  logic [2:0] finished;
   logic waiting_two;
   logic spill_exists;
   logic [1:0] spill_index;
@@ -101,6 +103,22 @@ module line_sequencer
   logic [1:0] first_free;
   logic [2:0][3:0] nseg_m1;
   logic [2:0] refill_pending;
+
+  // slot hand-over to a set's next line
+  logic [2:0][15:0] slot_drained;
+  logic [2:0][15:0] slot_free;
+  logic [2:0] next_valid;
+  logic [2:0] next_pending;
+  logic [2:0][3:0] next_nseg_m1;
+  logic [2:0][9:0] next_beats_m1;
+  logic [2:0] next_sof;
+  logic [2:0] claimable;
+  logic claim_any;
+  logic [1:0] claim_set;
+  logic [1:0] refill_target;
+  logic refill_claim;
+  logic slot_ready;
+  logic [2:0] promote;
 
   // line start decision
   logic start_pass_taken;
@@ -173,8 +191,10 @@ module line_sequencer
 
   // refill completion
   logic [2:0] covered;
-  logic complete_any;
-  logic [1:0] complete_set;
+  logic [2:0] next_covered;
+  logic [2:0] complete_line;
+  logic [2:0] complete_next;
+  logic [1:0] complete_count;
 
   // order of lines for egress
   logic [2:0][1:0] order_set;
@@ -199,7 +219,7 @@ module line_sequencer
     first_free = 2'd0;
     for (int s = 2; s >= 0; s--) begin
       free[s] = role[s] == ROLE_FREE;
-      holding[s] = ((role[s] == ROLE_PASS) | (role[s] == ROLE_REFILL)) & ~drained[s];
+      holding[s] = ((role[s] == ROLE_PASS) | (role[s] == ROLE_REFILL)) & (~finished[s] | next_valid[s]);
       set_active[s] = ~free[s];
       set_refill[s] = role[s] == ROLE_REFILL;
       if (role[s] == ROLE_SPILL) begin
@@ -236,12 +256,47 @@ module line_sequencer
   // The spill set keeps its role until the backlog is empty at a line start.
   assign release_spill = start_pass_taken & spill_exists;
 
-  // Give the oldest DRAM line a free set. Its descriptor stays at the head until its last job leaves.
-  assign refill_start = desc_valid & ~refill_active & free_any & ~backlog_zero;
+  // Give the oldest DRAM line a free set, or else the refill set egress is reading. Its descriptor
+  // stays at the head until its last job leaves.
+  assign refill_start = desc_valid & ~refill_active & (free_any | claim_any) & ~backlog_zero;
+  assign refill_claim = ~free_any;
+  assign refill_target = free_any ? first_free : claim_set;
+
+  // Without a free set, claim the refill set that egress is reading, if no
+  // other line has claimed it
+  always_comb begin
+    claim_any = 1'b0;
+    claim_set = 2'd0;
+    for (int s = 0; s < 3; s++) begin
+      claimable[s] = (role[s] == ROLE_REFILL) & ~next_valid[s] & ~finished[s] & line_valid & (line_set == 2'(s));
+      if (claimable[s]) begin
+        claim_any = 1'b1;
+        claim_set = 2'(s);
+      end
+    end
+  end
+
+  // A slot is free for the next line once egress has read it, or when the
+  // set's line has no such segment
+  always_comb begin
+    for (int s = 0; s < 3; s++) begin
+      for (int k = 0; k < 16; k++) begin
+        slot_free[s][k] = slot_drained[s][k] | (k > int'(nseg_m1[s]));
+      end
+    end
+  end
+
+  // A released set with a next line passes to it, keeping the slots it has written
+  always_comb begin
+    for (int s = 0; s < 3; s++) begin
+      promote[s] = release_valid & (release_set == 2'(s)) & next_valid[s];
+    end
+  end
+
   assign desc_ready = job_load & refill_last;
 
-  // Egress drains a refilled set only after all its segments are written, so its refill is counted
-  // by then. Line starts take a free set only with the backlog empty and refills only with it not
+  // Egress releases a refilled set only after all its line's segments are written, so its refill is
+  // counted by then. Line starts take a free set only with the backlog empty and refills only with it not
   // empty, so one set at most is taken in a cycle.
   always_ff @(posedge clk) begin
     if (rst_n) begin
@@ -250,27 +305,44 @@ module line_sequencer
       end
       assert (!(refill_start && start_taken && (start_pass_taken || new_spill_set)));
       assert (!(spill_event && backlog == '1));
-      assert (!(complete_any && backlog == '0));
+      assert (!(complete_count != 2'd0 && backlog < 10'(complete_count)));
+      assert (!(order_push && order_count == 2'd3 && !line_pop));
     end
   end
 
   always_comb begin
     for (int s = 0; s < 3; s++) begin
-      set_clear[s] = (release_valid & (release_set == 2'(s)))
+      set_clear[s] = (release_valid & (release_set == 2'(s)) & ~next_valid[s])
                      | (release_spill & (spill_index == 2'(s)));
     end
   end
 
-  // A set whose last beat egress has taken holds no waiting line while its release is on the way.
+  // A set whose last beat egress has taken holds no waiting line of its own while its release is on
+  // the way.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      drained <= '0;
+      finished <= '0;
     end else begin
       for (int s = 0; s < 3; s++) begin
-        if (set_clear[s]) begin
-          drained[s] <= 1'b0;
+        if (set_clear[s] || promote[s]) begin
+          finished[s] <= 1'b0;
         end else if (line_pop && line_set == 2'(s)) begin
-          drained[s] <= 1'b1;
+          finished[s] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // drained slots of each set's line
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot_drained <= '0;
+    end else begin
+      for (int s = 0; s < 3; s++) begin
+        if (set_clear[s] || promote[s]) begin
+          slot_drained[s] <= '0;
+        end else if (drain_valid && drain_set == 2'(s)) begin
+          slot_drained[s][drain_slot] <= 1'b1;
         end
       end
     end
@@ -285,8 +357,10 @@ module line_sequencer
       set_closed <= '0;
       set_sof <= '0;
       refill_pending <= '0;
+      next_valid <= '0;
+      next_pending <= '0;
     end else begin
-      if (release_valid) begin
+      if (release_valid && !next_valid[release_set]) begin
         role[release_set] <= ROLE_FREE;
       end
       if (release_spill) begin
@@ -303,14 +377,28 @@ module line_sequencer
       if (wr_event && !wr_spill && wr_line_end) begin
         set_closed[wr_set] <= 1'b1;
       end
-      if (refill_start) begin
+      for (int s = 0; s < 3; s++) begin
+        if (complete_line[s]) begin
+          refill_pending[s] <= 1'b0;
+        end
+        if (complete_next[s]) begin
+          next_pending[s] <= 1'b0;
+        end
+        if (promote[s]) begin
+          next_valid[s] <= 1'b0;
+          set_sof[s] <= next_sof[s];
+          refill_pending[s] <= next_pending[s] & ~complete_next[s];
+        end
+      end
+      if (refill_start && !refill_claim) begin
         role[first_free] <= ROLE_REFILL;
         set_closed[first_free] <= 1'b1;
         set_sof[first_free] <= desc_entry.sof;
         refill_pending[first_free] <= 1'b1;
       end
-      if (complete_any) begin
-        refill_pending[complete_set] <= 1'b0;
+      if (refill_start && refill_claim) begin
+        next_valid[claim_set] <= 1'b1;
+        next_pending[claim_set] <= 1'b1;
       end
     end
   end
@@ -319,35 +407,55 @@ module line_sequencer
     if (wr_event && !wr_spill && wr_line_end) begin
       set_beats_m1[wr_set] <= wr_beats_m1;
     end
-    if (refill_start) begin
+    for (int s = 0; s < 3; s++) begin
+      if (promote[s]) begin
+        set_beats_m1[s] <= next_beats_m1[s];
+        nseg_m1[s] <= next_nseg_m1[s];
+      end
+    end
+    if (refill_start && !refill_claim) begin
       set_beats_m1[first_free] <= desc_entry.beats_m1;
       nseg_m1[first_free] <= desc_entry.beats_m1[9:6];
     end
+    if (refill_start && refill_claim) begin
+      next_beats_m1[claim_set] <= desc_entry.beats_m1;
+      next_nseg_m1[claim_set] <= desc_entry.beats_m1[9:6];
+      next_sof[claim_set] <= desc_entry.sof;
+    end
   end
 
-  // detect refills whose segments are all written
+  // Detect refills whose segments are all written. The set's line counts a
+  // drained slot as written, and its next line only a full slot that was free.
   always_comb begin
-    complete_any = 1'b0;
-    complete_set = 2'd0;
-    for (int s = 2; s >= 0; s--) begin
+    for (int s = 0; s < 3; s++) begin
       covered[s] = 1'b1;
+      next_covered[s] = 1'b1;
       for (int k = 0; k < 16; k++) begin
-        if (k <= int'(nseg_m1[s]) && !set_mask[s][k]) begin
+        if (k <= int'(nseg_m1[s]) && !(set_mask[s][k] | slot_drained[s][k])) begin
           covered[s] = 1'b0;
         end
+        if (k <= int'(next_nseg_m1[s]) && !(set_mask[s][k] & slot_free[s][k])) begin
+          next_covered[s] = 1'b0;
+        end
       end
-      if (refill_pending[s] && covered[s]) begin
-        complete_any = 1'b1;
-        complete_set = 2'(s);
-      end
+      complete_line[s] = refill_pending[s] & covered[s];
+      complete_next[s] = next_valid[s] & next_pending[s] & next_covered[s];
+    end
+  end
+
+  always_comb begin
+    complete_count = '0;
+    for (int s = 0; s < 3; s++) begin
+      complete_count = complete_count + 2'(complete_line[s]) + 2'(complete_next[s]);
     end
   end
 
   // lines in order for egress, head in entry 0
   assign order_push = start_pass_taken | refill_start;
-  assign order_push_set = refill_start ? first_free : start_set;
+  assign order_push_set = refill_start ? refill_target : start_set;
   assign order_write = order_count - 2'(line_pop);
-  assign line_valid = order_count != 2'd0;
+  // A next line that follows its set's line in the order waits until the set has passed to it.
+  assign line_valid = (order_count != 2'd0) & ~finished[order_set[0]];
   assign line_set = order_set[0];
 
   always_ff @(posedge clk) begin
@@ -383,7 +491,7 @@ module line_sequencer
   end
 
   // backlog: a spilled line counts from its start until its refill is complete
-  assign backlog_next = backlog + 10'(spill_event) - 10'(complete_any);
+  assign backlog_next = backlog + 10'(spill_event) - 10'(complete_count);
   assign backlog_zero = backlog_zero_q & ~spill_event;
 
   always_ff @(posedge clk) begin
@@ -394,9 +502,7 @@ module line_sequencer
     end else begin
       backlog <= backlog_next;
       backlog_zero_q <= backlog_next == 10'd0;
-      if (complete_any) begin
-        st_refilled <= st_refilled + 16'd1;
-      end
+      st_refilled <= st_refilled + 16'(complete_count);
     end
   end
 
@@ -530,6 +636,9 @@ module line_sequencer
     if (segment_full) begin
       mask_set[spill_index][full_slot] = 1'b1;
     end
+    if (drain_valid) begin
+      mask_clear[drain_set][drain_slot] = 1'b1;
+    end
     for (int e = 0; e < C; e++) begin
       if (enc_release[e]) begin
         mask_clear[spill_index][job_slot[e][job_release[e][1:0]]] = 1'b1;
@@ -576,12 +685,13 @@ module line_sequencer
     end
   end
 
-  // issue decoder jobs of the refilled line in the balanced pair order, the
-  // n-th job since reset to decoder n mod C
-  assign refill_segment = order_segment(desc_order, refill_position);
+  // issue decoder jobs of the refilled line in segment order, the n-th job
+  // since reset to decoder n mod C, and a next line's job only into a free slot
+  assign refill_segment = refill_position;
   assign refill_decoder = decoder_turn;
   assign refill_last = refill_position == desc_entry.beats_m1[9:6];
-  assign job_load = refill_active & (~dec_job_valid[refill_decoder] | dec_job_ready[refill_decoder]);
+  assign slot_ready = ~next_valid[refill_set] | slot_free[refill_set][refill_segment];
+  assign job_load = refill_active & slot_ready & (~dec_job_valid[refill_decoder] | dec_job_ready[refill_decoder]);
   assign refill_pixels = (refill_segment == desc_entry.beats_m1[9:6]) ? 9'(({3'd0, desc_entry.beats_m1[5:0]} + 9'd1) << 2) : 9'd256;
 
   always_ff @(posedge clk) begin
@@ -597,7 +707,7 @@ module line_sequencer
       if (refill_start) begin
         refill_active <= 1'b1;
         refill_position <= '0;
-        refill_set <= first_free;
+        refill_set <= refill_target;
       end else if (job_load) begin
         refill_position <= refill_position + 4'd1;
         if (refill_last) begin

@@ -189,7 +189,6 @@ module line_spill_fifo
   logic desc_valid;
   logic desc_ready;
   line_entry_t desc_entry;
-  logic [7:0] desc_order;
   logic [7:0] desc_line;
   logic [15:0] lines_written;
   logic [15:0] lines_freed;
@@ -249,7 +248,6 @@ module line_spill_fifo
     .desc_valid(desc_valid),
     .desc_ready(desc_ready),
     .desc_entry(desc_entry),
-    .desc_order(desc_order),
     .desc_line(desc_line),
     .lines_freed(lines_freed),
     .slots_freed(slots_freed),
@@ -367,7 +365,6 @@ module line_spill_fifo
     .desc_valid(desc_valid),
     .desc_ready(desc_ready),
     .desc_entry(desc_entry),
-    .desc_order(desc_order),
     .desc_line(desc_line),
     .lines_written(lines_written),
     .lines_freed(lines_freed),

@@ -63,7 +63,6 @@ module line_store
   input  logic desc_valid,
   output logic desc_ready,
   input  line_entry_t desc_entry,
-  input  logic [7:0] desc_order,
   input  logic [7:0] desc_line,
   // counters from the mem side
   input  logic [15:0] lines_freed,
@@ -126,6 +125,9 @@ module line_store
   logic line_pop;
   logic release_valid;
   logic [1:0] release_set;
+  logic drain_valid;
+  logic [1:0] drain_set;
+  logic [3:0] drain_slot;
   logic eg_rd_valid;
   logic eg_rd_ready;
   logic [1:0] eg_rd_set;
@@ -227,6 +229,9 @@ module line_store
     .line_pop(line_pop),
     .release_valid(release_valid),
     .release_set(release_set),
+    .drain_valid(drain_valid),
+    .drain_set(drain_set),
+    .drain_slot(drain_slot),
     .enc_job_valid(enc_job_valid),
     .enc_job_ready(enc_job_ready),
     .enc_job_slot(enc_job_slot),
@@ -249,7 +254,6 @@ module line_store
     .desc_valid(desc_valid),
     .desc_ready(desc_ready),
     .desc_entry(desc_entry),
-    .desc_order(desc_order),
     .desc_line(desc_line),
     .lines_freed(lines_freed),
     .slots_freed(slots_freed),
@@ -356,6 +360,9 @@ module line_store
     .set_mask(set_mask),
     .release_valid(release_valid),
     .release_set(release_set),
+    .drain_valid(drain_valid),
+    .drain_set(drain_set),
+    .drain_slot(drain_slot),
     .rd_valid(eg_rd_valid),
     .rd_ready(eg_rd_ready),
     .rd_set(eg_rd_set),

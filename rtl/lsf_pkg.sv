@@ -45,30 +45,4 @@ package lsf_pkg;
     logic [15:0][5:0] size;
   } line_entry_t;
 
-  // Balance the two halves of a refilled line's positions. Bit k set
-  // decodes segment k+8 before segment k, and each pair is put the way that
-  // brings the words of positions 0 to 7 and 8 to 15 closer. Pairs 2 and 3
-  // keep their order: swapped, segment 2 or 3 would be decoded in round 2
-  // (position 10 or 11), too late for egress, which needs it 128 or 192
-  // cycles into the line.
-  function automatic logic [7:0] pair_order(line_entry_t entry);
-    logic signed [10:0] balance;
-    logic signed [10:0] difference;
-    logic [7:0] swap;
-    balance = '0;
-    swap = '0;
-    for (int k = 0; k < 8; k++) begin
-      difference = 11'(entry.size[k]) - 11'(entry.size[k + 8]);
-      swap[k] = (k != 2) && (k != 3) && (entry.size[k + 8] != 6'd0) && (balance != 11'sd0) && (difference != 11'sd0)
-                && ((balance < 11'sd0) == (difference < 11'sd0));
-      balance = swap[k] ? balance - difference : balance + difference;
-    end
-    return swap;
-  endfunction
-
-  // segment decoded at a position of the refill order
-  function automatic logic [3:0] order_segment(logic [7:0] order, logic [3:0] position);
-    return {position[3] ^ order[position[2:0]], position[2:0]};
-  endfunction
-
 endpackage

@@ -19,7 +19,6 @@ module refill_stage
   output logic desc_valid,
   input  logic desc_ready,
   output line_entry_t desc_entry,
-  output logic [7:0] desc_order,
   output logic [7:0] desc_line,
 
   // block claims (clk_mem)
@@ -36,7 +35,6 @@ module refill_stage
   // descriptor push (clk_mem)
   input  logic desc_push,
   input  line_entry_t desc_push_entry,
-  input  logic [7:0] desc_push_order,
   input  logic [7:0] desc_push_line,
   output logic desc_full
 );
@@ -240,7 +238,7 @@ module refill_stage
   end
 
   // descriptor ring, written on clk_mem and read on clk_isp
-  logic [138:0] desc_store [DESC_DEPTH];
+  logic [130:0] desc_store [DESC_DEPTH];
   logic [2:0] desc_write_pointer;
   logic [2:0] desc_read_pointer_mem;
   logic [2:0] desc_write_pointer_isp;
@@ -250,7 +248,7 @@ module refill_stage
 
   always_ff @(posedge clk_mem) begin
     if (desc_push && !desc_full) begin
-      desc_store[desc_write_pointer[1:0]] <= {desc_push_entry, desc_push_order, desc_push_line};
+      desc_store[desc_write_pointer[1:0]] <= {desc_push_entry, desc_push_line};
     end
   end
 
@@ -279,6 +277,6 @@ module refill_stage
   end
 
   assign desc_valid = desc_write_pointer_isp != desc_read_pointer;
-  assign {desc_entry, desc_order, desc_line} = desc_store[desc_read_pointer[1:0]];
+  assign {desc_entry, desc_line} = desc_store[desc_read_pointer[1:0]];
 
 endmodule

@@ -79,6 +79,7 @@ module set_switch
 
   // registered decoder write and segment completions
   logic decoder_valid;
+  logic decoder_hold;
   logic [1:0] decoder_set;
   logic [8:0] decoder_addr;
   logic [127:0] decoder_data;
@@ -86,9 +87,13 @@ module set_switch
   logic [C-1:0][1:0] done_set;
   logic [C-1:0][3:0] done_slot;
 
-  // Decoders share one registered write per cycle, twice their total rate. A set write always
-  // lands, so a granted decoder write is accepted at once.
-  assign write_request = dec_wr_valid;
+  // Decoders share one registered write per cycle, twice their total rate. The registered write
+  // waits a cycle where egress reads the same macro, because the next line's decoders write the
+  // set egress is reading, and egress would otherwise lose a read to each of their writes. No new
+  // write is granted while one waits.
+  assign decoder_hold = decoder_valid & eg_rd_valid & (eg_rd_set == decoder_set)
+                        & (eg_rd_addr[0] == decoder_addr[0]);
+  assign write_request = dec_wr_valid & {C{~decoder_hold}};
 
   // grant decoder writes round robin
   always_comb begin
@@ -119,7 +124,7 @@ module set_switch
       decoder_valid <= 1'b0;
       done_valid <= '0;
     end else begin
-      decoder_valid <= write_any;
+      decoder_valid <= write_any | decoder_hold;
       done_valid <= dec_seg_done;
       if (write_any) begin
         write_next <= (int'(write_index) == C - 1) ? '0 : write_index + 1'b1;
@@ -138,10 +143,20 @@ module set_switch
     done_slot <= dec_seg_done_slot;
   end
 
-  // Ingress and decoders never write the same set, because a set is either filled or refilled.
+  // Ingress and decoders never write the same set, because a set is either filled or refilled. A
+  // write waits one cycle at most, since egress's next read is to the other macro, so its segment's
+  // mask bit, two cycles behind the grant, never runs ahead of the egress read request register.
+  logic hold_seen;
+
   always_ff @(posedge clk) begin
-    if (rst_n && in_wr_valid && decoder_valid) begin
-      assert (in_wr_set != decoder_set);
+    if (!rst_n) begin
+      hold_seen <= 1'b0;
+    end else begin
+      hold_seen <= decoder_hold;
+      if (in_wr_valid && decoder_valid) begin
+        assert (in_wr_set != decoder_set);
+      end
+      assert (!(hold_seen && decoder_hold));
     end
   end
 
@@ -149,7 +164,7 @@ module set_switch
   always_comb begin
     for (int s = 0; s < 3; s++) begin
       ingress_hit[s] = in_wr_valid & (in_wr_set == s[1:0]);
-      set_wr_valid[s] = ingress_hit[s] | (decoder_valid & (decoder_set == s[1:0]));
+      set_wr_valid[s] = ingress_hit[s] | (decoder_valid & ~decoder_hold & (decoder_set == s[1:0]));
       set_wr_addr[s] = ingress_hit[s] ? in_wr_addr : decoder_addr;
       set_wr_data[s] = ingress_hit[s] ? in_wr_data : decoder_data;
     end

@@ -74,7 +74,6 @@ module line_store_tb;
   logic desc_valid;
   logic desc_ready;
   line_entry_t desc_entry;
-  logic [7:0] desc_order;
   logic [7:0] desc_line;
   logic [15:0] lines_freed;
   logic [16:0] slots_freed;
@@ -442,25 +441,14 @@ module line_store_tb;
         if (describe_delay > 0) begin
           describe_delay--;
         end else if (line_ended[line] && line_captured[line] == nseg_of(line_beats_m1[line])) begin
-          logic [7:0] order;
-
-          // pick a random pair order, swapping only pairs whose second segment exists
-          order = '0;
-          for (int k = 1; k < 8; k++) begin
-            order[k] = (k + 8 < nseg_of(line_beats_m1[line])) && (rnd(2) == 1);
-          end
-
-          // expect the jobs in that order, the n-th job since reset to decoder n mod C
-          for (int p = 0; p < nseg_of(line_beats_m1[line]); p++) begin
-            int s;
+          // expect the jobs in segment order, the n-th job since reset to decoder n mod C
+          for (int s = 0; s < nseg_of(line_beats_m1[line]); s++) begin
             int decoder;
-            s = (p % 8) + 8 * ((p / 8) ^ int'(order[p % 8]));
             decoder = jobs_total % C;
             dec_queue_line[decoder].push_back(line);
             dec_queue_segment[decoder].push_back(s);
             jobs_total++;
           end
-          desc_order <= order;
           desc_valid <= 1'b1;
           desc_line <= 8'(line);
           desc_entry.slot_kb <= 16'(line_slot_kb[line]);

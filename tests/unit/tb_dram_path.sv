@@ -62,7 +62,6 @@ module tb_dram_path;
   logic desc_valid;
   logic desc_ready;
   line_entry_t desc_entry;
-  logic [7:0] desc_order;
   logic [7:0] desc_line;
 
   // counters
@@ -450,35 +449,14 @@ module tb_dram_path;
         end
         line_jobs_left[line_id] = line_segments[line_id];
 
-        // check the pair order against the balance of the two waves
-        begin
-          int balance;
-          logic [7:0] order;
-          balance = 0;
-          order = '0;
-          for (int k = 0; k < 8; k++) begin
-            int difference;
-            difference = segment_size[line_id][k] - ((k + 8 < line_segments[line_id]) ? segment_size[line_id][k + 8] : 0);
-            if (k != 2 && k != 3 && k + 8 < line_segments[line_id] && balance != 0 && difference != 0 && ((balance < 0) == (difference < 0))) begin
-              order[k] = 1'b1;
-            end
-            balance = order[k] ? balance - difference : balance + difference;
-          end
-          if (desc_order != order) begin
-            fail($sformatf("descriptor of line %0d: pair order %b, expected %b", line_id, desc_order, order));
-          end
-
-          // jobs by position, the n-th job since reset to decoder n mod CODECS
-          for (int position = 0; position < line_segments[line_id]; position++) begin
-            int segment;
-            int decoder;
-            segment = (position % 8) + 8 * ((position / 8) ^ int'(order[position % 8]));
-            decoder = job_total % CODECS;
-            job_line[decoder][job_count[decoder]] = line_id;
-            job_segment[decoder][job_count[decoder]] = segment;
-            job_count[decoder]++;
-            job_total++;
-          end
+        // jobs in segment order, the n-th job since reset to decoder n mod CODECS
+        for (int segment = 0; segment < line_segments[line_id]; segment++) begin
+          int decoder;
+          decoder = job_total % CODECS;
+          job_line[decoder][job_count[decoder]] = line_id;
+          job_segment[decoder][job_count[decoder]] = segment;
+          job_count[decoder]++;
+          job_total++;
         end
         desc_count++;
       end
