@@ -270,6 +270,7 @@ estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin 10
 repair_timing -hold -hold_margin 10
+buffer_bare_ports "clock tree" cts
 
 # Count the hold buffers against the standard cells, taps left out
 set dbu [$block getDefUnits]

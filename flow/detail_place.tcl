@@ -54,31 +54,8 @@ detailed_placement
 # Repair setup and legalize again
 repair_timing -setup -setup_margin $place(setup_margin)
 
-# Buffer again each signal port that setup repair left meeting logic
-# directly, because sign-off wants a buffer between every port and its logic
-set clock_ports {clk_isp clk_mem clk_ring}
-set rebuffered 0
-foreach port [[ord::get_db_block] getBTerms] {
-  set net [$port getNet]
-  if {$net eq "NULL" || [$port getSigType] ne "SIGNAL" || [$port getName] in $clock_ports} {
-    continue
-  }
-  set logic 0
-  foreach iterm [$net getITerms] {
-    if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-      set logic 1
-    }
-  }
-  if {$logic} {
-    set name [string map {[ _ ] _} [$port getName]]
-    lassign [$port getFirstPinLocation] found port_x port_y
-    insert_buffer -net [$net getName] -buffer_cell BUFx3_ASAP7_75t_SL \
-      -location [list [expr {$port_x / 1000.0}] [expr {$port_y / 1000.0}]] \
-      -buffer_name ${name}_port_buffer -net_name ${name}_port_net
-    incr rebuffered
-  }
-}
-puts "detailed place: $rebuffered ports buffered again after setup repair"
+# Buffer again each port that setup repair left bare
+buffer_bare_ports "detailed place" place
 detailed_placement
 check_placement
 

@@ -80,6 +80,7 @@ if {$violations == 0} {
   repair_design
   repair_timing -setup -setup_margin $eco(setup_margin)
   repair_timing -hold -hold_margin $eco(hold_margin)
+  buffer_bare_ports eco eco
 
   # Legalize the new and resized cells only, with every other cell locked
   set locked {}

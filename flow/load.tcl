@@ -18,3 +18,32 @@ unset_dont_use $cells(use)
 # Use the kit's wire values, with clock wires on their own layer
 source $::env(RC_SETTINGS)
 set_wire_rc -clock -layer $routing(clock_wire_layer)
+
+# Buffer again each signal port that timing repair left meeting logic
+# directly, because sign-off wants a buffer between every port and its logic.
+# Setup repair removes port buffers at any stage that runs it.
+proc buffer_bare_ports {label tag} {
+  set clock_ports {clk_isp clk_mem clk_ring}
+  set rebuffered 0
+  foreach port [[ord::get_db_block] getBTerms] {
+    set net [$port getNet]
+    if {$net eq "NULL" || [$port getSigType] ne "SIGNAL" || [$port getName] in $clock_ports} {
+      continue
+    }
+    set logic 0
+    foreach iterm [$net getITerms] {
+      if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        set logic 1
+      }
+    }
+    if {$logic} {
+      set name [string map {[ _ ] _} [$port getName]]
+      lassign [$port getFirstPinLocation] found port_x port_y
+      insert_buffer -net [$net getName] -buffer_cell BUFx3_ASAP7_75t_SL \
+        -location [list [expr {$port_x / 1000.0}] [expr {$port_y / 1000.0}]] \
+        -buffer_name ${name}_${tag}_port_buffer -net_name ${name}_${tag}_port_net
+      incr rebuffered
+    }
+  }
+  puts "$label: $rebuffered ports buffered again after repair"
+}

@@ -49,6 +49,7 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 5
+buffer_bare_ports route route
 detailed_placement
 global_route -end_incremental
 check_placement
