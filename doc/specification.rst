@@ -598,34 +598,36 @@ was 72 in release 1.0.
 
 Release 1.1 sets ``CODECS`` to 5, because the line-rate goals under uneven
 compression failed with four (*Line-spill FIFO design review*, S1 and the
-rows of the five-codec review). Its synthesis gives 92,120 cells besides the 11
+rows of the five-codec review). Its synthesis gave 92,120 cells besides the 11
 macros, and 22,332 registers (sign-off run 11), about 16,500 more cells than
-four codecs (75,650 in run 09). The registers by unit:
+four codecs (75,650 in run 09). Release 1.2 adds the slot hand-over to the
+sequencer and drops the pair order, and its synthesis gives 93,118 cells and
+22,393 registers (sign-off run 12). The registers by unit in release 1.2:
 
 ======================================= =========
 unit                                    registers
 ======================================= =========
 five decoders (1,604 each)              8,020
 five encoders (923 each)                4,615
-AXI reader                              1,716
-refill stage                            1,526
-egress port                             1,338
+AXI reader                              1,708
+refill stage                            1,494
+egress port                             1,340
 AXI writer                              1,315
+sequencer                               1,092
 spill stage                             1,019
-sequencer                               993
 line sets (three)                       531
 ingress port                            450
 configuration                           424
 set switch                              181
 spill index                             143
 ring node, resets and the rest          61
-total                                   22,332
+total                                   22,393
 ======================================= =========
 
-Of these, 22,040 are clocked by ``clk_isp`` or ``clk_mem`` and 286 by
+Of these, 22,101 are clocked by ``clk_isp`` or ``clk_mem`` and 286 by
 ``clk_ring``. The six others are the reset synchronizers, which stay plain
-flops. 80 chains of at most 276 flops hold the first and 2 chains the
-``clk_ring`` flops, so ``SCAN_CHAINS`` is 82.
+flops. 80 chains of at most 277 flops hold the first and 2 chains the
+``clk_ring`` flops, so ``SCAN_CHAINS`` stays 82.
 
 Most of the growth over the table lies in storage registers. The kit has no
 enable flop, so every held register bit costs a multiplexer, and the decoders'
@@ -837,6 +839,13 @@ the utilization of the frozen outline by a routability figure rather than by
 the sizing target: up to 62% at the floorplan, which the five-codec prototype
 (run record *Run 10: five codecs, prototype*, 61.22%) and the release (run record *Sign-off of release 1.1*, 61.36%) placed with no
 global-route overflow and 0.9% of the die above full capacity.
+
+Release 1.2 changes the RTL for the goal that release 1.1 left open
+(``bench_uneven_alt_line_cycles``) and review rows F2 and F7: the slot
+hand-over of refill sets, segment-order decoding, the head line's blocks and
+the decoder write that waits for an egress read. It adds 998 cells and 61
+registers, and the floorplan reaches 61.44% in the same outline, under the
+bound of 62% (sign-off run 12).
 
 The seven tall macros stand in one row along the north edge, in R0 and MY only,
 because their pins lie on one vertical edge on M4. Each set's two macros face
