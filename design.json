@@ -70,7 +70,9 @@
       "tb/axi_memory.sv",
       "tb/line_spill_fifo_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb"
+    ],
     "data": [],
     "seconds": 40,
     "plusargs": [

@@ -5,6 +5,7 @@ module axi_memory (
   input  logic rst_n,
   input  logic [31:0] seed,
   input  int read_latency,
+  input  int write_latency,
   input  int ready_gap_pct,
   input  int write_error_period,
   input  int read_error_period,
@@ -208,8 +209,9 @@ module axi_memory (
         end
         current_write_beat++;
         if (current_write_beat == write_length[0]) begin
+          // Draw the response delay only where it is not fixed, so that runs without a fixed one keep their gaps
           response_code.push_back(write_failing[0] ? RESP_SLVERR : RESP_OKAY);
-          response_due.push_back(cycle + 2 + next_random() % 4);
+          response_due.push_back(cycle + ((write_latency > 0) ? write_latency : 2 + next_random() % 4));
           if (write_failing[0]) begin
             write_errors++;
           end

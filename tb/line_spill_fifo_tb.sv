@@ -9,6 +9,8 @@ module line_spill_fifo_tb;
   import lsf_pkg::INDEX_LINES;
   import lsf_ref_pkg::*;
 
+  `include "worst_segment.svh"
+
   // Ring registers
   localparam logic [7:0] REG_CTRL = 8'h00;
   localparam logic [7:0] REG_BASE_LO = 8'h01;
@@ -64,8 +66,30 @@ module line_spill_fifo_tb;
   localparam int CAP_BLOCKS_11_TO_20 = 3;
 
   // Worst-case line, 80% of the 512 raw words
-  localparam logic [15:0] LARGE_ROUND_ONE = 16'h0303;
+  localparam logic [15:0] LARGE_WORST = 16'h0303;
   localparam int WORST_LINE_WORDS = 410;
+
+  // Words that the refill stage and the decoder word slots can hold. Once more words than this
+  // have been read for lines two or more behind the line at egress, a decoder has taken words of
+  // line n + 2, which can only be decoding into the set that egress is still reading.
+  localparam int REFILL_STAGE_WORDS = 128;
+  localparam int DECODER_SLOT_WORDS = 3 * DECODER_CONTEXTS;
+  localparam int SHARED_SET_WORDS = REFILL_STAGE_WORDS + DECODER_SLOT_WORDS;
+
+  // Egress held inside a line while the next line of its set waits for slots
+  localparam int EGRESS_HOLD_CYCLES = 3000;
+
+  // One spilled line through an idle block, from its TLAST at ingress to its first and last
+  // egress beat. A limit of 0 prints the figure without judging it.
+  localparam int SINGLE_REFILL_CYCLES = 904;
+  localparam int SINGLE_REFILL_LAST_CYCLES = 1998;
+  localparam int SINGLE_REFILL_READ_LATENCY = 20;
+  localparam int SINGLE_REFILL_WRITE_LATENCY = 4;
+  localparam longint SINGLE_REFILL_SEED = 64'h5151_0003_0000_0001;
+
+  // Escaped segments of the timed line, the two first jobs of decoder 3 when the line starts at job 3
+  localparam logic [15:0] SINGLE_REFILL_ESCAPED = 16'h0021;
+  localparam int SINGLE_REFILL_FIRST_JOB = 3;
 
   // Egress ready patterns
   localparam int EGRESS_HOLD = 0;
@@ -193,6 +217,7 @@ module line_spill_fifo_tb;
   // Memory behind the AXI port
   bit memory_on = 1'b0;
   int read_latency = 20;
+  int write_latency = 0;
   int ready_gap_pct = 0;
   int write_error_period = 0;
   int read_error_period = 0;
@@ -212,6 +237,7 @@ module line_spill_fifo_tb;
     .rst_n(rst_mem_n && memory_on),
     .seed(memory_seed),
     .read_latency(read_latency),
+    .write_latency(write_latency),
     .ready_gap_pct(ready_gap_pct),
     .write_error_period(write_error_period),
     .read_error_period(read_error_period),
@@ -269,6 +295,10 @@ module line_spill_fifo_tb;
   bit egress_need_sof = 1'b0;
   bit egress_line_faulty = 1'b0;
   longint in_beat_cycle[$];
+  int arrival_of[int];
+  longint first_read_cycle[int];
+  longint tlast_in_cycle[int];
+  longint tlast_out_cycle[int];
   int worst_passthrough = 0;
   int lines_out = 0;
   longint beats_in = 0;
@@ -333,6 +363,13 @@ module line_spill_fifo_tb;
   int job_words[DECODER_CONTEXTS];
   bit read_order_broken = 1'b0;
   longint read_order_bursts = 0;
+  int order_swap_first = -1;
+  int order_swap_second = -1;
+
+  // Words read per line by arrival, and the lines at egress seen sharing their set with line n + 2
+  int words_requested[int];
+  bit shared_set_seen[int];
+  int shared_words_most = 0;
 
   // Run options
   int measure_latency = 100;
@@ -452,6 +489,16 @@ module line_spill_fifo_tb;
   endfunction
 
   // Escape whenever the parameter allows it, else send a zero residual to let the statistic fall
+  // Fill a full segment with the largest code that follows its tag, from the exact search of the
+  // coder's state
+  function automatic void fill_largest(line_record line, int segment);
+    logic [255:0][15:0] pixels;
+    pixels = worst_segment_pixels(segment_tag(line.serial, segment));
+    for (int i = 0; i < SEGMENT_PIXELS; i++) begin
+      line.set_pixel(SEGMENT_PIXELS * segment + i, pixels[i]);
+    end
+  endfunction
+
   function automatic void fill_escape(line_record line, int segment);
     int first;
     int count;
@@ -482,16 +529,20 @@ module line_spill_fifo_tb;
     end
   endfunction
 
-  // Count the words of positions 0 to 9, the first job of each context
-  function automatic int round_one_words(const ref int sizes[16]);
-    logic [7:0] swaps;
-    int words;
-    swaps = pair_swaps(sizes);
-    words = 0;
-    for (int position = 0; position < DECODER_CONTEXTS; position++) begin
-      words += sizes[position_segment(swaps, position)];
+  // Words of the eight consecutive jobs with the most words in a run of equal full lines,
+  // which are decoded in segment order
+  function automatic int busiest_jobs_words(const ref int sizes[16]);
+    int most;
+    most = 0;
+    for (int first = 0; first < 16; first++) begin
+      int words;
+      words = 0;
+      for (int job = first; job < first + 8; job++) begin
+        words += sizes[job % 16];
+      end
+      most = (words > most) ? words : most;
     end
-    return words;
+    return most;
   endfunction
 
   function automatic line_record make_line(int beats, bit sof, int content, int noise = NOISE_WORKLOAD, logic [15:0] escaped = LARGE_START);
@@ -562,9 +613,8 @@ module line_spill_fifo_tb;
     return line;
   endfunction
 
-  // Make a full line of about 80% of raw whose largest segments 0, 1, 8 and 9 all fall in round 1.
-  // No segment codes to 62 words: a pixel escapes only while k is 12 or less and every escape
-  // raises the statistic, so the escape segments end near 39 words and the others make up the rest.
+  // Make a full line of about 80% of raw whose segments 0, 1, 8 and 9 code to the largest size that
+  // the code reaches after a tag, 39 words, and the others make up the rest.
   function automatic line_record make_worst_line(bit sof, bit show);
     line_record line;
     word_queue_t words;
@@ -580,8 +630,8 @@ module line_spill_fifo_tb;
     large_words = 0;
     small_count = 0;
     for (int s = 0; s < 16; s++) begin
-      if (LARGE_ROUND_ONE[s]) begin
-        fill_escape(line, s);
+      if (LARGE_WORST[s]) begin
+        fill_largest(line, s);
         sizes[s] = line.reference_words(s, words);
         large_words += sizes[s];
       end else begin
@@ -594,7 +644,7 @@ module line_spill_fifo_tb;
     share = small_words / small_count;
     total = large_words;
     for (int s = 0; s < 16; s++) begin
-      if (!LARGE_ROUND_ONE[s]) begin
+      if (!LARGE_WORST[s]) begin
         int target;
         target = (WORST_LINE_WORDS - total) / small_count;
         sizes[s] = size_segment(line, s, target, target + 1, NOISE_LOW);
@@ -606,7 +656,7 @@ module line_spill_fifo_tb;
     // Check that the large segments are the largest and the line is near 410 words
     for (int s = 0; s < 16; s++) begin
       listing = {listing, $sformatf(" %0d", sizes[s])};
-      if (LARGE_ROUND_ONE[s] && sizes[s] <= share + 1) begin
+      if (LARGE_WORST[s] && sizes[s] <= share + 1) begin
         fail($sformatf("worst-case line %0d: large segment %0d codes to only %0d words", line.serial, s, sizes[s]));
       end
     end
@@ -614,7 +664,7 @@ module line_spill_fifo_tb;
       fail($sformatf("worst-case line %0d codes to %0d words, not about %0d", line.serial, total, WORST_LINE_WORDS));
     end
     if (show) begin
-      note($sformatf("worst-case line coded words by segment:%s, %0d in all, round 1 %0d", listing, total, round_one_words(sizes)));
+      note($sformatf("worst-case line coded words by segment:%s, %0d in all, busiest eight jobs %0d", listing, total, busiest_jobs_words(sizes)));
     end
     return line;
   endfunction
@@ -662,6 +712,7 @@ module line_spill_fifo_tb;
         line.dropped = 1'b0;
         line.first_in = isp_cycle;
         expected.push(line);
+        arrival_of[line.serial] = accepted_lines.size();
         accepted_lines.push_back(line);
       end
     end else if (in_reset) begin
@@ -669,6 +720,9 @@ module line_spill_fifo_tb;
     end
     if (!line.dropped && beat < line.beats) begin
       in_beat_cycle.push_back(isp_cycle);
+    end
+    if (!line.dropped && beat == line.sent_beats - 1) begin
+      tlast_in_cycle[line.serial] = isp_cycle;
     end
     beats_in++;
   endfunction
@@ -840,6 +894,10 @@ module line_spill_fifo_tb;
     end
     if (egress_beat == 0) begin
       egress_line.first_out = isp_cycle;
+      note_shared_set();
+    end
+    if (egress_beat == egress_line.beats - 1) begin
+      tlast_out_cycle[egress_line.serial] = isp_cycle;
     end
 
     // Compare the beat
@@ -898,35 +956,18 @@ module line_spill_fifo_tb;
 
   // Read-order model
 
-  // Put each pair so that the larger segment joins the wave with fewer words so far,
-  // except pairs 0, 2 and 3, which keep their order
-  function automatic logic [7:0] pair_swaps(const ref int sizes[16]);
-    logic [7:0] swaps;
-    int balance;
-    swaps = '0;
-    balance = sizes[0] - sizes[8];
-    for (int k = 1; k < 8; k++) begin
-      int difference;
-      difference = sizes[k] - sizes[k + 8];
-      swaps[k] = k != 2 && k != 3 && sizes[k + 8] != 0 && difference != 0 && balance != 0 && ((balance > 0) == (difference > 0));
-      balance += swaps[k] ? -difference : difference;
+  // Decode every line in segment order. The +order_swap self-test exchanges two segments of
+  // the expected order, so that the check can be seen to fail.
+  function automatic int position_segment(line_record line, int position);
+    if (order_swap_first >= 0 && order_swap_first < line.segments() && order_swap_second < line.segments()) begin
+      if (position == order_swap_first) begin
+        return order_swap_second;
+      end
+      if (position == order_swap_second) begin
+        return order_swap_first;
+      end
     end
-    return swaps;
-  endfunction
-
-  function automatic int position_segment(logic [7:0] swaps, int position);
-    int pair;
-    pair = position % 8;
-    return (position >= 8) != swaps[pair] ? pair + 8 : pair;
-  endfunction
-
-  function automatic logic [7:0] line_swaps(line_record line);
-    int sizes[16];
-    word_queue_t words;
-    for (int s = 0; s < 16; s++) begin
-      sizes[s] = (s < line.segments()) ? line.reference_words(s, words) : 0;
-    end
-    return pair_swaps(sizes);
+    return position;
   endfunction
 
   // Give the n-th job since reset to decoder n mod 5, alternating its two contexts
@@ -952,16 +993,14 @@ module line_spill_fifo_tb;
   function automatic void schedule_refills(line_record upto);
     while (schedule_next < accepted_lines.size()) begin
       line_record line;
-      logic [7:0] swaps;
       word_queue_t words;
       line = accepted_lines[schedule_next];
       schedule_next++;
       if (line.spilled) begin
-        swaps = line_swaps(line);
         for (int position = 0; position < line.segments(); position++) begin
           int segment;
           int context_index;
-          segment = position_segment(swaps, position);
+          segment = position_segment(line, position);
           context_index = job_context_of(job_count);
           job_count++;
           job_context[16 * line.serial + segment] = context_index;
@@ -1031,6 +1070,52 @@ module line_spill_fifo_tb;
       job_size.delete(head);
       job_owner.delete(head);
       job_words[context_index] = 0;
+    end
+  endfunction
+
+  // Two refilled lines in one set
+
+  // Words read for the lines two or more behind the line at egress
+  function automatic int shared_set_words();
+    line_record head;
+    int words;
+    head = expected.head();
+    if (head == null || !arrival_of.exists(head.serial)) begin
+      return 0;
+    end
+    words = 0;
+    for (int arrival = arrival_of[head.serial] + 2; arrival < accepted_lines.size(); arrival++) begin
+      if (words_requested.exists(arrival)) begin
+        words += words_requested[arrival];
+      end
+    end
+    return words;
+  endfunction
+
+  // Line n + 2 decodes into the set of line n while egress has more than a queue of line n to read
+  function automatic bit set_shared_now();
+    line_record head;
+    int beat;
+    head = expected.head();
+    if (head == null) begin
+      return 1'b0;
+    end
+    beat = (egress_line == head) ? egress_beat : 0;
+    return beat < head.beats - 16 && shared_set_words() > SHARED_SET_WORDS;
+  endfunction
+
+  // Keep the most words seen behind a line in mid-line, to show how near a run came
+  function automatic void note_shared_set();
+    line_record head;
+    int words;
+    head = expected.head();
+    if (head == null || !arrival_of.exists(head.serial) || ((egress_line == head) && egress_beat >= head.beats - 16)) begin
+      return;
+    end
+    words = shared_set_words();
+    shared_words_most = (words > shared_words_most) ? words : shared_words_most;
+    if (words > SHARED_SET_WORDS) begin
+      shared_set_seen[arrival_of[head.serial]] = 1'b1;
     end
   endfunction
 
@@ -1227,6 +1312,13 @@ module line_spill_fifo_tb;
     target.read_words = offset + burst.beats;
     burst.target = target;
     check_read_order(burst, target, offset);
+    if (arrival_of.exists(line.serial)) begin
+      words_requested[arrival_of[line.serial]] += burst.beats;
+    end
+    if (!first_read_cycle.exists(line.serial)) begin
+      first_read_cycle[line.serial] = isp_cycle;
+    end
+    note_shared_set();
   endfunction
 
   function automatic void read_beat_seen(logic [1:0] response);
@@ -1590,6 +1682,48 @@ module line_spill_fifo_tb;
     repeat (count) @(posedge clk_isp);
   endtask
 
+  // Wait until line n + 2 decodes into the set that egress reads line n from, with egress at
+  // first_beat or later of a line other than previous, and fail after a number of lines without it
+  task automatic wait_shared_set(int first_beat, int lines, line_record previous, string what, output line_record line);
+    int lines_before;
+    line = null;
+    lines_before = lines_out;
+    shared_words_most = 0;
+    forever begin
+      @(posedge clk_isp);
+      #0.01;
+      if (egress_line != null && egress_line != previous && egress_beat >= first_beat && set_shared_now()) begin
+        line = egress_line;
+        note($sformatf("%s: egress at line %0d beat %0d, %0d words read for the lines two or more behind it", what,
+                       line.serial, egress_beat, shared_set_words()));
+        return;
+      end
+      if (lines_out - lines_before > lines || drained()) begin
+        fail($sformatf("%s: no line at egress shared its set with line n + 2 over %0d lines (at most %0d words read behind, %0d needed)",
+                       what, lines_out - lines_before, shared_words_most, SHARED_SET_WORDS + 1));
+        return;
+      end
+    end
+  endtask
+
+  // Build a backlog of full lines and drain it at full rate, so that the decoders run ahead of egress
+  task automatic start_backlog(int count);
+    egress_mode = EGRESS_HOLD;
+    for (int i = 0; i < count; i++) begin
+      send_queue.push_back(make_line(LINE_BEATS_MAX, i == 0, CONTENT_SMOOTH));
+    end
+    wait_spilled(lines_spilled + 3);
+    egress_mode = EGRESS_OPEN;
+  endtask
+
+  // Drop TREADY at once, before the next clk_isp edge
+  task automatic hold_egress(int cycles);
+    egress_mode = EGRESS_HOLD;
+    m_axis_tready = 1'b0;
+    wait_isp_cycles(cycles);
+    egress_mode = EGRESS_OPEN;
+  endtask
+
   // Stop a run that has stopped moving
   task automatic run_stall_watch();
     longint last_activity;
@@ -1690,6 +1824,7 @@ module line_spill_fifo_tb;
   // Runs
 
   task automatic test_passthrough();
+    int spilled_before;
     start_run(BASE_MAIN, 2048);
     egress_mode = EGRESS_OPEN;
 
@@ -1721,6 +1856,98 @@ module line_spill_fifo_tb;
     end
     if (lines_spilled > 0) begin
       note($sformatf("%0d lines went to DRAM although egress never stalled", lines_spilled));
+    end
+
+    // Build a backlog and let egress catch up. The first line start with the backlog empty must
+    // release the spill set, so the lines after it pass through as above.
+    read_latency = 30;
+    spilled_before = lines_spilled;
+    start_backlog(6);
+    wait_drained("backlog drained");
+    if (lines_spilled == spilled_before) begin
+      fail("no line went to DRAM, so no backlog was built");
+    end
+    worst_passthrough = 0;
+    spilled_before = lines_spilled;
+    ingress_even_bubble = 1'b1;
+    queue_frame(3, 96, CONTENT_SMOOTH);
+    wait_drained("bubble after every even beat, after the backlog");
+    ingress_even_bubble = 1'b0;
+    queue_frame(3, 128, CONTENT_SMOOTH);
+    wait_drained("full rate, after the backlog");
+    $display("FIGURE passthrough_after_backlog_cycles %0d", worst_passthrough);
+    if (worst_passthrough > PASSTHROUGH_LIMIT) begin
+      fail($sformatf("after a backlog, a beat took %0d clk_isp cycles through the empty store (limit %0d)", worst_passthrough, PASSTHROUGH_LIMIT));
+    end
+    if (lines_spilled != spilled_before) begin
+      fail($sformatf("%0d lines went to DRAM after the backlog had drained", lines_spilled - spilled_before));
+    end
+
+    measure_single_refill();
+  endtask
+
+  // Time one spilled line through an idle block with fixed AXI latencies and no stall. The
+  // line starts at job 3 from the group reset, so decoder 3 takes its segments 0, 5, 10 and 15,
+  // and segment 0, which egress waits for, codes mostly escapes. Its content comes from a seed of
+  // its own, so the figure depends only on the steps from the reset on.
+  task automatic measure_single_refill();
+    longint saved_state;
+    line_record timed;
+    int first_cycles;
+    int last_cycles;
+    saved_state = random_state;
+    random_state = SINGLE_REFILL_SEED;
+    read_latency = SINGLE_REFILL_READ_LATENCY;
+    write_latency = SINGLE_REFILL_WRITE_LATENCY;
+    ready_gap_pct = 0;
+    ingress_gap_pct = 0;
+    egress_mode = EGRESS_HOLD;
+    align_to_isp(0.37);
+    note("group reset before the timed line");
+    pulse_resets(1'b1, 1'b1, 1'b0);
+
+    // Spill three segments behind two held lines to move the job count to 3
+    send_queue.push_back(make_line(HOLD_BEATS, 1'b1, CONTENT_SMOOTH));
+    send_queue.push_back(make_line(HOLD_BEATS, 1'b0, CONTENT_SMOOTH));
+    send_queue.push_back(make_line(SINGLE_REFILL_FIRST_JOB * SEGMENT_BEATS, 1'b0, CONTENT_SMOOTH));
+    wait_spilled(lines_spilled + 1);
+    egress_mode = EGRESS_OPEN;
+    wait_drained("three segments spilled after the reset");
+    if (job_count != SINGLE_REFILL_FIRST_JOB) begin
+      fail($sformatf("%0d refill jobs before the timed line, expected %0d", job_count, SINGLE_REFILL_FIRST_JOB));
+    end
+
+    // Spill the timed line behind two held lines, and open egress at its first beat
+    egress_mode = EGRESS_HOLD;
+    send_queue.push_back(make_line(HOLD_BEATS, 1'b0, CONTENT_SMOOTH));
+    send_queue.push_back(make_line(HOLD_BEATS, 1'b0, CONTENT_SMOOTH));
+    timed = make_line(LINE_BEATS_MAX, 1'b0, CONTENT_UNEVEN, NOISE_WORKLOAD, SINGLE_REFILL_ESCAPED);
+    send_queue.push_back(timed);
+    while (!arrival_of.exists(timed.serial)) begin
+      @(posedge clk_isp);
+    end
+    egress_mode = EGRESS_OPEN;
+    wait_drained("one line spilled through an idle block");
+    random_state = saved_state;
+    write_latency = 0;
+    if (!timed.spilled || !tlast_in_cycle.exists(timed.serial) || !tlast_out_cycle.exists(timed.serial)) begin
+      fail($sformatf("timed line %0d was not spilled or did not leave whole", timed.serial));
+      return;
+    end
+
+    // Report each step from the line's TLAST, and judge the beats against the specification
+    first_cycles = int'(timed.first_out - tlast_in_cycle[timed.serial]);
+    last_cycles = int'(tlast_out_cycle[timed.serial] - tlast_in_cycle[timed.serial]);
+    note($sformatf("timed line %0d after its TLAST: segments written at %0d, first read at %0d, first beat out at %0d, last at %0d clk_isp cycles",
+                   timed.serial, timed.spill_done - tlast_in_cycle[timed.serial],
+                   first_read_cycle[timed.serial] - tlast_in_cycle[timed.serial], first_cycles, last_cycles));
+    $display("FIGURE single_refill_cycles %0d", first_cycles);
+    $display("FIGURE single_refill_last_cycles %0d", last_cycles);
+    if (SINGLE_REFILL_CYCLES != 0 && first_cycles != SINGLE_REFILL_CYCLES) begin
+      fail($sformatf("single spilled line: first beat %0d clk_isp cycles after its TLAST, the specification gives %0d", first_cycles, SINGLE_REFILL_CYCLES));
+    end
+    if (SINGLE_REFILL_LAST_CYCLES != 0 && last_cycles != SINGLE_REFILL_LAST_CYCLES) begin
+      fail($sformatf("single spilled line: last beat %0d clk_isp cycles after its TLAST, the specification gives %0d", last_cycles, SINGLE_REFILL_LAST_CYCLES));
     end
   endtask
 
@@ -1806,12 +2033,12 @@ module line_spill_fifo_tb;
     measure_line_rate("after_short_line_cycles", CONTENT_SMOOTH, '0, 1'b1, lead);
   endtask
 
-  // Large segments 0, 1, 8 and 9, all in round 1 whatever the pair order
+  // Large segments 0, 1, 8 and 9
   task automatic test_worst();
     int none[$];
     start_run(BASE_MAIN, 1024);
     read_latency = measure_latency;
-    measure_line_rate("worst_line_cycles", CONTENT_WORST, LARGE_ROUND_ONE, 1'b0, none);
+    measure_line_rate("worst_line_cycles", CONTENT_WORST, LARGE_WORST, 1'b0, none);
   endtask
 
   // Large segments at the start of the line, at its end or on every fourth segment, or all three in turn
@@ -1831,6 +2058,8 @@ module line_spill_fifo_tb;
   endtask
 
   task automatic test_backpressure();
+    int hold_beats[3] = '{600, 760, 960};
+    line_record held;
     start_run(BASE_MAIN, 512);
     read_latency = 40;
     ready_gap_pct = 30;
@@ -1848,12 +2077,27 @@ module line_spill_fifo_tb;
     if (lines_spilled == 0 || lines_refilled == 0) begin
       fail("no line went through DRAM, so spill and refill were not tried");
     end
+
+    // Hold egress inside lines whose set already takes the next line, at three depths. A slot
+    // written before egress has drained it shows in the beats checked after the hold.
+    ready_gap_pct = 0;
+    ingress_gap_pct = 0;
+    read_latency = 30;
+    start_backlog(16);
+    held = null;
+    foreach (hold_beats[i]) begin
+      wait_shared_set(hold_beats[i], 8, held, "egress held inside a shared set", held);
+      if (held == null) begin
+        break;
+      end
+      hold_egress(EGRESS_HOLD_CYCLES);
+    end
+    wait_drained("egress held while the next line waits for its slots");
   endtask
 
   task automatic test_escape();
     line_record longest;
     line_record sized;
-    logic [7:0] swaps;
     longint reads_before;
     longint reads_seen;
     int spilled_before;
@@ -1899,18 +2143,15 @@ module line_spill_fifo_tb;
     wait_drained("read-ahead with refill blocked");
 
     // Hold the sets with two one-segment lines and spill a line of eleven segments, the last of one beat,
-    // then let the refill start once every read has landed. The 4-pixel segment keeps position 10,
-    // so after the 16 jobs of the line before it goes to decoder 1 as the second job of its
-    // context, and starts as the decoder's other context ends. Its only word can then wait a cycle
-    // at the set write port behind another decoder, and the decoder must keep its clock running
-    // until the word is taken.
+    // then let the refill start once every read has landed. After the 16 jobs of the line before,
+    // the 4-pixel segment 10 goes to decoder 1 as the second job of its context, and starts as
+    // the decoder's other context ends. Its only word can then wait a cycle at the set write
+    // port behind another decoder, and the decoder must keep its clock running until the word
+    // is taken.
     egress_mode = EGRESS_HOLD;
     send_queue.push_back(make_line(HOLD_BEATS, 1'b1, CONTENT_SMOOTH));
     send_queue.push_back(make_line(HOLD_BEATS, 1'b0, CONTENT_SMOOTH));
-    do begin
-      sized = make_line(10 * SEGMENT_BEATS + 1, 1'b0, CONTENT_SMOOTH);
-      swaps = line_swaps(sized);
-    end while (swaps[2]);
+    sized = make_line(10 * SEGMENT_BEATS + 1, 1'b0, CONTENT_SMOOTH);
     if (job_count != 16) begin
       fail($sformatf("%0d refill jobs before the line with the short segment, expected 16", job_count));
     end
@@ -1947,6 +2188,10 @@ module line_spill_fifo_tb;
 
   task automatic test_short();
     int lengths[11] = '{3, 5, 63, 65, 127, 129, 1, 2, 255, 257, 1023};
+    int ring_lengths[15] = '{1024, 1024, 1024, 1024, 1024, 768, 1024, 1024, 192, 1024, 1024, 1, 1024, 448, 1024};
+    line_record short_lines[$];
+    int as_set_line;
+    int as_next_line;
     int spilled_before;
     start_run(BASE_MAIN, 512);
     read_latency = 20;
@@ -2011,6 +2256,44 @@ module line_spill_fifo_tb;
     egress_mode = EGRESS_OPEN;
     wait_drained("line without TLAST, spilled");
     await_register(REG_STATUS, 16'h1 << STATUS_OVERLONG, 16'h1 << STATUS_OVERLONG, "after a spilled overlong line");
+
+    // Short lines between full lines of a backlog, each once the line of its set and once the
+    // next line of a set. A short line leaves the slots past its last segment free from the start.
+    read_latency = 30;
+    egress_mode = EGRESS_HOLD;
+    short_lines.delete();
+    shared_words_most = 0;
+    foreach (ring_lengths[i]) begin
+      line_record line;
+      line = make_line(ring_lengths[i], i == 0, CONTENT_SMOOTH);
+      send_queue.push_back(line);
+      if (line.beats < LINE_BEATS_MAX) begin
+        short_lines.push_back(line);
+      end
+    end
+    wait_spilled(lines_spilled + 3);
+    egress_mode = EGRESS_OPEN;
+    wait_drained("short lines inside a backlog of full lines");
+
+    // Check from the reads that each role was taken by a short line
+    as_set_line = 0;
+    as_next_line = 0;
+    foreach (short_lines[i]) begin
+      int arrival;
+      bit set_line;
+      bit next_line;
+      arrival = arrival_of[short_lines[i].serial];
+      set_line = shared_set_seen.exists(arrival);
+      next_line = shared_set_seen.exists(arrival - 2);
+      note($sformatf("short line %0d of %0d beats, spilled %0d: seen as the line of a shared set %0d, as the next line of one %0d", short_lines[i].serial,
+                     short_lines[i].beats, short_lines[i].spilled, set_line, next_line));
+      as_set_line += int'(set_line);
+      as_next_line += int'(next_line);
+    end
+    if (as_set_line == 0 || as_next_line == 0) begin
+      fail($sformatf("short lines seen %0d times as the line of a shared set and %0d times as its next line, expected both (at most %0d words read behind a line, %0d needed)",
+                     as_set_line, as_next_line, shared_words_most, SHARED_SET_WORDS + 1));
+    end
   endtask
 
   task automatic test_ring_wrap();
@@ -2333,6 +2616,33 @@ module line_spill_fifo_tb;
     queue_frame(5, 200, CONTENT_SMOOTH);
     pulse_resets(1'b1, 1'b0, 1'b0);
     wait_drained("traffic after the second rst_isp_n");
+
+    // Again while two refilled lines share a set, at the minimum length, with a line offered
+    // and a ring read from the first cycle after release
+    read_latency = 30;
+    reset_shared_set(1'b1);
+    wait_drained("traffic after rst_isp_n with a set shared");
+  endtask
+
+  // Reset one domain while egress reads line n and line n + 2 decodes into the same set
+  task automatic reset_shared_set(bit isp);
+    string what;
+    line_record line;
+    what = isp ? "rst_isp_n alone with a set shared" : "rst_mem_n alone with a set shared";
+    start_backlog(10);
+    wait_shared_set(64, 6, null, what, line);
+    if (line == null) begin
+      return;
+    end
+    #(0.37 - 0.01);
+    if (!set_shared_now()) begin
+      fail($sformatf("%s: the set was no longer shared when the reset came", what));
+    end
+    note(what);
+    send_queue.delete();
+    queue_frame(4, 512, CONTENT_SMOOTH);
+    pulse_resets(isp, !isp, 1'b0);
+    expect_register(REG_CTRL, 16'h0001, 16'h0003, {"first ring read after ", what});
   endtask
 
   function automatic bit both_streams_mid_line();
@@ -2368,6 +2678,11 @@ module line_spill_fifo_tb;
     egress_mode = EGRESS_OPEN;
     wait_drained("traffic after rst_mem_n");
     check_configuration_in_use("after rst_mem_n");
+
+    // Again while two refilled lines share a set, upstream carrying on with the cut line
+    read_latency = 30;
+    reset_shared_set(1'b0);
+    wait_drained("traffic after rst_mem_n with a set shared");
   endtask
 
   task automatic test_reset_all();
@@ -2470,6 +2785,7 @@ module line_spill_fifo_tb;
 
   initial begin : main
     int seed;
+    int swap;
     real limit_ns;
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "workload";
@@ -2482,6 +2798,13 @@ module line_spill_fifo_tb;
     end
     if ($value$plusargs("read_latency=%d", measure_latency)) begin
       note($sformatf("line-rate runs at a read latency of %0d clk_mem cycles", measure_latency));
+    end
+
+    // Take two segments to exchange in the expected read order, as hex digits (+order_swap=08)
+    if ($value$plusargs("order_swap=%h", swap)) begin
+      order_swap_first = (swap >> 4) & 15;
+      order_swap_second = swap & 15;
+      note($sformatf("self-test: segments %0d and %0d exchanged in the expected read order", order_swap_first, order_swap_second));
     end
     for (int i = 0; i < test_name.len(); i++) begin
       seed = seed * 31 + int'(test_name[i]);

@@ -31,6 +31,33 @@ if [ "${1:-}" = "--latency" ]; then
   shift 2
 fi
 
+# Sweep the read latency over the line-rate patterns, e.g. --sweep, or --sweep worst uneven_alt.
+# LATENCIES may name other latencies than 80 to 160 in steps of 10.
+sweep=0
+if [ "${1:-}" = "--sweep" ]; then
+  sweep=1
+  latency=""
+  shift
+  patterns=("$@")
+  [ ${#patterns[@]} -gt 0 ] || patterns=(workload after_short uneven_start uneven_end uneven_alt worst)
+  read -r -a latencies <<< "${LATENCIES:-80 90 100 110 120 130 140 150 160}"
+  runs=()
+  for pattern in "${patterns[@]}"; do
+    for value in "${latencies[@]}"; do
+      runs+=("+test=$pattern +read_latency=$value")
+    done
+  done
+  set --
+fi
+
+# Run the read-order check against an order with segments 0 and 8 exchanged, which must fail: --self-test
+self_test=0
+if [ "${1:-}" = "--self-test" ]; then
+  self_test=1
+  runs=("+test=workload +order_swap=08")
+  set --
+fi
+
 # Run only the tests named as arguments, if any
 if [ $# -gt 0 ]; then
   chosen=()
@@ -70,7 +97,7 @@ mkdir -p "$build"
 echo "building in $build"
 if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
     -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique \
-    --top-module line_spill_fifo_tb --Mdir "$build/obj" -o bench --build-jobs "$jobs" \
+    -Itb --top-module line_spill_fifo_tb --Mdir "$build/obj" -o bench --build-jobs "$jobs" \
     --output-split 20000 -MAKEFLAGS "VM_PARALLEL_BUILDS=1 OPT_FAST=-O1 OPT_GLOBAL=-O1" \
     "${design[@]}" "${models[@]}" "${bench[@]}" > "$build/build.log" 2>&1; then
   grep -m 5 '%Error' "$build/build.log"
@@ -110,6 +137,47 @@ while [ $index -lt ${#runs[@]} ]; do
   done
   wait
 done
+
+# Print one row of line cycles per pattern and latency, with ! where the run failed
+if [ "$sweep" -eq 1 ]; then
+  printf '%-14s' pattern
+  for value in "${latencies[@]}"; do
+    printf ' %9s' "$value"
+  done
+  printf '\n'
+  missing=0
+  for pattern in "${patterns[@]}"; do
+    printf '%-14s' "$pattern"
+    for value in "${latencies[@]}"; do
+      log="$build/run.test=$pattern,read_latency=$value.log"
+      code=$(cat "$log.code" 2>/dev/null || echo 1)
+      figure=$(sed -n 's/^FIGURE [a-z_]*line_cycles \([0-9.]*\)$/\1/p' "$log" | tail -n 1)
+      [ -n "$figure" ] || { figure="-"; missing=$((missing + 1)); }
+      [ "$(verdict "$log" "$code")" = PASS ] || figure="$figure!"
+      printf ' %9s' "$figure"
+    done
+    printf '\n'
+  done
+  for args in "${runs[@]}"; do
+    log="$build/run.$(echo "${args#+}" | sed 's/ +/,/g').log"
+    grep -m 1 -e 'BENCH ERROR' -e '%Error' "$log" | sed "s|^|    ${args}: |"
+  done
+  echo "$missing runs gave no line-rate figure"
+  [ "$missing" -eq 0 ]
+  exit
+fi
+
+# Pass only where the exchanged order was caught by the read-order check
+if [ "$self_test" -eq 1 ]; then
+  log="$build/run.$(echo "${runs[0]#+}" | sed 's/ +/,/g').log"
+  if grep -q 'BENCH ERROR.*read order' "$log" && grep -q 'BENCH FAIL' "$log"; then
+    grep -m 1 'BENCH ERROR.*read order' "$log"
+    echo "read-order self-test passed: the exchanged order failed"
+    exit 0
+  fi
+  echo "read-order self-test FAILED: the exchanged order was not caught, see $log"
+  exit 1
+fi
 
 # Report each run and the total
 passed=0
