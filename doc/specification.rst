@@ -539,8 +539,38 @@ segments follow each other (for example eight of 39 words at 0 to 7) asks 312
 words of eight jobs, 1.22 beats a ``clk_mem`` cycle, for half a line, and
 relies on the decoders' lead over egress to ride it out.
 
-The measured line rates at read latencies of 80 to 160 follow in the table
-below once the release 1.2 RTL has been run through the latency sweep.
+Measured over 64 lines at the line rate with a backlog in DRAM, the refill
+holds as follows:
+
+=============================== ====== ====== ====== ====== ====== ====== ====== ====== ====== ===========
+line                            80     90     100    110    120    130    140    150    160    holds
+                                                                                                1,024.0
+                                                                                                up to
+=============================== ====== ====== ====== ====== ====== ====== ====== ====== ====== ===========
+sustained workload              1024.0 1024.0 1024.0 1024.0 1045.7 1100.8 1157.3 1211.0 1280.6 110
+full lines after short lines    1024.0 1024.0 1024.0 1024.0 1047.6 1096.6 1153.5 1215.1 1275.9 110
+S1, large segments 0 to 3       1024.0 1024.0 1024.0 1024.0 1059.8 1104.3 1157.7 1214.1 1275.9 110
+large segments 12 to 15         1024.0 1024.0 1024.0 1024.0 1059.4 1111.3 1167.1 1228.7 1292.6 110
+large segments 1, 5, 9, 13      1024.0 1024.0 1024.0 1024.0 1069.1 1126.4 1180.7 1239.2 1302.0 110
+80%, large 0, 1, 8, 9 (39 each) 1024.0 1024.0 1024.0 1030.2 1078.6 1129.9 1186.7 1250.2 1308.2 100
+=============================== ====== ====== ====== ====== ====== ====== ====== ====== ====== ===========
+
+The figures are ``clk_isp`` cycles a line at each read latency in ``clk_mem``
+cycles, from the bench's latency sweep on the release 1.2 RTL (commit f651b08;
+the worst line with its 39-word segments and the lines after short lines are
+each run alone from reset, the others inside runs workload and uneven). Every
+pattern holds the line rate at 100, the specified latency, with egress never
+waiting. The worst line holds to 100 and the other patterns to 110, 10% above
+it. Above that every pattern falls at once, by 20 to 55 cycles a line at 120,
+because the 128-word stage can no longer hold the words in flight with the
+reserves of the contexts that wait. Widening the targets to cover 144 cycles
+was measured and was worse at 120 (the alternating pattern 1,083.8 against
+1,053.0 with four blocks for a waiting job), since the stage, not the target,
+binds. A waiting job of a later line allowed four blocks instead of two held
+the workload, S1, the end pattern and the lines after short lines at 1,024.0
+at 120, but breaks the rule that the head line never waits for blocks a later
+line holds beyond the reserve, so two are kept. Releases 1.0 and 1.1 held the
+alternating pattern and the worst line only to 95.
 
 A read latency of 100 ``clk_mem`` cycles is the figure the line rate is
 promised at. On the spill side a line whose large segments are coded together
@@ -560,6 +590,20 @@ beat goes straight to the output register, and the queue fills only while
 egress is held back. The bench measures 3 cycles (run passthrough). Without the bypass, the path through a
 macro would take 8 cycles per beat (11 with the crossing registers), and an
 upstream pause inside a word would add its whole length.
+
+Refill latency of one line
+--------------------------
+
+With the block idle, one spilled line takes a fixed time from its TLAST at
+ingress to its beats at egress, because nothing else shares the codecs, the
+staging or the AXI channels. The testbench times one full line whose segments
+0 and 5 are all escapes and whose other segments are smooth, with the job
+count at 3 when the line starts, so that decoder 3 takes the two escape
+segments as its first jobs, and with read and write latencies of 20 and 4
+``clk_mem`` cycles. Its first beat leaves exactly 904 ``clk_isp`` cycles after
+its TLAST, and its last beat 1,998 cycles after (run passthrough). A change of
+one cycle anywhere on the spill or refill path, or in the decoders' word slots,
+moves these figures.
 
 Size
 ====
