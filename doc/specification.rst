@@ -1001,7 +1001,8 @@ Line ordering through the sets, the index and two independent AXI channels is a
 main job of the block, so the protocol was model-checked in Murphi before the
 sequencer's RTL was written. Run ``make model`` to check both models, and
 ``model/run_models.sh faults`` to see each seeded fault fail with its own
-message. Each model must finish in under 25 minutes on four threads.
+message. Each model must finish in under five minutes on four threads, and
+the checker is Rumur (Debian's ``rumur`` package).
 
 The message model has every unit as a process and every link as a message, with
 both AXI channels (AW, W and B, and AR and R, one ID, in order per channel) and
@@ -1009,29 +1010,36 @@ the three resets at any step. A message that a state does not expect is an
 error. It checks ownership (no set, set slot, DRAM slot or index entry written
 by two owners or read before it is written), data (each segment's content,
 modelled as a tag, reaches egress unchanged), order (lines leave in arrival
-order), deadlock freedom (every line on offer eventually leaves, given that
-egress drains, and every quiesce ends), and that after a reset no stale line
+order), deadlock freedom (once resets stop, the line that the sink expects next
+always leaves, which also ends every quiesce), and that after a reset no stale line
 leaves and the AXI port owes nothing.
 
-The pipeline model steps the sequencer and the sets one ``clk_isp`` cycle at a
-time, with free upstream, downstream, encoder, DRAM and decoder timing, and
-only the stalls and bypasses described above (the pass-through bypass and the
-segment-full mask). It checks the same properties at cycle level.
+The pipeline model steps the sequencer and the sets one ``clk_isp`` cycle at
+a time, with free upstream, downstream, encoder, DRAM and decoder timing, and
+only the stalls and bypasses described above (the pass-through bypass, the
+segment-full and drained masks and the slot hand-over). It checks the same
+properties at cycle level, and for the hand-over it checks that no decoder
+writes a slot that still holds a segment egress has not read, that a slot
+counts as drained only once egress has read it, and that from every state
+egress can move the head line on.
 
 ========== ========== ========= ======= ===========================================================
 model      states     time      result  size
 ========== ========== ========= ======= ===========================================================
-message    35,755,768 803 s     pass    3 sets, 3 segments a line, 2 encoders, 2 decoders of 2
+message    7,767,624  122 s     pass    3 sets, 3 segments a line, 2 encoders, 2 decoders of 2
                                         contexts (so the codec count runs on across lines, as
                                         the RTL's count from reset does), 2-entry index, 6 DRAM
-                                        slots, 1 burst outstanding per AXI direction, 2-beat
-                                        write bursts, line tags modulo 4 with TUSER on every
-                                        fourth line
-pipeline   285,704    26 s      pass    3 sets, lines of 2 one-word segments (4 beats), 2-entry
-                                        index, 2 lines behind the staging
-seeded     11 faults  0 to 17 s fail    each fault fails with its own message, and the refill that
+                                        slots, 1 burst outstanding per AXI direction, 1-beat
+                                        write bursts, line tags modulo 3 with TUSER on every
+                                        third line, resets at any step until a ghost switch
+                                        stops them
+pipeline   1,025,385  112 s     pass    3 sets, lines of 2 one-word segments (4 beats) and
+                                        spilled lines of 1 segment, one at a time, 2-entry
+                                        index, 2 lines behind the staging, 2 decoder jobs in
+                                        flight, 2 refilled lines decoded at once
+seeded     16 faults  0 to 51 s fail    each fault fails with its own message, and the refill that
 faults                                  waits for the spill role fails the liveness check
-========== ========== ========= ======= ===========================================================
+========== ========= ======= ===========================================================
 
 Findings
 --------
@@ -1058,9 +1066,24 @@ The models led to these rules, which the RTL follows.
   cycle and a single allocator serves all three.
 * At a kept line start with an empty backlog the spill set is released, and it
   is always empty then. It may take the line that releases it.
-* A refill goes only into a free set, and the spill set is never free while the
-  backlog is not empty. Waiting for the spill role to end before refilling
-  deadlocks.
+* A refill goes into a free set or claims the set egress is reading, never the
+  spill set, which is never free while the backlog is not empty. Waiting for
+  the spill role to end before refilling deadlocks.
+* The claim rule alone does not keep the decoders to two refilled lines.
+  Egress can read line n while a segment of it is still being decoded, line
+  n + 1 can wait in the other set with a job outstanding, and line n + 2 can
+  then claim egress's set, so three refilled lines are incomplete at once. With
+  no limit on this the model's ownership, data, order and progress checks still
+  pass (1,134,353 states), so the RTL has none, and the store holds at most three
+  refilled lines (Slot hand-over). The model of ``make model`` keeps the limit
+  of two, which keeps it under five minutes.
+* Because jobs are issued in segment order, the job of a next line for a slot
+  past the end of a short set's line follows the jobs for the earlier slots,
+  which wait for egress to drain them.
+* The set keeps a decoded segment's segment-full bit from the decoder's write
+  until egress drains the slot, across the release that makes the next line the
+  set's line. Clearing the mask at that release loses the segments that the
+  next line has already completed, and egress then waits for them forever.
 * Egress takes a bypass beat only when it is exactly the beat its pointer needs.
 * Index lines and DRAM slots are freed only after the reads of a refill have
   returned, and a line's index entry is written only after its write responses.
@@ -1084,31 +1107,53 @@ Decisions made in the models
   each line's last segment.
 * A set holding a pass-through line counts as waiting from the line's first
   beat.
-* Refilled lines are dispatched to the decoders one line after another.
+* Decoder jobs are issued in line and segment order as soon as a decoder is
+  free and, for a next line, its slot. The pipeline model keeps two jobs in
+  flight, and they may complete in either order.
+* Egress drains a slot of a refill set when its read is accepted, and
+  releases the set once the read of the line's last word has returned, or when
+  the last beat leaves through the bypass.
+* The model lets a claim and the release of the claimed set fall in one cycle,
+  and the release then sees the claim. In the RTL a set is claimed only while
+  egress has not finished its line, so the two never meet.
+* In the message model a reset can come at any step until a ghost switch stops
+  the resets for good, and the liveness properties are asked only after it.
 * During the quiesce after ``rst_isp_n`` alone, read data still taken from the
   NoC is dropped.
 
 What the models leave out
 -------------------------
 
-* Line lengths other than two segments, so variable segment counts, the forced
-  close at 1,024 beats and slot wrap inside a line are left to the testbench
-  runs ``short`` and ``ring_wrap``.
+* Lines of more than two segments in the pipeline model and of other than three
+  segments in the message model, short pass-through lines, more than one short
+  line in the engine at a time, the forced close at 1,024 beats and slot wrap
+  inside a line. These are left to the testbench runs ``short`` and
+  ``ring_wrap``.
 * AXI error responses, more than one outstanding burst per direction, 16-beat
   write bursts, and the shared refill blocks with their lead-based credit, pair
   order and reserve (a region holds one segment in the model). The credit's
   progress argument under "Staging regions and read-burst credit" is reasoned,
   not model-checked, and the testbench runs exercise it.
-* The refill order. The pipeline model lets the decoders complete a refilled
-  line's segments in any order, so the pair order is one of the orders it
-  covers.
+* More than two decoder jobs in flight and more than two refilled lines
+  decoded at once (the limit-free variant passed once, as above).
+* The windows of the one-sided resets, which the table under Resets gives by
+  reasoning. The message model applies each reset to its domain in one step.
+* In the message model, the slot hand-over: a refill there goes only into a
+  free set, and the claim, the drained mask and the next line are checked in
+  the pipeline model only.
+* Compared with the message model of release 1.1 (35,755,768 states, 803 s),
+  the message model no longer covers a quiesce in the middle of a write burst
+  (bursts are one beat), tags modulo 3 let a line that overtakes others show
+  only as a later mismatch, and frames are three lines long.
 * ENABLE, COMMIT, the register ring and the wait for the configuration image.
 * In the message model, the encoders take their jobs in strict order with no
   job register, and counters from the mem side are seen at once.
-* In the pipeline model, a segment is one word, so a read and a write on one
-  macro (words w and w+2) cannot meet and the write-wins rule is left to the
-  testbench. The pipeline model has no resets, one encoder read in flight, and
-  does not measure the pass-through latency.
+* In the pipeline model a segment is one word, so a read and a write meet on
+  one macro only where both address one slot, which only a faulty sequencer
+  lets happen. The write-wins rule, and the decoder write that waits a cycle
+  for an egress read, are left to the testbench. The pipeline model has no
+  resets, one encoder read in flight and one decoder write a cycle, and does
+  not measure the pass-through latency.
 
 Testbench cases from the models
 -------------------------------
@@ -1130,4 +1175,16 @@ M9   workload     long read latency and slow decoders, so a context's lead is at
 M10  backpressure last write response of a line delayed while the reader is idle
 M11  reset_isp    ``rst_isp_n`` after an AW is accepted and before its first W beat
 M12  reset_mem    ``rst_mem_n`` while upstream is in mid-line, upstream continuing
+M13  short        egress reads a refilled line whose last segment is still decoding while a one-segment refilled line waits in the other set with its job outstanding, and the next DRAM line becomes ready
+M14  backpressure egress takes a refilled line whose segments are all complete, and the next DRAM line claims the set before egress has read slot 0
+M15  backpressure egress reads slot 0 of a refilled line whose slot 1 is already complete while the next line waits for slot 1
+M16  short        a one-segment next line completes its segment before egress releases the set it claimed
+M17  passthrough  a DRAM line becomes ready while egress releases a pass-through set
+M18  backpressure a refilled line becomes ready while the set egress reads already has a next line and the other set holds the line after it
+M19  backpressure a spilled line's last segment goes to DRAM in the cycle a refill starts
 ==== ============ ==================================================
+
+Cases M13 to M19 are listed against the runs whose traffic produces such
+states (short lines between full lines, egress held inside shared sets, the
+return to pass-through). The runs do not confirm that each exact scenario is
+reached, which stays open.

@@ -5,7 +5,7 @@ set -euo pipefail
 here="$(cd "$(dirname "$0")" && pwd)"
 out="${MODEL_BUILD:-$here/../build/model}"
 threads="${MODEL_THREADS:-4}"
-limit="${MODEL_TIME_LIMIT:-1500}"
+limit="${MODEL_TIME_LIMIT:-300}"
 mkdir -p "$out"
 
 # build one checker from a model, with FAULT set
@@ -68,7 +68,7 @@ while IFS='|' read -r model fault deadlock expect; do
     echo "fault $model $fault: NOT DETECTED"
     failed=1
   elif grep -q "$expect" "$out/$name.log"; then
-    echo "fault $model $fault: detected in $(cat "$out/$name.seconds") s"
+    echo "fault $model $fault: detected, $(summary "$name")"
   else
     echo "fault $model $fault: failed for another reason, see $out/$name.log"
     failed=1
@@ -85,5 +85,10 @@ messages|8|stuck|refill region overrun
 pipeline|1|stuck|the backlog counts every spilled line
 pipeline|2|stuck|a set word was written again before it was read
 pipeline|3|stuck|egress sent a beat out of order or changed
+pipeline|4|stuck|a decoder overwrote a segment that egress has not read
+pipeline|5|stuck|a slot counts as drained only once egress has read its segment
+pipeline|6|stuck|a decoded segment keeps its segment-full bit until egress reads it
+pipeline|7|stuck|egress read a slot that holds no segment of its line
+pipeline|8|stuck|every line in the egress order is held by its set
 EOF
 exit "$failed"
