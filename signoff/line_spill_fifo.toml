@@ -36,11 +36,12 @@ reason = "scan flops, chains and lockup latches are added after the floorplan an
 workload = "test=workload"
 
 # Scan outputs of the clk_ring chains in functional mode, taken before the
-# entries below, since a chain can end on any ring-side flop (configuration
-# or ring node)
+# entries below. A chain can end on any ring-side flop, a configuration or a
+# ring-node register depending on the stitch, and every pattern must match, so
+# one pattern takes the unit prefix of both
 [[crossing]]
 scheme = "other"
-from = ["u_config.*", "u_ring.*"]
+from = ["u_*"]
 to = ["scan_out"]
 modes = ["func"]
 reason = "scan_out carries no data in functional mode; the last flop of each clk_ring chain drives its port, which the functional SDC times against clk_isp"
