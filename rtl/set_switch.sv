@@ -156,7 +156,9 @@ module set_switch
       if (in_wr_valid && decoder_valid) begin
         assert (in_wr_set != decoder_set);
       end
-      assert (!(hold_seen && decoder_hold));
+      if (hold_seen) begin
+        assert (!decoder_hold);
+      end
     end
   end
 
