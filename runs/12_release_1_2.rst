@@ -5,9 +5,10 @@ Sign-off of release 1.2
 from a clean clone of commit 0258418 with an empty build folder. The commit
 carries the slot hand-over of refill sets, segment-order decoding, the head
 line's refill blocks, the decoder write that waits for an egress read, the
-flow's port re-buffering after every repair, and the release 1.2 bench. This
-record is written while the run is still going, and is completed when it
-ends.
+flow's port re-buffering after every repair, and the release 1.2 bench. The
+flow took about 10 minutes and sign-off 60, beside a CI run. Sign-off ended
+SIGNOFF PASS, 28 groups passed, with all eight goals met (setup +40.1 ps,
+hold +9.7 ps, power 111.37 mW, 93,107 cells counted by sign-off).
 
 A first clean run, of commit c499e02, was stopped after crossings failed:
 ``other/u_config.*: u_ring.*: matches no crossing``. Both ``clk_ring`` chains
@@ -16,7 +17,7 @@ pattern matched nothing. The entry now takes ``u_*`` (every ``clk_ring`` chain
 end, whichever ring-side unit the stitch puts last), and ``signoff run --only
 crossings`` on the stopped run's layout passed 8 of 8 with it.
 
-Groups passed by the run of 0258418 so far::
+Groups of the run of 0258418 (``signoff_12_excerpt.txt`` has them all)::
 
   PASS  lock         2 of 2 items passed, 0 s
   PASS  size         2 of 2 items passed, 70 s
@@ -34,6 +35,13 @@ Groups passed by the run of 0258418 so far::
   PASS  slack        36 of 36 items passed, 1470 s
   PASS  corners      11 of 11 items passed, 1471 s
   PASS  macros       11 of 11 items passed, 1800 s
+  PASS  gatesim      24 of 24 items passed, 3169 s
+  PASS  drc          3 of 3 items passed, 3309 s
+  PASS  rtl          6 of 6 items passed, 3316 s
+  PASS  ir           2 of 2 items passed, 3461 s
+  PASS  mutants      2 of 2 items passed, 3600 s
+  PASS  goals        8 of 8 items passed, 0 s
+  SIGNOFF PASS line_spill_fifo: 28 passed
 
 The project's four-state check (``make xprop``) fails on this commit: before
 the reset synchronizer cleared, ``rst_n`` was unknown, the else branch of the
@@ -96,7 +104,9 @@ latency margin, worst line  95              100 (39-word)
 ==========================  ==============  ==============
 
 The workload's margin falls from 120 to 110, because every pattern now runs
-into the 128-word stage at about the same latency. Skew, insertion, tree
-balance, SLVT, IR drop, power, mutants and the goals follow when the run
-ends. Not checked here: that the bench reaches each exact scenario of model
+into the 128-word stage at about the same latency. Sign-off's setup slack is
++40.1 ps and hold +9.7 ps. Mutants pass the bars; survivor 3 is again codec 3
+keeping one decoder word slot fewer, which the exact single-line refill
+latency did not catch, and survivor 92 is a drained bit stuck at 1 in the
+completion term. Not checked here: that the bench reaches each exact scenario of model
 cases M13 to M19.

@@ -3,21 +3,24 @@ line_spill_fifo,bench_after_short_line_cycles,1024
 line_spill_fifo,bench_compressed_pct,78.1
 line_spill_fifo,bench_escape_segment_words,38
 line_spill_fifo,bench_line_cycles,1024
+line_spill_fifo,bench_passthrough_after_backlog_cycles,3
 line_spill_fifo,bench_passthrough_cycles,3
-line_spill_fifo,bench_uneven_alt_line_cycles,1024.1
+line_spill_fifo,bench_single_refill_cycles,904
+line_spill_fifo,bench_single_refill_last_cycles,1998
+line_spill_fifo,bench_uneven_alt_line_cycles,1024
 line_spill_fifo,bench_uneven_end_line_cycles,1024
 line_spill_fifo,bench_uneven_line_cycles,1024
 line_spill_fifo,bench_worst_line_cycles,1024
-line_spill_fifo,cell_area_um2,16512.4
+line_spill_fifo,cell_area_um2,16647.8
 line_spill_fifo,core_area_um2,42921.5
 line_spill_fifo,die_area_um2,44755.8
 line_spill_fifo,excepted_endpoints,1143
 line_spill_fifo,exceptions,13
-line_spill_fifo,hold_slack_ns,0.009926
+line_spill_fifo,hold_slack_ns,0.009733
 line_spill_fifo,max_delays_ns,12.829
 line_spill_fifo,period_ns,0.943
-line_spill_fifo,power_mw,111.579
-line_spill_fifo,setup_slack_ns,0.029572
-line_spill_fifo,synth_cells,92120
-line_spill_fifo,timed_endpoints,92828
-line_spill_fifo,wire_length_um,739402
+line_spill_fifo,power_mw,111.372
+line_spill_fifo,setup_slack_ns,0.040112
+line_spill_fifo,synth_cells,93107
+line_spill_fifo,timed_endpoints,93048
+line_spill_fifo,wire_length_um,756362
