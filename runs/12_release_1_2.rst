@@ -50,6 +50,11 @@ unknown value. Commit ecd857e puts the assertion behind an ``if``, as the
 other assertions are; ``make xprop`` then passes 11 of 11, and fails on the
 old file. Synthesis drops assertions, so the netlist is the same.
 
+``make handoff check-views check-views-bad unit-picture`` followed in the same
+clone: the views matched flat timing within 0.90 ps (slow corner,
+clock-to-output), every LEF pin matched the DEF, and each of the eight bad
+cases failed as expected. The picture in the README is from this run.
+
 Line rate
 ---------
 
