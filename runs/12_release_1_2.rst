@@ -115,3 +115,29 @@ keeping one decoder word slot fewer, which the exact single-line refill
 latency did not catch, and survivor 92 is a drained bit stuck at 1 in the
 completion term. Not checked here: that the bench reaches each exact scenario of model
 cases M13 to M19.
+
+Run 13: the release commit with the assertion fix
+-------------------------------------------------
+
+``make signoff NUM_THREADS=8 SIGNOFF_FLAGS=--record`` was run again with an
+empty HOME from a clean clone of commit cac4420, which carries the guarded
+assertion (ecd857e) and otherwise only records. Sign-off ended SIGNOFF PASS,
+28 groups passed with all eight goals (``signoff_13_excerpt.txt``), with the
+same layout figures as run 12 (setup +40.1 ps, hold +9.7 ps, 111.37 mW). The
+project's own checks all passed: floorplan, scan shift through 82 chains, the
+four-state run (11 of 11) and the clock report:
+
+========================== =========== =======
+figure                     run 13      limit
+========================== =========== =======
+clk_isp skew, insertion    47.4, 322.9 80, 350
+clk_mem skew, insertion    33.3, 328.2 80, 350
+tree balance               41.4 ps     80 ps
+hold buffers               3.27%       10%
+SLVT cells                 7.12%       32%
+scan chains, longest       82, 277     300
+========================== =========== =======
+
+Mutant survivors with the bars met: 1 (an egress request address bit), 3
+(codec 3 keeping one word slot fewer), 92 and 105 (terms of the sequencer's
+completion of a next line) and 94 (a decoder word-slot condition).
