@@ -601,9 +601,16 @@ staging or the AXI channels. The testbench times one full line whose segments
 count at 3 when the line starts, so that decoder 3 takes the two escape
 segments as its first jobs, and with read and write latencies of 20 and 4
 ``clk_mem`` cycles. Its first beat leaves exactly 904 ``clk_isp`` cycles after
-its TLAST, and its last beat 1,998 cycles after (run passthrough). A change of
-one cycle anywhere on the spill or refill path, or in the decoders' word slots,
-moves these figures.
+its TLAST, and its last beat 1,998 cycles after (run passthrough).
+
+The same run then times a full line whose every segment codes to the largest
+size after its tag (39 words), again from job 3, so that segments 5 and 15 are
+the two jobs of context 1 of decoder 3 and segment 15 sets the last beat. Its
+first beat leaves exactly 1,218 ``clk_isp`` cycles after its TLAST, and its
+last beat 2,324 cycles after. The first line is decode-bound only in its
+escape segments, and a decoder context that keeps one word slot fewer does not
+move its figures, while it stalls at each word of the largest line and moves
+the second line's last beat.
 
 Size
 ====

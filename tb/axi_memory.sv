@@ -11,6 +11,8 @@ module axi_memory (
   input  int read_error_period,
   input  bit read_error_every_beat,
   input  int error_pair_at,
+  input  bit read_hold,
+  input  logic [39:0] read_hold_address,
   input  logic [39:0] region_base,
   input  int region_kb,
 
@@ -39,7 +41,8 @@ module axi_memory (
   output int write_errors,
   output int read_errors,
   output int open_transactions,
-  output bit error_paired
+  output bit error_paired,
+  output bit read_holding
 );
 
   import lsf_ref_pkg::*;
@@ -89,6 +92,7 @@ module axi_memory (
     read_errors = 0;
     open_transactions = 0;
     error_paired = 1'b0;
+    read_holding = 1'b0;
   end
 
   function automatic int unsigned next_random();
@@ -143,6 +147,7 @@ module axi_memory (
       open_transactions = 0;
       errors_given = 0;
       error_paired = 1'b0;
+      read_holding = 1'b0;
     end else begin
       int current_write_beat;
       int current_read_beat;
@@ -268,6 +273,13 @@ module axi_memory (
       // Offer the next write response and read beat
       response_offered = !(bvalid && bready !== 1'b1) && response_code.size() > 0 && response_due[0] <= cycle && !gap();
       beat_offered = !(rvalid && rready !== 1'b1) && read_address.size() > 0 && read_due[0] <= cycle && !gap();
+
+      // Withhold the burst at read_hold_address, and every beat behind it, while read_hold is set
+      read_holding = read_hold && read_address.size() > 0 && read_address[0] == read_hold_address && current_read_beat == 0 && read_due[0] <= cycle;
+      if (read_holding) begin
+        beat_offered = 1'b0;
+      end
+
       response_failing = response_offered && response_code[0] != RESP_OKAY;
       beat_failing = beat_offered && read_failing_beat[0] >= 0 && (read_error_every_beat || read_failing_beat[0] == current_read_beat);
 

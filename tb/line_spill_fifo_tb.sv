@@ -79,6 +79,17 @@ module line_spill_fifo_tb;
   // Egress held inside a line while the next line of its set waits for slots
   localparam int EGRESS_HOLD_CYCLES = 3000;
 
+  // Line whose last read burst is held back, nine segments so that the burst lies in slot 8
+  localparam int READ_HOLD_BEATS = 9 * 64;
+  localparam int READ_HOLD_WAIT_LIMIT = 20000;
+  localparam int EGRESS_QUIET_CYCLES = 300;
+
+  // Next line of ten segments, and where egress stops in the line before it. Beat 580 leaves the
+  // last word of segment 9 in the macro even with the egress queue full.
+  localparam int SLOT_HOLD_BEATS = 10 * 64;
+  localparam int SLOT_HOLD_BEAT = 9 * 64 + 4;
+  localparam int SLOT_HOLD_CYCLES = 2000;
+
   // One spilled line through an idle block, from its TLAST at ingress to its first and last
   // egress beat. A limit of 0 prints the figure without judging it.
   localparam int SINGLE_REFILL_CYCLES = 904;
@@ -91,11 +102,20 @@ module line_spill_fifo_tb;
   localparam logic [15:0] SINGLE_REFILL_ESCAPED = 16'h0021;
   localparam int SINGLE_REFILL_FIRST_JOB = 3;
 
+  // The same through a line whose every segment codes to the largest size after its tag. From job 3
+  // its segments 5 and 15 are the two jobs of decoder 3 context 1, and segment 15 sets the last beat.
+  localparam int LARGEST_REFILL_CYCLES = 1218;
+  localparam int LARGEST_REFILL_LAST_CYCLES = 2324;
+
+  // Pass-through lines for each pattern of short egress stalls
+  localparam int STALL_LINES = 20;
+
   // Egress ready patterns
   localparam int EGRESS_HOLD = 0;
   localparam int EGRESS_OPEN = 1;
   localparam int EGRESS_RANDOM = 2;
   localparam int EGRESS_PHASES = 3;
+  localparam int EGRESS_STALLS = 4;
 
   // Line contents
   localparam int CONTENT_SMOOTH = 0;
@@ -223,6 +243,9 @@ module line_spill_fifo_tb;
   int read_error_period = 0;
   bit read_error_every_beat = 1'b0;
   int error_pair_at = 0;
+  bit read_hold = 1'b0;
+  logic [39:0] read_hold_address = '0;
+  bit read_holding;
   logic [39:0] active_base = BASE_MAIN;
   int active_region_kb = 1024;
   int memory_faults;
@@ -243,6 +266,8 @@ module line_spill_fifo_tb;
     .read_error_period(read_error_period),
     .read_error_every_beat(read_error_every_beat),
     .error_pair_at(error_pair_at),
+    .read_hold(read_hold),
+    .read_hold_address(read_hold_address),
     .region_base(active_base),
     .region_kb(active_region_kb),
     .awaddr(m_axi_awaddr),
@@ -269,7 +294,8 @@ module line_spill_fifo_tb;
     .write_errors(memory_write_errors),
     .read_errors(memory_read_errors),
     .open_transactions(memory_open),
-    .error_paired(memory_error_paired)
+    .error_paired(memory_error_paired),
+    .read_holding(read_holding)
   );
 
   // Run state
@@ -312,6 +338,8 @@ module line_spill_fifo_tb;
   bit ingress_abandon = 1'b1;
   int egress_mode = EGRESS_HOLD;
   int egress_ready_pct = 100;
+  int egress_stall_pct = 0;
+  int egress_stall_longest = 1;
 
   // Reset bookkeeping
   int reset_epoch = 0;
@@ -365,6 +393,9 @@ module line_spill_fifo_tb;
   longint read_order_bursts = 0;
   int order_swap_first = -1;
   int order_swap_second = -1;
+
+  // Line whose last read burst the memory holds back
+  line_record read_hold_line = null;
 
   // Words read per line by arrival, and the lines at egress seen sharing their set with line n + 2
   int words_requested[int];
@@ -669,6 +700,17 @@ module line_spill_fifo_tb;
     return line;
   endfunction
 
+  // Full line whose every segment codes to the largest size after its tag
+  function automatic line_record make_largest_line();
+    line_record line;
+    line = new(next_serial, 1'b0, LINE_BEATS_MAX);
+    next_serial++;
+    for (int s = 0; s < 16; s++) begin
+      fill_largest(line, s);
+    end
+    return line;
+  endfunction
+
   // Queue a frame of lines, TUSER on the first
   task automatic queue_frame(int count, int beats, int content, int noise = NOISE_WORKLOAD);
     for (int i = 0; i < count; i++) begin
@@ -819,8 +861,10 @@ module line_spill_fifo_tb;
   task automatic run_egress_ready();
     int phase_left;
     bit phase_ready;
+    int stall_left;
     phase_left = 0;
     phase_ready = 1'b0;
+    stall_left = 0;
     forever begin
       @(posedge clk_isp);
       #(DRIVE_DELAY);
@@ -833,6 +877,13 @@ module line_spill_fifo_tb;
         end
         EGRESS_RANDOM: begin
           m_axis_tready = chance(egress_ready_pct);
+        end
+        EGRESS_STALLS: begin
+          if (stall_left == 0 && chance(egress_stall_pct)) begin
+            stall_left = 1 + random_below(egress_stall_longest);
+          end
+          m_axis_tready = stall_left == 0;
+          stall_left = (stall_left > 0) ? stall_left - 1 : 0;
         end
         default: begin
           if (phase_left == 0) begin
@@ -1312,6 +1363,12 @@ module line_spill_fifo_tb;
     target.read_words = offset + burst.beats;
     burst.target = target;
     check_read_order(burst, target, offset);
+
+    // Arm the hold at the last burst of the held line's last segment
+    if (line == read_hold_line && target.segment == line.segments() - 1 && target.read_words == target.size) begin
+      read_hold_address = burst.address;
+      read_hold = 1'b1;
+    end
     if (arrival_of.exists(line.serial)) begin
       words_requested[arrival_of[line.serial]] += burst.beats;
     end
@@ -1883,16 +1940,24 @@ module line_spill_fifo_tb;
       fail($sformatf("%0d lines went to DRAM after the backlog had drained", lines_spilled - spilled_before));
     end
 
-    measure_single_refill();
+    measure_single_refill(1'b0);
+    measure_single_refill(1'b1);
+    stall_inside_passthrough();
   endtask
 
   // Time one spilled line through an idle block with fixed AXI latencies and no stall. The
   // line starts at job 3 from the group reset, so decoder 3 takes its segments 0, 5, 10 and 15,
   // and segment 0, which egress waits for, codes mostly escapes. Its content comes from a seed of
-  // its own, so the figure depends only on the steps from the reset on.
-  task automatic measure_single_refill();
+  // its own, so the figure depends only on the steps from the reset on. With largest set, every
+  // segment of the line codes to the largest size instead.
+  task automatic measure_single_refill(bit largest);
     longint saved_state;
     line_record timed;
+    string figure;
+    string what;
+    string source;
+    int first_wanted;
+    int last_wanted;
     int first_cycles;
     int last_cycles;
     saved_state = random_state;
@@ -1921,7 +1986,11 @@ module line_spill_fifo_tb;
     egress_mode = EGRESS_HOLD;
     send_queue.push_back(make_line(HOLD_BEATS, 1'b0, CONTENT_SMOOTH));
     send_queue.push_back(make_line(HOLD_BEATS, 1'b0, CONTENT_SMOOTH));
-    timed = make_line(LINE_BEATS_MAX, 1'b0, CONTENT_UNEVEN, NOISE_WORKLOAD, SINGLE_REFILL_ESCAPED);
+    if (largest) begin
+      timed = make_largest_line();
+    end else begin
+      timed = make_line(LINE_BEATS_MAX, 1'b0, CONTENT_UNEVEN, NOISE_WORKLOAD, SINGLE_REFILL_ESCAPED);
+    end
     send_queue.push_back(timed);
     while (!arrival_of.exists(timed.serial)) begin
       @(posedge clk_isp);
@@ -1935,19 +2004,50 @@ module line_spill_fifo_tb;
       return;
     end
 
-    // Report each step from the line's TLAST, and judge the beats against the specification
+    // Report each step from the line's TLAST, and judge the beats against the fixed figures
     first_cycles = int'(timed.first_out - tlast_in_cycle[timed.serial]);
     last_cycles = int'(tlast_out_cycle[timed.serial] - tlast_in_cycle[timed.serial]);
     note($sformatf("timed line %0d after its TLAST: segments written at %0d, first read at %0d, first beat out at %0d, last at %0d clk_isp cycles",
                    timed.serial, timed.spill_done - tlast_in_cycle[timed.serial],
                    first_read_cycle[timed.serial] - tlast_in_cycle[timed.serial], first_cycles, last_cycles));
-    $display("FIGURE single_refill_cycles %0d", first_cycles);
-    $display("FIGURE single_refill_last_cycles %0d", last_cycles);
-    if (SINGLE_REFILL_CYCLES != 0 && first_cycles != SINGLE_REFILL_CYCLES) begin
-      fail($sformatf("single spilled line: first beat %0d clk_isp cycles after its TLAST, the specification gives %0d", first_cycles, SINGLE_REFILL_CYCLES));
+    figure = largest ? "single_largest_refill" : "single_refill";
+    what = largest ? "single line of largest segments" : "single spilled line";
+    first_wanted = largest ? LARGEST_REFILL_CYCLES : SINGLE_REFILL_CYCLES;
+    last_wanted = largest ? LARGEST_REFILL_LAST_CYCLES : SINGLE_REFILL_LAST_CYCLES;
+    $display("FIGURE %s_cycles %0d", figure, first_cycles);
+    $display("FIGURE %s_last_cycles %0d", figure, last_cycles);
+    source = "the specification gives";
+    if (first_wanted != 0 && first_cycles != first_wanted) begin
+      fail($sformatf("%s: first beat %0d clk_isp cycles after its TLAST, %s %0d", what, first_cycles, source, first_wanted));
     end
-    if (SINGLE_REFILL_LAST_CYCLES != 0 && last_cycles != SINGLE_REFILL_LAST_CYCLES) begin
-      fail($sformatf("single spilled line: last beat %0d clk_isp cycles after its TLAST, the specification gives %0d", last_cycles, SINGLE_REFILL_LAST_CYCLES));
+    if (last_wanted != 0 && last_cycles != last_wanted) begin
+      fail($sformatf("%s: last beat %0d clk_isp cycles after its TLAST, %s %0d", what, last_cycles, source, last_wanted));
+    end
+  endtask
+
+  // Short egress stalls inside pass-through lines, so that egress falls behind the bypass and
+  // reads words of the set that ingress is still writing. Each line waits until egress has
+  // caught up, so that no line spills.
+  task automatic stall_inside_passthrough();
+    int stall_longest[4] = '{2, 3, 5, 9};
+    int spilled_before;
+    spilled_before = lines_spilled;
+    egress_mode = EGRESS_STALLS;
+    foreach (stall_longest[i]) begin
+      egress_stall_longest = stall_longest[i];
+      egress_stall_pct = 4 + i;
+      for (int count = 0; count < STALL_LINES; count++) begin
+        send_queue.push_back(make_line(97 + random_below(420), count == 0, CONTENT_RAMP));
+        do begin
+          @(posedge clk_isp);
+        end while (send_queue.size() > 0 || ingress_busy || expected.size() > 0);
+      end
+      note($sformatf("egress stalls of 1 to %0d cycles inside pass-through lines", stall_longest[i]));
+    end
+    egress_mode = EGRESS_OPEN;
+    wait_drained("short egress stalls inside pass-through lines");
+    if (lines_spilled != spilled_before) begin
+      fail($sformatf("%0d lines went to DRAM during short egress stalls, so not every line passed through", lines_spilled - spilled_before));
     end
   endtask
 
@@ -2457,6 +2557,111 @@ module line_spill_fifo_tb;
     ring_write(REG_STATUS, 16'h1 << STATUS_REFUSED, 16'h0000);
   endtask
 
+  // Queue full lines and then a shorter last line with egress held, drain them at full rate, and
+  // keep the last line from completing its refill while egress reaches it. Until then REFILLED
+  // leaves the line out and a COMMIT is refused. The sets are not visible at the ports. One-beat
+  // lines sent back to back ahead of the others take the sets in turn, which moves the spill set,
+  // and the count of full lines moves the last line between the other two sets.
+  //
+  // With hold_egress clear, the last line has nine segments and the memory holds back the read
+  // data of its last burst. With hold_egress set, the last line has ten segments and takes the set
+  // of the full line before it as that set's next line. Egress then stops inside segment 9 of the
+  // full line, so the last line completes its segments 0 to 8 while slot 9 is not yet free.
+  task automatic hold_last_refill(int one_beat_lines, int lead_lines, bit hold_egress);
+    logic [15:0] spilled_before;
+    logic [15:0] refilled_before;
+    line_record batch[$];
+    line_record last;
+    line_record shared;
+    string what;
+    int spilled;
+    int waited;
+    int quiet;
+    longint beats_seen;
+    ring_read(REG_SPILLED, spilled_before);
+    ring_read(REG_REFILLED, refilled_before);
+
+    // Send the lines with egress held, and open egress once the last line is in
+    egress_mode = EGRESS_HOLD;
+    for (int i = 0; i < one_beat_lines; i++) begin
+      batch.push_back(make_line(1, i == 0, CONTENT_RAMP));
+    end
+    for (int i = 0; i < lead_lines; i++) begin
+      batch.push_back(make_line(LINE_BEATS_MAX, batch.size() == 0, CONTENT_SMOOTH));
+    end
+    shared = batch[batch.size() - 1];
+    last = make_line(hold_egress ? SLOT_HOLD_BEATS : READ_HOLD_BEATS, 1'b0, CONTENT_SMOOTH);
+    batch.push_back(last);
+    foreach (batch[i]) begin
+      send_queue.push_back(batch[i]);
+    end
+    if (!hold_egress) begin
+      read_hold_line = last;
+    end
+    while (!tlast_in_cycle.exists(last.serial)) begin
+      @(posedge clk_isp);
+    end
+    egress_mode = EGRESS_OPEN;
+
+    // Stop egress inside segment 9 of the full line, before it drains that slot
+    waited = 0;
+    if (hold_egress) begin
+      what = $sformatf("egress held inside segment 9 of line %0d, whose set line %0d shares", shared.serial, last.serial);
+      while (!(egress_line == shared && egress_beat >= SLOT_HOLD_BEAT) && waited < READ_HOLD_WAIT_LIMIT) begin
+        @(posedge clk_isp);
+        #0.01;
+        waited++;
+      end
+      if (egress_line != shared || egress_beat != SLOT_HOLD_BEAT) begin
+        fail($sformatf("egress did not stop at beat %0d of line %0d", SLOT_HOLD_BEAT, shared.serial));
+      end
+      egress_mode = EGRESS_HOLD;
+      m_axis_tready = 1'b0;
+      wait_isp_cycles(SLOT_HOLD_CYCLES);
+    end
+
+    // Or wait for the read hold to act, then for egress to stop
+    if (!hold_egress) begin
+      what = $sformatf("the last read burst of line %0d held back", last.serial);
+      while (!read_holding && waited < READ_HOLD_WAIT_LIMIT) begin
+        @(posedge clk_isp);
+        waited++;
+      end
+      if (!read_holding) begin
+        fail($sformatf("the last read burst of line %0d was never held back", last.serial));
+      end
+      quiet = 0;
+      while (read_holding && quiet < EGRESS_QUIET_CYCLES && waited < READ_HOLD_WAIT_LIMIT) begin
+        beats_seen = beats_out;
+        @(posedge clk_isp);
+        waited++;
+        quiet = (beats_out == beats_seen) ? quiet + 1 : 0;
+      end
+    end
+    note($sformatf("%0d one-beat and %0d full lines, %s: egress at line %0d beat %0d", one_beat_lines, lead_lines, what,
+                   (egress_line == null) ? -1 : egress_line.serial, egress_beat));
+
+    // Check that the last line is not yet counted as refilled
+    spilled = 0;
+    foreach (batch[i]) begin
+      spilled += int'(batch[i].spilled);
+    end
+    if (!last.spilled) begin
+      fail($sformatf("line %0d did not go to DRAM", last.serial));
+    end
+    expect_register(REG_REFILLED, refilled_before + 16'(spilled - 1), 16'hFFFF, {"REFILLED with ", what});
+    ring_write(REG_CTRL, 16'h0003, 16'h0001);
+    await_register(REG_STATUS, 16'h1 << STATUS_REFUSED, 16'h1 << STATUS_REFUSED, {"commit with ", what});
+    ring_write(REG_STATUS, 16'h1 << STATUS_REFUSED, 16'h0000);
+
+    // Release the data or egress, and drain
+    read_hold = 1'b0;
+    read_hold_line = null;
+    egress_mode = EGRESS_OPEN;
+    wait_drained(what);
+    check_line_counters(spilled_before, refilled_before, spilled, spilled);
+  endtask
+
   task automatic test_config();
     logic [15:0] value;
     bit answered;
@@ -2570,6 +2775,13 @@ module line_spill_fifo_tb;
     egress_mode = EGRESS_OPEN;
     wait_drained("spill after test mode");
     check_configuration_in_use("after test mode");
+
+    // The last line of a backlog still being refilled, once in each set, and once as a next line
+    // that waits for its last slot
+    hold_last_refill(0, 3, 1'b0);
+    hold_last_refill(0, 4, 1'b0);
+    hold_last_refill(2, 3, 1'b0);
+    hold_last_refill(2, 3, 1'b1);
   endtask
 
   // Wait for a write burst half sent and a read outstanding
