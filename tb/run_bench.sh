@@ -58,6 +58,20 @@ if [ "${1:-}" = "--self-test" ]; then
   set --
 fi
 
+# Count the model cases M13 to M19 in the runs the specification lists them against: --scenarios.
+# SCENARIO_MAP may pair cases with other runs, e.g. "M17:config", where a case must then be missing.
+scenarios=0
+if [ "${1:-}" = "--scenarios" ]; then
+  scenarios=1
+  read -r -a scenario_map <<< "${SCENARIO_MAP:-M13:short M14:backpressure M15:backpressure M16:short M17:passthrough M18:backpressure M19:backpressure}"
+  runs=()
+  for pair in "${scenario_map[@]}"; do
+    run="+test=${pair#*:}"
+    [[ " ${runs[*]} " == *" $run "* ]] || runs+=("$run")
+  done
+  set --
+fi
+
 # Run only the tests named as arguments, if any
 if [ $# -gt 0 ]; then
   chosen=()
@@ -85,6 +99,8 @@ else
 fi
 models=(rtl/models/*.sv tb/cells/*.sv)
 bench=(model/lsf_ref_pkg.sv tb/axi_memory.sv tb/line_spill_fifo_tb.sv)
+probes=()
+[ "$scenarios" -eq 0 ] || probes=(tb/scenario_cover.sv)
 
 # Warn where design.json lists other bench files than these
 if [ -f design.json ]; then
@@ -99,7 +115,7 @@ if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-s
     -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique \
     -Itb --top-module line_spill_fifo_tb --Mdir "$build/obj" -o bench --build-jobs "$jobs" \
     --output-split 20000 -MAKEFLAGS "VM_PARALLEL_BUILDS=1 OPT_FAST=-O1 OPT_GLOBAL=-O1" \
-    "${design[@]}" "${models[@]}" "${bench[@]}" > "$build/build.log" 2>&1; then
+    "${design[@]}" "${models[@]}" "${bench[@]}" "${probes[@]}" > "$build/build.log" 2>&1; then
   grep -m 5 '%Error' "$build/build.log"
   echo "build failed, see $build/build.log"
   echo "0 passed, ${#runs[@]} failed"
@@ -109,7 +125,7 @@ fi
 # Judge one run from its log
 verdict() {
   local log=$1 code=$2 last
-  last=$(grep -v -e '^FIGURE ' -e '^- ' -e '^\s*$' "$log" | tail -n 1)
+  last=$(grep -v -e '^FIGURE ' -e '^SCENARIO ' -e '^- ' -e '^\s*$' "$log" | tail -n 1)
   if [ "$code" -ne 0 ] || grep -q -e 'BENCH FAIL' -e '%Error' -e '%Fatal' "$log" || [ "$last" != "BENCH PASS" ]; then
     echo FAIL
   else
@@ -163,6 +179,37 @@ if [ "$sweep" -eq 1 ]; then
     grep -m 1 -e 'BENCH ERROR' -e '%Error' "$log" | sed "s|^|    ${args}: |"
   done
   echo "$missing runs gave no line-rate figure"
+  [ "$missing" -eq 0 ]
+  exit
+fi
+
+# Pass only where every run passed and each case was reached in its run
+if [ "$scenarios" -eq 1 ]; then
+  missing=0
+  for args in "${runs[@]}"; do
+    log="$build/run.${args#+}.log"
+    code=$(cat "$log.code" 2>/dev/null || echo 1)
+    if [ "$(verdict "$log" "$code")" != PASS ]; then
+      echo "${args#+test=}: run FAILED, see $log"
+      missing=$((missing + 1))
+    fi
+  done
+  for pair in "${scenario_map[@]}"; do
+    case=${pair%%:*}
+    run=${pair#*:}
+    log="$build/run.test=$run.log"
+    count=$(sed -n "s/^SCENARIO $case \([0-9]*\)$/\1/p" "$log" | tail -n 1)
+    if [ -z "$count" ]; then
+      echo "$case in run $run: no count reported"
+      missing=$((missing + 1))
+    elif [ "$count" -eq 0 ]; then
+      echo "$case in run $run: not reached"
+      missing=$((missing + 1))
+    else
+      echo "$case in run $run: reached in $count cycles"
+    fi
+  done
+  echo "$missing scenario checks failed"
   [ "$missing" -eq 0 ]
   exit
 fi
