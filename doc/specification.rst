@@ -1193,5 +1193,24 @@ M19  backpressure a spilled line's last segment goes to DRAM in the cycle a refi
 
 Cases M13 to M19 are listed against the runs whose traffic produces such
 states (short lines between full lines, egress held inside shared sets, the
-return to pass-through). The runs do not confirm that each exact scenario is
-reached, which stays open.
+return to pass-through). Run ``tb/run_bench.sh --scenarios`` to confirm that
+each run reaches its cases. It builds the bench with a probe bound into the
+line sequencer, which counts the ``clk_isp`` cycles in which the RTL stands in
+each case's state, and fails where a case is not reached. Because jobs are
+issued in segment order, the RTL's form of M15 is a next line that waits for
+the slot egress is reading while the slot after it is already complete.
+M19, the last beat of a spilled line entering the spill set in the cycle
+that a refill starts, is not reached by any run, and stays open. The counts
+below come from the scenario runs of commit c7f4b9b.
+
+==== ============ ==========
+case run          cycles
+==== ============ ==========
+M13  short        4
+M14  backpressure 27
+M15  backpressure 30,070
+M16  short        3
+M17  passthrough  3
+M18  backpressure 18,440
+M19  backpressure 0
+==== ============ ==========
