@@ -11,3 +11,4 @@ name,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit
 11_release_1_1,signoff,29.6,0,9.9,0,0,16512,59c40cb
 12_release_1_2,signoff,40.1,0,9.7,0,0,16648,0258418
 13_release_1_2,signoff,40.1,0,9.7,0,0,16648,cac4420
+14_mutant_tests,signoff,40.1,0,9.7,0,0,16648,c7f4b9b

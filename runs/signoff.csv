@@ -5,6 +5,8 @@ line_spill_fifo,bench_escape_segment_words,38
 line_spill_fifo,bench_line_cycles,1024
 line_spill_fifo,bench_passthrough_after_backlog_cycles,3
 line_spill_fifo,bench_passthrough_cycles,3
+line_spill_fifo,bench_single_largest_refill_cycles,1218
+line_spill_fifo,bench_single_largest_refill_last_cycles,2324
 line_spill_fifo,bench_single_refill_cycles,904
 line_spill_fifo,bench_single_refill_last_cycles,1998
 line_spill_fifo,bench_uneven_alt_line_cycles,1024
