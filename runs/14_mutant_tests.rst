@@ -18,8 +18,9 @@ mutant change                                           new step
 92     slot 8 of set 2 always counts as drained         run config: the last read burst of a
                                                         backlog's last line (nine segments) is
                                                         held back, in three set positions
-105    a claimed next line counts as complete at once   run config: egress stops inside the slot
-                                                        a claimed next line needs next
+105    in set 2, a next line's slot 9 counts as         run config: egress stops inside segment
+       written while it is still free                   9 of a line whose set a ten-segment
+                                                        next line has claimed
 ====== ================================================ ==========================================
 
 While the refill of the last line is held, REFILLED must leave that line out
@@ -27,9 +28,14 @@ and a COMMIT must be refused. Against the sign-off draw of run 13, built with
 every mutant selectable, each of the four fails its run: mutant 1 with wrong
 beat data at egress, 3 with the last beat at 2,328 cycles against 2,324, 92
 and 105 with REFILLED one line high. Without a mutant all twelve runs pass.
-That check was made on a slightly earlier version of the pass-through stall
-step (stall lengths up to 16 cycles); the committed step stops at 9, and the
-sign-off run below judges it.
+From an idle block the two kept lines take sets 0 and 1, so the spill set is
+set 2 and a refill never lands there. One-beat lines sent back to back take
+the sets in turn, so the config steps start two of them ahead of the backlog
+to move the spill set. The held line then lands in each of the three sets
+across the steps (seen in a build that printed the sets). Whether the
+ten-segment line claims a set or gets a free one is decided within a few
+cycles of egress leaving the line before it, so that step depends on the
+sequencer's timing, and would fail loudly rather than pass if it moved.
 
 Mutant 94 (the hold-slot register of decoder 0 loading every cycle) gets no
 test. As recorded for run 09, the parked pixel always starts its word and
