@@ -371,3 +371,77 @@ read it, and no deadlock, was found. Its findings and what became of them:
      - editorial
      - Text left from earlier releases (role table, queue figure, RTL freeze, interface slot row, the 140-cycle claim).
      - Corrected, and the RTL freeze section has a release 1.2 entry.
+
+Review of PEAK_BACKLOG
+----------------------
+
+The register PEAK_BACKLOG of release 1.3 was reviewed before its RTL was
+written, by a reader who had only the requirements and the changed interface,
+and who worked a backlog built, drained and built again, a restart while the
+backlog rises and while it falls, each one-domain reset, and a read in the
+first ring cycle after each reset. Its findings and what became of them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 45 42
+
+   * - row
+     - severity
+     - finding
+     - disposition
+   * - P1
+     - error
+     - After ``rst_ring_n`` alone the text promised the largest backlog since the group reset, while the snapshots carried only the largest value since the snapshot before. With a peak of 37 and a backlog of 5 at the ring reset, the ring could only show 5.
+     - Fixed in the interface and the RTL: each snapshot also carries the largest backlog since the group reset, and the first snapshot after a ring reset loads it.
+   * - P2
+     - error
+     - A ring reset after the engine had sent a snapshot and cleared its largest value could lose that interval's peak.
+     - Fixed in the interface: the engine clears its largest value only when it captures the next snapshot, which waits for the ring to take the last one, and a snapshot not yet taken is held through a reset of either side. The ring then loads the largest value since the group reset.
+   * - P3
+     - error
+     - A read during the ring reset cannot be sent, and the outcome of the first read allowed after it was not given.
+     - Fixed in the interface: the ring takes a snapshot in its first cycle after the reset, so the first read allowed returns the largest backlog since the group reset and never the reset value.
+   * - P4
+     - error
+     - With all three resets, the rows for the ring reset and for all three conflicted when the ring is released first.
+     - Fixed in the interface: one row for all three resets in either order of release. The minimum reset lengths are in the integration notes.
+   * - P5
+     - ambiguity
+     - Whether snapshots are captured during a group reset, and when the first one after it arrives.
+     - Fixed in the interface: none is captured while the group is in reset, and the register keeps its value until the first one captured after it.
+   * - P6
+     - error
+     - Firmware sizes REGION_KB in KB, and the register counts lines.
+     - Fixed in the interface: a line of n beats takes ceil(n / 64) slots of 1 KB, so 16 KB a line of PEAK_BACKLOG holds full lines.
+   * - P7
+     - ambiguity
+     - "About every three" and "within about six" ring cycles were not bounds a testbench can check.
+     - Fixed in the interface: one snapshot every 3 ``clk_ring`` cycles at the specified clocks, and a backlog in the register at most 6 ``clk_ring`` cycles later.
+   * - P8
+     - ambiguity
+     - The access type "RW restart" was not defined, and "since the last write" differed from the restart at the newest snapshot.
+     - Fixed in the interface: the access type restart is defined, the data of the write is ignored, and the map says since the last restart.
+   * - P9
+     - ambiguity
+     - The reset column gave 0 without naming the reset, and the replacement after a group reset was only in the reset row.
+     - Fixed in the interface: the reset column is that of ``rst_ring_n``, and the text says which snapshots replace the register.
+   * - P10
+     - ambiguity
+     - The snapshot interval's ends, and which largest value a restart in the cycle of a snapshot keeps.
+     - Fixed in the interface: the interval runs from the cycle after the snapshot before up to and including its own, and a restart in the cycle of a snapshot discards that snapshot's largest values.
+   * - P11
+     - ambiguity
+     - No maximum backlog and no saturation were given for the 10-bit register.
+     - Fixed in the interface: the backlog is at most 418 lines (specification, section Backlog), so the register never saturates.
+   * - P12
+     - ambiguity
+     - A testbench cannot see refill completion, so it cannot compute the backlog exactly from the text.
+     - Fixed in the interface: at each snapshot the backlog and SPILLED minus REFILLED differ by at most the one line that is arriving, which a testbench can check at the ring.
+   * - P13
+     - error
+     - A group reset or a ring reset during a camera mode changes the register without a sign to firmware.
+     - Not changed. The patched design keeps every other register unchanged, so STATUS gets no new bit. A group reset shows at the ring as SPILLED and REFILLED returning to 0, and firmware knows of a ring reset it caused. The integration notes say so.
+   * - P14
+     - editorial
+     - "Group reset" was used before it was defined, and a few words.
+     - Corrected.

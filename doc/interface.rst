@@ -137,7 +137,7 @@ Register map
 ============
 
 The registers are 16 bits wide and addressed on the register ring. Addresses
-above 0x0A read as 0 and ignore writes, and writes to read-only registers are
+above 0x0B read as 0 and ignore writes, and writes to read-only registers are
 ignored.
 
 ====== ============ ============ ======= ===================================================================
@@ -154,6 +154,7 @@ addr   name         access       reset   meaning
 0x08   ACTIVE_LO    RO           0       SPILL_BASE bits 25:10 in use
 0x09   ACTIVE_HI    RO           0       SPILL_BASE bits 39:26 in use
 0x0A   ACTIVE_KB    RO           16      region size in use
+0x0B   PEAK_BACKLOG restart      0       largest backlog since the group reset or the last restart, bits 15:10 read 0
 ====== ============ ============ ======= ===================================================================
 
 COMMIT applies BASE_LO, BASE_HI and REGION_KB together, and only while no line
@@ -162,6 +163,50 @@ image has landed after a group reset, the COMMIT is refused and STATUS bit 2 is
 set. ENABLE applies at once. A write reply carries the value that the register
 holds after the write, so a clamped REGION_KB or a cleared STATUS bit shows in
 the reply.
+
+A group reset is a reset of the engine's isp and mem logic together, which
+``rst_isp_n`` or ``rst_mem_n`` starts. The reset values of the register map
+are those after ``rst_ring_n``. A write of any value to a restart register
+(PEAK_BACKLOG) restarts it, and the data is ignored.
+
+The ring reads ERR_COUNT, SPILLED, REFILLED, STATUS events and PEAK_BACKLOG
+from snapshots of the engine. The engine captures a snapshot in one
+``clk_isp`` cycle, and the ring takes it 2 to 3 ``clk_ring`` cycles later. At
+the specified clocks the ring takes one exactly every 3 ``clk_ring`` cycles.
+No snapshot is captured while the group is in reset, and a snapshot that is
+captured and not yet taken is held through a reset of either side. Every
+value of one snapshot is from the same ``clk_isp`` cycle.
+
+PEAK_BACKLOG
+------------
+
+PEAK_BACKLOG gives the largest backlog that the engine reached since the group
+reset or since the snapshot that the last restart used. The backlog counts a
+spilled line from its first beat until its refill into a set is complete, and
+it is at most 418 lines (specification, section Backlog), so it never reaches
+the register's 10 bits. SPILLED counts a spilled line once its last beat has
+entered the spill set, and the backlog counts it two cycles after its first
+beat, so at each snapshot the backlog and SPILLED minus REFILLED (modulo
+65,536) differ by at most the one line that is arriving.
+
+Each snapshot carries three values: the backlog in its own cycle, the largest
+backlog of the cycles after the snapshot before it up to and including its
+own, and the largest backlog since the group reset. A snapshot raises the
+register to its largest value since the snapshot before, so no cycle between
+two snapshots is missed. The first snapshot that the ring takes after a ring
+reset, and the first one captured after a group reset, replace the register
+with the largest backlog since the group reset instead.
+
+A restart sets the register to the backlog of the newest snapshot that the
+ring has taken, and the write reply carries that value. The largest values of
+later snapshots raise it from there. A backlog reached in any ``clk_isp``
+cycle is in the register at most 6 ``clk_ring`` cycles later at the specified
+clocks.
+
+A line of n beats takes ceil(n / 64) slots of 1 KB in DRAM while it is
+spilled, so a REGION_KB of 16 times PEAK_BACKLOG holds every line of 1,024
+beats that the engine reached. To size a camera mode, you restart the register
+before the mode starts and read it at its end.
 
 Ring protocol
 =============
@@ -202,7 +247,7 @@ staging macros                         Write and read sides run on their own clo
                                        pointer has freed it, so one word never sees both at once.
 index macro                            When a write and a read meet in one cycle, the write wins and the read waits a
                                        cycle.
-decoder writes to the sets            The five decoders share one registered set write a ``clk_isp`` cycle, granted
+decoder writes to the sets             The five decoders share one registered set write a ``clk_isp`` cycle, granted
                                        round robin from the decoder after the last grant. Egress reads first on a
                                        set's read port, so the spill set's encoder reads take the cycles it leaves.
 encoder reads of the spill set         The five encoders share the spill set's read port, granted round robin, and
@@ -244,4 +289,29 @@ COMMIT                                 since the ring reset. If none was committ
                                        accepted COMMIT after a ring reset waits the same way.
 ring command during a ring reset       Dropped. Send commands only after ``rst_ring_n`` has been high for 2
                                        ``clk_ring`` cycles.
+PEAK_BACKLOG restart while the         The register restarts from the backlog of the newest snapshot, captured up to
+backlog rises or falls                 6 ``clk_ring`` cycles before the write, and the reply carries it. A rise after
+                                       that snapshot's cycle is counted by the next snapshot. A fall in between is
+                                       not seen, so the register can read above the backlog at the write by the
+                                       lines completed since that snapshot.
+snapshot while the backlog changes     The snapshot carries the backlog of its own ``clk_isp`` cycle. A change in
+                                       that cycle appears in the backlog of the next cycle, which the next
+                                       snapshot's largest value includes.
+PEAK_BACKLOG read in the cycle the     The reply carries the value after the snapshot, as for the other status
+ring takes a snapshot                  registers.
+PEAK_BACKLOG restart in the cycle the  The restart wins. The register takes the backlog of the snapshot taken in
+ring takes a snapshot                  that cycle, and that snapshot's largest values are discarded.
+``rst_isp_n`` or ``rst_mem_n`` alone   A group reset. The engine clears its backlog and its largest values. Until
+                                       the first snapshot captured after the group has left reset, the register
+                                       holds its value from before the reset, and a snapshot held through the
+                                       reset can still raise it. That first snapshot replaces it with the largest
+                                       backlog since the reset. A restart written before the reset is lost.
+``rst_ring_n`` alone                   The register is 0 in reset. In the first ``clk_ring`` cycle after the ring
+                                       logic leaves reset, the ring takes the snapshot that the engine holds, and
+                                       the register then holds the largest backlog since the group reset as of
+                                       that snapshot. A read that you send once ``rst_ring_n`` has been high for 2
+                                       ``clk_ring`` cycles therefore never returns the 0 of the reset. A restart
+                                       written before the ring reset is lost.
+all three resets, in either order      The register reads 0 until the first snapshot captured after the group has
+of release                             left reset, and then the largest backlog since that reset.
 ====================================== ==============================================================================
