@@ -2995,6 +2995,150 @@ module line_spill_fifo_tb;
     end
   endtask
 
+  // Run each test in an initial block of its own. Called from one block, every
+  // test was inlined into one coroutine, whose C++ took most of the bench's
+  // compile time in one file.
+  bit test_started;
+  bit test_ended;
+
+  initial begin
+    wait (test_started);
+    if (test_name == "passthrough") begin
+      test_passthrough();
+      test_ended = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "workload") begin
+      test_workload();
+      test_ended = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "after_short") begin
+      test_after_short();
+      test_ended = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "worst") begin
+      test_worst();
+      test_ended = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "uneven") begin
+      test_uneven("");
+      test_worst();
+      test_after_short();
+      test_ended = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "uneven_start") begin
+      test_uneven("start");
+      test_ended = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "uneven_end") begin
+      test_uneven("end");
+      test_ended = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "uneven_alt") begin
+      test_uneven("alt");
+      test_ended = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "backpressure") begin
+      test_backpressure();
+      test_ended = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "escape") begin
+      test_escape();
+      test_ended = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "short") begin
+      test_short();
+      test_ended = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "ring_wrap") begin
+      test_ring_wrap();
+      test_ended = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "axi_error") begin
+      test_axi_error();
+      test_ended = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "config") begin
+      test_config();
+      test_ended = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "reset_isp") begin
+      test_reset_isp();
+      test_ended = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "reset_mem") begin
+      test_reset_mem();
+      test_ended = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "reset_all") begin
+      test_reset_all();
+      test_ended = 1'b1;
+    end
+  end
+
   initial begin : main
     int seed;
     int swap;
@@ -3045,30 +3189,11 @@ module line_spill_fifo_tb;
     join_none
 
     note($sformatf("clk_isp %0.3f ns, clk_mem %0.3f ns, clk_ring %0.1f ns", period_ns, 2.0 * period_ns, RING_PERIOD));
-    case (test_name)
-      "passthrough": test_passthrough();
-      "workload": test_workload();
-      "after_short": test_after_short();
-      "worst": test_worst();
-      "uneven": begin
-        test_uneven("");
-        test_worst();
-        test_after_short();
-      end
-      "uneven_start": test_uneven("start");
-      "uneven_end": test_uneven("end");
-      "uneven_alt": test_uneven("alt");
-      "backpressure": test_backpressure();
-      "escape": test_escape();
-      "short": test_short();
-      "ring_wrap": test_ring_wrap();
-      "axi_error": test_axi_error();
-      "config": test_config();
-      "reset_isp": test_reset_isp();
-      "reset_mem": test_reset_mem();
-      "reset_all": test_reset_all();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+    if (!(test_name inside {"passthrough", "workload", "after_short", "worst", "uneven", "uneven_start", "uneven_end", "uneven_alt", "backpressure", "escape", "short", "ring_wrap", "axi_error", "config", "reset_isp", "reset_mem", "reset_all"})) begin
+      fail($sformatf("unknown test %s", test_name));
+    end
+    test_started = 1'b1;
+    wait (test_ended);
     final_checks();
     finish_run();
   end
