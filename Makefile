@@ -59,7 +59,7 @@ define step
 	@echo "$(1): started, log in $(2)"
 	@start=$$SECONDS; $(3) > $(2) 2>&1 \
 	  || { tail -30 $(2); echo "$(1): FAILED, see $(2)"; exit 1; }; \
-	  grep -E '^(synth|floorplan|scan swap|scan stitch|global place|detailed place|ci check|check floorplan|clock tree|route|eco|finish|views|gds):' $(2) || true; \
+	  grep -E '^(synth|floorplan|scan swap|scan stitch|global place|detailed place|ci check|check floorplan|clock tree|route|eco|peak eco|eco cones|finish|views|gds):' $(2) || true; \
 	  echo "$(1): done in $$((SECONDS - start)) s"
 endef
 
@@ -106,6 +106,8 @@ VIEWS_DIR := $(BUILD)/views
 FINAL_FILES := $(addprefix $(FINAL_DIR)/$(DESIGN),.odb .def .v .spef _func.sdc _shift.sdc)
 VIEW_FILES := $(addprefix $(VIEWS_DIR)/$(DESIGN),.lef _slow.lib _fast.lib)
 GDS := $(FINAL_DIR)/$(DESIGN).gds
+RELEASE_DIR := $(BUILD)/peak_eco/final
+RELEASE_GDS := $(RELEASE_DIR)/$(DESIGN).gds
 CELL_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 PYTHON_EXE ?= python3
 
@@ -151,23 +153,37 @@ $(GDS): $(FINAL_DIR)/$(DESIGN).def flow/merge_gds.py $(CELL_GDS)
 	$(call step,gds,$(FINAL_DIR)/gds.log,PLATFORM_DIR=$(PLATFORM_DIR) CELL_GDS="$(CELL_GDS)" \
 	  $(PYTHON_EXE) flow/merge_gds.py $< $@)
 
-# Abstract and timing models, one session for each corner
-$(VIEW_FILES) &: $(FINAL_DIR)/$(DESIGN).odb $(FINAL_DIR)/$(DESIGN).spef constraints/func.sdc flow/views.tcl
+# Abstract and timing models of the release layout, which is the ECO's
+# since release 1.3, one session for each corner
+$(VIEW_FILES) &: $(RELEASE_DIR)/$(DESIGN).odb $(RELEASE_DIR)/$(DESIGN).spef constraints/func.sdc flow/views.tcl
 	@mkdir -p $(VIEWS_DIR)
-	$(call step,views slow,$(VIEWS_DIR)/slow.log,CORNER=slow STAGE_DIR=$(VIEWS_DIR) STAGE_INPUT=$(FINAL_DIR) $(LAYOUT) flow/views.tcl)
-	$(call step,views fast,$(VIEWS_DIR)/fast.log,CORNER=fast STAGE_DIR=$(VIEWS_DIR) STAGE_INPUT=$(FINAL_DIR) $(LAYOUT) flow/views.tcl)
+	$(call step,views slow,$(VIEWS_DIR)/slow.log,CORNER=slow STAGE_DIR=$(VIEWS_DIR) STAGE_INPUT=$(RELEASE_DIR) $(LAYOUT) flow/views.tcl)
+	$(call step,views fast,$(VIEWS_DIR)/fast.log,CORNER=fast STAGE_DIR=$(VIEWS_DIR) STAGE_INPUT=$(RELEASE_DIR) $(LAYOUT) flow/views.tcl)
 
-# Sign-off of the final layout, then the project's own checks on it. Every
-# check runs, and the target fails if any of them failed.
+include flow/peak_eco.mk
+
+# Sign-off of release 1.2's final layout and of the ECO's, then the
+# project's own checks on each. Every check runs, and the target fails if
+# any of them failed. ECO_SIGNOFF_FLAGS apply to the ECO's run alone.
 SIGNOFF_JOBS ?= $(NUM_THREADS)
 SIGNOFF_FLAGS ?=
-signoff: $(GDS) $(VIEW_FILES)
+ECO_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
+OWN_CHECKS := check-floorplan scan-shift xprop clock-report
+signoff: $(GDS) $(PEAK_GDS)
 	@mkdir -p $(CI_DIR)
 	@status=0; \
+	echo "signoff: release 1.2, $(SIGNOFF_CONFIG)"; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory -k check-floorplan scan-shift xprop clock-report \
+	$(MAKE) --no-print-directory -k $(OWN_CHECKS) \
 	  CHECKED_DEF=$(FINAL_DIR)/$(DESIGN).def SCAN_NETLIST=$(FINAL_DIR)/$(DESIGN).v \
 	  REPORT_DEF=$(FINAL_DIR)/$(DESIGN).def REPORT_SPEF=$(FINAL_DIR)/$(DESIGN).spef || status=1; \
+	echo "signoff: release 1.3, $(PEAK_CONFIG)"; \
+	signoff run $(PEAK_CONFIG) -j $(SIGNOFF_JOBS) $(ECO_SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory -k $(OWN_CHECKS) CI_DIR=$(PEAK_DIR)/checks \
+	  CHECKED_DEF=$(PEAK_FINAL_DIR)/$(DESIGN).def SCAN_NETLIST=$(PEAK_FINAL_DIR)/$(DESIGN).v \
+	  REPORT_DEF=$(PEAK_FINAL_DIR)/$(DESIGN).def REPORT_SPEF=$(PEAK_FINAL_DIR)/$(DESIGN).spef \
+	  XPROP_DESIGN=$(PEAK_DIR)/design.json SCAN_DIR=$(PEAK_DIR)/checks/scan_shift \
+	  XPROP_DIR=$(PEAK_DIR)/checks/xprop REPORT_DIR=$(PEAK_DIR)/checks/clock_report || status=1; \
 	exit $$status
 
 # Constraints, macros and supplies of the global placement, in both modes
@@ -246,13 +262,61 @@ UNIT_TESTS := $(wildcard tests/unit/run_*.sh)
 .PHONY: unit
 unit:
 	@mkdir -p $(BUILD)/unit
-	@status=0; for test in $(UNIT_TESTS); do \
-	  echo "unit: $$test"; \
-	  BUILD_DIR=$(BUILD)/unit LSF_BUILD=$(BUILD)/unit bash $$test > $(BUILD)/unit_$$(basename $$test .sh).log 2>&1 \
-	    && echo "unit: $$test passed" || { tail -20 $(BUILD)/unit_$$(basename $$test .sh).log; echo "unit: $$test FAILED"; status=1; }; \
+	@for test in $(UNIT_TESTS); do \
+	  echo "unit: $$test started"; \
+	  ( BUILD_DIR=$(BUILD)/unit LSF_BUILD=$(BUILD)/unit bash $$test > $(BUILD)/unit_$$(basename $$test .sh).log 2>&1; \
+	    echo $$? > $(BUILD)/unit_$$(basename $$test .sh).code ) & \
+	done; wait; \
+	status=0; for test in $(UNIT_TESTS); do \
+	  log=$(BUILD)/unit_$$(basename $$test .sh).log; \
+	  if [ "$$(cat $${log%.log}.code)" = 0 ]; then echo "unit: $$test passed"; \
+	  else tail -20 $$log; echo "unit: $$test FAILED"; status=1; fi; \
 	done; exit $$status
 
-ci: unit bench-signoff ci-flow equiv check-floorplan check-floorplan-bad scan-shift scan-shift-bad xprop xprop-bad early check-views check-views-bad
+# Continuous integration in branches side by side, each with its own
+# thread count: sign-off's bench, coverage and mutant groups (each compiles
+# the bench on four threads), the flow to global placement with its checks,
+# and, once the bench group is done, the unit testbenches and the ECO's
+# patched sources with their groups. The routed flow, the views and their
+# checks run in make signoff and make handoff.
+CI_TIMES := $(BUILD)/ci_times
+CI_BRANCHES := ci-bench ci-coverage ci-mutants ci-layout ci-later
+.PHONY: ci $(CI_BRANCHES) ci-layout-checks
+
+ci:
+	@rm -rf $(CI_TIMES) && mkdir -p $(CI_TIMES)
+	@start=$$SECONDS; status=0; \
+	$(MAKE) --no-print-directory -k -j $(words $(CI_BRANCHES)) $(CI_BRANCHES) || status=1; \
+	cat $(CI_TIMES)/*.time; \
+	echo "ci: $$( [ $$status -eq 0 ] && echo passed || echo FAILED) in $$((SECONDS - start)) s"; \
+	exit $$status
+
+# Run one branch with its lines labelled, and note its time
+define ci_branch
+	@mkdir -p $(CI_TIMES)
+	@start=$$SECONDS; set -o pipefail; { $(2); } 2>&1 | sed -u 's/^/[$(1)] /'; status=$$?; \
+	  printf '%-12s %5d s  %s\n' $(1) $$((SECONDS - start)) $$( [ $$status -eq 0 ] && echo passed || echo FAILED) \
+	  > $(CI_TIMES)/$(1).time; exit $$status
+endef
+
+ci-bench:
+	$(call ci_branch,bench,signoff run $(SIGNOFF_CONFIG) -j 4 --only lock,design,bench --out $(BUILD)/signoff/ci_bench)
+
+ci-coverage:
+	$(call ci_branch,coverage,signoff run $(SIGNOFF_CONFIG) -j 4 --only coverage --out $(BUILD)/signoff/ci_coverage)
+
+ci-mutants:
+	$(call ci_branch,mutants,signoff run $(SIGNOFF_CONFIG) -j 4 --only mutants --out $(BUILD)/signoff/ci_mutants)
+
+ci-layout:
+	$(call ci_branch,layout,$(MAKE) --no-print-directory NUM_THREADS=3 ci-flow \
+	  && $(MAKE) --no-print-directory -k -j 2 NUM_THREADS=3 early ci-layout-checks)
+
+ci-layout-checks:
+	$(MAKE) --no-print-directory -k equiv check-floorplan check-floorplan-bad scan-shift scan-shift-bad xprop xprop-bad
+
+ci-later: ci-bench
+	$(call ci_branch,later,$(MAKE) --no-print-directory -k -j 2 unit eco-bench-signoff NUM_THREADS=4)
 
 # Scan shift, four-state and clock checks
 SIMULATE := tools/simulate.sh
@@ -281,8 +345,9 @@ scan-shift: $(SCAN_NETLIST)
 	$(SCAN_SHIFT) --netlist $< --build $(SCAN_DIR)
 
 # Unknown control outputs after the shortest resets
-xprop:
-	$(XPROP) --design design.json --build $(XPROP_DIR)
+XPROP_DESIGN ?= design.json
+xprop: $(XPROP_DESIGN)
+	$(XPROP) --design $(XPROP_DESIGN) --build $(XPROP_DIR)
 
 # Trees, hold buffers, SLVT cells, utilization and chains of a layout
 clock-report: $(REPORT_DEF) $(FLOORPLAN_DIR)/$(DESIGN).def
