@@ -299,8 +299,10 @@ define ci_branch
 	  > $(CI_TIMES)/$(1).time; exit $$status
 endef
 
+CI_BENCH_GROUPS := lock,design,bench
+
 ci-bench:
-	$(call ci_branch,bench,signoff run $(SIGNOFF_CONFIG) -j 4 --only lock,design,bench --out $(BUILD)/signoff/ci_bench)
+	$(call ci_branch,bench,signoff run $(SIGNOFF_CONFIG) -j 4 --only $(CI_BENCH_GROUPS) --out $(BUILD)/signoff/ci_bench)
 
 ci-coverage:
 	$(call ci_branch,coverage,signoff run $(SIGNOFF_CONFIG) -j 4 --only coverage --out $(BUILD)/signoff/ci_coverage)
@@ -316,7 +318,8 @@ ci-layout-checks:
 	$(MAKE) --no-print-directory -k equiv check-floorplan check-floorplan-bad scan-shift scan-shift-bad xprop xprop-bad
 
 ci-later: ci-bench
-	$(call ci_branch,later,$(MAKE) --no-print-directory -k -j 2 unit eco-bench-signoff NUM_THREADS=4)
+	$(call ci_branch,later,$(MAKE) --no-print-directory -k -j 2 unit eco-bench-signoff \
+	  NUM_THREADS=4 ECO_BENCH_CHECKS=$(CI_BENCH_GROUPS))
 
 # Scan shift, four-state and clock checks
 SIMULATE := tools/simulate.sh

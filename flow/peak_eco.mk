@@ -69,5 +69,6 @@ $(PEAK_GDS): $(PEAK_FINAL_DIR)/$(DESIGN).def flow/merge_gds.py $(CELL_GDS)
 eco-bench: $(PEAK_SRC)/applied
 	cd $(PEAK_SRC) && BUILD=$(abspath $(PEAK_DIR))/tb bash tb/run_bench.sh
 
+ECO_BENCH_CHECKS ?= $(BENCH_CHECKS)
 eco-bench-signoff: $(PEAK_SRC)/applied
-	signoff run $(PEAK_CONFIG) -j $(NUM_THREADS) --only $(BENCH_CHECKS) --out $(PEAK_DIR)/signoff_bench
+	signoff run $(PEAK_CONFIG) -j $(NUM_THREADS) --only $(ECO_BENCH_CHECKS) --out $(PEAK_DIR)/signoff_bench
