@@ -210,6 +210,20 @@ the engine gets the configuration in use and ENABLE again from the ring side
 without any write. After a reset of ``rst_ring_n`` alone, the ring registers
 reload from the configuration that the engine still uses.
 
+From release 1.3, PEAK_BACKLOG (0x0B) gives the deepest backlog in lines
+that the engine reached, so that you can size ``REGION_KB`` and each camera
+mode's DRAM budget from a measured run. Write it (any value) when the mode
+starts and read it when the mode ends. A full line of 1,024 beats takes 16
+slots, so a region of 16 KB for each line of the reading holds every such
+line. The register follows the engine through the snapshots that also carry
+SPILLED and REFILLED, and it misses no cycle between them. The interface's
+Requests that meet gives its outcome at each reset. Note that nothing tells
+the firmware that a reset has restarted the register. A group reset during a
+mode shows as SPILLED and REFILLED returning to 0 at the ring, so read those
+with PEAK_BACKLOG where a mode can see a group reset. After a reset of
+``rst_ring_n`` alone the reading covers the time since the group reset, which
+bounds the mode's own peak from above.
+
 AXI manager
 ===========
 

@@ -898,6 +898,10 @@ the decoder write that waits for an egress read. It adds 998 cells and 61
 registers, and the floorplan reaches 61.44% in the same outline, under the
 bound of 62% (sign-off run 12).
 
+Release 1.3 adds the register PEAK_BACKLOG as a functional ECO on the final
+layout of release 1.2, which stays frozen with its RTL, constraints and flow
+scripts. The change is kept as a patch of the RTL (section *Functional ECO*).
+
 The seven tall macros stand in one row along the north edge, in R0 and MY only,
 because their pins lie on one vertical edge on M4. Each set's two macros face
 each other across a channel of about 12 um that holds the set's write and read
@@ -916,6 +920,69 @@ the macro row get soft blockages so that the placer leaves them free.
 Pins are on M4 on the west and east edges and on M5 on the north and south
 edges. The macro row blocks M4 beside it, so the west and east pins lie in the
 south band below the row. Signal routing uses M1 to M7.
+
+Functional ECO
+==============
+
+Release 1.3 adds PEAK_BACKLOG (*Line-spill FIFO interface*, section
+PEAK_BACKLOG) by a functional ECO on release 1.2's final layout, which make
+rebuilds from the frozen RTL, constraints and flow scripts. The RTL change is
+the patch ``eco/rtl.patch``, which make applies to a copy of the sources. It
+brings the sequencer's 10-bit backlog count out to ``config_sync`` and adds 72
+registers there:
+
+================================================ ========= ==========
+registers                                        clock     bits
+================================================ ========= ==========
+largest backlog since the last snapshot          clk_isp   10
+largest backlog since the group reset            clk_isp   10
+group reset seen since the last snapshot         clk_isp   1
+snapshot copies of the backlog and both largest  clk_isp   31
+PEAK_BACKLOG and the last snapshot's backlog     clk_ring  20
+================================================ ========= ==========
+
+The ring word's bits 9:0 take PEAK_BACKLOG at address 0x0B, so the ten ring
+registers that hold them get a new next state. Bits 15:10 read 0 there, as at
+every unmapped address before, so their logic is unchanged.
+
+The ECO stage synthesizes the patched copy, then edits the routed database:
+
+1. It copies the fan-in cones of the 72 new registers and the 10 changed ones
+   from the new netlist, back to registers, ports and macros of the start
+   layout, as new cells and nets. A port is joined behind its input buffer.
+2. It rewires the changed registers to their new cones and sweeps the gates
+   that then drive nothing, back along their inputs.
+3. It places each new cell at the mean of the cells it connects to and
+   legalizes with every start cell locked, which stays so to the end, because
+   timing repair legalizes what it touches and otherwise moved 20 start cells
+   by a site.
+4. Each new flop is a scan flop, put into the chain of the nearest start flop
+   on the same ungated clock whose chain has fewer than 280 flops, ahead of that
+   flop and on its clock leaf. The longest chain grows from 277 to 280 flops.
+5. It repairs design rules, setup and hold with the start cells left as they
+   are, so that none is resized, routes the changed nets incrementally, checks
+   the antennas, fills, and writes the layout, netlist, constraints and
+   parasitics.
+
+The ECO's own sign-off goals bound what the stage may change. The cones hold
+726 gates and 72 flops, 798 cells in all, and the old cones of the ten ring
+bits leave 112 gates that drive nothing. Each ceiling is the patch's own count
+with a quarter added, for repair buffers and a different synthesis of the
+same patch:
+
+=================== ======================================================== =======
+figure              derivation                                               ceiling
+=================== ======================================================== =======
+cells_moved         every start cell is locked                               0
+cells_resized       start cells are left as they are in repair               0
+cells_added         798 cone cells and 25% for repair buffers                1,000
+cells_removed       112 swept gates and 25%                                  140
+nets_rerouted       798 new nets, their about 300 edge nets and 25%          1,400
+=================== ======================================================== =======
+
+The stage itself reports 956 cells added, 112 removed and 1,524 nets routed
+again, and a worst setup slack of +16.0 ps at the slow corner and hold of
++5.6 ps at the fast corner on its own extraction.
 
 Clock trees
 ===========

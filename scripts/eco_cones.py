@@ -217,7 +217,9 @@ def main():
                 pins.append([pin, "clock", net])
             else:
                 pins.append([pin] + tcl_net(net))
-        flops.append([name, master, pins])
+        # Escape the bit index as the layout's own register names do, so
+        # that readers of the DEF take it as part of the name
+        flops.append([re.sub(r"(?<!\\)([\[\]])", r"\\\1", name), master, pins])
     roots = []
     for base in changed:
         master, connections = new[new_registers[base]]
