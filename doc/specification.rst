@@ -959,8 +959,8 @@ The ECO stage synthesizes the patched copy, then edits the routed database:
 4. Each new flop is a scan flop, put into the chain of the nearest start flop
    on the same ungated clock whose chain has fewer than 280 flops, ahead of that
    flop and on its clock leaf. The longest chain grows from 277 to 280 flops.
-5. It repairs design rules, setup and hold with the start cells left as they
-   are, so that none is resized, routes the changed nets incrementally, checks
+5. It repairs design rules, setup and hold (to 10 ps) with the start cells
+   left as they are, so that none is resized, routes the changed nets incrementally, checks
    the antennas, fills, and writes the layout, netlist, constraints and
    parasitics.
 
@@ -977,12 +977,18 @@ cells_moved         every start cell is locked                               0
 cells_resized       start cells are left as they are in repair               0
 cells_added         798 cone cells and 25% for repair buffers                1,000
 cells_removed       112 swept gates and 25%                                  140
-nets_rerouted       798 new nets, their about 300 edge nets and 25%          1,400
+nets_rerouted       1,099 nets the patch makes or joins, as many again for   2,750
+                    neighbours the router detours, and 25%
 =================== ======================================================== =======
 
-The stage itself reports 956 cells added, 112 removed and 1,524 nets routed
-again, and a worst setup slack of +16.0 ps at the slow corner and hold of
-+5.6 ps at the fast corner on its own extraction.
+The new netlist's cones reach 301 nets of the start layout, so the patch
+makes or joins 1,099 nets. Sign-off counted 1,996 nets rerouted in the first
+run of the ECO, because the router also moves wires of neighbouring nets, and
+read +33.2 ps of setup and +3.9 ps of hold, 1.7 ps below the stage's own
+extraction. The stage therefore repairs hold to 10 ps, so that the layout
+keeps about the +9.7 ps of release 1.2 for the top. It then reports 964 cells
+added, 112 removed and 1,539 nets routed again, with +30.6 ps of setup at the
+slow corner and +10.0 ps of hold at the fast corner.
 
 Clock trees
 ===========

@@ -9,7 +9,7 @@ PEAK_FINAL_DIR := $(PEAK_DIR)/final
 PEAK_FINAL_FILES := $(addprefix $(PEAK_FINAL_DIR)/$(DESIGN),.odb .def .v .spef _func.sdc _shift.sdc)
 PEAK_GDS := $(PEAK_FINAL_DIR)/$(DESIGN).gds
 PEAK_CONFIG := signoff/$(DESIGN)_eco.toml
-PEAK_PATCHES := eco/rtl.patch $(wildcard eco/bench.patch)
+PEAK_PATCHES := eco/rtl.patch eco/bench.patch
 PEAK_COPIED := design.json $(RTL_FILES) rtl/models/*.sv $(wildcard tb/*.sv tb/*.svh tb/*.sh tb/cells/*.sv) model/lsf_ref_pkg.sv
 PEAK_RTL = $(addprefix $(PEAK_SRC)/,$(RTL_FILES))
 

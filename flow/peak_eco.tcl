@@ -409,6 +409,10 @@ proc report_worst {label} {
   puts "peak eco: $label [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"
 }
 
+# Repair hold to 10 ps, twice the flow's ECO margin, because sign-off read
+# the new paths 1.7 ps below this stage and release 1.2 hands over +9.7 ps
+set peak_hold_margin 10.0
+
 # Repair timing with the start cells kept as they are, so that no start
 # cell is resized or moved
 set held {}
@@ -422,7 +426,7 @@ estimate_parasitics -placement
 report_worst edited
 repair_design
 repair_timing -setup -setup_margin $eco(setup_margin)
-repair_timing -hold -hold_margin $eco(hold_margin)
+repair_timing -hold -hold_margin $peak_hold_margin
 buffer_bare_ports "peak eco" peak
 foreach inst $held {
   $inst setDoNotTouch 0

@@ -237,4 +237,4 @@ max = 140
 
 [[goal]]
 figure = "nets_rerouted"
-max = 2000
+max = 2750
