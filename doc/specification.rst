@@ -1261,7 +1261,7 @@ M15  backpressure egress reads slot 0 of a refilled line whose slot 1 is already
 M16  short        a one-segment next line completes its segment before egress releases the set it claimed
 M17  passthrough  a DRAM line becomes ready while egress releases a pass-through set
 M18  backpressure a refilled line becomes ready while the set egress reads already has a next line and the other set holds the line after it
-M19  backpressure a spilled line's last segment goes to DRAM in the cycle a refill starts
+M19  backpressure a spilled line's last beat enters the spill set in the cycle a refill starts
 ==== ============ ==================================================
 
 Cases M13 to M19 are listed against the runs whose traffic produces such
@@ -1273,8 +1273,13 @@ each case's state, and fails where a case is not reached. Because jobs are
 issued in segment order, the RTL's form of M15 is a next line that waits for
 the slot egress is reading while the slot after it is already complete.
 M19, the last beat of a spilled line entering the spill set in the cycle
-that a refill starts, is not reached by any run, and stays open. The counts
-below come from the scenario runs of commit c7f4b9b.
+that a refill starts, is reached by a directed phase sweep at the end of the
+backpressure run. In each of its 16 steps two held lines of 64 beats make the
+next two lines spill, and once the first of them has been read back, egress
+opens and the last beat of the second is taken one cycle later than in the
+step before (41 to 56 cycles after egress opens), so that one step meets the
+refill that starts when egress releases the first set. The counts below come
+from the scenario runs of the working tree.
 
 ==== ============ ==========
 case run          cycles
@@ -1285,5 +1290,5 @@ M15  backpressure 30,070
 M16  short        3
 M17  passthrough  3
 M18  backpressure 18,440
-M19  backpressure 0
+M19  backpressure 1
 ==== ============ ==========

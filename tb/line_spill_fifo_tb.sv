@@ -90,6 +90,17 @@ module line_spill_fifo_tb;
   localparam int SLOT_HOLD_BEAT = 9 * 64 + 4;
   localparam int SLOT_HOLD_CYCLES = 2000;
 
+  // Phase sweep of a spilled line's last beat against a refill start, in clk_isp cycles after
+  // egress opens. The refill starts once egress has read the 48 beats of the first held line
+  // that did not fit in its queue and released the set, so the window is placed around that.
+  localparam int PHASE_FIRST = 40;
+  localparam int PHASE_STEPS = 16;
+  localparam int PHASE_SPILL_BEATS = 8;
+  localparam int PHASE_LAST_BEATS = 2;
+  localparam int PHASE_SETTLE_CYCLES = 40;
+  localparam int PHASE_WAIT_LIMIT = 20000;
+  localparam longint NEVER = 64'h7FFF_FFFF_FFFF_FFFF;
+
   // One spilled line through an idle block, from its TLAST at ingress to its first and last
   // egress beat. A limit of 0 prints the figure without judging it.
   localparam int SINGLE_REFILL_CYCLES = 904;
@@ -335,6 +346,8 @@ module line_spill_fifo_tb;
   int ingress_gap_pct = 0;
   bit ingress_even_bubble = 1'b0;
   int ingress_first_pause = 0;
+  line_record last_beat_line = null;
+  longint last_beat_cycle = 0;
   bit ingress_abandon = 1'b1;
   int egress_mode = EGRESS_HOLD;
   int egress_ready_pct = 100;
@@ -813,6 +826,15 @@ module line_spill_fifo_tb;
         #(DRIVE_DELAY);
       end
       at_release = 1'b0;
+
+      // Hold back the last beat of one chosen line until its cycle
+      if (line == last_beat_line && beat == line.sent_beats - 1 && isp_cycle < last_beat_cycle) begin
+        s_axis_tvalid = 1'b0;
+        while (isp_cycle < last_beat_cycle) begin
+          @(posedge clk_isp);
+        end
+        #(DRIVE_DELAY);
+      end
 
       // Hold a new line back during a reset and offer it from the moment of release
       if (ingress_abandon && in_reset && beat == 0) begin
@@ -2157,6 +2179,72 @@ module line_spill_fifo_tb;
     end
   endtask
 
+  // Hold two lines with egress held, so that the line behind them spills, and start one more
+  // spilled line with its last beat held back. Once the first spilled line is read back, open
+  // egress. Its refill then starts when egress releases the first set, and the last beat is
+  // offered one cycle later at each step.
+  task automatic sweep_spill_end_at_refill();
+    line_record first;
+    line_record second;
+    line_record refilled;
+    line_record last;
+    longint opened;
+    int waited;
+    logic [15:0] spilled_before;
+    logic [15:0] refilled_before;
+    ring_read(REG_SPILLED, spilled_before);
+    ring_read(REG_REFILLED, refilled_before);
+    for (int step = 0; step < PHASE_STEPS; step++) begin
+      egress_mode = EGRESS_HOLD;
+      first = make_line(HOLD_BEATS, 1'b1, CONTENT_RAMP);
+      second = make_line(HOLD_BEATS, 1'b0, CONTENT_RAMP);
+      refilled = make_line(PHASE_SPILL_BEATS, 1'b0, CONTENT_SMOOTH);
+      last = make_line(PHASE_LAST_BEATS, 1'b0, CONTENT_RAMP);
+      last_beat_line = last;
+      last_beat_cycle = NEVER;
+      send_queue.push_back(first);
+      send_queue.push_back(second);
+      send_queue.push_back(refilled);
+      send_queue.push_back(last);
+
+      // Wait for the read-back of the third line and the first beat of the last
+      waited = 0;
+      while (!(first_read_cycle.exists(refilled.serial) && arrival_of.exists(last.serial)) && waited < PHASE_WAIT_LIMIT) begin
+        @(posedge clk_isp);
+        waited++;
+      end
+      if (waited == PHASE_WAIT_LIMIT) begin
+        fail($sformatf("phase step %0d: line %0d not read back or line %0d not started after %0d cycles", step, refilled.serial, last.serial, waited));
+        last_beat_cycle = 0;
+        egress_mode = EGRESS_OPEN;
+        wait_drained("phase sweep stopped");
+        break;
+      end
+      wait_isp_cycles(PHASE_SETTLE_CYCLES);
+
+      // Open egress and place the last beat
+      @(posedge clk_isp);
+      #(DRIVE_DELAY);
+      egress_mode = EGRESS_OPEN;
+      m_axis_tready = 1'b1;
+      opened = isp_cycle;
+      last_beat_cycle = opened + PHASE_FIRST + step;
+      while (!tlast_in_cycle.exists(last.serial)) begin
+        @(posedge clk_isp);
+      end
+      wait_drained($sformatf("phase step %0d, last beat of line %0d taken %0d cycles after egress opened at cycle %0d", step, last.serial,
+                             tlast_in_cycle[last.serial] - opened, opened));
+
+      // Check that the step spilled the lines it meant to
+      if (first.spilled || second.spilled || !refilled.spilled || !last.spilled) begin
+        fail($sformatf("phase step %0d: lines %0d to %0d spilled %0d%0d%0d%0d, expected 0011", step, first.serial, last.serial,
+                       first.spilled, second.spilled, refilled.spilled, last.spilled));
+      end
+    end
+    last_beat_line = null;
+    check_line_counters(spilled_before, refilled_before, 2 * PHASE_STEPS, 2 * PHASE_STEPS);
+  endtask
+
   task automatic test_backpressure();
     int hold_beats[3] = '{600, 760, 960};
     line_record held;
@@ -2193,6 +2281,9 @@ module line_spill_fifo_tb;
       hold_egress(EGRESS_HOLD_CYCLES);
     end
     wait_drained("egress held while the next line waits for its slots");
+
+    // Sweep the last beat of a spilled line over the start of a refill
+    sweep_spill_end_at_refill();
   endtask
 
   task automatic test_escape();
