@@ -432,7 +432,7 @@ first ring cycle after each reset. Its findings and what became of them:
    * - P11
      - ambiguity
      - No maximum backlog and no saturation were given for the 10-bit register.
-     - Fixed in the interface: the backlog is at most 418 lines (specification, section Backlog), so the register never saturates.
+     - Fixed in the interface: the backlog is at most 418 lines (specification, Protocol models, section Findings), so the register never saturates.
    * - P12
      - ambiguity
      - A testbench cannot see refill completion, so it cannot compute the backlog exactly from the text.

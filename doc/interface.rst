@@ -183,7 +183,7 @@ PEAK_BACKLOG
 PEAK_BACKLOG gives the largest backlog that the engine reached since the group
 reset or since the snapshot that the last restart used. The backlog counts a
 spilled line from its first beat until its refill into a set is complete, and
-it is at most 418 lines (specification, section Backlog), so it never reaches
+it is at most 418 lines (specification, Protocol models, section Findings), so it never reaches
 the register's 10 bits. SPILLED counts a spilled line once its last beat has
 entered the spill set, and the backlog counts it two cycles after its first
 beat, so at each snapshot the backlog and SPILLED minus REFILLED (modulo

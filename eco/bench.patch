@@ -31,7 +31,7 @@ diff -ruN a/tb/line_spill_fifo_tb.sv b/tb/line_spill_fifo_tb.sv
 diff -ruN a/tb/peak_backlog.svh b/tb/peak_backlog.svh
 --- a/tb/peak_backlog.svh
 +++ b/tb/peak_backlog.svh
-@@ -0,0 +1,601 @@
+@@ -0,0 +1,608 @@
 +// PEAK_BACKLOG checks
 +
 +  localparam logic [7:0] REG_PEAK_BACKLOG = 8'h0B;
@@ -461,6 +461,13 @@ diff -ruN a/tb/peak_backlog.svh b/tb/peak_backlog.svh
 +    int out_before;
 +    start_run(BASE_MAIN, 1024);
 +    read_latency = 20;
++
++    // Count only the lines since this reset, because the run's first test left its own
++    peak_first_line = accepted_lines.size();
++    peak_group_from = isp_cycle;
++    peak_since_from = isp_cycle;
++    peak_since_to = isp_cycle;
++    peak_last = -1;
 +
 +    // Register past the end of the map
 +    expect_register(REG_PAST_MAP, 16'h0000, 16'hFFFF, "register 0C");
