@@ -162,29 +162,42 @@ $(VIEW_FILES) &: $(RELEASE_DIR)/$(DESIGN).odb $(RELEASE_DIR)/$(DESIGN).spef cons
 
 include flow/peak_eco.mk
 
-# Sign-off of release 1.2's final layout and of the ECO's, then the
-# project's own checks on each. Every check runs, and the target fails if
-# any of them failed. ECO_SIGNOFF_FLAGS apply to the ECO's run alone.
+# Sign-off of release 1.2's final layout and of the ECO's, side by side,
+# each followed by the project's own checks on its layout. Every check runs,
+# and the target fails if any of them failed. SIGNOFF_JOBS applies to each
+# of the two runs, and ECO_SIGNOFF_FLAGS to the ECO's alone.
 SIGNOFF_JOBS ?= $(NUM_THREADS)
 SIGNOFF_FLAGS ?=
 ECO_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 OWN_CHECKS := check-floorplan scan-shift xprop clock-report
+.PHONY: signoff-block signoff-eco
+
 signoff: $(GDS) $(PEAK_GDS)
 	@mkdir -p $(CI_DIR)
-	@status=0; \
-	echo "signoff: release 1.2, $(SIGNOFF_CONFIG)"; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory -k $(OWN_CHECKS) \
-	  CHECKED_DEF=$(FINAL_DIR)/$(DESIGN).def SCAN_NETLIST=$(FINAL_DIR)/$(DESIGN).v \
-	  REPORT_DEF=$(FINAL_DIR)/$(DESIGN).def REPORT_SPEF=$(FINAL_DIR)/$(DESIGN).spef || status=1; \
-	echo "signoff: release 1.3, $(PEAK_CONFIG)"; \
-	signoff run $(PEAK_CONFIG) -j $(SIGNOFF_JOBS) $(ECO_SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory -k $(OWN_CHECKS) CI_DIR=$(PEAK_DIR)/checks \
-	  CHECKED_DEF=$(PEAK_FINAL_DIR)/$(DESIGN).def SCAN_NETLIST=$(PEAK_FINAL_DIR)/$(DESIGN).v \
-	  REPORT_DEF=$(PEAK_FINAL_DIR)/$(DESIGN).def REPORT_SPEF=$(PEAK_FINAL_DIR)/$(DESIGN).spef \
-	  XPROP_DESIGN=$(PEAK_DIR)/design.json SCAN_DIR=$(PEAK_DIR)/checks/scan_shift \
-	  XPROP_DIR=$(PEAK_DIR)/checks/xprop REPORT_DIR=$(PEAK_DIR)/checks/clock_report || status=1; \
-	exit $$status
+	@$(MAKE) --no-print-directory -k -j 2 signoff-block signoff-eco
+
+# Label each line with its release, since the two runs print side by side
+define labelled
+	@set -o pipefail; { $(2); } 2>&1 | sed -u 's/^/[$(1)] /'
+endef
+
+signoff-block:
+	$(call labelled,release 1.2,status=0; \
+	  signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	  $(MAKE) --no-print-directory -k $(OWN_CHECKS) \
+	    CHECKED_DEF=$(FINAL_DIR)/$(DESIGN).def SCAN_NETLIST=$(FINAL_DIR)/$(DESIGN).v \
+	    REPORT_DEF=$(FINAL_DIR)/$(DESIGN).def REPORT_SPEF=$(FINAL_DIR)/$(DESIGN).spef || status=1; \
+	  exit $$status)
+
+signoff-eco:
+	$(call labelled,release 1.3,status=0; \
+	  signoff run $(PEAK_CONFIG) -j $(SIGNOFF_JOBS) $(ECO_SIGNOFF_FLAGS) || status=1; \
+	  $(MAKE) --no-print-directory -k $(OWN_CHECKS) CI_DIR=$(PEAK_DIR)/checks \
+	    CHECKED_DEF=$(PEAK_FINAL_DIR)/$(DESIGN).def SCAN_NETLIST=$(PEAK_FINAL_DIR)/$(DESIGN).v \
+	    REPORT_DEF=$(PEAK_FINAL_DIR)/$(DESIGN).def REPORT_SPEF=$(PEAK_FINAL_DIR)/$(DESIGN).spef \
+	    XPROP_DESIGN=$(PEAK_DIR)/design.json SCAN_DIR=$(PEAK_DIR)/checks/scan_shift \
+	    XPROP_DIR=$(PEAK_DIR)/checks/xprop REPORT_DIR=$(PEAK_DIR)/checks/clock_report || status=1; \
+	  exit $$status)
 
 # Constraints, macros and supplies of the global placement, in both modes
 $(CI_DIR)/inputs.sha: $(GLOBAL_PLACE_DIR)/$(DESIGN).odb FORCE
