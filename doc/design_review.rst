@@ -445,3 +445,36 @@ first ring cycle after each reset. Its findings and what became of them:
      - editorial
      - "Group reset" was used before it was defined, and a few words.
      - Corrected.
+
+The testbench for PEAK_BACKLOG was written from the interface by a writer who
+had not written the RTL patch. The points it found unclear, and what became
+of them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 45 42
+
+   * - row
+     - severity
+     - finding
+     - disposition
+   * - P15
+     - ambiguity
+     - After ``rst_isp_n`` or ``rst_mem_n`` alone, no bound is given on when the group leaves reset (the quiesce after ``rst_isp_n`` can last as long as the longest read), so the first read after the port rises can return the old value or 0.
+     - Left as stated: the register keeps its old value until the first snapshot after the group has left reset. The bench accepts either value in the first read and requires 0 once ``m_axi_bready`` has been high for 6 ``clk_ring`` cycles.
+   * - P16
+     - ambiguity
+     - "Two cycles after its first beat" does not name the edge it counts from.
+     - Left as stated. The bench's lower bound counts a line one cycle later, from the edge that takes the beat.
+   * - P17
+     - ambiguity
+     - The relation between SPILLED, REFILLED and the backlog holds per snapshot, while separate ring reads can come from different snapshots.
+     - Left as stated. The bench reads SPILLED first and checks only PEAK_BACKLOG at least SPILLED minus REFILLED, with equality once the backlog is steady.
+   * - P18
+     - ambiguity
+     - A restart or a read in the cycle the ring takes a snapshot, and a snapshot held through a group reset, cannot be placed from the ports, because the snapshot's phase is not visible there.
+     - Not tested. The outcomes stand in the interface, and the RTL patch gives them by construction (the restart's assignment comes last).
+   * - P19
+     - weakness
+     - The snapshot's largest value matters only for a backlog that rises and falls again between two snapshots (about 32 ``clk_isp`` cycles), which the ports cannot produce on demand. A design that used only the snapshot's own backlog passed every run.
+     - Listed. Sign-off's mutant draw on the patched RTL shows whether a mutant of that term survives.
