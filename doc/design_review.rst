@@ -372,6 +372,53 @@ read it, and no deadlock, was found. Its findings and what became of them:
      - Text left from earlier releases (role table, queue figure, RTL freeze, interface slot row, the 140-cycle claim).
      - Corrected, and the RTL freeze section has a release 1.2 entry.
 
+Review of the release 1.2 testbench
+-----------------------------------
+
+Five ambiguities in the specification were found while the release 1.2
+testbench was written from the specification. In each, the text allows two
+readings that a testbench would build differently, and the wrong one fails a
+correct design or lets a faulty one pass. Each row gives such a case with its
+figures, how the specification reads on the point now, and the bench run and
+step that depend on the reading. Figures marked as measured come from the
+bench with the named constant or the two lines held before the timed line
+changed, on the release RTL, which none of the rows changes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 32 20
+
+   * - row
+     - severity
+     - failing case
+     - how the specification reads
+     - covered by
+   * - B1
+     - ambiguity
+     - Refill latency of one line times a spilled line "with the block idle", but a line that starts in an empty block with no backlog is kept, never spilled, so the bench must first put waiting lines in two sets, and the text did not say which lines or when egress opens. Two held lines of 17 beats or fewer are taken whole into egress while the port is stalled, so the timed line is kept and the run fails with no figure (measured, while lines of 18 beats give 904 and 1,998). Two held full lines put their 2,048 beats ahead of the timed line at egress, and its first and last beats leave 1,027 and 2,050 cycles after its TLAST instead of 904 and 1,998 (measured). Either reading fails a correct design.
+     - Defined now in Refill latency of one line: idle means that no other line is in the codecs, the staging, the AXI channels or DRAM, and that egress has sent the earlier lines before the timed line's first segment is refilled. The section names the two 64-beat lines that make the line spill, states that opening egress at the TLAST instead of the line's first beat gives the same figures (measured), and says why shorter or full held lines do not serve.
+     - run passthrough, task ``measure_single_refill``: two lines of ``HOLD_BEATS`` (64) held, egress opened at the timed line's first beat, first and last beats checked exactly against 904 and 1,998, and against 1,218 and 2,324 for the line of largest segments
+   * - B2
+     - ambiguity
+     - "Read latency is counted from the AR handshake to the first R beat" can end at the edge where RVALID rises or at the edge where the beat is transferred, one edge later. The bench's memory raises RVALID ``read_latency`` edges after the AR handshake, and the engine takes the beat on the next edge (21 edges at a latency of 20, measured at the ports). A memory that transfers the first beat 20 edges after the AR handshake is the bench's 19, and the timed line of Refill latency of one line then leaves at 906 and 2,024 cycles instead of 904 and 1,998, a false failure (measured with ``SINGLE_REFILL_READ_LATENCY`` at 19). The write latency has the same two readings, and a B response taken 4 edges after the last W beat gives 902 and 1,996 (measured with ``SINGLE_REFILL_WRITE_LATENCY`` at 3).
+     - Fixed in Read-latency coverage, which now counts to the edge that raises RVALID and gives the transfer of the first beat 101 edges after the AR handshake at a latency of 100, and in Refill latency of one line, which counts the write latency from the last W beat to the edge that raises BVALID.
+     - run passthrough, task ``measure_single_refill``: the exact first and last beats at read and write latencies of 20 and 4 as the bench's memory counts them. The latency sweep of the measured table (``tb/run_bench.sh --sweep``) uses the same count.
+   * - B3
+     - ambiguity
+     - A short line leaves the slots past its last segment free from the start, and the text said its next line writes them "without waiting for egress". Take a line of 768 beats (12 segments) as a set's line and a full line that claims the set. One reading issues the next line's jobs for slots 12 to 15 at once, ahead of its jobs for slots 0 to 11, which wait for egress. The RTL issues them in segment order behind those. The sequencer gives the n-th issued job to decoder n mod 5 and the reader fetches for the n-th job in segment order, so a bench that models the first reading expects segment 12 on the context of the line's first job and fails the read-order check on a correct design. A sequencer that did issue them first would hand each decoder words that the reader fetched for another segment.
+     - Slot hand-over already said that jobs are issued in line order and segment order, so a job that waits for its slot holds back the jobs for later slots, and the Findings of Protocol models give the short-line case. The short-line rule in Slot hand-over is reworded: those jobs need no drain but are never issued ahead of the earlier slots' jobs, and the job count follows segment order.
+     - run short, step of short lines inside a backlog of full lines: the run notes the 768-beat line as the line of a shared set, and its next line's reads pass ``check_read_order`` against segment order while every beat is compared at egress. No step checks the issue order itself, only its effect on the read order and the data.
+   * - B4
+     - ambiguity
+     - Slot hand-over drains slot s when the set accepts the read of its last word, and releases a set once egress has taken its line's last beat, while a bench sees only the ports. The output register and the 16-beat queue hold 17 beats, so with ``m_axis_tready`` low slot 9 of a full line can count as drained once the port has taken beat 622, 17 beats before its last beat 639 leaves. A bench that stops egress there, with beat 623 next, to keep a ten-segment next line from completing finds REFILLED one line high (2, expected 1) and the COMMIT accepted, a false failure (measured with ``SLOT_HOLD_BEAT`` at 623, while 622 passes). In the same way two held lines of 17 beats do not make the next line spill.
+     - Slot hand-over said that a slot counts as drained when its last word leaves the macro, not at the port. It now gives the 17 beats, the beat 64s + 46 from which slot s can count as drained, and the release of a set up to 17 beats before the port, so that a line of 17 beats or fewer holds no waiting line while the port is stalled.
+     - run config, task ``hold_last_refill`` with ``hold_egress`` set: egress stops with beat 580 of the full line next (``SLOT_HOLD_BEAT``), 43 beats short of 623, and REFILLED and a refused COMMIT are checked. The held lines of ``HOLD_BEATS`` (64) in runs passthrough, escape and short rest on the same reading.
+   * - B5
+     - ambiguity
+     - The text did not say whether refill reads wait for the sequencer to issue a job. In run escape two 64-beat lines hold the sets and a full line of 17- to 20-word segments is spilled, so no set is free and no job can be issued. The reader still fetches 120 words, 3 blocks in each of the ten contexts, which is each context's lead target (10 or 11 words) in whole blocks. A bench that takes reads to start at issue flags each of these reads as a fault, a false failure. It would also take the first read of line n + 2 as proof that n + 2 decodes into the set egress reads, so run backpressure could hold egress before line n + 2 has claimed the set, and the hold would then not test the slot rule (a missed fault).
+     - Staging regions and read-burst credit implied it, since a context may fetch for a job that waits for its slot, but did not say it. It now states that the reader does not wait for issue, that the decoders take words only of jobs issued to them, and that at most 158 words (the 128 refill words and the 30 decoder word slots) are read and not yet used by a decoder.
+     - run escape, step of read-ahead with refill blocked, which fails when no word is read and when a context reads past 3 blocks. Runs backpressure, short, reset_isp and reset_mem take a set as shared only once more than 158 words (``SHARED_SET_WORDS``) are read for the lines two or more behind egress (``set_shared_now``, ``note_shared_set``).
+
 Review of PEAK_BACKLOG
 ----------------------
 

@@ -141,6 +141,14 @@ the egress queue reads ahead of the port, a slot counts as drained once its
 last word has left the macro, not when its last beat leaves the port. A read
 that a decoder write pushes back has not drained anything.
 
+Seen from the ports, the output register and the queue hold up to 17 beats.
+While ``m_axis_tready`` is held low, slot *s* can therefore count as drained
+once the port has taken beat 64s + 46 of the line, with the slot's last 17
+beats still to leave. In the same way egress can take a line's last beat, and
+release its set, while up to 17 of the line's beats have still to leave the
+port, so a line of 17 beats or fewer leaves no waiting line in its set while
+the port is stalled.
+
 The rules of the hand-over:
 
 * A refilled line takes a free set when there is one. Otherwise it may claim
@@ -172,7 +180,9 @@ The rules of the hand-over:
   backlog falls by one at each completion, and REFILLED counts it.
 * A line shorter than 16 segments leaves the slots past its last segment free
   from the start, and its next line writes them as its jobs reach them in
-  segment order, without waiting for egress. A next line's own slots past its
+  segment order. Those jobs need no drain, but they are never issued ahead of
+  the line's jobs for the earlier slots, which wait for egress, and the job
+  count follows the same segment order. A next line's own slots past its
   last segment are never written and stay free for the line after it. Egress
   never reads past a line's last segment.
 
@@ -346,12 +356,19 @@ The jobs of a line are its segments 0 to the last, in order, so a full line
 moves the count on by 16 and starts one decoder further on than the line before
 it, and a short line moves it on by its segment count. Over five full lines
 every decoder takes 16 jobs, 3.2 a line. The reader makes the same count from
-the index entries and fetches each context's jobs in that order. Segment order
-is the order in which egress drains the slots, so a job of a next line never
-waits for a later slot than the jobs behind it. Releases 1.0 and 1.1 decoded
-in a pair order that evened the two rounds in which a line was decoded while
-a refill could start only into a free set. With the slot hand-over the rounds
-are gone, and the pair order would make an early job wait for a late slot.
+the index entries and fetches each context's jobs in that order. It does not
+wait for the sequencer to issue a job. Once the reader has loaded a line's
+index entry, each context fetches for its jobs as its credit allows, even
+while the line has no set or a job waits for its slot, and the decoders take
+words only of jobs issued to them. A read of a line therefore shows neither
+that the line has a set nor that it is being decoded, and at most 158 words
+(the 128 refill words and the 30 decoder word slots) are read and not yet used
+by a decoder. Segment order is the order in which egress drains the slots, so
+a job of a next line never waits for a later slot than the jobs behind it.
+Releases 1.0 and 1.1 decoded in a pair order that evened the two rounds in
+which a line was decoded while a refill could start only into a free set. With
+the slot hand-over the rounds are gone, and the pair order would make an early
+job wait for a late slot.
 
 The words of each context form one stream, and word *w* of the stream lies in
 word w mod 4 of the context's block number w / 4, counted in the order the
@@ -496,13 +513,16 @@ context, because a job waits for its own context and, through the decoder's
 job register, holds back issue: a stall of x cycles on one job delays the jobs
 after it by x less the spare time of their contexts.
 
-Read latency is counted from the AR handshake to the first R beat, and the
-sustained workload runs at 100 ``clk_mem`` cycles. A context keeps a lead of
-words up to its target, which covers 112 cycles of its segment's rate, so up to
-a read latency of about 112 a context decodes without waiting for words. Above
-that it decodes at about 112 / latency of its rate, and the headroom of five
-decoders would carry the line rate up to about 140 if the stage held every
-lead. The stage bounds the rate first.
+Read latency is the number of ``clk_mem`` cycles from the edge of the AR
+handshake to the edge at which the memory raises RVALID with the burst's first
+beat. Because ``m_axi_rready`` is high, that beat is taken on the next edge, so
+at a read latency of 100 the first R beat is transferred 101 edges after the
+AR handshake. The sustained workload runs at 100 ``clk_mem`` cycles. A context
+keeps a lead of words up to its target, which covers 112 cycles of its
+segment's rate, so up to a read latency of about 112 a context decodes
+without waiting for words. Above that it decodes at about 112 / latency of its
+rate, and the headroom of five decoders would carry the line rate up to about
+140 if the stage held every lead. The stage bounds the rate first.
 The words in flight are the latency times the words a cycle of the eight jobs
 that decode at once, and the stage must also hold, for each context, up to 3
 words of its last burst above the target and the requested words of its head
@@ -596,12 +616,25 @@ Refill latency of one line
 
 With the block idle, one spilled line takes a fixed time from its TLAST at
 ingress to its beats at egress, because nothing else shares the codecs, the
-staging or the AXI channels. The testbench times one full line whose segments
-0 and 5 are all escapes and whose other segments are smooth, with the job
-count at 3 when the line starts, so that decoder 3 takes the two escape
-segments as its first jobs, and with read and write latencies of 20 and 4
-``clk_mem`` cycles. Its first beat leaves exactly 904 ``clk_isp`` cycles after
-its TLAST, and its last beat 1,998 cycles after (run passthrough).
+staging or the AXI channels. Idle means that no other line is in the codecs,
+the staging, the AXI channels or DRAM, and that egress has sent every earlier
+line before the timed line's first segment is refilled. Because a line is
+spilled only while two sets hold waiting lines, the testbench first holds
+egress with two lines of 64 beats in the other sets, and opens egress at the
+timed line's first beat. Opening it at the TLAST gives the same figures.
+Held lines of 17 beats or fewer would not do, because egress takes such a line
+whole and releases its set (see Slot hand-over), so the timed line would be
+kept. Two held full lines would put their 2,048 beats ahead of it at egress.
+
+The testbench times one full line whose segments 0 and 5 are all escapes and
+whose other segments are smooth, with the job count at 3 when the line starts,
+so that decoder 3 takes the two escape segments as its first jobs, and with
+read and write latencies of 20 and 4 ``clk_mem`` cycles. The read latency is
+counted as in Read-latency coverage, and the write latency in the same way,
+from the edge that takes a burst's last W beat to the edge at which the memory
+raises BVALID. The memory's ready outputs stay high. The line's first beat
+leaves exactly 904 ``clk_isp`` cycles after its TLAST, and its last beat 1,998
+cycles after (run passthrough).
 
 The same run then times a full line whose every segment codes to the largest
 size after its tag (39 words), again from job 3, so that segments 5 and 15 are
@@ -1119,7 +1152,7 @@ pipeline   1,025,385  112 s     pass    3 sets, lines of 2 one-word segments (4 
                                         flight, 2 refilled lines decoded at once
 seeded     16 faults  0 to 51 s fail    each fault fails with its own message, and the refill that
 faults                                  waits for the spill role fails the liveness check
-========== ========= ======= ===========================================================
+========== ========== ========= ======= ===========================================================
 
 Findings
 --------
