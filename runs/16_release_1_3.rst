@@ -12,8 +12,8 @@ check-views-bad`` ran in the same checkout from the ECO's layout, beside the
 sign-off.
 
 The run did not finish. The two sign-offs ran side by side with four jobs
-each, and after 85 minutes each still had its mutant, gate-level simulation,
-rtl and drc groups running (and goals, record, faults and levels after them).
+each, and after 90 minutes each still had its mutant, gate-level simulation and
+drc groups running (release 1.2 its rtl group too) (and goals, record, faults and levels after them).
 It was stopped to land the work within the session, so neither configuration
 has a verdict and release 1.3 is not signed off.
 
@@ -27,8 +27,10 @@ Every group of ``line_spill_fifo_eco`` that finished passed too: lock,
 design, bench (the patched bench, PEAK_BACKLOG checks included), coverage,
 size, structure, crossings, frozen, equiv (the ECO's netlist against the
 resynthesized patched RTL), placement, macros, grid, routing, lvs,
-parasitics, electrical, corners, slack, power and ir. Its clocks, sdc,
-constrained, exceptions, goals and record groups had not run.
+parasitics, electrical, corners, slack, power, ir, rtl (the ECO's netlist
+against the patched RTL), clocks, sdc, constrained and exceptions. Its
+mutants, gatesim and drc groups were still running, and goals and record had
+not run.
 
 The ECO stage gave the same figures as in its trial runs: 726 cone gates and
 72 flops copied, 112 dead gates swept, 964 cells added with the repair
