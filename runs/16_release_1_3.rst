@@ -20,7 +20,7 @@ has a verdict and release 1.3 is not signed off.
 Every group of release 1.2 that finished passed: lock, design, bench,
 coverage, size, structure, crossings, equiv, placement, macros, grid,
 routing, lvs, parasitics, electrical, corners, slack, clocks, sdc,
-constrained, exceptions, power and ir (antenna and rebuilt not applicable,
+constrained, exceptions, power, ir and rtl (antenna and rebuilt not applicable,
 frozen not configured).
 
 Every group of ``line_spill_fifo_eco`` that finished passed too: lock,
