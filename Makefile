@@ -226,14 +226,16 @@ $(PICTURE): $(PLACE_DIR)/$(DESIGN).def flow/picture.tcl
 ROUTED_PICTURE := runs/$(DESIGN)_routed.png
 routed-picture: $(ROUTED_PICTURE)
 
-# Picture of the final placement with the units in colours
+# Picture of the release's final placement with the units in colours, and
+# the cells that the ECO added to release 1.2's layout in black
 UNIT_PICTURE := runs/$(DESIGN).png
 .PHONY: unit-picture
 unit-picture: $(UNIT_PICTURE)
 
-$(UNIT_PICTURE): $(FINAL_DIR)/$(DESIGN).def scripts/unit_picture.py
+$(UNIT_PICTURE): $(RELEASE_DIR)/$(DESIGN).def $(FINAL_DIR)/$(DESIGN).def scripts/unit_picture.py
 	@mkdir -p $(@D)
-	$(PYTHON_EXE) scripts/unit_picture.py --def $< --lef $(CELL_LEFS) $(MACRO_LEFS) --out $@
+	$(PYTHON_EXE) scripts/unit_picture.py --def $< --start $(FINAL_DIR)/$(DESIGN).def \
+	  --lef $(CELL_LEFS) $(MACRO_LEFS) --out $@
 
 $(ROUTED_PICTURE): $(ROUTE_DIR)/$(DESIGN).def flow/routed_picture.tcl
 	@mkdir -p $(@D)

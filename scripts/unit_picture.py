@@ -19,6 +19,7 @@ UNITS = [
 ]
 OTHER = (200, 200, 200)
 MACRO = (90, 90, 90)
+ADDED = (0, 0, 0)
 SKIP = re.compile(r"^(FILLER|TAP|PHY_EDGE|DECAP)")
 
 
@@ -88,10 +89,20 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--width", type=int, default=640)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--start", help="an earlier DEF of the same design: cells it does not hold "
+                        "are drawn in black above the rest, as an ECO's added cells")
     args = parser.parse_args()
 
     sizes = read_sizes(args.lef)
     die, cells = read_def(args.design)
+    start_names = None
+    if args.start:
+        start_die, start_cells = read_def(args.start)
+        if start_die != die:
+            sys.exit(f"unit picture: {args.start} has die {start_die}, {args.design} has {die}")
+        start_names = {cell[0] for cell in start_cells}
+        if not start_names:
+            sys.exit(f"unit picture: no cells read from {args.start}")
     scale = args.width / (die[2] - die[0])
     height = int(round((die[3] - die[1]) * scale))
     image = np.full((height, args.width, 3), 255, dtype=np.uint8)
@@ -107,7 +118,7 @@ def main():
     # draw the grey cells first, the unit registers above them, macros last
     counts = {name: 0 for name, _, _ in UNITS}
     counts["other"] = 0
-    layers = {"other": [], "units": [], "macros": []}
+    layers = {"other": [], "units": [], "macros": [], "added": []}
     missing = set()
     for name, master, x, y, orient in cells:
         if SKIP.match(master) or SKIP.match(name):
@@ -121,6 +132,8 @@ def main():
         if master.startswith("fake"):
             layers["macros"].append((x, y, x + width, y + tall))
             continue
+        if start_names is not None and name not in start_names:
+            layers["added"].append((x, y, x + width, y + tall, ADDED))
         colour = None
         for unit, pattern, unit_colour in UNITS:
             if pattern.match(name):
@@ -134,7 +147,7 @@ def main():
             layers["units"].append((x, y, x + width, y + tall, colour))
     if missing:
         sys.exit("unit picture: no LEF size for " + ", ".join(sorted(missing)))
-    for x0, y0, x1, y1, colour in layers["other"] + layers["units"]:
+    for x0, y0, x1, y1, colour in layers["other"] + layers["units"] + layers["added"]:
         box(x0, y0, x1, y1, colour)
     for x0, y0, x1, y1 in layers["macros"]:
         box(x0, y0, x1, y1, MACRO)
@@ -145,7 +158,9 @@ def main():
     image[0, :] = image[-1, :] = image[:, 0] = image[:, -1] = (0, 0, 0)
     write_png(args.out, image)
     print(f"unit picture: {len(layers['macros'])} macros, "
-          + ", ".join(f"{name} {count}" for name, count in counts.items()) + f" cells, wrote {args.out}")
+          + ", ".join(f"{name} {count}" for name, count in counts.items()) + " cells"
+          + (f", {len(layers['added'])} added since {args.start}" if start_names is not None else "")
+          + f", wrote {args.out}")
 
 
 if __name__ == "__main__":
