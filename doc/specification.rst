@@ -1023,6 +1023,12 @@ keeps about the +9.7 ps of release 1.2 for the top. It then reports 964 cells
 added, 112 removed and 1,539 nets routed again, with +30.6 ps of setup at the
 slow corner and +10.0 ps of hold at the fast corner.
 
+In the release 1.3 sign-off (run 17, commit c816457), sign-off's frozen
+figures were 964 cells added, 112 removed, none resized or moved and 1,995
+nets rerouted, each inside its ceiling, with +35.7 ps of setup at the slow
+corner and +9.7 ps of hold at the fast corner, on the same endpoint as in
+release 1.2.
+
 Clock trees
 ===========
 

@@ -71,3 +71,9 @@ and 1,421 s here with about 15 threads of other work beside it. No test or
 mutant was dropped. On an idle machine the CI should end near the early run's
 own time plus the flow, about 12 minutes, and the landing's CI gives the
 figure.
+
+The CI that ran ``.ci/run`` on a clean clone of commit c816457 passed in
+969 s, inside the 20-minute aim. That commit's ``make ci`` has the same
+branches as f78a56f's, with the M19 sweep in the bench and the ECO's bench
+patch added since. Its per-branch times were not kept, since that CI keeps
+output only of a failed run.

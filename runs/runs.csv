@@ -13,3 +13,5 @@ name,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit
 13_release_1_2,signoff,40.1,0,9.7,0,0,16648,cac4420
 14_mutant_tests,signoff,40.1,0,9.7,0,0,16648,c7f4b9b
 16_release_1_3_eco,eco,30.6,0,10.0,0,0,16728,8275db9
+17_release_1_2_rebuild,signoff,40.1,0,9.7,0,0,16648,c816457
+17_release_1_3_eco,signoff,35.7,0,9.7,0,0,16740,c816457
