@@ -59,7 +59,7 @@ define step
 	@echo "$(1): started, log in $(2)"
 	@start=$$SECONDS; $(3) > $(2) 2>&1 \
 	  || { tail -30 $(2); echo "$(1): FAILED, see $(2)"; exit 1; }; \
-	  grep -E '^(synth|floorplan|scan swap|scan stitch|global place|detailed place|ci check|check floorplan|clock tree|route|eco|peak eco|eco cones|finish|views|gds):' $(2) || true; \
+	  grep -E '^(synth|floorplan|scan swap|scan stitch|global place|detailed place|ci check|check floorplan|clock tree|route|eco|finish|views|gds):' $(2) || true; \
 	  echo "$(1): done in $$((SECONDS - start)) s"
 endef
 
@@ -106,8 +106,6 @@ VIEWS_DIR := $(BUILD)/views
 FINAL_FILES := $(addprefix $(FINAL_DIR)/$(DESIGN),.odb .def .v .spef _func.sdc _shift.sdc)
 VIEW_FILES := $(addprefix $(VIEWS_DIR)/$(DESIGN),.lef _slow.lib _fast.lib)
 GDS := $(FINAL_DIR)/$(DESIGN).gds
-RELEASE_DIR := $(BUILD)/peak_eco/final
-RELEASE_GDS := $(RELEASE_DIR)/$(DESIGN).gds
 CELL_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 PYTHON_EXE ?= python3
 
@@ -153,51 +151,27 @@ $(GDS): $(FINAL_DIR)/$(DESIGN).def flow/merge_gds.py $(CELL_GDS)
 	$(call step,gds,$(FINAL_DIR)/gds.log,PLATFORM_DIR=$(PLATFORM_DIR) CELL_GDS="$(CELL_GDS)" \
 	  $(PYTHON_EXE) flow/merge_gds.py $< $@)
 
-# Abstract and timing models of the release layout, which is the ECO's
-# since release 1.3, one session for each corner
-$(VIEW_FILES) &: $(RELEASE_DIR)/$(DESIGN).odb $(RELEASE_DIR)/$(DESIGN).spef constraints/func.sdc flow/views.tcl
+# Abstract and timing models of the final layout, one session for each
+# corner
+$(VIEW_FILES) &: $(FINAL_DIR)/$(DESIGN).odb $(FINAL_DIR)/$(DESIGN).spef constraints/func.sdc flow/views.tcl
 	@mkdir -p $(VIEWS_DIR)
-	$(call step,views slow,$(VIEWS_DIR)/slow.log,CORNER=slow STAGE_DIR=$(VIEWS_DIR) STAGE_INPUT=$(RELEASE_DIR) $(LAYOUT) flow/views.tcl)
-	$(call step,views fast,$(VIEWS_DIR)/fast.log,CORNER=fast STAGE_DIR=$(VIEWS_DIR) STAGE_INPUT=$(RELEASE_DIR) $(LAYOUT) flow/views.tcl)
+	$(call step,views slow,$(VIEWS_DIR)/slow.log,CORNER=slow STAGE_DIR=$(VIEWS_DIR) STAGE_INPUT=$(FINAL_DIR) $(LAYOUT) flow/views.tcl)
+	$(call step,views fast,$(VIEWS_DIR)/fast.log,CORNER=fast STAGE_DIR=$(VIEWS_DIR) STAGE_INPUT=$(FINAL_DIR) $(LAYOUT) flow/views.tcl)
 
-include flow/peak_eco.mk
-
-# Sign-off of release 1.2's final layout and of the ECO's, side by side,
-# each followed by the project's own checks on its layout. Every check runs,
-# and the target fails if any of them failed. SIGNOFF_JOBS applies to each
-# of the two runs, and ECO_SIGNOFF_FLAGS to the ECO's alone.
+# Sign-off of the final layout, followed by the project's own checks on it.
+# Every check runs, and the target fails if any of them failed.
 SIGNOFF_JOBS ?= $(NUM_THREADS)
 SIGNOFF_FLAGS ?=
-ECO_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 OWN_CHECKS := check-floorplan scan-shift xprop clock-report
-.PHONY: signoff-block signoff-eco
 
-signoff: $(GDS) $(PEAK_GDS)
+signoff: $(GDS)
 	@mkdir -p $(CI_DIR)
-	@$(MAKE) --no-print-directory -k -j 2 signoff-block signoff-eco
-
-# Label each line with its release, since the two runs print side by side
-define labelled
-	@set -o pipefail; { $(2); } 2>&1 | sed -u 's/^/[$(1)] /'
-endef
-
-signoff-block:
-	$(call labelled,release 1.2,status=0; \
+	@status=0; \
 	  signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	  $(MAKE) --no-print-directory -k $(OWN_CHECKS) \
 	    CHECKED_DEF=$(FINAL_DIR)/$(DESIGN).def SCAN_NETLIST=$(FINAL_DIR)/$(DESIGN).v \
 	    REPORT_DEF=$(FINAL_DIR)/$(DESIGN).def REPORT_SPEF=$(FINAL_DIR)/$(DESIGN).spef || status=1; \
-	  exit $$status)
-
-signoff-eco:
-	$(call labelled,release 1.3,status=0; \
-	  signoff run $(PEAK_CONFIG) -j $(SIGNOFF_JOBS) $(ECO_SIGNOFF_FLAGS) || status=1; \
-	  $(MAKE) --no-print-directory -k $(OWN_CHECKS) CI_DIR=$(PEAK_DIR)/checks \
-	    CHECKED_DEF=$(PEAK_FINAL_DIR)/$(DESIGN).def SCAN_NETLIST=$(PEAK_FINAL_DIR)/$(DESIGN).v \
-	    REPORT_DEF=$(PEAK_FINAL_DIR)/$(DESIGN).def REPORT_SPEF=$(PEAK_FINAL_DIR)/$(DESIGN).spef \
-	    XPROP_DESIGN=$(PEAK_DIR)/design.json SCAN_DIR=$(PEAK_DIR)/checks/scan_shift \
-	    XPROP_DIR=$(PEAK_DIR)/checks/xprop REPORT_DIR=$(PEAK_DIR)/checks/clock_report || status=1; \
-	  exit $$status)
+	  exit $$status
 
 # Constraints, macros and supplies of the global placement, in both modes
 $(CI_DIR)/inputs.sha: $(GLOBAL_PLACE_DIR)/$(DESIGN).odb FORCE
@@ -226,16 +200,14 @@ $(PICTURE): $(PLACE_DIR)/$(DESIGN).def flow/picture.tcl
 ROUTED_PICTURE := runs/$(DESIGN)_routed.png
 routed-picture: $(ROUTED_PICTURE)
 
-# Picture of the release's final placement with the units in colours, and
-# the cells that the ECO added to release 1.2's layout in black
+# Picture of the final placement with the units in colours
 UNIT_PICTURE := runs/$(DESIGN).png
 .PHONY: unit-picture
 unit-picture: $(UNIT_PICTURE)
 
-$(UNIT_PICTURE): $(RELEASE_DIR)/$(DESIGN).def $(FINAL_DIR)/$(DESIGN).def scripts/unit_picture.py
+$(UNIT_PICTURE): $(FINAL_DIR)/$(DESIGN).def scripts/unit_picture.py
 	@mkdir -p $(@D)
-	$(PYTHON_EXE) scripts/unit_picture.py --def $< --start $(FINAL_DIR)/$(DESIGN).def \
-	  --lef $(CELL_LEFS) $(MACRO_LEFS) --out $@
+	$(PYTHON_EXE) scripts/unit_picture.py --def $< --lef $(CELL_LEFS) $(MACRO_LEFS) --out $@
 
 $(ROUTED_PICTURE): $(ROUTE_DIR)/$(DESIGN).def flow/routed_picture.tcl
 	@mkdir -p $(@D)
@@ -291,9 +263,8 @@ unit:
 # Continuous integration in branches side by side, each with its own
 # thread count: sign-off's bench, coverage and mutant groups (each compiles
 # the bench on four threads), the flow to global placement with its checks,
-# and, once the bench group is done, the unit testbenches and the ECO's
-# patched sources with their groups. The routed flow, the views and their
-# checks run in make signoff and make handoff.
+# and, once the bench group is done, the unit testbenches. The routed flow,
+# the views and their checks run in make signoff and make handoff.
 CI_TIMES := $(BUILD)/ci_times
 CI_BRANCHES := ci-bench ci-coverage ci-mutants ci-layout ci-later
 .PHONY: ci $(CI_BRANCHES) ci-layout-checks
@@ -333,8 +304,7 @@ ci-layout-checks:
 	$(MAKE) --no-print-directory -k equiv check-floorplan check-floorplan-bad scan-shift scan-shift-bad xprop xprop-bad
 
 ci-later: ci-bench
-	$(call ci_branch,later,$(MAKE) --no-print-directory -k -j 2 unit eco-bench-signoff \
-	  NUM_THREADS=4 ECO_BENCH_CHECKS=$(CI_BENCH_GROUPS))
+	$(call ci_branch,later,$(MAKE) --no-print-directory -k unit NUM_THREADS=4)
 
 # Scan shift, four-state and clock checks
 SIMULATE := tools/simulate.sh

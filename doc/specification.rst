@@ -933,7 +933,8 @@ bound of 62% (sign-off run 12).
 
 Release 1.3 adds the register PEAK_BACKLOG as a functional ECO on the final
 layout of release 1.2, which stays frozen with its RTL, constraints and flow
-scripts. The change is kept as a patch of the RTL (section *Functional ECO*).
+scripts (section *Functional ECO*). Release 1.4 carries the same function in
+its RTL and is built from synthesis again.
 
 The seven tall macros stand in one row along the north edge, in R0 and MY only,
 because their pins lie on one vertical edge on M4. Each set's two macros face
@@ -956,6 +957,12 @@ south band below the row. Signal routing uses M1 to M7.
 
 Functional ECO
 ==============
+
+Release 1.4 folds PEAK_BACKLOG into the RTL: the patch below is applied to
+``rtl/``, and the ECO stage, its patch, its bench patch and its sign-off
+configuration are retired, because they rebuild only on release 1.2's RTL.
+Release 1.3 is rebuilt from its own commit, c816457, with ``make signoff``.
+The rest of this section describes release 1.3 as it was built.
 
 Release 1.3 adds PEAK_BACKLOG (*Line-spill FIFO interface*, section
 PEAK_BACKLOG) by a functional ECO on release 1.2's final layout, which make

@@ -13,21 +13,21 @@ handoff: $(HANDOFF_DIR)/MANIFEST.txt
 $(MODEL_SDCS): $(VIEW_FILES) ;
 
 # Constraints of each mode, resolved on the trees of both corners
-$(MODE_SDCS): $(VIEWS_DIR)/$(DESIGN)_%.sdc: $(RELEASE_DIR)/$(DESIGN).odb $(RELEASE_DIR)/$(DESIGN).spef \
+$(MODE_SDCS): $(VIEWS_DIR)/$(DESIGN)_%.sdc: $(FINAL_DIR)/$(DESIGN).odb $(FINAL_DIR)/$(DESIGN).spef \
   constraints/%.sdc flow/views.tcl
 	@mkdir -p $(VIEWS_DIR)
-	$(call step,views $*,$(VIEWS_DIR)/$*.log,MODE=$* STAGE_DIR=$(VIEWS_DIR) STAGE_INPUT=$(RELEASE_DIR) $(LAYOUT) flow/views.tcl)
+	$(call step,views $*,$(VIEWS_DIR)/$*.log,MODE=$* STAGE_DIR=$(VIEWS_DIR) STAGE_INPUT=$(FINAL_DIR) $(LAYOUT) flow/views.tcl)
 
 # File, view, corner or mode, and the stage that writes it
 HANDOFF_VIEWS := \
-  $(RELEASE_GDS):layout:all:gds \
+  $(GDS):layout:all:gds \
   $(VIEWS_DIR)/$(DESIGN).lef:abstract:all:views \
   $(VIEWS_DIR)/$(DESIGN)_slow.lib:timing:slow:views \
   $(VIEWS_DIR)/$(DESIGN)_fast.lib:timing:fast:views \
   $(VIEWS_DIR)/$(DESIGN)_model_slow.sdc:model-constraints:slow:views \
   $(VIEWS_DIR)/$(DESIGN)_model_fast.sdc:model-constraints:fast:views \
-  $(RELEASE_DIR)/$(DESIGN).v:netlist:all:eco \
-  $(RELEASE_DIR)/$(DESIGN).spef:parasitics:all:eco \
+  $(FINAL_DIR)/$(DESIGN).v:netlist:all:finish \
+  $(FINAL_DIR)/$(DESIGN).spef:parasitics:all:finish \
   $(VIEWS_DIR)/$(DESIGN)_func.sdc:constraints:func:views \
   $(VIEWS_DIR)/$(DESIGN)_shift.sdc:constraints:shift:views
 
@@ -49,9 +49,9 @@ $(HANDOFF_DIR)/MANIFEST.txt: $(foreach view,$(HANDOFF_VIEWS),$(firstword $(subst
 # sign-off does not judge the views of a flat block
 CHECK_VIEWS = $(PYTHON_EXE) scripts/check_views.py --sta "$(LAYOUT)" --threads $(NUM_THREADS)
 
-check-views: $(HANDOFF_DIR)/MANIFEST.txt $(RELEASE_DIR)/$(DESIGN).def
+check-views: $(HANDOFF_DIR)/MANIFEST.txt $(FINAL_DIR)/$(DESIGN).def
 	@mkdir -p $(CHECK_VIEWS_DIR)
-	@set -o pipefail; $(CHECK_VIEWS) --handoff $(HANDOFF_DIR) --def $(RELEASE_DIR)/$(DESIGN).def \
+	@set -o pipefail; $(CHECK_VIEWS) --handoff $(HANDOFF_DIR) --def $(FINAL_DIR)/$(DESIGN).def \
 	  --work $(CHECK_VIEWS_DIR) 2>&1 | tee $(CHECK_VIEWS_DIR)/check_views.log | grep '^check views:'
 
 # The check fails on each broken copy of the views
@@ -60,8 +60,8 @@ VIEWS_CASES := $(notdir $(wildcard $(CASES)/views_*))
 check-views-bad: $(addprefix check-views-bad-,$(VIEWS_CASES))
 	@test -n "$(VIEWS_CASES)" || { echo "check views: FAIL no bad cases in $(CASES)"; exit 1; }
 
-check-views-bad-%: $(HANDOFF_DIR)/MANIFEST.txt $(RELEASE_DIR)/$(DESIGN).def
+check-views-bad-%: $(HANDOFF_DIR)/MANIFEST.txt $(FINAL_DIR)/$(DESIGN).def
 	@$(PYTHON_EXE) scripts/break_views.py --handoff $(HANDOFF_DIR) --case $(CASES)/$* \
 	  --out $(CHECK_VIEWS_DIR)/$*
 	$(call expect_failure,check views $*,$(CHECK_VIEWS) --handoff $(CHECK_VIEWS_DIR)/$*/handoff \
-	  --def $(RELEASE_DIR)/$(DESIGN).def --work $(CHECK_VIEWS_DIR)/$*,$(CASES)/$*/expected.txt,$(CHECK_VIEWS_DIR)/$*.log)
+	  --def $(FINAL_DIR)/$(DESIGN).def --work $(CHECK_VIEWS_DIR)/$*,$(CASES)/$*/expected.txt,$(CHECK_VIEWS_DIR)/$*.log)

@@ -77,6 +77,7 @@ module line_sequencer
   input  logic [16:0] slots_freed,
   // status
   output logic backlog_empty,
+  output logic [9:0] backlog_count,
   output logic [15:0] st_spilled,
   output logic [15:0] st_refilled
 );
@@ -507,6 +508,7 @@ module line_sequencer
   end
 
   assign backlog_empty = backlog_zero;
+  assign backlog_count = backlog;
 
   // region size, at least 16 KB
   assign region = (cfg_region_kb < 16'd16) ? 17'd16 : {1'b0, cfg_region_kb};

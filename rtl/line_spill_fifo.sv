@@ -93,6 +93,7 @@ module line_spill_fifo
   logic [29:0] cfg_base;
   logic [15:0] cfg_region_kb;
   logic backlog_empty;
+  logic [9:0] backlog_count;
   logic st_overlong;
   logic [15:0] st_spilled;
   logic [15:0] st_refilled;
@@ -128,6 +129,7 @@ module line_spill_fifo
     .cfg_base(cfg_base),
     .cfg_region_kb(cfg_region_kb),
     .backlog_empty(backlog_empty),
+    .backlog_count(backlog_count),
     .st_overlong(st_overlong),
     .st_spilled(st_spilled),
     .st_refilled(st_refilled),
@@ -252,6 +254,7 @@ module line_spill_fifo
     .lines_freed(lines_freed),
     .slots_freed(slots_freed),
     .backlog_empty(backlog_empty),
+    .backlog_count(backlog_count),
     .st_overlong(st_overlong),
     .st_spilled(st_spilled),
     .st_refilled(st_refilled)

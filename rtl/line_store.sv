@@ -69,6 +69,7 @@ module line_store
   input  logic [16:0] slots_freed,
   // status
   output logic backlog_empty,
+  output logic [9:0] backlog_count,
   output logic st_overlong,
   output logic [15:0] st_spilled,
   output logic [15:0] st_refilled
@@ -258,6 +259,7 @@ module line_store
     .lines_freed(lines_freed),
     .slots_freed(slots_freed),
     .backlog_empty(backlog_empty),
+    .backlog_count(backlog_count),
     .st_spilled(st_spilled),
     .st_refilled(st_refilled)
   );

@@ -26,30 +26,3 @@ line_spill_fifo,setup_slack_ns,0.040112
 line_spill_fifo,synth_cells,93107
 line_spill_fifo,timed_endpoints,93048
 line_spill_fifo,wire_length_um,756362
-line_spill_fifo_eco,bench_after_short_line_cycles,1024
-line_spill_fifo_eco,bench_compressed_pct,78.1
-line_spill_fifo_eco,bench_escape_segment_words,38
-line_spill_fifo_eco,bench_line_cycles,1024
-line_spill_fifo_eco,bench_passthrough_after_backlog_cycles,3
-line_spill_fifo_eco,bench_passthrough_cycles,3
-line_spill_fifo_eco,bench_single_largest_refill_cycles,1218
-line_spill_fifo_eco,bench_single_largest_refill_last_cycles,2324
-line_spill_fifo_eco,bench_single_refill_cycles,904
-line_spill_fifo_eco,bench_single_refill_last_cycles,1998
-line_spill_fifo_eco,bench_uneven_alt_line_cycles,1024
-line_spill_fifo_eco,bench_uneven_end_line_cycles,1024
-line_spill_fifo_eco,bench_uneven_line_cycles,1024
-line_spill_fifo_eco,bench_worst_line_cycles,1024
-line_spill_fifo_eco,cell_area_um2,16739.8
-line_spill_fifo_eco,core_area_um2,42921.5
-line_spill_fifo_eco,die_area_um2,44755.8
-line_spill_fifo_eco,excepted_endpoints,1247
-line_spill_fifo_eco,exceptions,13
-line_spill_fifo_eco,hold_slack_ns,0.009733
-line_spill_fifo_eco,max_delays_ns,12.829
-line_spill_fifo_eco,period_ns,0.943
-line_spill_fifo_eco,power_mw,111.442
-line_spill_fifo_eco,setup_slack_ns,0.035694
-line_spill_fifo_eco,synth_cells,92531
-line_spill_fifo_eco,timed_endpoints,93338
-line_spill_fifo_eco,wire_length_um,771490

@@ -2142,7 +2142,9 @@ module line_spill_fifo_tb;
     int none[$];
     start_run(BASE_MAIN, 1024);
     read_latency = measure_latency;
+    peak_workload_begin();
     measure_line_rate("line_cycles", CONTENT_SMOOTH, '0, 1'b1, none);
+    peak_workload_end();
     $display("FIGURE compressed_pct %0.1f", 100.0 * real'(coded_words) / real'(raw_words));
   endtask
 
@@ -3047,6 +3049,8 @@ module line_spill_fifo_tb;
     check_configuration_in_use("after the reset sweep");
   endtask
 
+  `include "peak_backlog.svh"
+
   // End of run
 
   task automatic finish_run();
@@ -3202,6 +3206,7 @@ module line_spill_fifo_tb;
     wait (test_started);
     if (test_name == "config") begin
       test_config();
+      test_peak();
       test_ended = 1'b1;
     end
   end
