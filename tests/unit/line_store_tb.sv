@@ -78,6 +78,7 @@ module line_store_tb;
   logic [15:0] lines_freed;
   logic [16:0] slots_freed;
   logic backlog_empty;
+  logic [9:0] backlog_count;
   logic st_overlong;
   logic [15:0] st_spilled;
   logic [15:0] st_refilled;
@@ -578,7 +579,7 @@ module line_store_tb;
 
   task automatic check_counts(input int overlong_expected);
     idle(20);
-    if (backlog_empty !== 1'b1) begin
+    if (backlog_empty !== 1'b1 || backlog_count !== 10'd0) begin
       fail("backlog not empty at the end");
     end
     if (int'(st_spilled) != spill_count || int'(st_refilled) != spill_count || refill_done_count != spill_count) begin

@@ -44,6 +44,7 @@ module test_config_sync;
   logic [29:0] cfg_base;
   logic [15:0] cfg_region_kb;
   logic backlog_empty = 1'b1;
+  logic [9:0] backlog_count = '0;
   logic st_overlong = 1'b0;
   logic [15:0] st_spilled = 16'd0;
   logic [15:0] st_refilled = 16'd0;
@@ -79,6 +80,7 @@ module test_config_sync;
     .cfg_base(cfg_base),
     .cfg_region_kb(cfg_region_kb),
     .backlog_empty(backlog_empty),
+    .backlog_count(backlog_count),
     .st_overlong(st_overlong),
     .st_spilled(st_spilled),
     .st_refilled(st_refilled),
