@@ -15,7 +15,7 @@ foreach lib $::env(FAST_LIBS) {
 # Read the detailed placement, timed in functional mode at both corners
 read_db $::env(STAGE_INPUT)
 read_sdc -mode func constraints/func.sdc
-unset_case_analysis [get_ports scan_en]
+free_scan_enable
 define_scene slow -mode func -liberty $::env(SLOW_LIBS)
 define_scene fast -mode func -liberty $::env(FAST_LIBS)
 set_routing_layers -signal $routing(signal_layers) -clock $routing(clock_layers)
@@ -263,7 +263,7 @@ define_scene shift_fast -mode shift -liberty $::env(FAST_LIBS)
 read_sdc -mode shift constraints/shift.sdc
 set_mode func
 read_sdc -mode func constraints/func.sdc
-unset_case_analysis [get_ports scan_en]
+free_scan_enable
 estimate_parasitics -placement
 
 # Repair slew, setup and hold in both modes at both corners

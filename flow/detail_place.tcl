@@ -9,9 +9,8 @@ set out_dir $::env(STAGE_DIR)
 read_db $::env(STAGE_INPUT)
 read_sdc constraints/func.sdc
 
-# Free the scan enable, so that repair sees the shift paths and the scan
-# enable gets its buffer tree
-unset_case_analysis [get_ports scan_en]
+# Free the scan enable
+free_scan_enable
 set_routing_layers -signal $routing(signal_layers) -clock $routing(clock_layers)
 
 # Move each clock gate of a macro pair to the middle of the pair's clock

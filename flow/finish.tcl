@@ -34,6 +34,7 @@ puts "finish: wrote $out_dir/$design.def"
 # Write the constraints of each mode as resolved on the trees
 write_sdc -mode func $out_dir/${design}_func.sdc
 write_sdc -mode shift $out_dir/${design}_shift.sdc
+free_scan_enable
 
 # Extract the wires. The kit has one set of rules, so the same
 # parasitics serve the slow and the fast corner.

@@ -9,9 +9,8 @@ set out_dir $::env(STAGE_DIR)
 read_db $::env(STAGE_INPUT)
 read_sdc constraints/func.sdc
 
-# Free the scan enable, so that placement and repair see the shift paths
-# and the scan enable gets its buffer tree
-unset_case_analysis [get_ports scan_en]
+# Free the scan enable
+free_scan_enable
 set_routing_layers -signal $routing(signal_layers) -clock $routing(clock_layers)
 
 # Place the cells, timing driven and with room for routes

@@ -47,3 +47,19 @@ proc buffer_bare_ports {label tag} {
   }
   puts "$label: $rebuffered ports buffered again after repair"
 }
+
+# Free the scan enable, so that placement and repair see the shift paths and
+# the scan enable gets its buffer tree. Its paths to the clock gates' test
+# enables stay out: scan_en changes only between shift and capture, on the
+# 5 ns scan clock, while a gate's clock pin, one level early, would hold it
+# to clk_isp. Sign-off holds scan_en constant in both modes.
+proc free_scan_enable {} {
+  unset_case_analysis [get_ports scan_en]
+  set test_enables {}
+  foreach gate [get_cells -hier -filter "ref_name =~ ICG*"] {
+    lappend test_enables [get_pins [get_full_name $gate]/SE]
+  }
+  if {[llength $test_enables]} {
+    set_false_path -from [get_ports scan_en] -to $test_enables
+  }
+}

@@ -23,7 +23,7 @@ set_mode func
 define_scene slow -mode func -liberty $::env(SLOW_LIBS)
 define_scene fast -mode func -liberty $::env(FAST_LIBS)
 read_sdc -mode func constraints/func.sdc
-unset_case_analysis [get_ports scan_en]
+free_scan_enable
 set_routing_layers -signal $routing(signal_layers) -clock $routing(clock_layers)
 
 # Keep M5 off the column of each macro's M4 edge pins. Where an M5 track

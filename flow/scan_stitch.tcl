@@ -154,16 +154,41 @@ proc output_net {inst pin} {
   return $net
 }
 
-# Stitch each chain from scan_in to scan_out, with a lockup latch on the
-# launching tree at each change of tree
-set lockup_master [$db findMaster $scan(lockup)]
-set lockups 0
-set report [open $::env(STAGE_DIR)/scan_chains.rpt w]
-set chain_index 0
-foreach chain $chains {
-  # Let a synchronizer's first stage feed only a flop of its own clock: one
-  # that would end the chain or feed a lockup latch moves ahead of the
-  # nearest earlier flop of its clock that is no first stage
+# Let a synchronizer's first stage feed only a flop of its own clock: one
+# that would end its chain or feed a lockup latch moves ahead of the nearest
+# earlier flop of its clock that is no first stage, or, where its chain has
+# none, ahead of such a flop in the nearest chain that has one
+proc place_first_stage {chain_list index inst} {
+  global domain first_stage
+  set chain [lindex $chain_list $index]
+  set position [lsearch -exact $chain $inst]
+  for {set j [expr {$position - 1}]} {$j >= 0} {incr j -1} {
+    set other [lindex $chain $j]
+    if {$domain($other) eq $domain($inst) && !$first_stage($other)} {
+      return [lreplace $chain_list $index $index [linsert [lreplace $chain $position $position] $j $inst]]
+    }
+  }
+  set count [llength $chain_list]
+  for {set step 1} {$step < $count} {incr step} {
+    foreach target [list [expr {$index - $step}] [expr {$index + $step}]] {
+      if {$target < 0 || $target >= $count} {
+        continue
+      }
+      set other_chain [lindex $chain_list $target]
+      for {set j 0} {$j < [llength $other_chain]} {incr j} {
+        set other [lindex $other_chain $j]
+        if {$domain($other) eq $domain($inst) && !$first_stage($other)} {
+          set chain_list [lreplace $chain_list $index $index [lreplace $chain $position $position]]
+          puts "scan stitch: first stage [$inst getName] moved from chain $index to chain $target"
+          return [lreplace $chain_list $target $target [linsert $other_chain $j $inst]]
+        }
+      }
+    }
+  }
+  error "scan stitch: no place for the first stage [$inst getName]"
+}
+for {set index 0} {$index < [llength $chains]} {incr index} {
+  set chain [lindex $chains $index]
   for {set i [expr {[llength $chain] - 1}]} {$i >= 0} {incr i -1} {
     set inst [lindex $chain $i]
     if {!$first_stage($inst)} {
@@ -172,20 +197,19 @@ foreach chain $chains {
     if {$i < [llength $chain] - 1 && $domain([lindex $chain [expr {$i + 1}]]) eq $domain($inst)} {
       continue
     }
-    set moved 0
-    for {set j [expr {$i - 1}]} {$j >= 0} {incr j -1} {
-      set other [lindex $chain $j]
-      if {$domain($other) eq $domain($inst) && !$first_stage($other)} {
-        set chain [linsert [lreplace $chain $i $i] $j $inst]
-        set moved 1
-        break
-      }
-    }
-    if {!$moved} {
-      error "scan stitch: no place in chain $chain_index for the first stage [$inst getName]"
-    }
+    set chains [place_first_stage $chains $index $inst]
+    set chain [lindex $chains $index]
+    set i [llength $chain]
   }
+}
 
+# Stitch each chain from scan_in to scan_out, with a lockup latch on the
+# launching tree at each change of tree
+set lockup_master [$db findMaster $scan(lockup)]
+set lockups 0
+set report [open $::env(STAGE_DIR)/scan_chains.rpt w]
+set chain_index 0
+foreach chain $chains {
   set scan_in [$block findBTerm "scan_in\[$chain_index\]"]
   set scan_out [$block findBTerm "scan_out\[$chain_index\]"]
   set previous_net [$scan_in getNet]
