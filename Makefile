@@ -173,6 +173,20 @@ signoff: $(GDS)
 	    REPORT_DEF=$(FINAL_DIR)/$(DESIGN).def REPORT_SPEF=$(FINAL_DIR)/$(DESIGN).spef || status=1; \
 	  exit $$status
 
+# Standard-cell area of the floorplan by unit and cell class, and the
+# registers of the RTL by unit with their enables and resets
+AREA_DIR := $(BUILD)/area
+.PHONY: area-breakdown
+area-breakdown: $(FLOORPLAN_DIR)/$(DESIGN).def
+	@mkdir -p $(AREA_DIR)
+	@set -o pipefail; python3 scripts/area_breakdown.py --def $< --lef $(CELL_LEFS) $(MACRO_LEFS) \
+	  --json $(AREA_DIR)/breakdown.json | tee $(AREA_DIR)/breakdown.txt
+	@yosys -q -l $(AREA_DIR)/rtl_flops.log -p "read_slang $(RTL_FILES) $(MACRO_MODELS) tb/cells/ICGx1_ASAP7_75t_R.sv \
+	  --top $(DESIGN); hierarchy -top $(DESIGN); proc; flatten; \
+	  opt_clean; memory; opt_clean; opt_dff -nodffe -nosdff; opt_dff; opt_clean; tee -q -o $(AREA_DIR)/rtl_flops.txt dump t:\$$*dff*"
+	@set -o pipefail; python3 scripts/rtl_registers.py $(AREA_DIR)/rtl_flops.txt $(AREA_DIR)/rtl_groups.txt \
+	  | tee $(AREA_DIR)/rtl_registers.txt
+
 # Constraints, macros and supplies of the global placement, in both modes
 $(CI_DIR)/inputs.sha: $(GLOBAL_PLACE_DIR)/$(DESIGN).odb FORCE
 	$(call stamp,$(CI_INPUTS),$(KIT_FILES))
