@@ -277,7 +277,8 @@ unit:
 # Continuous integration in branches side by side, each with its own
 # thread count: sign-off's bench, coverage and mutant groups (each compiles
 # the bench on four threads), the flow to global placement with its checks,
-# and, once the bench group is done, the unit testbenches. The routed flow,
+# and, once the bench group is done, the unit testbenches and the proofs of
+# the removed registers. The routed flow,
 # the views and their checks run in make signoff and make handoff.
 CI_TIMES := $(BUILD)/ci_times
 CI_BRANCHES := ci-bench ci-coverage ci-mutants ci-layout ci-later
@@ -318,7 +319,7 @@ ci-layout-checks:
 	$(MAKE) --no-print-directory -k equiv check-floorplan check-floorplan-bad scan-shift scan-shift-bad xprop xprop-bad
 
 ci-later: ci-bench
-	$(call ci_branch,later,$(MAKE) --no-print-directory -k unit NUM_THREADS=4)
+	$(call ci_branch,later,$(MAKE) --no-print-directory -k unit formal NUM_THREADS=4)
 
 # Scan shift, four-state and clock checks
 SIMULATE := tools/simulate.sh
@@ -391,6 +392,11 @@ clock-report-bad:
 	  FLOORPLAN_DEF=$(CASES)/clock_report_bad/$(DESIGN).def $(CLOCK_REPORT),$(CASES)/clock_report_bad/expected.txt,$(REPORT_DIR)/bad.log)
 	$(call expect_failure,clock report missing layout,REPORT_DEF=$(CASES)/missing_input/$(DESIGN).def \
 	  FLOORPLAN_DEF=$(FLOORPLAN_DIR)/$(DESIGN).def $(CLOCK_REPORT),$(CASES)/missing_input/expected.txt,$(REPORT_DIR)/missing.log)
+
+# Proofs that the registers removed in release 1.4 held what replaces them
+.PHONY: formal
+formal:
+	FORMAL_BUILD=$(abspath $(BUILD))/formal bash tests/formal/run_formal.sh
 
 # Protocol models, run outside CI
 .PHONY: model

@@ -99,7 +99,6 @@ module axi_reader
   logic [CONTEXTS-1:0] job_active;
   logic [CONTEXTS-1:0][1:0] job_entry;
   logic [CONTEXTS-1:0][29:0] job_kb;
-  logic [CONTEXTS-1:0][5:0] job_offset;
   logic [CONTEXTS-1:0][5:0] job_left;
   logic [CONTEXTS-1:0][2:0] burst_words;
   logic [CONTEXTS-1:0] request;
@@ -338,7 +337,6 @@ module axi_reader
 
   always_ff @(posedge clk) begin
     if (ar_go) begin
-      job_offset[pick_index] <= job_offset[pick_index] + 6'(burst_words[pick_index]);
       job_left[pick_index] <= job_left[pick_index] - 6'(burst_words[pick_index]);
     end
     for (int c = 0; c < CONTEXTS; c++) begin
@@ -348,8 +346,21 @@ module axi_reader
         carry_target[c] <= target[c];
         job_start[c] <= issued_count[c];
         job_kb[c] <= cfg_base + 30'(queued_slot[c]);
-        job_offset[c] <= 6'd0;
         job_left[c] <= queued_words[c];
+      end
+    end
+  end
+
+  // Take a job's word offset from the words issued since it started. A burst
+  // is issued only for an active job, so the count is never stale.
+  logic [5:0] pick_offset;
+
+  assign pick_offset = 6'(issued_count[pick_index] - job_start[pick_index]);
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      if (ar_go) begin
+        assert (job_active[pick_index]);
       end
     end
   end
@@ -367,7 +378,7 @@ module axi_reader
 
   always_ff @(posedge clk) begin
     if (ar_go) begin
-      araddr <= {job_kb[pick_index], job_offset[pick_index], 4'b0};
+      araddr <= {job_kb[pick_index], pick_offset, 4'b0};
       arlen <= 8'(burst_words[pick_index] - 3'd1);
     end
   end

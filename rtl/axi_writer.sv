@@ -153,6 +153,8 @@ module axi_writer
   logic [4:0] tail_segments;
   logic tail_held;
   logic complete;
+  logic [1:0] index_tail_entry;
+  logic [4:0] index_segments;
 
   // accept a start record into a free entry and an end record into the oldest open line
   assign start_accept = rec_valid && !rec_end && ((table_head - table_tail) != 3'(LINES));
@@ -434,13 +436,32 @@ module axi_writer
     end
   end
 
+  // Read the index entry from the line table during the write. The completed entry is
+  // written again only by a start record, which takes effect after the write.
   always_ff @(posedge clk) begin
     if (complete) begin
-      index_entry.slot_kb <= line_slot_kb[tail_entry];
-      index_entry.sof <= line_sof[tail_entry];
-      index_entry.beats_m1 <= line_beats_m1[tail_entry];
-      for (int segment = 0; segment < 16; segment++) begin
-        index_entry.size[segment] <= (5'(segment) < tail_segments) ? line_size[tail_entry][segment] : 6'd0;
+      index_tail_entry <= tail_entry;
+    end
+  end
+
+  assign index_segments = {1'b0, line_beats_m1[index_tail_entry][9:6]} + 5'd1;
+
+  always_comb begin
+    index_entry.slot_kb = line_slot_kb[index_tail_entry];
+    index_entry.sof = line_sof[index_tail_entry];
+    index_entry.beats_m1 = line_beats_m1[index_tail_entry];
+    for (int segment = 0; segment < 16; segment++) begin
+      index_entry.size[segment] = (5'(segment) < index_segments) ? line_size[index_tail_entry][segment] : 6'd0;
+    end
+  end
+
+  // The completed line must not be written in its completion cycle
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      if (complete) begin
+        assert (!(start_accept && table_head[1:0] == tail_entry));
+        assert (!(end_accept && table_end[1:0] == tail_entry));
+        assert (!(pick_finish && pick_entry == tail_entry));
       end
     end
   end

@@ -222,11 +222,23 @@ module ingress_port (
     if (take && needs_write) begin
       wr_set <= current_set;
       wr_addr <= word_addr;
-      wr_data <= current_beat[0] ? {head_data, low_half} : {64'd0, head_data};
       wr_spill <= current_spill;
       wr_segment_end <= line_end | (word_addr[4:0] == 5'd31);
       wr_line_end <= line_end;
       wr_beats_m1 <= current_beat;
+    end
+  end
+
+  // Rebuild the word from the bypass and low half registers, which hold it for the one
+  // cycle of the write because the line set takes every write at once.
+  assign wr_data = {wr_beats_m1[0] ? bypass_data : 64'd0, low_half};
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      if (wr_valid) begin
+        assert (wr_ready);
+        assert (bypass_beat == wr_beats_m1);
+      end
     end
   end
 

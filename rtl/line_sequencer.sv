@@ -56,7 +56,7 @@ module line_sequencer
   output logic [C-1:0] dec_job_valid,
   input  logic [C-1:0] dec_job_ready,
   output logic [C-1:0][3:0] dec_job_slot,
-  output logic [C-1:0][8:0] dec_job_pixels,
+  output logic [C-1:0][5:0] dec_job_pixels,
   output logic [C-1:0][5:0] dec_job_size,
   output logic [C-1:0][1:0] dec_job_set,
   // spilled line records
@@ -169,7 +169,7 @@ module line_sequencer
 
   // encoder jobs, per encoder
   logic [C-1:0][ENC_DEPTH-1:0][3:0] job_slot;
-  logic [C-1:0][ENC_DEPTH-1:0][8:0] job_pixels;
+  logic [C-1:0][ENC_DEPTH-1:0][5:0] job_pixels;
   logic [C-1:0][ENC_DEPTH-1:0][7:0] job_line;
   logic [C-1:0][2:0] job_write;
   logic [C-1:0][2:0] job_issue;
@@ -565,10 +565,12 @@ module line_sequencer
     end
   end
 
-  // spilled line number and start values
+  // number spilled lines by their count
+  assign line_number = st_spilled[7:0];
+
+  // spilled line count and start values
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      line_number <= '0;
       line_slot_kb <= '0;
       line_sof <= 1'b0;
       st_spilled <= '0;
@@ -578,7 +580,6 @@ module line_sequencer
         line_sof <= start_sof;
       end
       if (push_end) begin
-        line_number <= line_number + 8'd1;
         st_spilled <= st_spilled + 16'd1;
       end
     end
@@ -668,11 +669,24 @@ module line_sequencer
     end
   end
 
+  // Job pixel counts are kept as groups of four less one, so each count loaded must
+  // be a multiple of four from 4 to 256.
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      if (segment_full) begin
+        assert (full_pixels[1:0] == 2'd0 && full_pixels >= 9'd4 && full_pixels <= 9'd256);
+      end
+      if (job_load) begin
+        assert (refill_pixels[1:0] == 2'd0 && refill_pixels >= 9'd4 && refill_pixels <= 9'd256);
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int e = 0; e < C; e++) begin
       if (segment_full && full_encoder == $clog2(C)'(e)) begin
         job_slot[e][job_write[e][1:0]] <= full_slot;
-        job_pixels[e][job_write[e][1:0]] <= full_pixels;
+        job_pixels[e][job_write[e][1:0]] <= 6'(full_pixels[8:2] - 7'd1);
         job_line[e][job_write[e][1:0]] <= line_number;
       end
     end
@@ -682,7 +696,7 @@ module line_sequencer
     for (int e = 0; e < C; e++) begin
       enc_job_valid[e] = job_issue[e] != job_write[e];
       enc_job_slot[e] = job_slot[e][job_issue[e][1:0]];
-      enc_job_pixels[e] = job_pixels[e][job_issue[e][1:0]];
+      enc_job_pixels[e] = {7'(job_pixels[e][job_issue[e][1:0]]) + 7'd1, 2'b00};
       enc_job_line[e] = job_line[e][job_issue[e][1:0]];
     end
   end
@@ -737,7 +751,7 @@ module line_sequencer
     for (int d = 0; d < C; d++) begin
       if (job_load && refill_decoder == $clog2(C)'(d)) begin
         dec_job_slot[d] <= refill_segment;
-        dec_job_pixels[d] <= refill_pixels;
+        dec_job_pixels[d] <= 6'(refill_pixels[8:2] - 7'd1);
         dec_job_size[d] <= desc_entry.size[refill_segment];
         dec_job_set[d] <= refill_set;
       end

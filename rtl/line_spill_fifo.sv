@@ -162,7 +162,7 @@ module line_spill_fifo
   logic [C-1:0] dec_job_valid;
   logic [C-1:0] dec_job_ready;
   logic [C-1:0][3:0] dec_job_slot;
-  logic [C-1:0][8:0] dec_job_pixels;
+  logic [C-1:0][5:0] dec_job_pixels;
   logic [C-1:0][5:0] dec_job_size;
   logic [C-1:0][1:0] dec_job_set;
   logic [2*C-1:0] ref_rd_valid;
@@ -260,34 +260,22 @@ module line_spill_fifo
     .st_refilled(st_refilled)
   );
 
-  // segment codecs, each on its own gated clock
+  // segment codecs
+  // A codec's registers update only while it works or is offered work,
+  // which the clock gates that synthesis adds for them then honour. A gate of
+  // the codec's own in front of those would put its registers behind two
+  // gates in a row, past the insertion-delay limit.
   for (genvar codec = 0; codec < C; codec++) begin : g_codec
-    logic enc_clk;
-    logic dec_clk;
-    logic enc_clk_en;
-    logic dec_clk_en;
+    logic enc_run;
+    logic dec_run;
 
-    // run the clock while working, offered work or in reset
-    assign enc_clk_en = enc_busy[codec] | enc_job_valid[codec] | ~isp_rst_n;
-    assign dec_clk_en = dec_busy[codec] | dec_job_valid[codec] | ~isp_rst_n;
-
-    clock_gate u_enc_gate (
-      .clk(clk_isp),
-      .en(enc_clk_en),
-      .test_en(scan_en),
-      .gclk(enc_clk)
-    );
-
-    clock_gate u_dec_gate (
-      .clk(clk_isp),
-      .en(dec_clk_en),
-      .test_en(scan_en),
-      .gclk(dec_clk)
-    );
+    assign enc_run = enc_busy[codec] | enc_job_valid[codec];
+    assign dec_run = dec_busy[codec] | dec_job_valid[codec];
 
     segment_encoder u_enc (
-      .clk(enc_clk),
+      .clk(clk_isp),
       .rst_n(isp_rst_n),
+      .run(enc_run),
       .enc_job_valid(enc_job_valid[codec]),
       .enc_job_ready(enc_job_ready[codec]),
       .enc_job_slot(enc_job_slot[codec]),
@@ -311,8 +299,9 @@ module line_spill_fifo
     );
 
     segment_decoder u_dec (
-      .clk(dec_clk),
+      .clk(clk_isp),
       .rst_n(isp_rst_n),
+      .run(dec_run),
       .dec_job_valid(dec_job_valid[codec]),
       .dec_job_ready(dec_job_ready[codec]),
       .dec_job_slot(dec_job_slot[codec]),

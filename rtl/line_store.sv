@@ -40,7 +40,7 @@ module line_store
   output logic [C-1:0] dec_job_valid,
   input  logic [C-1:0] dec_job_ready,
   output logic [C-1:0][3:0] dec_job_slot,
-  output logic [C-1:0][8:0] dec_job_pixels,
+  output logic [C-1:0][5:0] dec_job_pixels,
   output logic [C-1:0][5:0] dec_job_size,
   output logic [C-1:0][1:0] dec_job_set,
   input  logic [C-1:0] dec_wr_valid,

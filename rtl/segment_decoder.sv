@@ -5,10 +5,12 @@ module segment_decoder
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic run,
   input  logic dec_job_valid,
   output logic dec_job_ready,
   input  logic [3:0] dec_job_slot,
-  input  logic [8:0] dec_job_pixels,
+  // segment length in groups of four pixels, less one
+  input  logic [5:0] dec_job_pixels,
   input  logic [5:0] dec_job_size,
   input  logic [1:0] dec_job_set,
   output logic [1:0] ref_rd_valid,
@@ -44,7 +46,7 @@ module segment_decoder
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       phase <= 1'b0;
-    end else begin
+    end else if (run) begin
       phase <= !phase;
     end
   end
@@ -54,7 +56,7 @@ module segment_decoder
   logic job_accept;
   logic [1:0] pending_valid;
   logic [1:0] pending_new;
-  logic [1:0][7:0] pending_last;
+  logic [1:0][5:0] pending_last;
   logic [1:0][5:0] pending_size;
   logic [1:0][1:0] pending_set;
   logic [1:0][3:0] pending_slot;
@@ -65,14 +67,16 @@ module segment_decoder
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       job_target <= 1'b0;
-    end else if (job_accept) begin
-      job_target <= !job_target;
+    end else if (run) begin
+      if (job_accept) begin
+        job_target <= !job_target;
+      end
     end
   end
 
   // context state
   logic [1:0] active_valid;
-  logic [1:0][7:0] active_last;
+  logic [1:0][5:0] active_last;
   logic [1:0][1:0] active_set;
   logic [1:0][3:0] active_slot;
   logic [1:0][7:0] pixel_index;
@@ -115,13 +119,9 @@ module segment_decoder
   logic [3:0] s2_k;
   logic [7:0] s2_base;
   logic [7:0] s2_escape_sum;
-  logic [7:0] s2_index;
   logic s2_last;
-  logic [1:0] s2_set;
-  logic [3:0] s2_slot;
   logic [1:0] s2_end_pops;
   logic s2_end_clean;
-  logic s2_words_some;
 
   logic s3_valid;
   logic [WINDOW_BITS-1:1] s3_window;
@@ -178,7 +178,7 @@ module segment_decoder
       if (s2_here) begin
         if (s2_last) begin
           pops = s2_end_pops;
-        end else if (s2_cross && s2_words_some) begin
+        end else if (s2_cross && words_some[x]) begin
           pops = 2'd1;
         end
       end else if (update && discard[x] != 6'd0) begin
@@ -203,7 +203,7 @@ module segment_decoder
       if (!rst_n) begin
         pending_valid[x] <= 1'b0;
         pending_new[x] <= 1'b0;
-      end else begin
+      end else if (run) begin
         pending_new[x] <= job_accept && job_target == x;
         if (job_accept && job_target == x) begin
           pending_valid[x] <= 1'b1;
@@ -214,11 +214,13 @@ module segment_decoder
     end
 
     always_ff @(posedge clk) begin
-      if (job_accept && job_target == x) begin
-        pending_last[x] <= 8'(dec_job_pixels - 9'd1);
-        pending_size[x] <= dec_job_size;
-        pending_set[x] <= dec_job_set;
-        pending_slot[x] <= dec_job_slot;
+      if (run) begin
+        if (job_accept && job_target == x) begin
+          pending_last[x] <= dec_job_pixels;
+          pending_size[x] <= dec_job_size;
+          pending_set[x] <= dec_job_set;
+          pending_slot[x] <= dec_job_slot;
+        end
       end
     end
 
@@ -228,7 +230,7 @@ module segment_decoder
         active_valid[x] <= 1'b0;
         discard[x] <= 6'd0;
         offset[x] <= 7'd0;
-      end else begin
+      end else if (run) begin
         if (start) begin
           active_valid[x] <= 1'b1;
         end else if (end_now) begin
@@ -251,26 +253,41 @@ module segment_decoder
     end
 
     always_ff @(posedge clk) begin
-      if (start) begin
-        active_last[x] <= pending_last[x];
-        active_set[x] <= pending_set[x];
-        active_slot[x] <= pending_slot[x];
-        pixel_index[x] <= 8'd0;
-        words_left[x] <= pending_size[x];
-      end else if (s2_here) begin
-        pixel_index[x] <= s2_index + 8'd1;
-        words_left[x] <= words_left[x] - 6'(pops);
+      if (run) begin
+        if (start) begin
+          active_last[x] <= pending_last[x];
+          active_set[x] <= pending_set[x];
+          active_slot[x] <= pending_slot[x];
+          pixel_index[x] <= 8'd0;
+          words_left[x] <= pending_size[x];
+        end else if (s2_here) begin
+          pixel_index[x] <= pixel_index[x] + 8'd1;
+          words_left[x] <= words_left[x] - 6'(pops);
+        end
+      end
+    end
+
+    // The launching context must hold its job state until its second stage
+    always_ff @(posedge clk) begin
+      if (run) begin
+        if (rst_n) begin
+          if (!update) begin
+            assert (!start);
+          end
+        end
       end
     end
 
     // keep the word count flags that gate the window source
     always_ff @(posedge clk) begin
-      if (start) begin
-        words_some[x] <= 1'b1;
-        words_many[x] <= (pending_size[x] > 6'd1);
-      end else if (s2_here) begin
-        words_some[x] <= pops[0] ? words_many[x] : words_some[x];
-        words_many[x] <= pops[0] ? (words_left[x] > 6'd2) : words_many[x];
+      if (run) begin
+        if (start) begin
+          words_some[x] <= 1'b1;
+          words_many[x] <= (pending_size[x] > 6'd1);
+        end else if (s2_here) begin
+          words_some[x] <= pops[0] ? words_many[x] : words_some[x];
+          words_many[x] <= pops[0] ? (words_left[x] > 6'd2) : words_many[x];
+        end
       end
     end
 
@@ -284,7 +301,7 @@ module segment_decoder
       if (!rst_n) begin
         debt[x] <= 7'd0;
         in_flight[x] <= 2'd0;
-      end else begin
+      end else if (run) begin
         debt[x] <= debt[x] + debt_add - 7'(request_accept);
         in_flight[x] <= in_flight[x] + 2'(request_accept) - 2'(arrive);
       end
@@ -296,7 +313,7 @@ module segment_decoder
         held[x] <= 2'd0;
         tail[x] <= 3'b001;
         head[x] <= 3'b001;
-      end else begin
+      end else if (run) begin
         held[x] <= held[x] + 2'(arrive) - pops;
 
         if (arrive) begin
@@ -313,21 +330,25 @@ module segment_decoder
 
     for (genvar s = 0; s < SLOTS; s++) begin : g_slot
       always_ff @(posedge clk) begin
-        if (arrive && tail[x][s]) begin
-          slot_word[x][s] <= ref_rd_data;
+        if (run) begin
+          if (arrive && tail[x][s]) begin
+            slot_word[x][s] <= ref_rd_data;
+          end
         end
       end
     end
 
     // update statistic and prediction history
     always_ff @(posedge clk) begin
-      if (s4_valid && update) begin
-        statistic[x] <= s4_statistic;
-        history[x][s4_index[0]] <= s4_pixel;
-      end
+      if (run) begin
+        if (s4_valid && update) begin
+          statistic[x] <= s4_statistic;
+          history[x][s4_index[0]] <= s4_pixel;
+        end
 
-      if (s5_valid && !update) begin
-        rice_k[x][s5_odd] <= s5_k;
+        if (s5_valid && !update) begin
+          rice_k[x][s5_odd] <= s5_k;
+        end
       end
     end
 
@@ -357,7 +378,7 @@ module segment_decoder
       if (!rst_n) begin
         word_full[x] <= 1'b0;
         hold_valid[x] <= 1'b0;
-      end else begin
+      end else if (run) begin
         if ((write_hold || write_stage) && write_done) begin
           word_full[x] <= 1'b1;
         end else if (accept_now[x]) begin
@@ -373,27 +394,31 @@ module segment_decoder
     end
 
     always_ff @(posedge clk) begin
-      if (arrive_pixel && word_full[x]) begin
-        hold_pixel[x] <= s4_pixel;
-        hold_index[x] <= s4_index;
-        hold_last[x] <= s4_last;
-        hold_set[x] <= s4_set;
-        hold_slot[x] <= s4_slot;
-      end
+      if (run) begin
+        if (arrive_pixel && word_full[x]) begin
+          hold_pixel[x] <= s4_pixel;
+          hold_index[x] <= s4_index;
+          hold_last[x] <= s4_last;
+          hold_set[x] <= s4_set;
+          hold_slot[x] <= s4_slot;
+        end
 
-      if (write_hold || write_stage) begin
-        word_set[x] <= hold_valid[x] ? hold_set[x] : s4_set;
-        word_slot[x] <= hold_valid[x] ? hold_slot[x] : s4_slot;
-        word_number[x] <= write_index[7:3];
-        word_top[x] <= write_index[2:0];
-        word_end[x] <= write_last;
+        if (write_hold || write_stage) begin
+          word_set[x] <= hold_valid[x] ? hold_set[x] : s4_set;
+          word_slot[x] <= hold_valid[x] ? hold_slot[x] : s4_slot;
+          word_number[x] <= write_index[7:3];
+          word_top[x] <= write_index[2:0];
+          word_end[x] <= write_last;
+        end
       end
     end
 
     for (genvar l = 0; l < LANES; l++) begin : g_lane
       always_ff @(posedge clk) begin
-        if ((write_hold || write_stage) && write_index[2:0] == l) begin
-          lane[x][l] <= write_pixel;
+        if (run) begin
+          if ((write_hold || write_stage) && write_index[2:0] == l) begin
+            lane[x][l] <= write_pixel;
+          end
         end
       end
     end
@@ -477,24 +502,32 @@ module segment_decoder
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       s2_valid <= 1'b0;
-    end else begin
+    end else if (run) begin
       s2_valid <= launch;
     end
   end
 
   always_ff @(posedge clk) begin
-    s2_window <= window;
-    s2_k <= launch_k;
-    s2_base <= 8'(launch_offset) + 8'(launch_k) + 8'd1;
-    s2_escape_sum <= 8'(launch_offset) + 8'(WINDOW_BITS);
-    s2_index <= launch_index;
-    s2_last <= (launch_index == active_last[phase]);
-    s2_set <= active_set[phase];
-    s2_slot <= active_slot[phase];
-    s2_end_pops <= end_pops;
-    s2_end_clean <= (launch_words_left <= 6'(launch_held));
-    s2_words_some <= words_some[phase];
+    if (run) begin
+      s2_window <= window;
+      s2_k <= launch_k;
+      s2_base <= 8'(launch_offset) + 8'(launch_k) + 8'd1;
+      s2_escape_sum <= 8'(launch_offset) + 8'(WINDOW_BITS);
+      s2_last <= (launch_index == {active_last[phase], 2'b11});
+      s2_end_pops <= end_pops;
+      s2_end_clean <= (launch_words_left <= 6'(launch_held));
+    end
   end
+
+  // The second stage reads its index, set and slot from the context that launched,
+  // which neither starts nor steps its own job in its launch cycle.
+  logic [7:0] s2_index;
+  logic [1:0] s2_set;
+  logic [3:0] s2_slot;
+
+  assign s2_index = pixel_index[!phase];
+  assign s2_set = active_set[!phase];
+  assign s2_slot = active_slot[!phase];
 
   // count the unary ones
   logic [3:0] ones;
@@ -519,23 +552,25 @@ module segment_decoder
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       s3_valid <= 1'b0;
-    end else begin
+    end else if (run) begin
       s3_valid <= s2_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    s3_window <= s2_window[WINDOW_BITS-1:1];
-    s3_ones <= ones;
-    s3_k <= s2_k;
-    s3_escape <= escape;
-    s3_index <= s2_index;
-    s3_last <= s2_last;
-    s3_set <= s2_set;
-    s3_slot <= s2_slot;
+    if (run) begin
+      s3_window <= s2_window[WINDOW_BITS-1:1];
+      s3_ones <= ones;
+      s3_k <= s2_k;
+      s3_escape <= escape;
+      s3_index <= s2_index;
+      s3_last <= s2_last;
+      s3_set <= s2_set;
+      s3_slot <= s2_slot;
 
-    // fetch the pixel two places back
-    s3_pred <= (s2_index < 8'd2) ? '0 : history[!phase][s2_index[0]];
+      // fetch the pixel two places back
+      s3_pred <= (s2_index < 8'd2) ? '0 : history[!phase][s2_index[0]];
+    end
   end
 
   // rebuild the mapped residual
@@ -556,18 +591,20 @@ module segment_decoder
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       s4_valid <= 1'b0;
-    end else begin
+    end else if (run) begin
       s4_valid <= s3_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    s4_mapped <= s3_escape ? escape_mapped : rice_mapped;
-    s4_pred <= s3_pred;
-    s4_index <= s3_index;
-    s4_last <= s3_last;
-    s4_set <= s3_set;
-    s4_slot <= s3_slot;
+    if (run) begin
+      s4_mapped <= s3_escape ? escape_mapped : rice_mapped;
+      s4_pred <= s3_pred;
+      s4_index <= s3_index;
+      s4_last <= s3_last;
+      s4_set <= s3_set;
+      s4_slot <= s3_slot;
+    end
   end
 
   // restore the pixel
@@ -584,13 +621,15 @@ module segment_decoder
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       s5_valid <= 1'b0;
-    end else begin
+    end else if (run) begin
       s5_valid <= s4_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    s5_odd <= s4_index[0];
+    if (run) begin
+      s5_odd <= s4_index[0];
+    end
   end
 
   // derive the Rice parameter two pixels ahead
@@ -632,8 +671,10 @@ module segment_decoder
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       grant <= 1'b0;
-    end else if (dec_wr_valid) begin
-      grant <= dec_wr_ready ? !select : select;
+    end else if (run) begin
+      if (dec_wr_valid) begin
+        grant <= dec_wr_ready ? !select : select;
+      end
     end
   end
 
@@ -641,14 +682,16 @@ module segment_decoder
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       dec_seg_done <= 1'b0;
-    end else begin
+    end else if (run) begin
       dec_seg_done <= dec_wr_valid && dec_wr_ready && word_end[select];
     end
   end
 
   always_ff @(posedge clk) begin
-    dec_seg_done_set <= word_set[select];
-    dec_seg_done_slot <= word_slot[select];
+    if (run) begin
+      dec_seg_done_set <= word_set[select];
+      dec_seg_done_slot <= word_slot[select];
+    end
   end
 
   // flag any held work for the clock gate

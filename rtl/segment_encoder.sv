@@ -5,6 +5,7 @@ module segment_encoder
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic run,
   input  logic enc_job_valid,
   output logic enc_job_ready,
   input  logic [3:0] enc_job_slot,
@@ -39,7 +40,7 @@ module segment_encoder
   // Job queue
 
   logic [3:0] job_slot [JOBS];
-  logic [7:0] job_last_pixel [JOBS];
+  logic [5:0] job_last_pixel [JOBS];
   logic [7:0] job_line [JOBS];
   logic [JOB_BITS:0] job_write;
   logic [JOB_BITS:0] job_fetch;
@@ -53,12 +54,26 @@ module segment_encoder
   logic job_accept;
   assign job_accept = enc_job_valid && enc_job_ready;
 
+  // Keep the last pixel index without its low two bits, which are always ones
+  // because a job holds 4 to 256 pixels in groups of four.
+  always_ff @(posedge clk) begin
+    if (run) begin
+      if (rst_n) begin
+        if (job_accept) begin
+          assert (enc_job_pixels[1:0] == 2'd0 && enc_job_pixels >= 9'd4 && enc_job_pixels <= 9'd256);
+        end
+      end
+    end
+  end
+
   // store the job with its last pixel index
   always_ff @(posedge clk) begin
-    if (job_accept) begin
-      job_slot[job_write[JOB_BITS-1:0]] <= enc_job_slot;
-      job_last_pixel[job_write[JOB_BITS-1:0]] <= 8'(enc_job_pixels - 9'd1);
-      job_line[job_write[JOB_BITS-1:0]] <= enc_job_line;
+    if (run) begin
+      if (job_accept) begin
+        job_slot[job_write[JOB_BITS-1:0]] <= enc_job_slot;
+        job_last_pixel[job_write[JOB_BITS-1:0]] <= 6'(enc_job_pixels[8:2] - 7'd1);
+        job_line[job_write[JOB_BITS-1:0]] <= enc_job_line;
+      end
     end
   end
 
@@ -74,7 +89,7 @@ module segment_encoder
   logic [2:0] credit_used;
 
   assign fetch_pending = job_fetch != job_write;
-  assign fetch_last_word = job_last_pixel[job_fetch[JOB_BITS-1:0]][7:3];
+  assign fetch_last_word = job_last_pixel[job_fetch[JOB_BITS-1:0]][5:1];
   assign fetch_last = fetch_word == fetch_last_word;
 
   // request a word only when the buffer has room for its answer
@@ -88,12 +103,14 @@ module segment_encoder
     if (!rst_n) begin
       fetch_word <= '0;
       job_fetch <= '0;
-    end else if (read_accept) begin
-      if (fetch_last) begin
-        fetch_word <= '0;
-        job_fetch <= job_fetch + 1'b1;
-      end else begin
-        fetch_word <= fetch_word + 5'd1;
+    end else if (run) begin
+      if (read_accept) begin
+        if (fetch_last) begin
+          fetch_word <= '0;
+          job_fetch <= job_fetch + 1'b1;
+        end else begin
+          fetch_word <= fetch_word + 5'd1;
+        end
       end
     end
   end
@@ -108,8 +125,10 @@ module segment_encoder
   logic tag_read;
 
   always_ff @(posedge clk) begin
-    if (read_accept) begin
-      read_tag[tag_write] <= fetch_last;
+    if (run) begin
+      if (read_accept) begin
+        read_tag[tag_write] <= fetch_last;
+      end
     end
   end
 
@@ -118,7 +137,7 @@ module segment_encoder
       tag_write <= 1'b0;
       tag_read <= 1'b0;
       enc_release <= 1'b0;
-    end else begin
+    end else if (run) begin
       if (read_accept) begin
         tag_write <= !tag_write;
       end
@@ -138,8 +157,10 @@ module segment_encoder
 
   // capture every answer, no read is refused
   always_ff @(posedge clk) begin
-    if (enc_rd_data_valid) begin
-      buffer[buffer_write] <= enc_rd_data;
+    if (run) begin
+      if (enc_rd_data_valid) begin
+        buffer[buffer_write] <= enc_rd_data;
+      end
     end
   end
 
@@ -151,7 +172,7 @@ module segment_encoder
       buffer_read <= '0;
       reads_outstanding <= '0;
       words_buffered <= '0;
-    end else begin
+    end else if (run) begin
       if (enc_rd_data_valid) begin
         buffer_write <= (buffer_write == 2'(BUFFER_WORDS - 1)) ? 2'd0 : buffer_write + 2'd1;
       end
@@ -175,7 +196,7 @@ module segment_encoder
 
   assign pixel_available = words_buffered != 2'd0;
   assign pixel_take = advance && pixel_available;
-  assign pixel_last = pixel_index == job_last_pixel[job_code[JOB_BITS-1:0]];
+  assign pixel_last = pixel_index == {job_last_pixel[job_code[JOB_BITS-1:0]], 2'b11};
   assign pixel_first = pixel_index[7:1] == 7'd0;
 
   // select the oldest word
@@ -196,12 +217,14 @@ module segment_encoder
     if (!rst_n) begin
       pixel_index <= '0;
       job_code <= '0;
-    end else if (pixel_take) begin
-      if (pixel_last) begin
-        pixel_index <= '0;
-        job_code <= job_code + 1'b1;
-      end else begin
-        pixel_index <= pixel_index + 8'd1;
+    end else if (run) begin
+      if (pixel_take) begin
+        if (pixel_last) begin
+          pixel_index <= '0;
+          job_code <= job_code + 1'b1;
+        end else begin
+          pixel_index <= pixel_index + 8'd1;
+        end
       end
     end
   end
@@ -216,6 +239,7 @@ module segment_encoder
   segment_encoder_coder u_coder (
     .clk(clk),
     .rst_n(rst_n),
+    .run(run),
     .advance(advance),
     .pixel_valid(pixel_available),
     .pixel(pixel),
@@ -230,6 +254,7 @@ module segment_encoder
   segment_encoder_packer u_packer (
     .clk(clk),
     .rst_n(rst_n),
+    .run(run),
     .advance(advance),
     .code_valid(code_valid),
     .code(code),
@@ -254,7 +279,7 @@ module segment_encoder
     if (!rst_n) begin
       job_write <= '0;
       job_retire <= '0;
-    end else begin
+    end else if (run) begin
       if (job_accept) begin
         job_write <= job_write + 1'b1;
       end

@@ -5,6 +5,7 @@ module segment_encoder_coder
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic run,
   input  logic advance,
   input  logic pixel_valid,
   input  logic [15:0] pixel,
@@ -41,19 +42,23 @@ module segment_encoder_coder
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       residual_valid <= 1'b0;
-    end else if (advance) begin
-      residual_valid <= pixel_valid;
+    end else if (run) begin
+      if (advance) begin
+        residual_valid <= pixel_valid;
+      end
     end
   end
 
   // keep the two previous pixels for the prediction
   always_ff @(posedge clk) begin
-    if (advance && pixel_valid) begin
-      residual_pixel <= pixel;
-      residual_first <= pixel_first;
-      residual_last <= pixel_last;
-      history1 <= residual_pixel;
-      history2 <= history1;
+    if (run) begin
+      if (advance && pixel_valid) begin
+        residual_pixel <= pixel;
+        residual_first <= pixel_first;
+        residual_last <= pixel_last;
+        history1 <= residual_pixel;
+        history2 <= history1;
+      end
     end
   end
 
@@ -75,19 +80,26 @@ module segment_encoder_coder
   logic [15:0] rice_mapped;
   logic [15:0] rice_pixel;
 
+  // Take the raw pixel from the residual stage, or from its history once the next pixel
+  // has moved in, because both load on the same advance as the Rice stage.
+  assign rice_pixel = residual_valid ? history1 : residual_pixel;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rice_valid <= 1'b0;
-    end else if (advance) begin
-      rice_valid <= residual_valid;
+    end else if (run) begin
+      if (advance) begin
+        rice_valid <= residual_valid;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (advance && residual_valid) begin
-      rice_mapped <= mapped;
-      rice_pixel <= residual_pixel;
-      rice_last <= residual_last;
+    if (run) begin
+      if (advance && residual_valid) begin
+        rice_mapped <= mapped;
+        rice_last <= residual_last;
+      end
     end
   end
 
@@ -102,14 +114,16 @@ module segment_encoder_coder
     if (!rst_n) begin
       statistic <= STATISTIC_START;
       parameter_k <= PARAMETER_START;
-    end else if (advance && rice_valid) begin
-      // restart after the segment's last pixel
-      if (rice_last) begin
-        statistic <= STATISTIC_START;
-        parameter_k <= PARAMETER_START;
-      end else begin
-        statistic <= statistic - (statistic >> 2) + 18'(rice_mapped);
-        parameter_k <= bit_length(statistic[17:3]);
+    end else if (run) begin
+      if (advance && rice_valid) begin
+        // restart after the segment's last pixel
+        if (rice_last) begin
+          statistic <= STATISTIC_START;
+          parameter_k <= PARAMETER_START;
+        end else begin
+          statistic <= statistic - (statistic >> 2) + 18'(rice_mapped);
+          parameter_k <= bit_length(statistic[17:3]);
+        end
       end
     end
   end
@@ -144,16 +158,20 @@ module segment_encoder_coder
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       code_valid <= 1'b0;
-    end else if (advance) begin
-      code_valid <= rice_valid;
+    end else if (run) begin
+      if (advance) begin
+        code_valid <= rice_valid;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (advance && rice_valid) begin
-      code <= next_code;
-      code_length <= next_length;
-      code_last <= rice_last;
+    if (run) begin
+      if (advance && rice_valid) begin
+        code <= next_code;
+        code_length <= next_length;
+        code_last <= rice_last;
+      end
     end
   end
 

@@ -3,6 +3,7 @@
 module segment_encoder_packer (
   input  logic clk,
   input  logic rst_n,
+  input  logic run,
   output logic advance,
   input  logic code_valid,
   input  logic [30:0] code,
@@ -47,15 +48,17 @@ module segment_encoder_packer (
       pending_bits <= '0;
       pending_count <= '0;
       flush_pending <= 1'b0;
-    end else if (advance) begin
-      if (code_valid) begin
-        pending_bits <= total[5] ? {1'b0, merged[61:32]} : merged[30:0];
-        pending_count <= total[4:0];
-      end else begin
-        pending_bits <= base_bits;
-        pending_count <= base_count;
+    end else if (run) begin
+      if (advance) begin
+        if (code_valid) begin
+          pending_bits <= total[5] ? {1'b0, merged[61:32]} : merged[30:0];
+          pending_count <= total[4:0];
+        end else begin
+          pending_bits <= base_bits;
+          pending_count <= base_count;
+        end
+        flush_pending <= code_valid && code_last && !(total[5] && chunk_exact);
       end
-      flush_pending <= code_valid && code_last && !(total[5] && chunk_exact);
     end
   end
 
@@ -84,8 +87,10 @@ module segment_encoder_packer (
 
   // queue chunks in order
   always_ff @(posedge clk) begin
-    if (chunk_push) begin
-      chunk_entry[chunk_write] <= chunk_in;
+    if (run) begin
+      if (chunk_push) begin
+        chunk_entry[chunk_write] <= chunk_in;
+      end
     end
   end
 
@@ -94,7 +99,7 @@ module segment_encoder_packer (
       chunk_write <= '0;
       chunk_read <= '0;
       chunk_count <= '0;
-    end else begin
+    end else if (run) begin
       if (chunk_push) begin
         chunk_write <= chunk_write + 2'd1;
       end
@@ -123,12 +128,14 @@ module segment_encoder_packer (
 
   // fill the word a chunk at a time, zeros above a segment's last chunk
   always_ff @(posedge clk) begin
-    if (chunk_take) begin
-      for (int index = 0; index < 4; index++) begin
-        if (index == int'(word_index)) begin
-          word_chunks[index] <= chunk;
-        end else if (chunk_last && index > int'(word_index)) begin
-          word_chunks[index] <= 32'd0;
+    if (run) begin
+      if (chunk_take) begin
+        for (int index = 0; index < 4; index++) begin
+          if (index == int'(word_index)) begin
+            word_chunks[index] <= chunk;
+          end else if (chunk_last && index > int'(word_index)) begin
+            word_chunks[index] <= 32'd0;
+          end
         end
       end
     end
@@ -140,12 +147,14 @@ module segment_encoder_packer (
       word_index <= '0;
       word_full <= 1'b0;
       word_end <= 1'b0;
-    end else if (chunk_take) begin
-      word_index <= (chunk_last || word_index == 2'd3) ? 2'd0 : word_index + 2'd1;
-      word_full <= chunk_last || word_index == 2'd3;
-      word_end <= chunk_last;
-    end else if (word_accept) begin
-      word_full <= 1'b0;
+    end else if (run) begin
+      if (chunk_take) begin
+        word_index <= (chunk_last || word_index == 2'd3) ? 2'd0 : word_index + 2'd1;
+        word_full <= chunk_last || word_index == 2'd3;
+        word_end <= chunk_last;
+      end else if (word_accept) begin
+        word_full <= 1'b0;
+      end
     end
   end
 
@@ -156,7 +165,7 @@ module segment_encoder_packer (
     if (!rst_n) begin
       record_valid <= 1'b0;
       words_accepted <= '0;
-    end else begin
+    end else if (run) begin
       if (word_accept && word_end) begin
         record_valid <= 1'b1;
         words_accepted <= '0;
@@ -172,8 +181,10 @@ module segment_encoder_packer (
   end
 
   always_ff @(posedge clk) begin
-    if (word_accept && word_end) begin
-      record_size <= words_accepted + 6'd1;
+    if (run) begin
+      if (word_accept && word_end) begin
+        record_size <= words_accepted + 6'd1;
+      end
     end
   end
 

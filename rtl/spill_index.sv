@@ -23,7 +23,6 @@ module spill_index
 
   logic fetch;
   logic fetch_pending;
-  logic [7:0] fetch_line;
   logic [127:0] macro_data;
 
   // fetch the tail entry when the output is free and no write claims the macro
@@ -62,12 +61,20 @@ module spill_index
 
   // register the macro output
   always_ff @(posedge clk) begin
-    if (fetch) begin
-      fetch_line <= tail[7:0];
-    end
     if (fetch_pending) begin
       read_entry <= macro_data[122:0];
-      read_line <= fetch_line;
+    end
+  end
+
+  // The tail steps once per fetch and holds until the entry is read, so the
+  // entry read is the one just before it.
+  assign read_line = tail[7:0] - 8'd1;
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      if (read_valid) begin
+        assert (!fetch && !fetch_pending);
+      end
     end
   end
 

@@ -15,7 +15,7 @@ fi
 
 # check the installed tools
 missing=0
-for tool in signoff verilator yosys openroad sta make python3; do
+for tool in signoff verilator yosys sby yices-smt2 openroad sta make python3; do
   if command -v "$tool" >/dev/null; then
     echo "found $tool"
   else

@@ -51,7 +51,7 @@ module line_store_tb;
   logic [C-1:0] dec_job_valid;
   logic [C-1:0] dec_job_ready;
   logic [C-1:0][3:0] dec_job_slot;
-  logic [C-1:0][8:0] dec_job_pixels;
+  logic [C-1:0][5:0] dec_job_pixels;
   logic [C-1:0][5:0] dec_job_size;
   logic [C-1:0][1:0] dec_job_set;
   logic [C-1:0] dec_wr_valid;
@@ -478,7 +478,7 @@ module line_store_tb;
             dec_busy[d] = 1'b1;
             if (int'(dec_job_slot[d]) != dec_segment[d]
                 || int'(dec_job_size[d]) != dummy_size(dec_line[d], dec_segment[d])
-                || int'(dec_job_pixels[d]) != pixels_of(line_beats_m1[dec_line[d]], dec_segment[d])
+                || 4 * (int'(dec_job_pixels[d]) + 1) != pixels_of(line_beats_m1[dec_line[d]], dec_segment[d])
                 || dec_set[d] > 2) begin
               fail($sformatf("decoder %0d job for line %0d segment %0d wrong", d, dec_line[d], dec_segment[d]));
             end

@@ -20,7 +20,7 @@ module segment_decoder_tb;
   logic dec_job_valid;
   logic dec_job_ready;
   logic [3:0] dec_job_slot;
-  logic [8:0] dec_job_pixels;
+  logic [5:0] dec_job_pixels;
   logic [5:0] dec_job_size;
   logic [1:0] dec_job_set;
   logic [1:0] ref_rd_valid;
@@ -39,6 +39,11 @@ module segment_decoder_tb;
   logic busy;
 
   always #1 clk = !clk;
+
+  // Let the decoder run as the top level does
+  logic run;
+
+  assign run = busy || dec_job_valid;
 
   segment_decoder dut (.*);
 
@@ -415,7 +420,7 @@ module segment_decoder_tb;
     if (!job_offered && next_job < jobs.size() && (ideal || chance(job_percent))) begin
       seg = jobs[next_job];
       job_offered = 1'b1;
-      dec_job_pixels = 9'(seg.pixels);
+      dec_job_pixels = 6'(seg.pixels / 4 - 1);
       dec_job_size = 6'(seg.size);
       dec_job_set = 2'(seg.set);
       dec_job_slot = 4'(seg.slot);

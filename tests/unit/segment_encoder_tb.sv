@@ -39,22 +39,16 @@ module segment_encoder_tb;
   logic [5:0] enc_seg_size;
   logic busy;
 
-  // Gate the encoder's clock as the top level does, so that work done
-  // while busy is low would show as a failure.
-  logic gate_enable;
-  logic gated_clk;
+  // Let the encoder run as the top level does, so that work done while
+  // busy is low would show as a failure
+  logic run;
 
-  always_latch begin
-    if (!clk) begin
-      gate_enable = busy || enc_job_valid || !rst_n;
-    end
-  end
-
-  assign gated_clk = clk && gate_enable;
+  assign run = busy || enc_job_valid;
 
   segment_encoder dut (
-    .clk(gated_clk),
+    .clk(clk),
     .rst_n(rst_n),
+    .run(run),
     .enc_job_valid(enc_job_valid),
     .enc_job_ready(enc_job_ready),
     .enc_job_slot(enc_job_slot),
