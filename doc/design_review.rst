@@ -525,3 +525,77 @@ of them:
      - weakness
      - The snapshot's largest value matters only for a backlog that rises and falls again between two snapshots (about 32 ``clk_isp`` cycles), which the ports cannot produce on demand. A design that used only the snapshot's own backlog passed every run.
      - Listed. Sign-off's mutant draw on the patched RTL shows whether a mutant of that term survives.
+
+Review of the area recovery
+---------------------------
+
+The area and power recovery of release 1.4 was reviewed before its RTL
+changed, by a reader who had only the requirements and the changed
+specification, and who worked scan shift through the new gates, each
+one-domain reset in mid-traffic, a gate that closes in the cycle a staging
+write or a crossing is captured, the insertion-delay budget with the added
+gate level, each register that repeats state, and the area budget. It found
+the scan shift, the resets, the gate at a crossing, the skew and balance at
+crossing flops, ``job_offset`` and the pixel counts sound. Its findings and
+what became of them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 45 42
+
+   * - row
+     - severity
+     - finding
+     - disposition
+   * - A1
+     - error
+     - The plan said no flop sits behind two gates, but the line sets keep their gates and synthesis also gates the set registers behind them, the case that put the codecs at 375 ps.
+     - Fixed: synthesis adds no gate behind a gate of the RTL, so the set registers keep their hold multiplexers. Trial I, with them gated, grew the set branch to 276 ps behind its gate and every tree to 376 ps; trial P, without, measured 301 to 330 ps (run record *Area recovery trials*). The clock report checks the insertion delay of every register at sign-off.
+   * - A2
+     - warning
+     - With the codecs' own gates removed, the registers that load every cycle in a codec, and the gates in it, see every clock edge while the codec is idle, so clock power rises in pass-through.
+     - Fixed: every codec register updates only while its codec works or is offered work, so synthesis folds that enable into the codec's gates and an idle codec clocks only its gates' clock pins. The reset term of the old gate's enable stays out, because with it synthesis refused the gates of 10,752 codec bits, and each reset branch stays outside the enable. Power (workload, TT) is measured at sign-off against release 1.3's 111.44 mW.
+   * - A3
+     - warning
+     - The area budget gave no figure for each step, and its best case without the small cells fell short of 54%.
+     - The specification now gives each step's figure from trial syntheses judged at the floorplan (run record *Area recovery trials*), and the small cells take the rest.
+   * - A4
+     - warning
+     - An enable that fed a hold multiplexer now ends at a gate's enable pin, timed to the gate's clock pin, about one buffer level earlier, with no budget.
+     - Timed by sign-off at both corners like any path, and repaired by the flow. The run record gives the worst slack at a gate's enable pin.
+   * - A5
+     - warning
+     - A gate whose enable comes from the other of clk_isp and clk_mem ends a crossing, which the 80 ps balance figure does not count.
+     - Not changed: these are ordinary timed paths of one clk_isp period, which sign-off times at both corners with the propagated trees. The balance figure stays a plan for flops and staging macros.
+   * - A6
+     - warning
+     - The insertion-delay margin of the trial is 15 ps for clk_mem, and extraction moves tree figures by up to 25 ps.
+     - The clock report measures insertion on the extracted final layout at sign-off, and the plan row of the Clocking table now gives the trial's figures.
+   * - A7
+     - ambiguity
+     - scan_en falling into the gates' test enables before a capture cycle is timed in neither mode.
+     - Not changed, and listed as a weakness: scan_en is held constant in both modes, as it is for the scan flops' SE pins since release 1.0.
+   * - A8
+     - ambiguity
+     - ``ingress_port.wr_data``: the upper half of an odd line's last word must be zero, which the buffered beat is not.
+     - The replacement keeps the zero (the buffered beat is taken only when the word holds two beats). The specification's table says so. Covered by the RTL assertion and the proof in ``tests/formal``.
+   * - A9
+     - ambiguity
+     - ``line_number`` can equal the low byte of SPILLED only if both advance on the same event and reset alike.
+     - They are loaded under the same condition and reset, which the proof in ``tests/formal`` shows by induction. The specification names the event.
+   * - A10
+     - ambiguity
+     - ``fetch_line`` and ``read_line`` equal the tail less one only with one index read outstanding.
+     - The index has one read outstanding at a time, and the proof by induction on the unit with free inputs closes. The specification says so.
+   * - A11
+     - ambiguity
+     - The decoder's s2 copies equal the context's own registers only if a word arriving in s2 and a write waiting on a job's last word change neither.
+     - The context's word flag and address change only in its own first-stage cycle. The proof by induction with free inputs closes, and the decoder unit testbench compares every value.
+   * - A12
+     - ambiguity
+     - ``rice_pixel`` as ``history1`` relies on how the first two pixels' prediction of zero is formed across a job change.
+     - The proof by induction on the coder with free inputs closes.
+   * - A13
+     - editorial
+     - Stale figures: the hold-buffer plan, the flop counts of the trees, and "the registers stay".
+     - Corrected.

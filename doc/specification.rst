@@ -47,8 +47,8 @@ unit                clock        function
 ``config_sync``     ring to isp  synchronized configuration, status counters back
 =================== ============ ==============================================================
 
-There are ``CODECS`` = 5 encoders and ``CODECS`` decoders. SRAMs, clock gates and
-synchronizers sit behind the wrappers ``sram_256x128``, ``sram_128x64_2clk``,
+There are ``CODECS`` = 5 encoders and ``CODECS`` decoders. SRAMs, the line sets'
+clock gates and synchronizers sit behind the wrappers ``sram_256x128``, ``sram_128x64_2clk``,
 ``clock_gate``, ``reset_sync`` and ``sync_bit``.
 
 Normal operation
@@ -718,6 +718,100 @@ enable flop, so every held register bit costs a multiplexer, and the decoders'
 three word slots per context, the egress queue and the staging FIFOs are held
 registers.
 
+Area budget
+-----------
+
+The floorplan check counts every component of the floorplan: the cells that
+synthesis gives, with each flop swapped for its scan flop, the taps and end
+caps, and the 11 macros, over the core rows of 245.322 x 174.960 um
+(42,921.5 um2). The specification's 54% of that core is 23,177.6 um2, and the
+check's half-point tolerance reaches 23,392.2 um2 at 54.5%. The macros take
+10,954.9 um2 (seven 256x128 at 1,404.48 um2 and four 128x64 at 280.90 um2) and
+the 7,771 taps 226.6 um2, so 11,996.1 um2 is left for the standard cells at 54%.
+
+Release 1.3 placed 15,187.5 um2 of standard cells at the floorplan (61.44%), so
+release 1.4 must cut 3,191.4 um2, about 21% of them. By class, in the
+synthesis of release 1.3's function (the run record *Area of release 1.3 by
+unit and cell class*):
+
+================================================ ============ =======
+class                                            um2          share
+================================================ ============ =======
+scan flops (22,459 at 0.3645 um2) and six plain  8,188.5      54%
+hold multiplexers                                2,371.9      16%
+Q inverters (a flop has only QN)                 765.8        5%
+other buffers and inverters                      217.2        1%
+other logic                                      3,640.7      24%
+clock gates (13)                                 3.4          0%
+total                                            15,187.5     100%
+================================================ ============ =======
+
+Scan, the codecs and their storage stay, so the cut must come from the 7,000
+um2 of logic around the registers and from the few registers that repeat
+state. Four changes make it, in this order, each measured at the floorplan in
+a trial synthesis (run record *Area recovery trials*):
+
+1. Synthesis turns the enable of every group of two or more register bits that
+   share it into an integrated clock gate (ICGx1, 0.262 um2), which removes
+   the group's hold multiplexers and most of their Q inverters. A gate drives
+   at most 32 register bits, so that it needs no tree of its own behind it
+   (section *Clocking*). With at most 256 bits the floorplan came to 56.08%,
+   and the 666 gates then needed trees that put the registers at up to 375 ps.
+   The line sets' registers, which sit behind the set's own gate, get none.
+2. The encoders' and decoders' own clock gates are removed, so that no codec
+   register sits behind two gates in a row (section *Clocking*). In their
+   place every codec register updates only while its codec works or is
+   offered work (``busy`` or its job valid), the old gate's enable without
+   its reset term, so synthesis folds that enable into the codec's gates and
+   an idle codec clocks only its gates' clock pins. A register's reset branch
+   stays outside that enable, so a reset clears it whether the codec works or
+   not. The one change of behaviour is that a codec register without a reset
+   no longer loads during a reset while its codec is idle, which no port can
+   see, since such a register is written before it is read. With the reset
+   term kept in the enable, synthesis refused the gates of 10,752 codec bits
+   (55.65%), and with no enable at all the codecs ran while idle and the
+   single spilled line's first beat came 10 cycles early (894 cycles).
+3. Synthesis may use the kit's smallest cell sizes (``xp33``, ``xp5``,
+   ``xp67``), which the flow had barred to ease routing, and maps at high
+   effort. Timing repair in the layout upsizes the cells on late paths.
+   Steps 1 to 3 together gave 54.12% in trial C, whose routing left no DRC
+   fault and a first global route with a sixth of release 1.3's overflow.
+4. Registers that only repeat the state of other registers go, each with an
+   assertion in the RTL and, where it closes, a proof by induction
+   (``tests/formal``). The list is in *Registers that repeat state* below.
+
+Registers that repeat state
+---------------------------
+
+Each register below holds, in every cycle in which it is read, a value that
+other registers already give. It is replaced by that value, which changes no
+cycle at the ports.
+
+=========================================== ====== ===================================================
+register                                    bits   the same value, whenever it is read
+=========================================== ====== ===================================================
+``ingress_port.wr_data``                    128    the low half, and above it the buffered beat or
+                                                   zero for an odd line's last word, because a set
+                                                   takes every write in its first cycle
+``segment_encoder_coder.rice_pixel`` (5)    80     ``history1`` or ``residual_pixel``, by
+                                                   ``residual_valid``
+``segment_decoder.s2_index``, ``s2_set``,   75     the second-stage context's own pixel index, set,
+``s2_slot``, ``s2_words_some`` (5)                 slot and word flag, which hold while it is in s2
+``axi_reader.job_offset``                   60     the context's issued count less its job start
+``spill_index.fetch_line``, ``read_line``   16     the tail pointer less one, since one index read is
+                                                   outstanding at a time
+``line_sequencer.line_number``              8      the low byte of the SPILLED count, which is loaded
+                                                   at the same event and reset alike
+pixel counts of jobs (sequencer, encoders,  135    a job is 4 to 256 pixels in steps of 4, so the
+decoders)                                          counts keep the number of beats less one
+total                                       502
+=========================================== ====== ===================================================
+
+Removing synchronous resets from data registers was considered and left out:
+with the hold multiplexers gone, a reset costs one two-input gate a bit, and
+only 142 bits of the 3,548 with a reset could lose theirs (the run record on
+the area of release 1.3), about 12 um2.
+
 Clocks and modes
 ================
 
@@ -844,7 +938,7 @@ what the isp and mem reset must clear                                        clk
 port resampled into clk_isp by two flops, plus the edge just missed          3
 group state register                                                         1
 group hold, so that every pipeline behind a synchronous reset is cleared     8
-clock gates of sets and codecs opened by the reset, then one gated edge      4 (2 clk_mem)
+clock gates of sets and registers opened by the reset, then one gated edge  4 (2 clk_mem)
 total                                                                        16
 ============================================================================ ==================
 
@@ -1040,16 +1134,18 @@ Clock trees
 ===========
 
 The three clock ports enter at the north mid-edge. The ``clk_isp`` tree reaches
-about 10,000 flops and the isp-side pins of the six set macros and four staging
-macros. The ``clk_mem`` tree reaches about 2,000 flops, the index macro and the
-mem-side pins of the staging macros. Flops and clock buffers are LVT, because an
+the isp-side flops and the isp-side pins of the six set macros and four staging
+macros. The ``clk_mem`` tree reaches the mem-side flops, the index macro and the
+mem-side pins of the staging macros. The two trees hold about 22,100 flops
+between them (section *Size*). Since release 1.4 most flops hang below
+one of about 950 clock gates, which are the trees' sinks. Flops and clock buffers are LVT, because an
 RVT tree of this span comes to about 370 ps. Both trees are built from strong
 buffers with clock wires estimated on M5.
 
 =========================================================== ======== =========
 figure                                                      plan     limit
 =========================================================== ======== =========
-insertion delay, clk_isp and clk_mem                        300 ps   350 ps
+insertion delay, clk_isp and clk_mem                        335 ps   350 ps
 skew within clk_isp and within clk_mem                      60 ps    80 ps
 clk_mem tree against clk_isp tree at crossing flops and
 staging-macro pins                                          40 ps    80 ps
@@ -1072,8 +1168,26 @@ the tree's estimate of the wires. Extracted, run 09 measured leads of 12.7 ps
 few ps to 17 ps short of the plan. The staging macros are hung at the mean of their
 clock, because their branches leave the tree high up and the extracted wires
 bring them about 25 ps earlier than the tree's estimate. Clock nets are routed on M5 to M7 with double
-spacing on trunks. Skew, insertion delay and tree balance are measured by the
-project's own clock script, because sign-off counts only the registers.
+spacing on trunks.
+
+Since release 1.4 synthesis gates the clocks of the register groups that
+share an enable, about 950 gates of at most 32 register bits each (section
+*Area budget*). Each gate is a sink of the register tree and drives its flops
+directly, so it adds one gate delay and takes away the last buffer level. The
+codecs' own gates are removed so that no codec register sits behind two
+gates. The line sets keep their gates, because those gate the macros' clocks
+too, and synthesis adds none behind them, so the set registers keep their
+hold multiplexers. With gates there as well, the set's branch, which leaves
+the tree at the macros' clock pins, grew to 276 ps behind the set gate and
+every register tree followed it to 376 ps (run record *Area recovery
+trials*, trial I). Without them the clock tree stage measured clk_isp
+registers at 301 to 330 ps and clk_mem registers at 300 to 323 ps (trial P).
+Setup into a gate's enable is timed to the gate's own clock pin, which is
+about one buffer level earlier than its flops, and the flow repairs it as any
+other path.
+
+Skew, insertion delay and tree balance are measured by the project's own
+clock script, because sign-off counts only the registers.
 
 Power grid
 ==========
@@ -1092,8 +1206,10 @@ Every flop except those of the reset synchronizers is a scan flop. Chains mix
 ``clk_isp`` and ``clk_mem`` flops with a lockup latch at each change of tree,
 and ``clk_ring`` flops form their own chains. Chains are stitched by location
 after the first global placement, and no chain ends on a synchronizer's first
-stage. The clock gates of each line set and each codec take their test enable
-from ``scan_en``. ASAP7 scan flops have only QN, so the chains invert, and the
+stage. Every clock gate takes its test enable from ``scan_en``: the line
+sets' gates in the RTL, and the gates that synthesis adds, whose test enable
+it ties low, by the scan swap after the floorplan. The scan-shift simulation
+shifts through every gated flop. ASAP7 scan flops have only QN, so the chains invert, and the
 shift simulation allows for it. ``scan_out`` is tied to 0 in the RTL because the
 chains are stitched in the layout.
 
@@ -1109,7 +1225,7 @@ setup uncertainty, clk_isp         28 ps                        as the limit
 setup uncertainty, clk_mem         57 ps                        as the limit
 setup uncertainty, clk_ring        300 ps                       as the limit
 hold uncertainty                   8 ps                         as the limit
-hold buffers                       10% of standard-cell area    6%, about 450 um2, scan-shift paths included
+hold buffers                       10% of standard-cell area    7%, about 1,000 um2, scan-shift paths included
 SLVT cells                         32% of cells                 SLVT only on paths that need it
 ================================== ============================ =====================================
 

@@ -3,10 +3,6 @@
 # Targets of the plan
 set target(utilization) 54.0
 set target(utilization_tolerance) 0.5
-# Once the outline is frozen, an RTL change may add this many points
-# In the frozen outline the bound is routability: run 10 placed 61.22% at the
-# floorplan and its global route left no overflow (0.9% of the die above 100%)
-set target(frozen_growth) 8.0
 set target(aspect) 1.4
 set target(aspect_tolerance) 0.02
 set target(halo) 2.0
@@ -101,15 +97,11 @@ if {$rows_box eq ""} {
 } else {
   lassign $rows_box x0 y0 x1 y1
   set utilization [expr {100.0 * $used / ([um [expr {$x1 - $x0}]] * [um [expr {$y1 - $y0}]])}]
-  # With a frozen outline the utilization follows the RTL: it may grow up to
-  # the routability bound, never fall below the sizing target
   set low [expr {$target(utilization) - $target(utilization_tolerance)}]
   set high [expr {$target(utilization) + $target(utilization_tolerance)}]
+  set text [format "%.2f%% at the floorplan, target %.1f%% within %.1f" $utilization $target(utilization) $target(utilization_tolerance)]
   if {[info exists floorplan(frozen_core)]} {
-    set high [expr {$target(utilization) + $target(frozen_growth)}]
-    set text [format "%.2f%% at the floorplan in the frozen outline, %.1f%% to %.1f%%" $utilization $low $high]
-  } else {
-    set text [format "%.2f%% at the floorplan, target %.1f%% within %.1f" $utilization $target(utilization) $target(utilization_tolerance)]
+    append text " in the frozen outline"
   }
   if {$utilization < $low || $utilization > $high} {
     fail utilization $text
