@@ -8,10 +8,6 @@ set limit(hold_share) 10.0
 set limit(slvt_share) 32.0
 set limit(utilization) 54.0
 set limit(utilization_tolerance) 0.5
-# Once the outline is frozen, an RTL change may add this many points
-# In the frozen outline the bound is routability: run 10 placed 61.22% at the
-# floorplan and its global route left no overflow (0.9% of the die above 100%)
-set limit(frozen_growth) 8.0
 set limit(chain) 300
 
 # Cells by name. The repair names its hold buffers hold<N>.
@@ -68,7 +64,9 @@ proc matches {name patterns} {
 }
 
 # Walk a clock from its port through buffers, inverters and clock gates.
-# Return the sinks, each with what drives it: the port, a gate or a buffer.
+# Return the sinks, each with what drives it: the port, a gate on the port,
+# or the tree. A gate that hangs on the tree and drives its flops directly
+# is the tree's last level.
 proc clock_network {port} {
   global buffer_patterns gate_pattern
   set bterm [[ord::get_db_block] findBTerm $port]
@@ -95,7 +93,7 @@ proc clock_network {port} {
         set next buffer
       } elseif {[string match $gate_pattern $master]} {
         set output [[$inst findITerm GCLK] getNet]
-        set next gate
+        set next [expr {$source eq "port" ? "gate" : "buffer"}]
       } else {
         lappend sinks [list $iterm $source]
         continue
@@ -323,13 +321,8 @@ while {[gets $floorplan_def line] >= 0} {
 close $floorplan_def
 set at_floorplan [expr {100.0 * $floorplan_area / $core_area}]
 set now [expr {100.0 * $placed_area / $core_area}]
-# With a frozen outline the utilization follows the RTL: it may grow up to
-# the routability bound, never fall below the sizing target
 set low [expr {$limit(utilization) - $limit(utilization_tolerance)}]
 set high [expr {$limit(utilization) + $limit(utilization_tolerance)}]
-if {[info exists floorplan(frozen_core)]} {
-  set high [expr {$limit(utilization) + $limit(frozen_growth)}]
-}
 result [verdict [expr {$floorplan_cells > 0 && $at_floorplan >= $low && $at_floorplan <= $high}]] \
   "utilization" [format "%.2f%% at the floorplan, %.2f%% now, limit %.1f%% to %.1f%% at the floorplan" $at_floorplan $now $low $high]
 
