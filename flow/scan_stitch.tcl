@@ -120,7 +120,8 @@ proc strips {flops count} {
 }
 set chains [concat [strips $main_flops $main_chains] [strips $ring_flops $ring_chains]]
 
-# Take the tie cell and buffers off a scan output, once they drive nothing
+# Take the tie cell and buffers off a scan output, once they drive nothing.
+# Synthesis may buffer a tie with a hold buffer (HB) as well.
 proc drop_tie_off {net} {
   if {[llength [$net getBTerms]] || [llength [$net getITerms]] > 1} {
     return
@@ -128,7 +129,8 @@ proc drop_tie_off {net} {
   set driver [$net getFirstOutput]
   if {$driver ne "NULL"} {
     set inst [$driver getInst]
-    if {![string match TIE* [[$inst getMaster] getName]] && ![string match BUF* [[$inst getMaster] getName]]} {
+    set master_name [[$inst getMaster] getName]
+    if {![string match TIE* $master_name] && ![string match BUF* $master_name] && ![string match HB* $master_name]} {
       return
     }
     set input [$inst findITerm A]
