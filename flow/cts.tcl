@@ -22,6 +22,21 @@ set_routing_layers -signal $routing(signal_layers) -clock $routing(clock_layers)
 estimate_parasitics -placement
 set block [ord::get_db_block]
 
+# Drive each gate's flops from a stronger gate. A gate of the weakest size
+# with up to 32 flops behind it set the trees' latest pins: on one placement
+# the clk_isp registers ran to 376.6 ps with ICGx1 and to 324.1 ps with ICGx3.
+set strong_gate [[ord::get_db] findMaster ICGx3_ASAP7_75t_R]
+set upsized 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "ICGx1_ASAP7_75t_R"} {
+    $inst swapMaster $strong_gate
+    incr upsized
+  }
+}
+detailed_placement
+estimate_parasitics -placement
+puts "clock tree: $upsized clock gates sized up to ICGx3"
+
 # Take the macros' clock pins off their nets, so that the tree builder
 # does not put them on a macro tree of their own. Pins on one net with one
 # pin name form a group: a set's pair, a staging pair or the index.
