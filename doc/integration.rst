@@ -134,6 +134,24 @@ line set is placed beside its macro pair to make that lead possible. The
 ``clk_isp`` registers, so that a shift clock that reaches the three ports
 together reaches all registers together.
 
+Release 1.4 keeps the outline, the macro placement and every pin of release
+1.3, but its clock trees hang below about 950 clock gates, and its hand-off
+views are new, so take the Liberty models and the tree delays of the release
+you integrate. In run 20 (commit bc3417d) sign-off measured the mean arrival
+at the registers as follows:
+
+========== =================== =================== ===================
+clock      mean, SS            mean, TT            mean, FF
+========== =================== =================== ===================
+clk_isp    303.6 ps            220.7 ps            174.1 ps
+clk_mem    321.1 ps            240.9 ps            195.3 ps
+clk_ring   324.8 ps            242.0 ps            195.4 ps
+========== =================== =================== ===================
+
+Note that the latest register pin of that layout reached 365.8 ps (clk_isp)
+and 355.4 ps (clk_mem) at SS, over the block's own 350 ps limit, so release
+1.4 is not signed off; the README says which layout is.
+
 Port budgets
 ============
 

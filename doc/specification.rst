@@ -592,6 +592,11 @@ at 120, but breaks the rule that the head line never waits for blocks a later
 line holds beyond the reserve, so two are kept. Releases 1.0 and 1.1 held the
 alternating pattern and the worst line only to 95.
 
+The sweep on release 1.4's RTL (commit ad98a42) gives the same figures up to
+110 for every pattern, so the same holds. Above 110 the three uneven patterns
+differ by up to 13 cycles a line (1,289.1, 1,294.4 and 1,306.5 at 160 for
+the start, end and alternating patterns), and the others not at all.
+
 A read latency of 100 ``clk_mem`` cycles is the figure the line rate is
 promised at. On the spill side a line whose large segments are coded together
 (for example four of 39 words) can fill the 16-word spill regions faster than
@@ -806,6 +811,27 @@ pixel counts of jobs (sequencer, encoders,  135    a job is 4 to 256 pixels in s
 decoders)                                          counts keep the number of beats less one
 total                                       502
 =========================================== ====== ===================================================
+
+In release 1.4 (sign-off run 20, commit bc3417d) synthesis gives 66,089
+cells and 21,883 registers, of which 21,877 become scan flops, with 946 clock
+gates. The floorplan reaches 53.68% in the frozen outline, with 11,860.5 um2 of
+standard cells:
+
+================================================ ============ =========
+class                                            um2          release
+                                                              1.3
+================================================ ============ =========
+scan flops and the six plain flops               7,976.0      8,188.5
+hold multiplexers                                289.5        2,371.9
+Q inverters                                      172.3        765.8
+other buffers and inverters                      164.0        217.2
+other logic                                      3,009.6      3,640.7
+clock gates                                      249.1        3.4
+total                                            11,860.5     15,187.5
+================================================ ============ =========
+
+The hold multiplexers left are those of the line sets' registers, behind the
+sets' own gates, and of 182 bits whose enable synthesis judged late.
 
 Removing synchronous resets from data registers was considered and left out:
 with the hold multiplexers gone, a reset costs one two-input gate a bit, and

@@ -15,3 +15,4 @@ name,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit
 16_release_1_3_eco,eco,30.6,0,10.0,0,0,16728,8275db9
 17_release_1_2_rebuild,signoff,40.1,0,9.7,0,0,16648,c816457
 17_release_1_3_eco,signoff,35.7,0,9.7,0,0,16740,c816457
+20_release_1_4,signoff,36.8,0,7.4,0,0,14424,bc3417d
