@@ -1208,9 +1208,12 @@ the tree at the macros' clock pins, grew to 276 ps behind the set gate and
 every register tree followed it to 376 ps (run record *Area recovery
 trials*, trial I). Without them the clock tree stage measured clk_isp
 registers at 301 to 330 ps and clk_mem registers at 300 to 323 ps (trial P).
-Setup into a gate's enable is timed to the gate's own clock pin, which is
-about one buffer level earlier than its flops, and the flow repairs it as any
-other path.
+The clock tree stage sizes every gate up to ICGx3 before it builds the
+trees: an ICGx1 with 32 flops behind it was the slowest level, and on run
+20's placement the sizing took the latest clk_isp register from 376.6 to
+324.1 ps at that stage. Setup into a gate's enable is timed to the gate's own
+clock pin, which is about one buffer level earlier than its flops, and the
+flow repairs it as any other path.
 
 Skew, insertion delay and tree balance are measured by the project's own
 clock script, because sign-off counts only the registers.
