@@ -137,20 +137,20 @@ together reaches all registers together.
 Release 1.4 keeps the outline, the macro placement and every pin of release
 1.3, but its clock trees hang below about 950 clock gates, and its hand-off
 views are new, so take the Liberty models and the tree delays of the release
-you integrate. In run 20 (commit bc3417d) sign-off measured the mean arrival
+you integrate. In run 21 (commit c6db091) sign-off measured the mean arrival
 at the registers as follows:
 
 ========== =================== =================== ===================
 clock      mean, SS            mean, TT            mean, FF
 ========== =================== =================== ===================
-clk_isp    303.6 ps            220.7 ps            174.1 ps
-clk_mem    321.1 ps            240.9 ps            195.3 ps
-clk_ring   324.8 ps            242.0 ps            195.4 ps
+clk_isp    284.1 ps            208.4 ps            165.3 ps
+clk_mem    297.7 ps            222.7 ps            180.1 ps
+clk_ring   300.3 ps            223.8 ps            180.8 ps
 ========== =================== =================== ===================
 
-Note that the latest register pin of that layout reached 365.8 ps (clk_isp)
-and 355.4 ps (clk_mem) at SS, over the block's own 350 ps limit, so release
-1.4 is not signed off; the README says which layout is.
+The latest register pin reached 329.2 ps (clk_isp) and 332.8 ps (clk_mem) at
+SS. Note that the views of run 21 fail their own check on 5 arcs (the
+README), so integrate release 1.3's views until that is mended.
 
 Port budgets
 ============

@@ -964,7 +964,7 @@ what the isp and mem reset must clear                                        clk
 port resampled into clk_isp by two flops, plus the edge just missed          3
 group state register                                                         1
 group hold, so that every pipeline behind a synchronous reset is cleared     8
-clock gates of sets and registers opened by the reset, then one gated edge  4 (2 clk_mem)
+clock gates of sets and registers opened by reset, then one gated edge       4 (2 clk_mem)
 total                                                                        16
 ============================================================================ ==================
 

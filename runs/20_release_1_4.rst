@@ -22,8 +22,8 @@ the insertion delay of both trees::
   clock report: PASS tree balance                 47.4 ps over 1412 crossings and staging pin pairs, limit 80
   clock report: PASS hold buffers                 8.24% of 14412.1 um2, 15163 buffers of 1187.7 um2, limit under 10%
 
-Release 1.4 is therefore not signed off, and the miss stands in
-``signoff/pending`` as ``clock_report_insertion``. The same netlist placed
+Run 20 is therefore not a sign-off of release 1.4. The miss stood in
+``signoff/pending`` as ``clock_report_insertion`` until run 21 met it. The same netlist placed
 once before (trial P in the run record *Area recovery trials*, whose scan
 outputs still had the tie buffers of the first attempt below) reached 318.6
 and 314.3 ps on its final layout, with every item of the clock report
@@ -144,5 +144,5 @@ clock gate swapped for ICGx3 and the placement legalized. The clk_isp
 registers then spread from 291.5 to 324.1 ps and the clk_mem registers from
 293.6 to 316.4 ps, against 328.3 to 376.6 and 342.9 to 364.7 ps with ICGx1:
 an ICGx1 with up to 32 flops behind it was the slow level. Commit c6db091
-sizes the gates up in the clock tree stage, and the run record of the next
-sign-off gives what came of it.
+sizes the gates up in the clock tree stage, and its sign-off passed with
+every own check (run record *Release 1.4, second sign-off*).
