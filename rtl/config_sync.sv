@@ -187,6 +187,9 @@ module config_sync (
   logic [2:0] overlong_seen;
   logic [2:0] refused_seen;
   logic loaded;
+  logic [1:0] takes;
+  logic [3:0] written;
+  logic [3:0] reload;
   logic ring_committed;
 
   // A count that moves to a value other than zero is a new event. The
@@ -196,6 +199,10 @@ module config_sync (
   assign events_new[0] = (snap_errors != errors_view) && (snap_errors != 16'd0);
   assign events_new[1] = (snap_overlong != overlong_seen) && (snap_overlong != 3'd0);
   assign events_new[2] = (snap_refused != refused_seen) && (snap_refused != 3'd0);
+
+  // reload registers not yet written since the ring reset
+  assign loaded = (takes != 2'd0);
+  assign reload = (snap_take && snap_valid && (takes != 2'd2)) ? ~written : 4'd0;
 
   // decode the access
   logic write_ctrl;
@@ -263,11 +270,19 @@ module config_sync (
     end
 
     // After a ring reset alone, reload ENABLE and the shadows from the
-    // configuration the engine still uses.
-    if (snap_take && snap_valid && !loaded) begin
+    // configuration the engine uses. The first snapshot can predate a
+    // command that was crossing at the reset, so reload from the second as
+    // well, which the engine captures after that command has landed.
+    if (reload[0]) begin
       enable_next = snap_enable;
+    end
+    if (reload[1]) begin
       lo_next = snap_base[15:0];
+    end
+    if (reload[2]) begin
       hi_next = snap_base[29:16];
+    end
+    if (reload[3]) begin
       kb_next = snap_kb;
     end
 
@@ -315,7 +330,8 @@ module config_sync (
       overlong_seen <= 3'd0;
       refused_seen <= 3'd0;
       snap_ack <= 1'b0;
-      loaded <= 1'b0;
+      takes <= 2'd0;
+      written <= 4'd0;
       ring_committed <= 1'b0;
     end else begin
       ring_enable <= enable_next;
@@ -338,8 +354,11 @@ module config_sync (
         overlong_seen <= snap_overlong;
         refused_seen <= snap_refused;
         snap_ack <= snap_req_ring;
-        loaded <= 1'b1;
+        if (takes != 2'd2) begin
+          takes <= takes + 2'd1;
+        end
       end
+      written <= written | {write_kb, write_hi, write_lo, write_ctrl};
     end
   end
 
@@ -486,8 +505,27 @@ module config_sync (
 
   // Decide the commit here, on the backlog as it is in clk_isp. A commit
   // before the image has landed is refused as well.
+  logic reset_refusal;
+
   assign commit_accepted = cmd_arrived && cmd_commit && cfg_valid && backlog_empty;
-  assign commit_refused = cmd_arrived && cmd_commit && !commit_accepted;
+  assign commit_refused = (cmd_arrived && cmd_commit && !commit_accepted)
+    || (isp_rst_n && reset_refusal && !backlog_reset);
+
+  // Hold a commit that arrives during a group reset, and refuse it once the
+  // first snapshot after the reset has carried the zero counts to the ring,
+  // so that the ring sees the count move. Clear the flag only while both
+  // sides are in reset, so that power-up state is never taken for a commit.
+  always_ff @(posedge clk_isp) begin
+    if (!isp_rst_n && !ring_rst_isp_n) begin
+      reset_refusal <= 1'b0;
+    end else if (!isp_rst_n) begin
+      if (cmd_arrived && cmd_commit) begin
+        reset_refusal <= 1'b1;
+      end
+    end else if (!backlog_reset) begin
+      reset_refusal <= 1'b0;
+    end
+  end
 
   // The engine runs only on a region committed since the ring reset, so an
   // ENABLE that comes before any accepted COMMIT (also one written with a
