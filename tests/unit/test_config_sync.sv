@@ -197,6 +197,49 @@ module test_config_sync;
     st_overlong = 1'b0;
   endtask
 
+  // Hold both sides in reset, then release the ring alone
+  task automatic reset_all_release_ring();
+    @(negedge clk_ring);
+    ring_port_n = 1'b0;
+    ring_rst_n = 1'b0;
+    isp_rst_n = 1'b0;
+    repeat (4) @(negedge clk_ring);
+    ring_port_n = 1'b1;
+    ring_rst_n = 1'b1;
+    repeat (2) @(negedge clk_ring);
+  endtask
+
+  // Pulse the ring reset a number of cycles after the reply of a command
+  // whose header goes out on the next falling edge. Offset 0 is the falling
+  // edge just after the reply's data word reached the master.
+  task automatic ring_reset_after(input int offset);
+    repeat (4 + offset) @(negedge clk_ring);
+    ring_port_n = 1'b0;
+    ring_rst_n = 1'b0;
+    repeat (4) @(negedge clk_ring);
+    ring_port_n = 1'b1;
+    repeat (2) @(negedge clk_ring);
+    ring_rst_n = 1'b1;
+  endtask
+
+  task automatic expect_register(input logic [7:0] address, input logic [15:0] expected, input string what);
+    logic [15:0] value;
+    ring_read(address, value);
+    check_value(value, expected, $sformatf("%s, register %h", what, address));
+  endtask
+
+  // compare the ring registers with the engine copies
+  task automatic expect_ring_follows_engine(input string what);
+    check(cfg_valid === 1'b1, {what, ": cfg_valid"});
+    expect_register(ACTIVE_LO, cfg_base[15:0], {what, ": ACTIVE against the engine"});
+    expect_register(ACTIVE_HI, {2'd0, cfg_base[29:16]}, {what, ": ACTIVE against the engine"});
+    expect_register(ACTIVE_KB, cfg_region_kb, {what, ": ACTIVE against the engine"});
+    expect_register(BASE_LO, cfg_base[15:0], {what, ": shadow against the engine"});
+    expect_register(BASE_HI, {2'd0, cfg_base[29:16]}, {what, ": shadow against the engine"});
+    expect_register(REGION_KB, cfg_region_kb, {what, ": shadow against the engine"});
+    expect_register(CTRL, {15'd0, cfg_enable}, {what, ": ENABLE against the engine"});
+  endtask
+
   // Watch the engine copies. Base and size may change only while the
   // backlog is empty, and not at all while frozen.
   logic [29:0] seen_base;
@@ -242,6 +285,14 @@ module test_config_sync;
   int falls_before;
   int rises_before;
   int changes_before;
+  int applied_runs = 0;
+  int lost_runs = 0;
+
+  // regions of the ring reset sweep
+  localparam logic [29:0] REGION_A = {14'h203E, 16'hBAC0};
+  localparam logic [15:0] REGION_A_KB = 16'd979;
+  localparam logic [29:0] REGION_B = {14'h001C, 16'h0155};
+  localparam logic [15:0] REGION_B_KB = 16'd100;
 
   initial begin
     $display("test_config_sync: start");
@@ -539,6 +590,174 @@ module test_config_sync;
       refused_runs += value[2];
     end
     check(refused_runs > 0, "a COMMIT was refused at some delay");
+
+    // Leave a COMMIT as the last command on the channel and reset both
+    // sides. No COMMIT is written afterwards, so STATUS bit 2 must stay
+    // clear. The extra CTRL write flips the request level that the ring
+    // reset clears, so both levels are covered.
+    $display("test_config_sync: both resets with a COMMIT last on the channel");
+    for (int extra = 0; extra < 2; extra++) begin
+      reset_all_release_ring();
+      isp_rst_n = 1'b1;
+      settle();
+      if (extra == 1) begin
+        expect_write(CTRL, 16'h0000, 16'h0000);
+        settle();
+      end
+      expect_write(CTRL, 16'h0002, 16'h0000);
+      settle();
+      expect_engine(1'b0, 30'd0, 16'd16, "COMMIT before both resets");
+      reset_all_release_ring();
+      isp_rst_n = 1'b1;
+      repeat (4) begin
+        settle();
+        expect_register(STATUS, 16'h0000, $sformatf("both resets after %0d extra writes", extra));
+      end
+      expect_engine(1'b0, 30'd0, 16'd16, "image after both resets");
+    end
+
+    // Write a COMMIT while the group is held in reset, and release the
+    // group at each delay from the CTRL header entering the node. Released
+    // before the header, the COMMIT may be applied or refused. Released from
+    // the header on, it reaches the engine before the image and must be
+    // refused.
+    $display("test_config_sync: COMMIT written during a group reset");
+    refused_runs = 0;
+    applied_runs = 0;
+    for (int delay = -4; delay <= 8; delay++) begin
+      for (int phase = 0; phase < 4; phase++) begin
+        string where;
+        logic [15:0] kb;
+        logic [15:0] status_value;
+        where = $sformatf("group released %0d and %0d/4 cycles after the COMMIT header", delay, phase);
+        reset_all_release_ring();
+        expect_write(BASE_LO, 16'h0100, 16'h0100);
+        expect_write(REGION_KB, 16'd20, 16'd20);
+
+        // count from a rising edge, 5 cycles before the header enters
+        @(posedge clk_ring);
+        fork
+          begin
+            repeat (4) @(negedge clk_ring);
+            ring_send('{{OP_WRITE, 6'd0, CTRL}, 16'h0002});
+          end
+          begin
+            repeat (5 + delay) @(posedge clk_ring);
+            repeat (phase) #(RING_HALF / 2);
+            isp_rst_n = 1'b1;
+          end
+        join
+        ring_reply(CTRL, value);
+        check_value(value, 16'h0000, {where, ": CTRL reply"});
+
+        // poll as the set-up does
+        for (int poll = 0; poll < 60; poll++) begin
+          ring_read(ACTIVE_KB, kb);
+          ring_read(STATUS, status_value);
+          if (status_value[2] || kb != 16'd16) begin
+            break;
+          end
+        end
+        check(status_value[2] || kb != 16'd16,
+              $sformatf("%s: COMMIT neither applied nor refused after 60 polls, ACTIVE_KB %0d, STATUS %h",
+                        where, kb, status_value));
+        if (delay >= 0) begin
+          check(status_value[2] && kb == 16'd16,
+                $sformatf("%s: COMMIT not refused, ACTIVE_KB %0d, STATUS %h", where, kb, status_value));
+        end
+
+        // clear the refusal and commit again
+        applied_runs += int'(kb != 16'd16);
+        if (status_value[2]) begin
+          refused_runs++;
+          expect_engine(1'b0, 30'd0, 16'd16, {where, ": refused COMMIT keeps the reset region"});
+          expect_write(STATUS, 16'h0004, 16'h0000);
+          expect_write(CTRL, 16'h0002, 16'h0000);
+          settle();
+        end
+        expect_engine(1'b0, {14'd0, 16'h0100}, 16'd20, {where, ": region applied"});
+        expect_active({14'd0, 16'h0100}, 16'd20);
+        expect_read(STATUS, 16'h0000);
+      end
+    end
+    $display("test_config_sync: %0d COMMITs refused, %0d applied", refused_runs, applied_runs);
+
+    // release the group before the COMMIT
+    $display("test_config_sync: COMMIT after the image, both resets");
+    reset_all_release_ring();
+    isp_rst_n = 1'b1;
+    expect_write(BASE_LO, 16'h0100, 16'h0100);
+    expect_write(REGION_KB, 16'd20, 16'd20);
+    wait (cfg_valid);
+    expect_write(CTRL, 16'h0002, 16'h0000);
+    settle();
+    expect_active({14'd0, 16'h0100}, 16'd20);
+    expect_read(STATUS, 16'h0000);
+
+    // Move a running engine between regions A and B, and reset the ring as
+    // the COMMIT reply returns. Whether or not the COMMIT landed, the ring
+    // must read the configuration the engine uses. The skew moves the
+    // clk_isp phase and the snapshot cadence against the write.
+    $display("test_config_sync: ring reset just after a COMMIT");
+    applied_runs = 0;
+    lost_runs = 0;
+    expect_write(BASE_LO, REGION_A[15:0], REGION_A[15:0]);
+    expect_write(BASE_HI, {2'd0, REGION_A[29:16]}, {2'd0, REGION_A[29:16]});
+    expect_write(REGION_KB, REGION_A_KB, REGION_A_KB);
+    expect_write(CTRL, 16'h0003, 16'h0001);
+    settle();
+    expect_engine(1'b1, REGION_A, REGION_A_KB, "engine on region A");
+    for (int skew = 0; skew < 6; skew++) begin
+      for (int offset = -2; offset <= 6; offset++) begin
+        string where;
+        logic [29:0] base;
+        logic [15:0] kb;
+        where = $sformatf("ring reset %0d cycles after the COMMIT reply, skew %0d", offset, skew);
+        base = (cfg_base === REGION_A) ? REGION_B : REGION_A;
+        kb = (cfg_base === REGION_A) ? REGION_B_KB : REGION_A_KB;
+        repeat (skew) @(negedge clk_ring);
+        expect_write(BASE_LO, base[15:0], base[15:0]);
+        expect_write(BASE_HI, {2'd0, base[29:16]}, {2'd0, base[29:16]});
+        expect_write(REGION_KB, kb, kb);
+        fork
+          ring_send('{{OP_WRITE, 6'd0, CTRL}, 16'h0003});
+          ring_reset_after(offset);
+        join
+        repeat (20) @(negedge clk_ring);
+        replies.delete();
+        expect_ring_follows_engine(where);
+        check(cfg_enable === 1'b1, {where, ": ENABLE kept"});
+        applied_runs += int'(cfg_base === base);
+        lost_runs += int'(cfg_base !== base);
+      end
+    end
+    $display("test_config_sync: %0d COMMITs landed across the ring reset, %0d lost", applied_runs, lost_runs);
+    check(applied_runs > 0, "a COMMIT landed across a ring reset");
+
+    // repeat with a CTRL write that only flips ENABLE
+    $display("test_config_sync: ring reset just after an ENABLE change");
+    applied_runs = 0;
+    lost_runs = 0;
+    for (int skew = 0; skew < 6; skew++) begin
+      for (int offset = -2; offset <= 6; offset++) begin
+        string where;
+        logic enable;
+        enable = !cfg_enable;
+        where = $sformatf("ring reset %0d cycles after the ENABLE %0d reply, skew %0d", offset, enable, skew);
+        repeat (skew) @(negedge clk_ring);
+        fork
+          ring_send('{{OP_WRITE, 6'd0, CTRL}, {15'd0, enable}});
+          ring_reset_after(offset);
+        join
+        repeat (20) @(negedge clk_ring);
+        replies.delete();
+        expect_ring_follows_engine(where);
+        applied_runs += int'(cfg_enable === enable);
+        lost_runs += int'(cfg_enable !== enable);
+      end
+    end
+    $display("test_config_sync: %0d ENABLE writes landed across the ring reset, %0d lost", applied_runs, lost_runs);
+    check(applied_runs > 0, "an ENABLE write landed across a ring reset");
 
     $display("PASS test_config_sync (%0d checks)", checks);
     $finish;
