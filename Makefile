@@ -393,6 +393,21 @@ clock-report-bad:
 	$(call expect_failure,clock report missing layout,REPORT_DEF=$(CASES)/missing_input/$(DESIGN).def \
 	  FLOORPLAN_DEF=$(FLOORPLAN_DIR)/$(DESIGN).def $(CLOCK_REPORT),$(CASES)/missing_input/expected.txt,$(REPORT_DIR)/missing.log)
 
+# Worst slacks between clk_isp and clk_mem at both corners, and the offsets of
+# the clk_mem port that they allow
+CROSSING_DIR := $(BUILD)/crossing_slacks
+CROSSING_SLACKS = $(LAYOUT) scripts/crossing_slacks.tcl
+.PHONY: crossing-slacks crossing-slacks-bad
+
+crossing-slacks: $(FINAL_DIR)/$(DESIGN).v $(FINAL_DIR)/$(DESIGN).spef
+	@mkdir -p $(CROSSING_DIR)
+	@set -o pipefail; NETLIST=$< SPEF=$(FINAL_DIR)/$(DESIGN).spef $(CROSSING_SLACKS) 2>&1 \
+	  | tee $(CROSSING_DIR)/crossing_slacks.log | grep '^crossing slacks:'
+
+crossing-slacks-bad:
+	$(call expect_failure,crossing slacks missing layout,NETLIST=$(CASES)/missing_input/$(DESIGN).v \
+	  SPEF=$(CASES)/missing_input/$(DESIGN).spef $(CROSSING_SLACKS),$(CASES)/missing_input/expected.txt,$(CROSSING_DIR)/missing.log)
+
 # Proofs that the registers removed in release 1.4 held what replaces them
 .PHONY: formal
 formal:
