@@ -54,11 +54,15 @@ foreach pin [get_pins -of_objects $macro_cells -filter "is_clock"] {
 }
 puts "clock tree: [dict size $groups] groups of macro clock pins taken off the tree"
 
-# Build the trees from strong LVT buffers
+# Build the trees from strong LVT buffers. Aim the leaves at a slew of 50 ps
+# at the slow corner rather than the libraries' 37.5 ps, which cut the leaves
+# into 1,099 small clusters, paths of 7 to 8 cells and registers up to 362.6
+# ps late on one placement (298 to 332 ps with the 50 ps aim). Sign-off's
+# limit on clock pins is 60 ps at the typical corner.
 set clock_buffers {BUFx24_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 unset_dont_use $clock_buffers
 clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_L -buf_list [lrange $clock_buffers 2 end] \
-  -max_skew 50 -apply_ndr half
+  -max_skew 50 -max_slew 50 -apply_ndr half
 estimate_parasitics -placement
 
 # Earliest, mean and latest arrival at the registers of one clock, at the
