@@ -225,8 +225,8 @@ to 5.
 
 After a reset of ``rst_isp_n`` or ``rst_mem_n`` with ``rst_ring_n`` held high,
 the engine gets the configuration in use and ENABLE again from the ring side
-without any write. After a reset of ``rst_ring_n`` alone, the ring registers
-reload from the configuration that the engine still uses.
+without any write. What a reset of ``rst_ring_n`` alone leaves in the registers
+is in the *Line-spill FIFO interface*, section Register map.
 
 From release 1.3, PEAK_BACKLOG (0x0B) gives the deepest backlog in lines
 that the engine reached, so that you can size ``REGION_KB`` and each camera
@@ -331,8 +331,9 @@ What the outputs do
      - unchanged
      - 0 from the third ``clk_isp`` rising edge
    * - ``m_axi_awvalid``, ``m_axi_arvalid``
-     - a new AW or AR can still leave within 5 ``clk_mem`` cycles, then none
-       until release
+     - a new AW or AR valid can still rise on a ``clk_mem`` edge within 5
+       cycles of the port falling, and a valid already high stays until its
+       handshake, then none rises until release
      - low at once
      - unchanged
      - low at once
@@ -378,12 +379,14 @@ chain.
 Minimum length
 --------------
 
-Clocks must run while a reset is low. At power-up the valid and ready outputs
+Clocks must run while a reset is low. At power-up, hold all three reset ports
+low together, with all three clocks running, for at least the minimum length of
+each. Until then the configuration is undefined. The valid and ready outputs
 are low as soon as their reset ports are low, and the other outputs are unknown
-until the first clock edges. The lengths cover the synchronizers, the
-group hold and the clock gates, and in test mode, where the internal resets
-follow the ports directly, the port alone must cover them. The specification
-derives them in section Minimum reset length.
+until the first clock edges. The lengths cover the synchronizers, the group
+hold and the clock gates, and in test mode, where the internal resets follow
+the ports directly, the port alone must cover them. The specification derives
+them in section Minimum reset length.
 
 =============== ==================================================
 reset           minimum low time
@@ -414,9 +417,9 @@ Reset wiring and order
 
 The downstream stage must abandon an open line when it sees TUSER on a first
 beat, because ``rst_mem_n`` alone can cut a line that it is receiving without
-resetting it. It must also accept that the pixels of a line that met an AXI
-error response are undefined, while the line keeps its length, its TLAST and
-its place in the order.
+resetting it. It must also accept that the pixels of the segment whose B or R
+carried an AXI error response are undefined, while the line keeps its length,
+its TLAST and its place in the order.
 
 Scan
 ====

@@ -81,12 +81,18 @@ Ingress takes a beat on every cycle except in these cases, where
 * a group reset, and after it until the configuration image has landed with
   ENABLE = 1,
 * a line start while ENABLE is 0,
+* a line start while no set is free and none is the spill set, until egress
+  releases a set whose last beat it has taken,
 * a line start that must be spilled while 256 index lines are in use, fewer
-  than 16 DRAM slots are free, or the line-record queue to the AXI writer is
-  full,
+  than 16 DRAM slots are free, the line-record queue to the AXI writer is
+  full, or the index and slot counts are still settling in the first few
+  cycles after another spilled line or segment has started,
 * a beat of a spilled line whose word would overwrite a spill slot that its
   encoder has not yet read, and the last beat of a spilled line while the
   line-record queue is full.
+
+Only ENABLE = 0 holds ``s_axis_tready`` low before a line's first beat. In the
+other cases at a line start, up to the line's first two beats are taken first.
 
 After a group reset ingress accepts and drops beats until one with TUSER = 1.
 A line that runs past 1,024 beats is closed at 1,024 beats and leaves with TLAST
@@ -96,11 +102,11 @@ and sets STATUS bit 1.
 Egress sends the lines in arrival order with their beats unchanged. TLAST is on
 each line's last beat, and TUSER is on a line's first beat when that beat had
 TUSER at ingress. ``m_axis_tdata`` holds the same pixels that arrived, except
-that the pixels of a line that met an AXI error response are undefined. A
-reset of ``rst_mem_n`` alone resets the isp logic up to 8 ``clk_isp`` cycles
-after the port falls, and egress may send beats of a dropped line until then.
-That line ends without TLAST, and the next line after the reset starts with
-TUSER, on which the downstream stage abandons the open line.
+that the pixels of the segment whose B or R carried an AXI error response are
+undefined. A reset of ``rst_mem_n`` alone resets the isp logic up to 8
+``clk_isp`` cycles after the port falls, and egress may send beats of a dropped
+line until then. That line ends without TLAST, and the next line after the
+reset starts with TUSER, on which the downstream stage abandons the open line.
 
 AXI manager
 ===========
@@ -126,7 +132,8 @@ write responses         in order, ``m_axi_bready`` high outside reset
 read data               in order, ``m_axi_rready`` high outside reset
 error response          any ``bresp`` or ``rresp`` with bit 1 set sets STATUS bit 0 and
                         counts once in ERR_COUNT for each B or R beat, and the read
-                        data is still used, so only that segment's pixels are undefined
+                        data is still used, so only the pixels of the segment whose B or
+                        R carried the error are undefined
 ======================= ================================================================
 
 A line's index entry is written only after every write response of the line
@@ -143,13 +150,15 @@ ignored.
 ====== ============ ============ ======= ===================================================================
 addr   name         access       reset   meaning
 ====== ============ ============ ======= ===================================================================
-0x00   CTRL         RW           0       bit 0 ENABLE, bit 1 COMMIT (write 1 to apply the shadows, reads 0)
+0x00   CTRL         RW           0       bit 0 ENABLE, bit 1 COMMIT (write 1 to apply the shadows, reads 0),
+                                         bits 15:2 read 0
 0x01   BASE_LO      RW shadow    0       SPILL_BASE address bits 25:10
 0x02   BASE_HI      RW shadow    0       SPILL_BASE address bits 39:26 in bits 13:0, bits 15:14 read 0
 0x03   REGION_KB    RW shadow    16      spill region size in KB, 16 to 65,535, a smaller value is taken as 16
 0x04   STATUS       RW1C         0       bit 0 AXI error response, bit 1 line over 1,024 beats, bit 2 commit refused
 0x05   ERR_COUNT    RO           0       AXI error responses (B and R), saturating
-0x06   SPILLED      RO           0       lines written to DRAM, wraps
+0x06   SPILLED      RO           0       spilled lines, each counted once its last beat has entered the
+                                         spill set, wraps
 0x07   REFILLED     RO           0       lines whose refill into a set is complete, wraps
 0x08   ACTIVE_LO    RO           0       SPILL_BASE bits 25:10 in use
 0x09   ACTIVE_HI    RO           0       SPILL_BASE bits 39:26 in use
@@ -165,9 +174,14 @@ holds after the write, so a clamped REGION_KB or a cleared STATUS bit shows in
 the reply.
 
 A group reset is a reset of the engine's isp and mem logic together, which
-``rst_isp_n`` or ``rst_mem_n`` starts. The reset values of the register map
-are those after ``rst_ring_n``. A write of any value to a restart register
-(PEAK_BACKLOG) restarts it, and the data is ignored.
+``rst_isp_n`` or ``rst_mem_n`` starts. The reset column holds after a reset of
+all three domains. A group reset alone leaves CTRL, the shadows and STATUS as
+they are. After ``rst_ring_n`` alone, ENABLE, BASE_LO, BASE_HI, REGION_KB and
+the three ACTIVE registers reload from the engine's snapshots once the ring
+leaves reset, so that they end at the configuration that the engine uses. CTRL
+and the shadows keep any value written after the ring reset. A write of any
+value to a restart register (PEAK_BACKLOG) restarts it, and the data is
+ignored.
 
 The ring reads ERR_COUNT, SPILLED, REFILLED, STATUS events and PEAK_BACKLOG
 from snapshots of the engine. The engine captures a snapshot in one
@@ -182,12 +196,13 @@ PEAK_BACKLOG
 
 PEAK_BACKLOG gives the largest backlog that the engine reached since the group
 reset or since the snapshot that the last restart used. The backlog counts a
-spilled line from its first beat until its refill into a set is complete, and
-it is at most 418 lines (specification, Protocol models, section Findings), so it never reaches
-the register's 10 bits. SPILLED counts a spilled line once its last beat has
-entered the spill set, and the backlog counts it two cycles after its first
-beat, so at each snapshot the backlog and SPILLED minus REFILLED (modulo
-65,536) differ by at most the one line that is arriving.
+spilled line from its first beat leaving the input buffer until its refill into
+a set is complete, and it is at most 418 lines (specification, Protocol models,
+section Findings), so it never reaches the register's 10 bits. SPILLED counts a
+spilled line at its last beat (Register map), and the backlog counts it two
+cycles after its first beat leaves the input buffer, so at each snapshot the
+backlog and SPILLED minus REFILLED (modulo 65,536) differ by at most the one
+line that is arriving.
 
 Each snapshot carries three values: the backlog in its own cycle, the largest
 backlog of the cycles after the snapshot before it up to and including its
@@ -284,9 +299,10 @@ COMMIT while the backlog is not empty  Refused, with STATUS bit 2 set. The value
 STATUS clear in the cycle of an event  The new event wins and its bit stays set.
 ENABLE written 0 inside a line         The line completes, and ingress stops before the next line's first beat.
 ENABLE in the write of a refused       ENABLE is set in CTRL, and the engine keeps the region it was committed to
-COMMIT                                 since the ring reset. If none was committed yet, the engine stays stopped until
-                                       a COMMIT is accepted, which then starts it. An ENABLE before the first
-                                       accepted COMMIT after a ring reset waits the same way.
+COMMIT                                 since the last reset of all three domains. If none was committed yet, the
+                                       engine stays stopped until a COMMIT is accepted, which then starts it. An
+                                       ENABLE before the first accepted COMMIT after a reset of all three domains
+                                       waits the same way.
 ring command during a ring reset       Dropped. Send commands only after ``rst_ring_n`` has been high for 2
                                        ``clk_ring`` cycles.
 PEAK_BACKLOG restart while the         The register restarts from the backlog of the newest snapshot, captured up to
