@@ -9,20 +9,20 @@ around each copy. The behaviour behind the ports is in the *Line-spill FIFO
 specification*, and the ports, registers and ring commands in the
 *Line-spill FIFO interface*.
 
-Figures of the layout come from sign-off run 09 on commit 1056cfc unless a table
-names another run. Pin positions, insertion delays and slacks change from run to
+Figures of the layout come from sign-off run 23 on commit dd4d966 (release
+1.5) unless a table names another run. Pin positions, insertion delays and slacks change from run to
 run, so take them from the hand-off views of the release that you integrate.
 
 Outline and pins
 ================
 
-The block is a rectangle of 249.642 x 179.280 um (run 09), long east-west. Pin
+The block is a rectangle of 249.642 x 179.280 um, long east-west. Pin
 positions below are in um from its south-west corner. Stream pins are on M4 on
 the west and east edges, and all other signal pins are on M5 on the north and
 south edges. The exact position of each pin is in the LEF.
 
 ============ ====== ===================================================== ================================
-edge         layer  pins                                                  position (run 09)
+edge         layer  pins                                                  position (run 23)
 ============ ====== ===================================================== ================================
 west         M4     ingress stream, ``s_axis_*`` (68 pins)                y 80.364 to 86.796
 east         M4     egress stream, ``m_axis_*`` (68 pins)                 y 80.364 to 86.796
@@ -30,12 +30,12 @@ south        M5     AXI write channels, ``m_axi_aw*``, ``m_axi_w*``,      x 71.1
                     ``m_axi_b*`` (185 pins)
 south        M5     AXI read channels, ``m_axi_ar*``, ``m_axi_r*``        x 124.908 to 178.476
                     (183 pins)
-north        M5     clocks, resets and ``scan_en`` (7 pins)               x 103.596 to 128.748
-north        M5     register ring, ``ring_in*`` and ``ring_out*``         x 151.596 to 154.764
+north        M5     clocks, resets and ``scan_en`` (7 pins)               x 105.132 to 128.748
+north        M5     register ring, ``ring_in*`` and ``ring_out*``         x 118.860 to 130.572
                     (34 pins)
-north        M5     ``scan_out`` (72 pins)                                x 155.916 to 165.228
-north        M5     ``scan_in`` (72 pins)                                 x 0.780 to 248.844
-north        M5     ``test_mode``                                         x 148.140
+north        M5     ``scan_out`` (82 pins)                                x 119.532 to 130.284
+north        M5     ``scan_in`` (82 pins)                                 x 0.780 to 248.844
+north        M5     ``test_mode``                                         x 130.380
 top          M9     ``VDD`` and ``VSS``, 11 straps each                   see Power
 ============ ====== ===================================================== ================================
 
@@ -73,18 +73,19 @@ between the two ports moves straight into their slack. A late ``clk_mem`` reduce
 the hold slack of paths from ``clk_isp`` to ``clk_mem`` and the setup slack of
 paths the other way. An early ``clk_mem`` does the opposite.
 
-The worst slack of the paths between the two clocks inside the block was as
-follows in run 09. The slacks already include the clock uncertainty of the
-constraints (28 ps setup on ``clk_isp``, 57 ps on ``clk_mem``, 8 ps hold), so
-the offsets below come on top of it.
+The worst slack of the register paths between the two clocks inside the
+block was as follows in run 23 (``make crossing-slacks``). The slacks already
+include the clock uncertainty of the constraints (28 ps setup on
+``clk_isp``, 57 ps on ``clk_mem``, 8 ps hold), so the offsets below come on
+top of it.
 
 ======================== ======= ============ ============
 crossing                 check   SS           FF
 ======================== ======= ============ ============
-clk_isp to clk_mem       setup   +25.7 ps     +313.6 ps
-clk_isp to clk_mem       hold    +92.4 ps     +30.6 ps
-clk_mem to clk_isp       setup   +241.9 ps    +563.8 ps
-clk_mem to clk_isp       hold    +62.1 ps     +34.2 ps
+clk_isp to clk_mem       setup   +34.9 ps     +419.9 ps
+clk_isp to clk_mem       hold    +70.4 ps     +25.6 ps
+clk_mem to clk_isp       setup   +213.6 ps    +566.1 ps
+clk_mem to clk_isp       hold    +34.9 ps     +19.8 ps
 ======================== ======= ============ ============
 
 The smallest slack on each side sets how far the two ports may drift apart
@@ -93,18 +94,17 @@ before a timed crossing fails:
 =============================================== ============== ======================================
 offset of clk_mem at its port                   limit          set by
 =============================================== ============== ======================================
-late (after its clk_isp edge)                   30.6 ps        hold, clk_isp to clk_mem, FF
-early (before its clk_isp edge)                 25.7 ps        setup, clk_isp to clk_mem, SS
-late, slow corner alone                         92.4 ps        hold, clk_isp to clk_mem, SS
-early, slow corner alone                        25.7 ps        setup, clk_isp to clk_mem, SS
+late (after its clk_isp edge)                   25.6 ps        hold, clk_isp to clk_mem, FF
+early (before its clk_isp edge)                 19.8 ps        hold, clk_mem to clk_isp, FF
+late, slow corner alone                         70.4 ps        hold, clk_isp to clk_mem, SS
+early, slow corner alone                        34.9 ps        setup, clk_isp to clk_mem, SS
 =============================================== ============== ======================================
 
 Keep the offset of ``clk_mem`` at its port within the first two limits at
-every corner. The typical corner lies inside them, with hold slacks of
-+54.0 ps and +47.5 ps on the two crossings (run 09). The slacks already allow
-for the block's trees, which meet within 41.3 ps at the crossing flops and
-staging-macro pins (run 09), so do not skew one port against the other to make
-up for them.
+every corner. The slacks already allow for the block's trees, which meet
+within 21.5 ps at the crossing flops and staging-macro pins (run 23), so do
+not skew one port against the other to make up for them. The limits move
+with every layout, so take them from the release that you integrate.
 
 Insertion delay
 ---------------
@@ -114,43 +114,28 @@ Balance the SoC tree so that the registers of the neighbours on each interface
 see their clock edge this long after the edge at the block's clock port. The
 Liberty models carry the tree delays as clock-tree paths at each corner.
 
-========== =================== =================== ============================
-clock      mean at registers,  mean at registers,  latest clock pin, SS, macros
-           SS                  FF                  included
-========== =================== =================== ============================
-clk_isp    266.4 ps            159.8 ps            313.4 ps
-clk_mem    280.8 ps            174.5 ps            306.7 ps
-clk_ring   277.9 ps            168.4 ps            not measured
-========== =================== =================== ============================
+In run 23 the clock arrivals at the registers were as follows, with the
+macros left out of the mean:
 
-The registers of ``clk_isp`` spread from 256.0 to 292.1 ps at SS and those of
-``clk_mem`` from 271.1 to 288.0 ps (run 09). The macros are not counted in the
-mean. The six set macros and the index macro are clocked ahead of their
-registers to ease their input hold, with a target of 30 ps. At SS they lead the
-mean by 23.3 to 26.1 ps (set macros) and 12.7 ps (index macro) in run 09, so
-the earliest pin of each tree is one of these macros. The clock gate of each
-line set is placed beside its macro pair to make that lead possible. The
-``clk_mem`` and ``clk_ring`` trees are delayed at their roots to meet the
-``clk_isp`` registers, so that a shift clock that reaches the three ports
-together reaches all registers together.
+========== =================== =================== =================== ===================
+clock      mean, SS            mean, TT            mean, FF            latest register, SS
+========== =================== =================== =================== ===================
+clk_isp    298.1 ps            216.9 ps            171.4 ps            316.5 ps
+clk_mem    299.5 ps            223.3 ps            180.0 ps            310.9 ps
+clk_ring   304.2 ps            225.6 ps            181.2 ps            306.3 ps
+========== =================== =================== =================== ===================
 
-Release 1.4 keeps the outline, the macro placement and every pin of release
-1.3, but its clock trees hang below about 950 clock gates, and its hand-off
-views are new, so take the Liberty models and the tree delays of the release
-you integrate. In run 21 (commit c6db091) sign-off measured the mean arrival
-at the registers as follows:
-
-========== =================== =================== ===================
-clock      mean, SS            mean, TT            mean, FF
-========== =================== =================== ===================
-clk_isp    284.1 ps            208.4 ps            165.3 ps
-clk_mem    297.7 ps            222.7 ps            180.1 ps
-clk_ring   300.3 ps            223.8 ps            180.8 ps
-========== =================== =================== ===================
-
-The latest register pin reached 329.2 ps (clk_isp) and 332.8 ps (clk_mem) at
-SS. Note that the views of run 21 fail their own check on 5 arcs (the
-README), so integrate release 1.3's views until that is mended.
+The registers of ``clk_isp`` spread from 281.3 to 316.5 ps at SS and those of
+``clk_mem`` from 290.1 to 310.9 ps. The six set macros and the index macro are
+clocked ahead of their registers to ease their input hold, with a target of 30
+ps. At SS they lead the mean by 23.1 to 35.7 ps (set macros) and 37.3 ps
+(index macro) in run 23, so the earliest pin of each tree is one of these
+macros. The clock gate of each line set is placed beside its macro pair to
+make that lead possible. The ``clk_mem`` and ``clk_ring`` trees are delayed at
+their roots to meet the ``clk_isp`` registers, so that a shift clock that
+reaches the three ports together reaches all registers together. The tree
+delays change with every layout, so take the Liberty models and these figures
+from the release that you integrate.
 
 Port budgets
 ============
@@ -274,14 +259,14 @@ M9         straps, the block's supply pins          1.600 um   21.6 um
 
 The M9 pins run north to south over y 2.151 to 177.129 um, 11 for ``VDD`` at
 x = 12.76 + 21.6 k um and 11 for ``VSS`` at x = 10.16 + 21.6 k um (k = 0 to 10,
-centres, run 09).
+centres, run 23).
 
 =========================================== ==================== ===========
-figure (run 09)                             value                limit
+figure (run 23)                             value                limit
 =========================================== ==================== ===========
-static IR drop, ``VDD``                     2.22% (15.5 mV)      3%
-static IR drop, ``VSS``                     1.84% (12.9 mV)      3%
-power, sustained workload, TT               105.5 mW             none
+static IR drop, ``VDD``                     2.24% (15.6 mV)      3%
+static IR drop, ``VSS``                     2.30% (16.1 mV)      3%
+power, sustained workload, TT               91.4 mW              none
 =========================================== ==================== ===========
 
 The drop is measured from ideal supplies on the block's M9 pins at 0.70 V. The
@@ -425,20 +410,20 @@ Scan
 ====
 
 Every flop except the six of the reset synchronizers is a scan flop, stitched by
-location into 72 chains from ``scan_in[i]`` to ``scan_out[i]``. Chains mix
-``clk_isp`` and ``clk_mem`` flops, with the ``clk_isp`` flops first, and a
-lockup latch on the ``clk_isp`` tree stands at the change of tree. The
-``clk_ring`` flops form separate chains.
+location into 82 chains (``SCAN_CHAINS``) from ``scan_in[i]`` to
+``scan_out[i]``. Chains mix ``clk_isp`` and ``clk_mem`` flops, with the
+``clk_isp`` flops first, and a lockup latch on the ``clk_isp`` tree stands at
+the change of tree. The ``clk_ring`` flops form separate chains.
 
 ============================================== =====================
-figure (run 09)                                value
+figure (run 23)                                value
 ============================================== =====================
-chains                                         72
-flops in chains                                18,503
-chains 0 to 69 (``clk_isp`` and ``clk_mem``)   260 or 261 flops
-chains 70 and 71 (``clk_ring``)                142 flops
-longest chain                                  261 flops (limit 300)
-lockup latches                                 49
+chains                                         82
+flops in chains                                21,883
+chains 0 to 79 (``clk_isp`` and ``clk_mem``)   269 or 270 flops
+chains 80 and 81 (``clk_ring``)                155 and 156 flops
+longest chain                                  270 flops (limit 300)
+lockup latches                                 52
 ============================================== =====================
 
 To shift, set ``scan_en`` and ``test_mode`` high, hold the three reset ports
@@ -526,12 +511,18 @@ Sign-off does not judge the views of a block that is hardened flat, so
 * such an arc that only one of the model and the flat timing has
 
 The models' clock-tree paths, combinational arcs and pulse-width and period
-limits are not compared. In run 09 the check passed, and the largest
-differences between the models and the flat timing were these:
+limits are not compared. In run 23 the check failed on one arc, and the
+largest differences between the models and the flat timing were these:
 
 ======= ========= ========= ======================== ==========================
 corner  setup     hold      clock-to-output, latest  clock-to-output, earliest
 ======= ========= ========= ======================== ==========================
-slow    0.59 ps   0.34 ps   0.73 ps                  0.63 ps
-fast    0.32 ps   0.13 ps   0.46 ps                  0.32 ps
+slow    0.51 ps   7.91 ps   0.86 ps                  0.66 ps
+fast    0.37 ps   3.08 ps   0.53 ps                  0.31 ps
 ======= ========= ========= ======================== ==========================
+
+The failing arc is the hold of ``m_axi_awready`` (falling) against
+``clk_mem`` at the slow corner, where the model asks 153.82 ps and the flat
+timing needs 145.91 ps. The model is the more demanding of the two there, so a
+top that meets it meets the block's own timing, but the views of run 23 do not
+pass their check.

@@ -305,6 +305,13 @@ COMMIT                                 since the last reset of all three domains
                                        waits the same way.
 ring command during a ring reset       Dropped. Send commands only after ``rst_ring_n`` has been high for 2
                                        ``clk_ring`` cycles.
+COMMIT written while the group is in   Refused once the group has left reset, with STATUS bit 2 set. The engine
+reset                                  takes the configuration image instead, and the shadows keep the written
+                                       values, so you can send the COMMIT again.
+ring reset while a COMMIT or an        The command lands or is dropped. From the second snapshot that the ring
+ENABLE crosses                         takes after it leaves reset, ENABLE, the shadows and ACTIVE_* read the
+                                       configuration that the engine uses, with the command in it if it landed. A
+                                       register that you write before then keeps the written value.
 PEAK_BACKLOG restart while the         The register restarts from the backlog of the newest snapshot, captured up to
 backlog rises or falls                 6 ``clk_ring`` cycles before the write, and the reply carries it. A rise after
                                        that snapshot's cycle is counted by the next snapshot. A fall in between is

@@ -1230,8 +1230,10 @@ spacing on trunks.
 
 Since release 1.4 synthesis gates the clocks of the register groups that
 share an enable, about 950 gates of at most 32 register bits each (section
-*Area budget*). Each gate is a sink of the register tree and drives its flops
-directly, so it adds one gate delay and takes away the last buffer level. The
+*Area budget*). Each gate is a sink of the register tree. The tree stage
+sizes each gate by its load, and most gates drive their flops directly, so
+they add one gate delay and take away the last buffer level, while the rest
+get one buffer level behind them. The
 codecs' own gates are removed so that no codec register sits behind two
 gates. The line sets keep their gates, because those gate the macros' clocks
 too, and synthesis adds none behind them, so the set registers keep their
@@ -1243,7 +1245,12 @@ registers at 301 to 330 ps and clk_mem registers at 300 to 323 ps (trial P).
 The clock tree stage sizes every gate up to ICGx3 before it builds the
 trees: an ICGx1 with 32 flops behind it was the slowest level, and on run
 20's placement the sizing took the latest clk_isp register from 376.6 to
-324.1 ps at that stage. Setup into a gate's enable is timed to the gate's own
+324.1 ps at that stage. The tree's leaves aim at a slew of 50 ps at the slow
+corner. The libraries' own aim of 37.5 ps cut the leaves into clusters of 16
+registers on average and gave paths of 7 to 8 cells, and on one placement the
+latest clk_isp register came at 362.6 ps at the tree stage, against 332.4 ps
+with the 50 ps aim (run record *Release 1.5*). Sign-off allows 60 ps at a
+clock pin at the typical corner. Setup into a gate's enable is timed to the gate's own
 clock pin, which is about one buffer level earlier than its flops, and the
 flow repairs it as any other path.
 
