@@ -17,3 +17,5 @@ name,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit
 17_release_1_3_eco,signoff,35.7,0,9.7,0,0,16740,c816457
 20_release_1_4,signoff,36.8,0,7.4,0,0,14424,bc3417d
 21_release_1_4,signoff,59.6,0,8.3,0,0,14521,c6db091
+22_release_1_5,signoff,52.7,0,5.2,0,0,14359,f1ceaea
+23_release_1_5,signoff,40.9,0,9.1,0,0,14407,dd4d966
