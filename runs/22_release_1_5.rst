@@ -139,7 +139,11 @@ flat figure was traced: the path from the port's fall to
 and setup 15.70 ps, and OpenSTA on the same netlist, SPEF and constraints
 gives the same path within 0.1 ps. The router's own timing in the session that
 writes the model also gives 148.62 ps, so the model writer's arc differs from
-the timing of its own session. Every mismatch is on a ready input whose paths
+the timing of its own session. Run 23's failing arc was traced the same way:
+its path runs from the port through a buffer, an OAI32 and two hold buffers to
+``u_dram.u_axi_writer.aw_pending``, and the session that writes the model and
+OpenSTA both give 145.9 ps (slacks of 95.07 and 95.05 ps), against the model's
+153.82 ps. Every mismatch is on a ready input whose paths
 run through many levels of logic, and the same ports had the largest
 differences in run 07 (up to 2.8 ps). The cause inside the model writer is not
 known. Run 23's mismatch makes the model ask 7.9 ps more hold of the top than
@@ -162,7 +166,8 @@ What failed or went unchecked
   ``run`` stuck at 1), 28 (a bit of a decoder's word-slot load) and 96 (a
   decoder's hold-slot load, which cannot change an output). No test was
   added for them in this release.
-* The cause of the model writer's differences is not known, and the flat
-  figure was traced for one arc only (run 22's ``m_axis_tready`` setup).
+* The cause of the model writer's differences is not known. The flat figure
+  was traced for two arcs, run 22's ``m_axis_tready`` setup and run 23's
+  ``m_axi_awready`` hold.
 * Setup at the slow corner fell from +52.7 ps (run 22) to +40.9 ps. The
   endpoint was not traced.
