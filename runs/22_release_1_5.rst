@@ -47,9 +47,8 @@ The netlist differs from release 1.4's only in ``config_sync``, but its
 placement is new, and the tree builder made a deeper ``clk_isp`` tree on it
 than on run 21's: paths of 7 to 8 cells and 1,099 leaf buffers for 17,275
 sinks, and 318.9 to 344.3 ps by the builder's own measure. Its log names the
-bound::
-
-  [INFO LPN-0154] Where the rows have room, leaves of the tree aim at a slew of 37.5 ps at the registers (the libraries' pace and -load_ratio; -max_slew sets another) and drive 64 pin(s) at most (the most that a leaf drives).
+bound: the leaves aim at a slew of 37.5 ps at the registers, the libraries'
+pace, unless the tree stage sets another (``tools/logs/cts_leaf_slew.txt``).
 
 The latest register's path ran through a BUFx6f with a fanout of 1 and a
 second leaf level ahead of its clock gate, and a BUFx4 below the gate. Sign-off's limit on clock pins is 60 ps at the typical
