@@ -44,15 +44,17 @@ four-state checks passed, but the clock report failed::
   clock report: FAIL clk_mem insertion delay      366.3 ps, limit 350 (u_dram.u_axi_writer.line_beats_m1[39]$_DFFE_PP_/CLK)
 
 The netlist differs from release 1.4's only in ``config_sync``, but its
-placement is new, and the tree builder made a deeper ``clk_isp`` tree on it
-than on run 21's: paths of 7 to 8 cells and 1,099 leaf buffers for 17,275
-sinks, and 318.9 to 344.3 ps by the builder's own measure. Its log names the
+placement is new, and the tree builder made a later ``clk_isp`` tree on it
+than on run 21's (registers up to 362.6 ps at the tree stage, against 333.3 ps
+in run 21): paths of 7 to 8 cells and 1,099 leaf buffers for 17,275 sinks, and
+318.9 to 344.3 ps by the builder's own measure. Its log names the
 bound: the leaves aim at a slew of 37.5 ps at the registers, the libraries'
 pace, unless the tree stage sets another (``tools/logs/cts_leaf_slew.txt``).
 
 The latest register's path ran through a BUFx6f with a fanout of 1 and a
-second leaf level ahead of its clock gate, and a BUFx4 below the gate. Sign-off's limit on clock pins is 60 ps at the typical
-corner, so the aim at the slow corner can rise. Three tree stages on run 22's
+second leaf level ahead of its clock gate, and a BUFx4 below the gate.
+Sign-off's limit on clock pins is 60 ps at the typical corner, so the aim at
+the slow corner can rise. Three tree stages on run 22's
 placement, each from the same detailed placement:
 
 =================== =========== ============== ============== ============== ============ ===============
