@@ -54,6 +54,7 @@ module config_sync (
   logic [29:0] snap_base;
   logic [15:0] snap_kb;
   logic [15:0] snap_errors;
+  logic [2:0] snap_error_count;
   logic [2:0] snap_overlong;
   logic [2:0] snap_refused;
   logic [15:0] snap_spilled;
@@ -74,31 +75,6 @@ module config_sync (
     .d(ring_rst_n),
     .q(ring_rst_isp_n)
   );
-
-  // Count events 1 to 7 and then 1 again, so that zero only ever means a
-  // group reset. The ring compares counts, and a snapshot it takes twice or
-  // misses does not change STATUS.
-  logic commit_refused;
-  logic [2:0] overlong_count;
-  logic [2:0] refused_count;
-
-  function automatic logic [2:0] count_up(input logic [2:0] count);
-    return (count == 3'd7) ? 3'd1 : count + 3'd1;
-  endfunction
-
-  always_ff @(posedge clk_isp) begin
-    if (!isp_rst_n) begin
-      overlong_count <= 3'd0;
-      refused_count <= 3'd0;
-    end else begin
-      if (st_overlong) begin
-        overlong_count <= count_up(overlong_count);
-      end
-      if (commit_refused) begin
-        refused_count <= count_up(refused_count);
-      end
-    end
-  end
 
   // Follow the backlog's largest value since the last snapshot, and since
   // the group reset for a ring that has lost its own after a ring reset
@@ -124,6 +100,76 @@ module config_sync (
     end
   end
 
+  // Count events 1 to 7 and then 1 again, so that zero only ever means a
+  // group reset. The ring compares counts, and a snapshot it takes twice or
+  // misses does not change STATUS.
+  logic cmd_arrived;
+  logic cmd_commit;
+  logic commit_decided;
+  logic commit_accepted;
+  logic commit_refused;
+  logic errors_moved;
+  logic [2:0] events;
+  logic [2:0] events_held;
+  logic [2:0] events_lost;
+  logic [2:0] events_replay;
+  logic [2:0] events_counted;
+  logic [1:0] errors_last;
+  logic [2:0] error_count;
+  logic [2:0] overlong_count;
+  logic [2:0] refused_count;
+
+  function automatic logic [2:0] count_up(input logic [2:0] count);
+    return (count == 3'd7) ? 3'd1 : count + 3'd1;
+  endfunction
+
+  // The error count moves by one or two, or clears
+  always_ff @(posedge clk_isp) begin
+    errors_last <= axi_err_count[1:0];
+  end
+
+  assign errors_moved = (axi_err_count[1:0] != errors_last) && (axi_err_count != 16'd0);
+
+  // An event that no captured snapshot has carried yet would vanish with the
+  // counts in a group reset. Hold it through the reset and count it again
+  // once the first snapshot after the reset has carried the zero counts, a
+  // decided COMMIT as refused. Clear only while both sides are in reset, so
+  // that power-up state is never taken for an event.
+  assign events = {commit_decided, st_overlong, errors_moved};
+  assign events_replay = backlog_reset ? 3'd0 : events_lost;
+  assign events_counted = ({commit_refused, st_overlong, errors_moved} & {3{!backlog_reset}}) | events_replay;
+
+  always_ff @(posedge clk_isp) begin
+    if (!isp_rst_n && !ring_rst_isp_n) begin
+      events_held <= 3'd0;
+      events_lost <= 3'd0;
+    end else if (!isp_rst_n) begin
+      events_held <= 3'd0;
+      events_lost <= events_lost | events_held | {cmd_arrived && cmd_commit, 1'b0, errors_moved};
+    end else begin
+      events_held <= (events_held & ~{3{snap_capture}}) | events | events_replay;
+      events_lost <= (events_lost | ({commit_refused, st_overlong, errors_moved} & {3{backlog_reset}})) & ~events_replay;
+    end
+  end
+
+  always_ff @(posedge clk_isp) begin
+    if (!isp_rst_n) begin
+      error_count <= 3'd0;
+      overlong_count <= 3'd0;
+      refused_count <= 3'd0;
+    end else begin
+      if (events_counted[0]) begin
+        error_count <= count_up(error_count);
+      end
+      if (events_counted[1]) begin
+        overlong_count <= count_up(overlong_count);
+      end
+      if (events_counted[2]) begin
+        refused_count <= count_up(refused_count);
+      end
+    end
+  end
+
   // Clear the request only while both sides are in reset. A reset of one
   // side alone keeps the request and the held snapshot, so the ring never
   // samples a snapshot while it changes.
@@ -145,6 +191,7 @@ module config_sync (
       snap_base <= cfg_base;
       snap_kb <= cfg_region_kb;
       snap_errors <= axi_err_count;
+      snap_error_count <= error_count;
       snap_overlong <= overlong_count;
       snap_refused <= refused_count;
       snap_spilled <= st_spilled;
@@ -184,6 +231,7 @@ module config_sync (
   logic [15:0] active_kb;
   logic [9:0] peak_backlog;
   logic [9:0] backlog_view;
+  logic [2:0] errors_seen;
   logic [2:0] overlong_seen;
   logic [2:0] refused_seen;
   logic loaded;
@@ -196,7 +244,7 @@ module config_sync (
   // first snapshot after a ring reset only sets the counts seen.
   logic [2:0] events_new;
 
-  assign events_new[0] = (snap_errors != errors_view) && (snap_errors != 16'd0);
+  assign events_new[0] = (snap_error_count != errors_seen) && (snap_error_count != 3'd0);
   assign events_new[1] = (snap_overlong != overlong_seen) && (snap_overlong != 3'd0);
   assign events_new[2] = (snap_refused != refused_seen) && (snap_refused != 3'd0);
 
@@ -327,6 +375,7 @@ module config_sync (
       active_kb <= REGION_KB_MIN;
       peak_backlog <= 10'd0;
       backlog_view <= 10'd0;
+      errors_seen <= 3'd0;
       overlong_seen <= 3'd0;
       refused_seen <= 3'd0;
       snap_ack <= 1'b0;
@@ -351,6 +400,7 @@ module config_sync (
         ring_committed <= 1'b1;
       end
       if (snap_take) begin
+        errors_seen <= snap_error_count;
         overlong_seen <= snap_overlong;
         refused_seen <= snap_refused;
         snap_ack <= snap_req_ring;
@@ -394,7 +444,6 @@ module config_sync (
   logic cmd_launch;
   logic cmd_busy;
   logic cmd_image;
-  logic cmd_commit;
   logic cmd_enable;
   logic cmd_committed;
   logic [29:0] cmd_base;
@@ -492,8 +541,6 @@ module config_sync (
   // ring to engine commands, clk_isp side
 
   logic cmd_req_isp;
-  logic cmd_arrived;
-  logic commit_accepted;
 
   sync_bit u_cmd_req (
     .clk(clk_isp),
@@ -505,27 +552,9 @@ module config_sync (
 
   // Decide the commit here, on the backlog as it is in clk_isp. A commit
   // before the image has landed is refused as well.
-  logic reset_refusal;
-
-  assign commit_accepted = cmd_arrived && cmd_commit && cfg_valid && backlog_empty;
-  assign commit_refused = (cmd_arrived && cmd_commit && !commit_accepted)
-    || (isp_rst_n && reset_refusal && !backlog_reset);
-
-  // Hold a commit that arrives during a group reset, and refuse it once the
-  // first snapshot after the reset has carried the zero counts to the ring,
-  // so that the ring sees the count move. Clear the flag only while both
-  // sides are in reset, so that power-up state is never taken for a commit.
-  always_ff @(posedge clk_isp) begin
-    if (!isp_rst_n && !ring_rst_isp_n) begin
-      reset_refusal <= 1'b0;
-    end else if (!isp_rst_n) begin
-      if (cmd_arrived && cmd_commit) begin
-        reset_refusal <= 1'b1;
-      end
-    end else if (!backlog_reset) begin
-      reset_refusal <= 1'b0;
-    end
-  end
+  assign commit_decided = cmd_arrived && cmd_commit;
+  assign commit_accepted = commit_decided && cfg_valid && backlog_empty;
+  assign commit_refused = commit_decided && !commit_accepted;
 
   // The engine runs only on a region committed since the ring reset, so an
   // ENABLE that comes before any accepted COMMIT (also one written with a
