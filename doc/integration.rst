@@ -201,12 +201,10 @@ were. Set up an engine after a reset of all three domains as follows.
    step 2.
 5. Write CTRL with ENABLE set (0x0001).
 
-Keep COMMIT and ENABLE in separate writes. Every CTRL write also carries
-ENABLE to the engine, so a refused COMMIT with ENABLE set would start the
-engine on the region in use, which after a full reset is 16 KB at address 0. To
-move the region of a running engine, write the new shadows, write CTRL with
-ENABLE clear, let the downstream stage drain the lines, and then follow steps 2
-to 5.
+Keep COMMIT and ENABLE in separate writes, so that ENABLE starts the engine
+only on a region that the set-up has seen applied. To move the region of a
+running engine, write the new shadows, write CTRL with ENABLE clear, let the
+downstream stage drain the lines, and then follow steps 2 to 5.
 
 After a reset of ``rst_isp_n`` or ``rst_mem_n`` with ``rst_ring_n`` held high,
 the engine gets the configuration in use and ENABLE again from the ring side
