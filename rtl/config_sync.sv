@@ -145,7 +145,7 @@ module config_sync (
       events_lost <= 3'd0;
     end else if (!isp_rst_n) begin
       events_held <= 3'd0;
-      events_lost <= events_lost | events_held | {cmd_arrived && cmd_commit, 1'b0, errors_moved};
+      events_lost <= events_lost | events_held | {cmd_arrived && cmd_commit, st_overlong, errors_moved};
     end else begin
       events_held <= (events_held & ~{3{snap_capture}}) | events | events_replay;
       events_lost <= (events_lost | ({commit_refused, st_overlong, errors_moved} & {3{backlog_reset}})) & ~events_replay;
