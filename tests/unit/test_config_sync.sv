@@ -273,7 +273,7 @@ module test_config_sync;
   end
 
   initial begin
-    #200_000_000;
+    #4ms;
     $fatal(1, "test_config_sync timed out");
   end
 
@@ -293,6 +293,185 @@ module test_config_sync;
   localparam logic [15:0] REGION_A_KB = 16'd979;
   localparam logic [29:0] REGION_B = {14'h001C, 16'h0155};
   localparam logic [15:0] REGION_B_KB = 16'd100;
+
+  // regions of the group reset sweeps
+  localparam logic [29:0] REGION_C = {14'h0310, 16'h0000};
+  localparam logic [15:0] REGION_C_KB = 16'd512;
+  localparam logic [29:0] REGION_D = {14'h0310, 16'h0160};
+  localparam logic [15:0] REGION_D_KB = 16'd124;
+
+  typedef enum {APPLIED, REFUSED, NEITHER, MISMATCH} outcome_t;
+
+  int wrong_runs = 0;
+  int missed_events = 0;
+
+  // Count the cycles in which the engine runs on a region other than
+  // region D, while only region D can have been committed.
+  bit guard_uncommitted = 1'b0;
+  int uncommitted_cycles = 0;
+
+  always @(negedge clk_isp) begin
+    if (guard_uncommitted && cfg_valid && cfg_enable
+        && (cfg_base !== REGION_D || cfg_region_kb !== REGION_D_KB)) begin
+      uncommitted_cycles++;
+    end
+  end
+
+  // commit region C and clear STATUS
+  task automatic set_up_region_c(input bit enable);
+    expect_write(BASE_LO, REGION_C[15:0], REGION_C[15:0]);
+    expect_write(BASE_HI, {2'd0, REGION_C[29:16]}, {2'd0, REGION_C[29:16]});
+    expect_write(REGION_KB, REGION_C_KB, REGION_C_KB);
+    expect_write(CTRL, 16'h0002, 16'h0000);
+    settle();
+    expect_write(CTRL, {15'd0, enable}, {15'd0, enable});
+    settle();
+    expect_engine(enable, REGION_C, REGION_C_KB, "engine on region C");
+    expect_active(REGION_C, REGION_C_KB);
+    expect_write(STATUS, 16'h0007, 16'h0000);
+  endtask
+
+  // stop the engine and write the shadows of region D
+  task automatic write_region_d();
+    expect_write(CTRL, 16'h0000, 16'h0000);
+    expect_write(BASE_LO, REGION_D[15:0], REGION_D[15:0]);
+    expect_write(REGION_KB, REGION_D_KB, REGION_D_KB);
+  endtask
+
+  // hold the group in reset from the current falling clk_isp edge
+  task automatic group_reset(input int length);
+    isp_rst_n = 1'b0;
+    repeat (length) @(negedge clk_isp);
+    isp_rst_n = 1'b1;
+  endtask
+
+  // Start the group reset offset cycles after the clk_isp edge that puts
+  // region D into the engine. Offset 1 takes the reset on the next edge.
+  task automatic group_reset_after_accept(input int offset, input int length, output bit accepted);
+    int limit;
+    limit = 400;
+    @(negedge clk_isp);
+    while (cfg_region_kb !== REGION_D_KB && limit > 0) begin
+      @(negedge clk_isp);
+      limit--;
+    end
+    accepted = (cfg_region_kb === REGION_D_KB);
+    repeat (offset - 1) @(negedge clk_isp);
+    group_reset(length);
+  endtask
+
+  // Poll ACTIVE_KB and STATUS as the set-up does, then sort the COMMIT
+  // from region C or the reset region to region D by what the ring and the
+  // engine show once both have settled.
+  task automatic commit_outcome(input string where, input logic [29:0] old_base, input logic [15:0] old_kb,
+                                input bit enable_applied, input bit enable_refused, output outcome_t outcome);
+    logic [15:0] kb;
+    logic [15:0] status_value;
+    logic [15:0] low;
+    logic [15:0] high;
+    logic [29:0] active;
+    string seen;
+
+    for (int poll = 0; poll < 60; poll++) begin
+      ring_read(ACTIVE_KB, kb);
+      ring_read(STATUS, status_value);
+      if (status_value[2] || kb != old_kb) begin
+        break;
+      end
+    end
+    settle();
+    ring_read(STATUS, status_value);
+    ring_read(ACTIVE_LO, low);
+    ring_read(ACTIVE_HI, high);
+    ring_read(ACTIVE_KB, kb);
+    active = {high[13:0], low};
+
+    // sort by the ring
+    if (status_value == 16'h0004 && active == old_base && kb == old_kb) begin
+      outcome = REFUSED;
+    end else if (status_value == 16'h0000 && active == REGION_D && kb == REGION_D_KB) begin
+      outcome = APPLIED;
+    end else if (status_value == 16'h0000 && active == old_base && kb == old_kb) begin
+      outcome = NEITHER;
+    end else begin
+      outcome = MISMATCH;
+    end
+
+    // the engine must agree
+    if (outcome == REFUSED && (cfg_base !== old_base || cfg_region_kb !== old_kb || cfg_enable !== enable_refused)) begin
+      outcome = MISMATCH;
+    end
+    if (outcome == APPLIED && (cfg_base !== REGION_D || cfg_region_kb !== REGION_D_KB || cfg_enable !== enable_applied)) begin
+      outcome = MISMATCH;
+    end
+    if (cfg_valid !== 1'b1) begin
+      outcome = MISMATCH;
+    end
+
+    seen = $sformatf("STATUS %h, ACTIVE %h/%0d KB, engine %h/%0d KB enable %b", status_value, active, kb,
+                     cfg_base, cfg_region_kb, cfg_enable);
+    if (outcome == NEITHER) begin
+      $display("test_config_sync: %s: COMMIT neither applied nor refused, %s", where, seen);
+    end else if (outcome == MISMATCH) begin
+      $display("test_config_sync: %s: ring and engine disagree, %s", where, seen);
+    end
+  endtask
+
+  // tally an outcome
+  task automatic count_outcome(input outcome_t outcome);
+    applied_runs += int'(outcome == APPLIED);
+    refused_runs += int'(outcome == REFUSED);
+    lost_runs += int'(outcome == NEITHER);
+    wrong_runs += int'(outcome == MISMATCH);
+  endtask
+
+  // Clear a refusal and send the COMMIT again, which must now apply
+  task automatic commit_again(input logic [15:0] ctrl, input string where);
+    expect_write(STATUS, 16'h0004, 16'h0000);
+    expect_write(CTRL, ctrl, {15'd0, ctrl[0]});
+    settle();
+    expect_engine(ctrl[0], REGION_D, REGION_D_KB, {where, ": COMMIT sent again"});
+    expect_active(REGION_D, REGION_D_KB);
+    expect_read(STATUS, 16'h0000);
+  endtask
+
+  // Read STATUS about 300 clk_isp cycles after a group reset and clear it
+  task automatic expect_status_after_reset(input logic [15:0] expected, input string where);
+    logic [15:0] status_value;
+    repeat (300) @(negedge clk_isp);
+    ring_read(STATUS, status_value);
+    if (status_value !== expected) begin
+      missed_events++;
+      $display("test_config_sync: %s: STATUS %h, expected %h", where, status_value, expected);
+    end
+    expect_write(STATUS, 16'h0007, 16'h0000);
+    expect_read(ERR_COUNT, 16'd0);
+    expect_engine(1'b1, REGION_C, REGION_C_KB, {where, ": image after the group reset"});
+  endtask
+
+  // Raise an event and hold the group in reset, counted in falling clk_isp
+  // edges from now. The event is at cycle moment, the reset runs from cycle
+  // start for length cycles, and the error count is cleared at cycle clear.
+  task automatic group_reset_around(input int moment, input int start, input int length, input int clear,
+                                    input bit error, input bit overlong);
+    for (int cycle = 0; cycle < start + length; cycle++) begin
+      if (cycle == moment) begin
+        axi_err_count = axi_err_count + 16'(error);
+        st_overlong = overlong;
+      end
+      if (cycle == moment + 1) begin
+        st_overlong = 1'b0;
+      end
+      if (cycle == start) begin
+        isp_rst_n = 1'b0;
+      end
+      if (cycle == clear) begin
+        axi_err_count = 16'd0;
+      end
+      @(negedge clk_isp);
+    end
+    isp_rst_n = 1'b1;
+  endtask
 
   initial begin
     $display("test_config_sync: start");
@@ -758,6 +937,210 @@ module test_config_sync;
     end
     $display("test_config_sync: %0d ENABLE writes landed across the ring reset, %0d lost", applied_runs, lost_runs);
     check(applied_runs > 0, "an ENABLE write landed across a ring reset");
+
+    // Move the engine from region C to region D and start a group reset 1
+    // to 40 clk_isp cycles after the engine has taken the COMMIT. The skew
+    // moves the snapshot cadence against the COMMIT.
+    $display("test_config_sync: group reset just after an applied COMMIT");
+    reset_all_release_ring();
+    isp_rst_n = 1'b1;
+    settle();
+    applied_runs = 0;
+    refused_runs = 0;
+    lost_runs = 0;
+    wrong_runs = 0;
+    for (int skew = 0; skew < 3; skew++) begin
+      for (int offset = 1; offset <= 40; offset++) begin
+        string where;
+        bit accepted;
+        outcome_t outcome;
+        where = $sformatf("group reset %0d cycles after the COMMIT was taken, skew %0d", offset, skew);
+        set_up_region_c(1'b1);
+        write_region_d();
+        repeat (skew) @(negedge clk_ring);
+        fork
+          expect_write(CTRL, 16'h0002, 16'h0000);
+          group_reset_after_accept(offset, 16 + offset % 9, accepted);
+        join
+        check(accepted, {where, ": COMMIT taken by the engine"});
+
+        // the group reset leaves CTRL and the shadows
+        expect_read(CTRL, 16'h0000);
+        expect_read(BASE_LO, REGION_D[15:0]);
+        expect_read(REGION_KB, REGION_D_KB);
+
+        commit_outcome(where, REGION_C, REGION_C_KB, 1'b0, 1'b0, outcome);
+        count_outcome(outcome);
+        if (outcome == REFUSED) begin
+          commit_again(16'h0002, where);
+        end
+      end
+    end
+    $display("test_config_sync: %0d COMMITs applied, %0d refused, %0d neither, %0d inconsistent",
+             applied_runs, refused_runs, lost_runs, wrong_runs);
+    check(lost_runs + wrong_runs == 0,
+          $sformatf("%0d of 120 group resets after an applied COMMIT lost it", lost_runs + wrong_runs));
+
+    // Same with lines in DRAM, so the engine refuses the COMMIT and the
+    // group reset then empties the backlog. The reset starts at offset
+    // falling clk_isp edges after the first one that follows the reply.
+    $display("test_config_sync: group reset just after a refused COMMIT");
+    applied_runs = 0;
+    refused_runs = 0;
+    lost_runs = 0;
+    wrong_runs = 0;
+    for (int offset = 0; offset < 128; offset++) begin
+      string where;
+      outcome_t outcome;
+      where = $sformatf("group reset %0d cycles after the reply of a refused COMMIT", offset);
+      set_up_region_c(1'b1);
+      write_region_d();
+      backlog_empty = 1'b0;
+      backlog_count = 10'd37;
+      expect_write(CTRL, 16'h0002, 16'h0000);
+      repeat (offset + 1) @(negedge clk_isp);
+
+      // the backlog empties on the first edge in reset
+      isp_rst_n = 1'b0;
+      @(negedge clk_isp);
+      backlog_empty = 1'b1;
+      backlog_count = 10'd0;
+      repeat (15 + offset % 9) @(negedge clk_isp);
+      isp_rst_n = 1'b1;
+
+      expect_read(CTRL, 16'h0000);
+      expect_read(BASE_LO, REGION_D[15:0]);
+      expect_read(REGION_KB, REGION_D_KB);
+      commit_outcome(where, REGION_C, REGION_C_KB, 1'b0, 1'b0, outcome);
+      if (outcome == APPLIED) begin
+        $display("test_config_sync: %s: COMMIT applied with lines in DRAM", where);
+        outcome = MISMATCH;
+      end
+      count_outcome(outcome);
+      if (outcome == REFUSED) begin
+        commit_again(16'h0002, where);
+      end
+    end
+    $display("test_config_sync: %0d COMMITs refused, %0d applied or inconsistent, %0d neither",
+             refused_runs, wrong_runs, lost_runs);
+    check(lost_runs + wrong_runs == 0,
+          $sformatf("%0d of 128 group resets after a refused COMMIT lost the refusal", lost_runs + wrong_runs));
+
+    // First COMMIT after a reset of all three domains, written with ENABLE,
+    // and a group reset 1 to 40 cycles after the engine has taken it.
+    // Region D is the only region that can have been committed.
+    $display("test_config_sync: group reset just after the first COMMIT");
+    applied_runs = 0;
+    refused_runs = 0;
+    lost_runs = 0;
+    wrong_runs = 0;
+    uncommitted_cycles = 0;
+    guard_uncommitted = 1'b1;
+    for (int skew = 0; skew < 3; skew++) begin
+      for (int offset = 1; offset <= 40; offset++) begin
+        string where;
+        bit accepted;
+        outcome_t outcome;
+        where = $sformatf("group reset %0d cycles after the first COMMIT was taken, skew %0d", offset, skew);
+        reset_all_release_ring();
+        isp_rst_n = 1'b1;
+        settle();
+        expect_engine(1'b0, 30'd0, 16'd16, {where, ": reset image"});
+        expect_write(BASE_LO, REGION_D[15:0], REGION_D[15:0]);
+        expect_write(BASE_HI, {2'd0, REGION_D[29:16]}, {2'd0, REGION_D[29:16]});
+        expect_write(REGION_KB, REGION_D_KB, REGION_D_KB);
+        repeat (skew) @(negedge clk_ring);
+        fork
+          expect_write(CTRL, 16'h0003, 16'h0001);
+          group_reset_after_accept(offset, 16 + offset % 9, accepted);
+        join
+        check(accepted, {where, ": COMMIT taken by the engine"});
+        expect_read(CTRL, 16'h0001);
+
+        commit_outcome(where, 30'd0, 16'd16, 1'b1, 1'b0, outcome);
+        count_outcome(outcome);
+        if (outcome == REFUSED) begin
+          commit_again(16'h0003, where);
+        end
+      end
+    end
+    guard_uncommitted = 1'b0;
+    $display("test_config_sync: %0d first COMMITs applied, %0d refused, %0d neither, %0d inconsistent",
+             applied_runs, refused_runs, lost_runs, wrong_runs);
+    check(uncommitted_cycles == 0,
+          $sformatf("engine enabled on a region never committed for %0d cycles", uncommitted_cycles));
+    check(lost_runs + wrong_runs == 0,
+          $sformatf("%0d of 120 group resets after the first COMMIT lost it", lost_runs + wrong_runs));
+
+    // A group reset with no event leaves STATUS as it is. The error count
+    // that the ring has seen is cleared up to two cycles before or after
+    // isp_rst_n falls, because either reset port can start the group reset.
+    $display("test_config_sync: group reset without an event");
+    reset_all_release_ring();
+    isp_rst_n = 1'b1;
+    settle();
+    set_up_region_c(1'b1);
+    missed_events = 0;
+    pulse_overlong();
+    settle();
+    expect_read(STATUS, 16'h0002);
+    @(negedge clk_isp);
+    group_reset_around(-1, 0, 16, -1, 1'b0, 1'b0);
+    expect_status_after_reset(16'h0002, "group reset with STATUS bit 1 set");
+    for (int clear = 0; clear < 5; clear++) begin
+      string where;
+      where = $sformatf("group reset clearing a seen error count at cycle %0d", clear);
+      @(negedge clk_isp);
+      axi_err_count = 16'(clear + 2);
+      settle();
+      expect_write(STATUS, 16'h0001, 16'h0000);
+      @(negedge clk_isp);
+      group_reset_around(-1, 2, 16 + clear, clear, 1'b0, 1'b0);
+      expect_status_after_reset(16'h0000, where);
+    end
+    check(missed_events == 0, "group resets without an event leave STATUS as it was");
+
+    // Move the error count and start a group reset offset cycles later.
+    // A negative offset counts the error after isp_rst_n has fallen, as the
+    // mem side runs on for a few clk_mem cycles when rst_isp_n starts the
+    // reset. Odd offsets move the count from one the ring has already seen.
+    $display("test_config_sync: group reset just after an AXI error");
+    missed_events = 0;
+    for (int offset = -4; offset < 48; offset++) begin
+      string where;
+      int moment;
+      int start;
+      int clear;
+      moment = (offset < 0) ? -offset : 0;
+      start = (offset < 0) ? 0 : offset;
+      clear = start + (offset + 4) / 2 % 5 - 2;
+      if (clear < moment + 2) begin
+        clear = moment + 2;
+      end
+      where = $sformatf("group reset %0d cycles after an AXI error, count cleared at cycle %0d", offset, clear - moment);
+      if (offset % 2 != 0) begin
+        @(negedge clk_isp);
+        axi_err_count = 16'd6;
+        settle();
+        expect_write(STATUS, 16'h0001, 16'h0000);
+      end
+      @(negedge clk_isp);
+      group_reset_around(moment, start, 16 + (offset + 4) % 5, clear, 1'b1, 1'b0);
+      expect_status_after_reset(16'h0001, where);
+    end
+    $display("test_config_sync: %0d of 52 group resets lost the AXI error", missed_events);
+    check(missed_events == 0, "every AXI error before a group reset sets STATUS bit 0");
+
+    // same for a line closed at 1,024 beats
+    $display("test_config_sync: group reset just after a line over 1,024 beats");
+    missed_events = 0;
+    for (int offset = 0; offset <= 48; offset++) begin
+      @(negedge clk_isp);
+      group_reset_around(0, offset, 16 + offset % 5, -1, 1'b0, 1'b1);
+      expect_status_after_reset(16'h0002, $sformatf("group reset %0d cycles after a line over 1,024 beats", offset));
+    end
+    $display("test_config_sync: %0d of 49 group resets lost the long line", missed_events);
+    check(missed_events == 0, "every line over 1,024 beats before a group reset sets STATUS bit 1");
 
     $display("PASS test_config_sync (%0d checks)", checks);
     $finish;
