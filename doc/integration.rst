@@ -208,7 +208,9 @@ downstream stage drain the lines, and then follow steps 2 to 5.
 
 After a reset of ``rst_isp_n`` or ``rst_mem_n`` with ``rst_ring_n`` held high,
 the engine gets the configuration in use and ENABLE again from the ring side
-without any write. What a reset of ``rst_ring_n`` alone leaves in the registers
+without any write. A COMMIT that meets such a reset still ends applied or
+refused, so the poll of step 3 ends, and STATUS keeps the events taken before
+the reset. What a reset of ``rst_ring_n`` alone leaves in the registers
 is in the *Line-spill FIFO interface*, section Register map.
 
 From release 1.3, PEAK_BACKLOG (0x0B) gives the deepest backlog in lines

@@ -167,9 +167,9 @@ addr   name         access       reset   meaning
 ====== ============ ============ ======= ===================================================================
 
 COMMIT applies BASE_LO, BASE_HI and REGION_KB together, and only while no line
-is spilled, in DRAM or being refilled. Otherwise, or before the configuration
-image has landed after a group reset, the COMMIT is refused and STATUS bit 2 is
-set. ENABLE applies at once. A write reply carries the value that the register
+is spilled, in DRAM or being refilled. Otherwise, before the configuration
+image has landed after a group reset, or where a group reset undoes it (Requests
+that meet), the COMMIT is refused and STATUS bit 2 is set. ENABLE applies at once. A write reply carries the value that the register
 holds after the write, so a clamped REGION_KB or a cleared STATUS bit shows in
 the reply.
 
@@ -308,6 +308,16 @@ ring command during a ring reset       Dropped. Send commands only after ``rst_r
 COMMIT written while the group is in   Refused once the group has left reset, with STATUS bit 2 set. The engine
 reset                                  takes the configuration image instead, and the shadows keep the written
                                        values, so you can send the COMMIT again.
+group reset after a COMMIT has         The COMMIT ends applied or refused. Where a snapshot captured before the
+reached the engine                     reset carries the engine's decision, ACTIVE_* or STATUS bit 2 show it as
+                                       usual. Otherwise the COMMIT is refused once the group has left reset, with
+                                       STATUS bit 2 set, and the engine takes the configuration image of the region
+                                       that ACTIVE_* show. The shadows keep the written values.
+event before a group reset             An AXI error response or a line closed at 1,024 beats that the engine takes
+                                       before a group reset, or an error response that arrives while the reset
+                                       drains the AXI channels, sets its STATUS bit, at the latest with the second
+                                       snapshot captured after the group has left reset. ERR_COUNT, SPILLED and
+                                       REFILLED restart from 0.
 ring reset while a COMMIT or an        The command lands or is dropped. From the second snapshot that the ring
 ENABLE crosses                         takes after it leaves reset, ENABLE, the shadows and ACTIVE_* read the
                                        configuration that the engine uses, with the command in it if it landed. A
