@@ -50,6 +50,49 @@ proc data_source {iterm} {
   return ""
 }
 
+# Find the trees of the registers in the logic ahead of a data pin, up to
+# six cells deep, stopping at registers and macros. The reset synchronizers'
+# flops are no scan flops, so their tree is traced here.
+proc cone_trees {iterm} {
+  global domain
+  set trees {}
+  set seen {}
+  set front [list [$iterm getNet]]
+  for {set depth 0} {$depth < 6 && [llength $front]} {incr depth} {
+    set next {}
+    foreach net $front {
+      if {$net eq "NULL" || [dict exists $seen $net]} {
+        continue
+      }
+      dict set seen $net 1
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        continue
+      }
+      set inst [$driver getInst]
+      set clock [$inst findITerm CLK]
+      if {$clock ne "NULL"} {
+        if {[info exists domain($inst)]} {
+          lappend trees $domain($inst)
+        } else {
+          lappend trees [clock_port $clock]
+        }
+        continue
+      }
+      if {[[$inst getMaster] isBlock]} {
+        continue
+      }
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal]} {
+          lappend next [$input getNet]
+        }
+      }
+    }
+    set front $next
+  }
+  return [lsort -unique $trees]
+}
+
 # Sort the scan flops by clock tree
 set flops {}
 foreach inst [$block getInsts] {
@@ -63,6 +106,26 @@ foreach inst $flops {
   set first_stage($inst) [expr {$source ne "" && [info exists domain($source)]
                                 && $domain($source) ne $domain($inst)}]
 }
+
+# Take a flop that samples the other side of the clk_ring crossing through
+# logic as a first stage too. The reset synchronizer's test-mode mux stands
+# between the ring reset and its clk_isp resampling flop, which the walk
+# through buffers alone misses.
+set through_logic 0
+foreach inst $flops {
+  if {$first_stage($inst)} {
+    continue
+  }
+  set ring [expr {$domain($inst) eq "clk_ring"}]
+  foreach tree [cone_trees [$inst findITerm D]] {
+    if {($tree eq "clk_ring") != $ring} {
+      set first_stage($inst) 1
+      incr through_logic
+      break
+    }
+  }
+}
+puts "scan stitch: [llength [lmap inst $flops {expr {$first_stage($inst) ? $inst : [continue]}}]] first stages, $through_logic of them behind logic"
 set ring_flops [lmap inst $flops {expr {$domain($inst) eq "clk_ring" ? $inst : [continue]}}]
 set main_flops [lmap inst $flops {expr {$domain($inst) eq "clk_ring" ? [continue] : $inst}}]
 set unclocked [lmap inst $main_flops {expr {$domain($inst) in {clk_isp clk_mem} ? [continue] : $inst}}]
