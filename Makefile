@@ -408,6 +408,24 @@ crossing-slacks-bad:
 	$(call expect_failure,crossing slacks missing layout,NETLIST=$(CASES)/missing_input/$(DESIGN).v \
 	  SPEF=$(CASES)/missing_input/$(DESIGN).spef $(CROSSING_SLACKS),$(CASES)/missing_input/expected.txt,$(CROSSING_DIR)/missing.log)
 
+# Clock arrival at the registers and macros of each tree, at SS, TT and FF.
+# The typical corner is set here, not with the other corners, because the
+# kit's file is part of every stage's inputs.
+TREE_DIR := $(BUILD)/tree_delays
+TYPICAL_LIBS := $(call corner_libs,TT) $(MACRO_LIBS)
+TREE_DELAYS = TYPICAL_LIBS="$(TYPICAL_LIBS)" $(LAYOUT) scripts/tree_delays.tcl
+.PHONY: tree-delays tree-delays-bad
+
+tree-delays: $(FINAL_DIR)/$(DESIGN).v $(FINAL_DIR)/$(DESIGN).spef
+	@mkdir -p $(TREE_DIR)
+	@set -o pipefail; NETLIST=$< SPEF=$(FINAL_DIR)/$(DESIGN).spef $(TREE_DELAYS) 2>&1 \
+	  | tee $(TREE_DIR)/tree_delays.log | grep '^tree delays:' \
+	  || { grep -q '^tree delays: FAIL' $(TREE_DIR)/tree_delays.log || tail -3 $(TREE_DIR)/tree_delays.log; exit 1; }
+
+tree-delays-bad:
+	$(call expect_failure,tree delays missing layout,NETLIST=$(CASES)/missing_input/$(DESIGN).v \
+	  SPEF=$(CASES)/missing_input/$(DESIGN).spef $(TREE_DELAYS),$(CASES)/missing_input/expected.txt,$(TREE_DIR)/missing.log)
+
 # Proofs that the registers removed in release 1.4 held what replaces them
 .PHONY: formal
 formal:
