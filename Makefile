@@ -316,7 +316,8 @@ ci-layout:
 	  && $(MAKE) --no-print-directory -k -j 2 NUM_THREADS=3 early ci-layout-checks)
 
 ci-layout-checks:
-	$(MAKE) --no-print-directory -k equiv check-floorplan check-floorplan-bad scan-shift scan-shift-bad xprop xprop-bad
+	$(MAKE) --no-print-directory -k equiv check-floorplan check-floorplan-bad scan-shift scan-shift-bad xprop xprop-bad \
+	  crossing-slacks-bad tree-delays-bad
 
 ci-later: ci-bench
 	$(call ci_branch,later,$(MAKE) --no-print-directory -k unit formal NUM_THREADS=4)
