@@ -9,8 +9,8 @@ around each copy. The behaviour behind the ports is in the *Line-spill FIFO
 specification*, and the ports, registers and ring commands in the
 *Line-spill FIFO interface*.
 
-Figures of the layout come from sign-off run 23 on commit dd4d966 (release
-1.5) unless a table names another run. Pin positions, insertion delays and slacks change from run to
+Figures of the layout come from sign-off run 25 on commit 94d2674 (release
+1.6) unless a table names another run. Pin positions, insertion delays and slacks change from run to
 run, so take them from the hand-off views of the release that you integrate.
 
 Outline and pins
@@ -22,7 +22,7 @@ the west and east edges, and all other signal pins are on M5 on the north and
 south edges. The exact position of each pin is in the LEF.
 
 ============ ====== ===================================================== ================================
-edge         layer  pins                                                  position (run 23)
+edge         layer  pins                                                  position (run 25)
 ============ ====== ===================================================== ================================
 west         M4     ingress stream, ``s_axis_*`` (68 pins)                y 80.364 to 86.796
 east         M4     egress stream, ``m_axis_*`` (68 pins)                 y 80.364 to 86.796
@@ -30,12 +30,12 @@ south        M5     AXI write channels, ``m_axi_aw*``, ``m_axi_w*``,      x 71.1
                     ``m_axi_b*`` (185 pins)
 south        M5     AXI read channels, ``m_axi_ar*``, ``m_axi_r*``        x 124.908 to 178.476
                     (183 pins)
-north        M5     clocks, resets and ``scan_en`` (7 pins)               x 105.132 to 128.748
-north        M5     register ring, ``ring_in*`` and ``ring_out*``         x 118.860 to 130.572
+north        M5     clocks, resets and ``scan_en`` (7 pins)               x 100.332 to 128.748
+north        M5     register ring, ``ring_in*`` and ``ring_out*``         x 151.596 to 154.764
                     (34 pins)
-north        M5     ``scan_out`` (82 pins)                                x 119.532 to 130.284
+north        M5     ``scan_out`` (82 pins)                                x 122.124 to 130.284
 north        M5     ``scan_in`` (82 pins)                                 x 0.780 to 248.844
-north        M5     ``test_mode``                                         x 130.380
+north        M5     ``test_mode``                                         x 165.036
 top          M9     ``VDD`` and ``VSS``, 11 straps each                   see Power
 ============ ====== ===================================================== ================================
 
@@ -74,7 +74,7 @@ the hold slack of paths from ``clk_isp`` to ``clk_mem`` and the setup slack of
 paths the other way. An early ``clk_mem`` does the opposite.
 
 The worst slack of the register paths between the two clocks inside the
-block was as follows in run 23 (``make crossing-slacks``). The slacks already
+block was as follows in run 25 (``make crossing-slacks``). The slacks already
 include the clock uncertainty of the constraints (28 ps setup on
 ``clk_isp``, 57 ps on ``clk_mem``, 8 ps hold), so the offsets below come on
 top of it.
@@ -82,10 +82,10 @@ top of it.
 ======================== ======= ============ ============
 crossing                 check   SS           FF
 ======================== ======= ============ ============
-clk_isp to clk_mem       setup   +34.9 ps     +419.9 ps
-clk_isp to clk_mem       hold    +70.4 ps     +25.6 ps
-clk_mem to clk_isp       setup   +213.6 ps    +566.1 ps
-clk_mem to clk_isp       hold    +34.9 ps     +19.8 ps
+clk_isp to clk_mem       setup   +48.9 ps     +424.8 ps
+clk_isp to clk_mem       hold    +76.2 ps     +28.3 ps
+clk_mem to clk_isp       setup   +213.5 ps    +567.8 ps
+clk_mem to clk_isp       hold    +40.5 ps     +22.4 ps
 ======================== ======= ============ ============
 
 The smallest slack on each side sets how far the two ports may drift apart
@@ -94,15 +94,15 @@ before a timed crossing fails:
 =============================================== ============== ======================================
 offset of clk_mem at its port                   limit          set by
 =============================================== ============== ======================================
-late (after its clk_isp edge)                   25.6 ps        hold, clk_isp to clk_mem, FF
-early (before its clk_isp edge)                 19.8 ps        hold, clk_mem to clk_isp, FF
-late, slow corner alone                         70.4 ps        hold, clk_isp to clk_mem, SS
-early, slow corner alone                        34.9 ps        setup, clk_isp to clk_mem, SS
+late (after its clk_isp edge)                   28.3 ps        hold, clk_isp to clk_mem, FF
+early (before its clk_isp edge)                 22.4 ps        hold, clk_mem to clk_isp, FF
+late, slow corner alone                         76.2 ps        hold, clk_isp to clk_mem, SS
+early, slow corner alone                        40.5 ps        hold, clk_mem to clk_isp, SS
 =============================================== ============== ======================================
 
 Keep the offset of ``clk_mem`` at its port within the first two limits at
 every corner. The slacks already allow for the block's trees, which meet
-within 21.5 ps at the crossing flops and staging-macro pins (run 23), so do
+within 34.4 ps at the crossing flops and staging-macro pins (run 25), so do
 not skew one port against the other to make up for them. The limits move
 with every layout, so take them from the release that you integrate.
 
@@ -114,26 +114,30 @@ Balance the SoC tree so that the registers of the neighbours on each interface
 see their clock edge this long after the edge at the block's clock port. The
 Liberty models carry the tree delays as clock-tree paths at each corner.
 
-In run 23 the clock arrivals at the registers were as follows, with the
-macros left out of the mean:
+In run 25 the late clock arrivals at the registers, with the 5% OCV derate of
+the constraints, were as follows (``make tree-delays``). The macros and the
+lockup latches are left out of the mean:
 
 ========== =================== =================== =================== ===================
 clock      mean, SS            mean, TT            mean, FF            latest register, SS
 ========== =================== =================== =================== ===================
-clk_isp    298.1 ps            216.9 ps            171.4 ps            316.5 ps
-clk_mem    299.5 ps            223.3 ps            180.0 ps            310.9 ps
-clk_ring   304.2 ps            225.6 ps            181.2 ps            306.3 ps
+clk_isp    298.1 ps            217.0 ps            171.8 ps            314.4 ps
+clk_mem    305.7 ps            227.6 ps            183.1 ps            320.7 ps
+clk_ring   325.8 ps            242.5 ps            195.1 ps            328.8 ps
 ========== =================== =================== =================== ===================
 
-The registers of ``clk_isp`` spread from 281.3 to 316.5 ps at SS and those of
-``clk_mem`` from 290.1 to 310.9 ps. The six set macros and the index macro are
+The registers of ``clk_isp`` spread from 282.1 to 314.4 ps at SS and those of
+``clk_mem`` from 295.8 to 320.7 ps. The six set macros and the index macro are
 clocked ahead of their registers to ease their input hold, with a target of 30
-ps. At SS they lead the mean by 23.1 to 35.7 ps (set macros) and 37.3 ps
-(index macro) in run 23, so the earliest pin of each tree is one of these
+ps. At SS they lead the mean by 26.4 to 37.8 ps (set macros) and 32.8 ps
+(index macro) in run 25, so the earliest pin of each tree is one of these
 macros. The clock gate of each line set is placed beside its macro pair to
 make that lead possible. The ``clk_mem`` and ``clk_ring`` trees are delayed at
 their roots to meet the ``clk_isp`` registers, so that a shift clock that
-reaches the three ports together reaches all registers together. The tree
+reaches the three ports together reaches all registers together. In run 25
+the ``clk_mem`` registers lie 7.6 ps and the ``clk_ring`` registers 27.7 ps
+after those of ``clk_isp`` on average at SS, and the shift constraints are met
+at both corners. The tree
 delays change with every layout, so take the Liberty models and these figures
 from the release that you integrate.
 
@@ -259,14 +263,14 @@ M9         straps, the block's supply pins          1.600 um   21.6 um
 
 The M9 pins run north to south over y 2.151 to 177.129 um, 11 for ``VDD`` at
 x = 12.76 + 21.6 k um and 11 for ``VSS`` at x = 10.16 + 21.6 k um (k = 0 to 10,
-centres, run 23).
+centres, run 25).
 
 =========================================== ==================== ===========
-figure (run 23)                             value                limit
+figure (run 25)                             value                limit
 =========================================== ==================== ===========
-static IR drop, ``VDD``                     2.24% (15.6 mV)      3%
-static IR drop, ``VSS``                     2.30% (16.1 mV)      3%
-power, sustained workload, TT               91.4 mW              none
+static IR drop, ``VDD``                     1.91% (13.4 mV)      3%
+static IR drop, ``VSS``                     1.83% (12.8 mV)      3%
+power, sustained workload, TT               91.9 mW              none
 =========================================== ==================== ===========
 
 The drop is measured from ideal supplies on the block's M9 pins at 0.70 V. The
@@ -416,12 +420,12 @@ location into 82 chains (``SCAN_CHAINS``) from ``scan_in[i]`` to
 the change of tree. The ``clk_ring`` flops form separate chains.
 
 ============================================== =====================
-figure (run 23)                                value
+figure (run 25)                                value
 ============================================== =====================
 chains                                         82
-flops in chains                                21,883
+flops in chains                                21,899
 chains 0 to 79 (``clk_isp`` and ``clk_mem``)   269 or 270 flops
-chains 80 and 81 (``clk_ring``)                155 and 156 flops
+chains 80 and 81 (``clk_ring``)                157 flops each
 longest chain                                  270 flops (limit 300)
 lockup latches                                 52
 ============================================== =====================
@@ -511,18 +515,18 @@ Sign-off does not judge the views of a block that is hardened flat, so
 * such an arc that only one of the model and the flat timing has
 
 The models' clock-tree paths, combinational arcs and pulse-width and period
-limits are not compared. In run 23 the check failed on one arc, and the
+limits are not compared. In run 25 the check failed on one arc, and the
 largest differences between the models and the flat timing were these:
 
 ======= ========= ========= ======================== ==========================
 corner  setup     hold      clock-to-output, latest  clock-to-output, earliest
 ======= ========= ========= ======================== ==========================
-slow    0.51 ps   7.91 ps   0.86 ps                  0.66 ps
-fast    0.37 ps   3.08 ps   0.53 ps                  0.31 ps
+slow    0.50 ps   8.79 ps   1.05 ps                  0.67 ps
+fast    0.42 ps   1.60 ps   0.52 ps                  0.32 ps
 ======= ========= ========= ======================== ==========================
 
-The failing arc is the hold of ``m_axi_awready`` (falling) against
-``clk_mem`` at the slow corner, where the model asks 153.82 ps and the flat
-timing needs 145.91 ps. The model is the more demanding of the two there, so a
-top that meets it meets the block's own timing, but the views of run 23 do not
+The failing arc is the hold of ``m_axi_wready`` (falling) against
+``clk_mem`` at the slow corner, where the model asks 172.86 ps and the flat
+timing needs 164.07 ps. The model is the more demanding of the two there, so a
+top that meets it meets the block's own timing, but the views of run 25 do not
 pass their check.
