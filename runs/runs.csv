@@ -19,3 +19,5 @@ name,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit
 21_release_1_4,signoff,59.6,0,8.3,0,0,14521,c6db091
 22_release_1_5,signoff,52.7,0,5.2,0,0,14359,f1ceaea
 23_release_1_5,signoff,40.9,0,9.1,0,0,14407,dd4d966
+24_release_1_6,signoff,44.2,0,9.1,0,0,14441,efc67f1
+25_release_1_6,signoff,53.6,0,9.5,0,0,14327,94d2674
