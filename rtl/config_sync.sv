@@ -102,7 +102,9 @@ module config_sync (
 
   // Count events 1 to 7 and then 1 again, so that zero only ever means a
   // group reset. The ring compares counts, and a snapshot it takes twice or
-  // misses does not change STATUS.
+  // misses does not change STATUS. A count moves at most once between two
+  // snapshot captures, so that two captures in a row differ whenever an
+  // event fell between them, however many did.
   logic cmd_arrived;
   logic cmd_commit;
   logic commit_decided;
@@ -114,6 +116,8 @@ module config_sync (
   logic [2:0] events_lost;
   logic [2:0] events_replay;
   logic [2:0] events_counted;
+  logic [2:0] counted_since;
+  logic [2:0] count_step;
   logic [1:0] errors_last;
   logic [2:0] error_count;
   logic [2:0] overlong_count;
@@ -152,19 +156,33 @@ module config_sync (
     end
   end
 
+  // Step a count for the first event after a capture, or for an event in
+  // the cycle of a capture, which the captured value does not carry.
+  assign count_step = events_counted & (~counted_since | {3{snap_capture}});
+
+  always_ff @(posedge clk_isp) begin
+    if (!isp_rst_n) begin
+      counted_since <= 3'd0;
+    end else if (snap_capture) begin
+      counted_since <= events_counted;
+    end else begin
+      counted_since <= counted_since | events_counted;
+    end
+  end
+
   always_ff @(posedge clk_isp) begin
     if (!isp_rst_n) begin
       error_count <= 3'd0;
       overlong_count <= 3'd0;
       refused_count <= 3'd0;
     end else begin
-      if (events_counted[0]) begin
+      if (count_step[0]) begin
         error_count <= count_up(error_count);
       end
-      if (events_counted[1]) begin
+      if (count_step[1]) begin
         overlong_count <= count_up(overlong_count);
       end
-      if (events_counted[2]) begin
+      if (count_step[2]) begin
         refused_count <= count_up(refused_count);
       end
     end
