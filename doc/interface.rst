@@ -189,7 +189,10 @@ from snapshots of the engine. The engine captures a snapshot in one
 the specified clocks the ring takes one exactly every 3 ``clk_ring`` cycles.
 No snapshot is captured while the group is in reset, and a snapshot that is
 captured and not yet taken is held through a reset of either side. Every
-value of one snapshot is from the same ``clk_isp`` cycle.
+value of one snapshot is from the same ``clk_isp`` cycle. For each STATUS
+event a snapshot carries a 3-bit count that steps at most once between
+two captures, so any number of events of one kind between two snapshots,
+seven among them, sets its bit.
 
 PEAK_BACKLOG
 ------------
