@@ -473,6 +473,63 @@ module test_config_sync;
     isp_rst_n = 1'b1;
   endtask
 
+  // Count one case of a sweep without stopping, so that the sweep can
+  // report how many cases failed before its own check stops the test.
+  task automatic tally(input bit condition, input string what, inout int failures);
+    checks++;
+    if (!condition) begin
+      failures++;
+      $display("test_config_sync: %s", what);
+    end
+  endtask
+
+  // Wait for the clk_isp edge of a snapshot capture, then offset more edges.
+  // Return just after a rising edge, so that the caller drives its inputs as
+  // a flop on that edge would.
+  task automatic after_capture(input int offset);
+    do begin
+      @(negedge clk_isp);
+    end while (dut.snap_capture !== 1'b1);
+    @(posedge clk_isp);
+    repeat (offset) @(posedge clk_isp);
+  endtask
+
+  // Raise the error count by one on each of the next beats clk_mem edges.
+  // clk_mem rises with every other clk_isp rising edge, the first one being
+  // the edge the caller has just waited for. Each change comes a clock to
+  // output delay after the edge, as from the clk_mem flop.
+  localparam int CLOCK_TO_OUTPUT = 50;
+
+  task automatic error_burst(input int beats);
+    for (int beat = 0; beat < beats; beat++) begin
+      if (beat > 0) begin
+        repeat (2) @(posedge clk_isp);
+      end
+      #CLOCK_TO_OUTPUT;
+      axi_err_count = axi_err_count + 16'd1;
+    end
+  endtask
+
+  // pulse st_overlong for one clk_isp cycle every spacing cycles
+  task automatic overlong_burst(input int pulses, input int spacing);
+    for (int pulse = 0; pulse < pulses; pulse++) begin
+      #CLOCK_TO_OUTPUT;
+      st_overlong = 1'b1;
+      @(posedge clk_isp);
+      if (spacing > 1 || pulse == pulses - 1) begin
+        #CLOCK_TO_OUTPUT;
+        st_overlong = 1'b0;
+      end
+      repeat (spacing - 1) @(posedge clk_isp);
+    end
+  endtask
+
+  int burst_cases;
+  int lost_errors;
+  int wrong_counts;
+  int lost_lines;
+  int lost_before;
+
   initial begin
     $display("test_config_sync: start");
 
@@ -1141,6 +1198,85 @@ module test_config_sync;
     end
     $display("test_config_sync: %0d of 49 group resets lost the long line", missed_events);
     check(missed_events == 0, "every line over 1,024 beats before a group reset sets STATUS bit 1");
+
+    // Raise the AXI error count by 1 to 21 on back to back clk_mem edges,
+    // starting 0 to 40 clk_isp cycles after a snapshot capture. A capture
+    // comes every 31 or 32 clk_isp cycles, so bursts of 7 and 14 beats fit
+    // between two captures at some offsets, and 21 beats split into 7 and 14
+    // at others.
+    $display("test_config_sync: AXI error bursts between snapshot captures");
+    @(negedge clk_isp);
+    axi_err_count = 16'd1;
+    settle();
+    expect_read(STATUS, 16'h0001);
+    expect_read(ERR_COUNT, 16'd1);
+    burst_cases = 0;
+    lost_errors = 0;
+    wrong_counts = 0;
+    for (int beats = 1; beats <= 21; beats++) begin
+      lost_before = lost_errors;
+      for (int offset = 0; offset <= 40; offset++) begin
+        string where;
+        logic [15:0] expected;
+        logic [15:0] status_value;
+        logic [15:0] errors;
+        where = $sformatf("%0d AXI error beats from %0d cycles after a capture", beats, offset);
+        expect_write(STATUS, 16'h0007, 16'h0000);
+        expected = axi_err_count + 16'(beats);
+        after_capture(offset);
+        error_burst(beats);
+        repeat (240) @(negedge clk_isp);
+        ring_read(STATUS, status_value);
+        ring_read(ERR_COUNT, errors);
+        burst_cases++;
+        tally(status_value === 16'h0001, $sformatf("%s: STATUS %h, expected 0001", where, status_value), lost_errors);
+        tally(errors === expected, $sformatf("%s: ERR_COUNT %0d, expected %0d", where, errors, expected), wrong_counts);
+      end
+      if (lost_errors != lost_before) begin
+        $display("test_config_sync: bursts of %0d beats lost at %0d of 41 offsets", beats, lost_errors - lost_before);
+      end
+    end
+    $display("test_config_sync: %0d of %0d AXI error bursts lost STATUS bit 0, %0d read a wrong ERR_COUNT",
+             lost_errors, burst_cases, wrong_counts);
+
+    // Same for 7 and 14 lines closed at 1,024 beats, pulsed on every clk_isp
+    // cycle or every other one, faster than the engine can close lines.
+    $display("test_config_sync: long-line bursts between snapshot captures");
+    expect_write(STATUS, 16'h0007, 16'h0000);
+    pulse_overlong();
+    settle();
+    expect_read(STATUS, 16'h0002);
+    lost_lines = 0;
+    burst_cases = 0;
+    for (int pulses = 7; pulses <= 14; pulses += 7) begin
+      for (int spacing = 1; spacing <= 2; spacing++) begin
+        lost_before = lost_lines;
+        for (int offset = 0; offset <= 40; offset++) begin
+          logic [15:0] status_value;
+          expect_write(STATUS, 16'h0007, 16'h0000);
+          after_capture(offset);
+          overlong_burst(pulses, spacing);
+          repeat (240) @(negedge clk_isp);
+          ring_read(STATUS, status_value);
+          burst_cases++;
+          tally(status_value === 16'h0002,
+                $sformatf("%0d long lines at spacing %0d from %0d cycles after a capture: STATUS %h, expected 0002",
+                          pulses, spacing, offset, status_value), lost_lines);
+        end
+        if (lost_lines != lost_before) begin
+          $display("test_config_sync: bursts of %0d long lines at spacing %0d lost at %0d of 41 offsets",
+                   pulses, spacing, lost_lines - lost_before);
+        end
+      end
+    end
+    $display("test_config_sync: %0d of %0d long-line bursts lost STATUS bit 1", lost_lines, burst_cases);
+
+    // Skip refused COMMITs, because a command takes four clk_ring cycles to cross and a capture three.
+
+    // check both sweeps after both have reported
+    check(lost_errors == 0, "every AXI error burst between two captures sets STATUS bit 0");
+    check(wrong_counts == 0, "ERR_COUNT follows every AXI error burst");
+    check(lost_lines == 0, "every long-line burst between two captures sets STATUS bit 1");
 
     $display("PASS test_config_sync (%0d checks)", checks);
     $finish;
