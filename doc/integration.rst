@@ -9,8 +9,8 @@ around each copy. The behaviour behind the ports is in the *Line-spill FIFO
 specification*, and the ports, registers and ring commands in the
 *Line-spill FIFO interface*.
 
-Figures of the layout come from sign-off run 25 on commit 94d2674 (release
-1.6) unless a table names another run. Pin positions, insertion delays and slacks change from run to
+Figures of the layout come from sign-off run 26 on commit 43fd190 (release
+1.7) unless a table names another run. Pin positions, insertion delays and slacks change from run to
 run, so take them from the hand-off views of the release that you integrate.
 
 Outline and pins
@@ -22,7 +22,7 @@ the west and east edges, and all other signal pins are on M5 on the north and
 south edges. The exact position of each pin is in the LEF.
 
 ============ ====== ===================================================== ================================
-edge         layer  pins                                                  position (run 25)
+edge         layer  pins                                                  position (run 26)
 ============ ====== ===================================================== ================================
 west         M4     ingress stream, ``s_axis_*`` (68 pins)                y 80.364 to 86.796
 east         M4     egress stream, ``m_axis_*`` (68 pins)                 y 80.364 to 86.796
@@ -30,12 +30,12 @@ south        M5     AXI write channels, ``m_axi_aw*``, ``m_axi_w*``,      x 71.1
                     ``m_axi_b*`` (185 pins)
 south        M5     AXI read channels, ``m_axi_ar*``, ``m_axi_r*``        x 124.908 to 178.476
                     (183 pins)
-north        M5     clocks, resets and ``scan_en`` (7 pins)               x 100.332 to 128.748
-north        M5     register ring, ``ring_in*`` and ``ring_out*``         x 151.596 to 154.764
+north        M5     clocks, resets and ``scan_en`` (7 pins)               x 103.020 to 128.748
+north        M5     register ring, ``ring_in*`` and ``ring_out*``         x 131.628 to 139.884
                     (34 pins)
-north        M5     ``scan_out`` (82 pins)                                x 122.124 to 130.284
+north        M5     ``scan_out`` (82 pins)                                x 121.260 to 129.420
 north        M5     ``scan_in`` (82 pins)                                 x 0.780 to 248.844
-north        M5     ``test_mode``                                         x 165.036
+north        M5     ``test_mode``                                         x 122.412
 top          M9     ``VDD`` and ``VSS``, 11 straps each                   see Power
 ============ ====== ===================================================== ================================
 
@@ -74,7 +74,7 @@ the hold slack of paths from ``clk_isp`` to ``clk_mem`` and the setup slack of
 paths the other way. An early ``clk_mem`` does the opposite.
 
 The worst slack of the register paths between the two clocks inside the
-block was as follows in run 25 (``make crossing-slacks``). The slacks already
+block was as follows in run 26 (``make crossing-slacks``). The slacks already
 include the clock uncertainty of the constraints (28 ps setup on
 ``clk_isp``, 57 ps on ``clk_mem``, 8 ps hold), so the offsets below come on
 top of it.
@@ -82,10 +82,10 @@ top of it.
 ======================== ======= ============ ============
 crossing                 check   SS           FF
 ======================== ======= ============ ============
-clk_isp to clk_mem       setup   +48.9 ps     +424.8 ps
-clk_isp to clk_mem       hold    +76.2 ps     +28.3 ps
-clk_mem to clk_isp       setup   +213.5 ps    +567.8 ps
-clk_mem to clk_isp       hold    +40.5 ps     +22.4 ps
+clk_isp to clk_mem       setup   +25.9 ps     +407.4 ps
+clk_isp to clk_mem       hold    +59.0 ps     +20.8 ps
+clk_mem to clk_isp       setup   +226.4 ps    +560.7 ps
+clk_mem to clk_isp       hold    +41.2 ps     +21.8 ps
 ======================== ======= ============ ============
 
 The smallest slack on each side sets how far the two ports may drift apart
@@ -94,15 +94,15 @@ before a timed crossing fails:
 =============================================== ============== ======================================
 offset of clk_mem at its port                   limit          set by
 =============================================== ============== ======================================
-late (after its clk_isp edge)                   28.3 ps        hold, clk_isp to clk_mem, FF
-early (before its clk_isp edge)                 22.4 ps        hold, clk_mem to clk_isp, FF
-late, slow corner alone                         76.2 ps        hold, clk_isp to clk_mem, SS
-early, slow corner alone                        40.5 ps        hold, clk_mem to clk_isp, SS
+late (after its clk_isp edge)                   20.8 ps        hold, clk_isp to clk_mem, FF
+early (before its clk_isp edge)                 21.8 ps        hold, clk_mem to clk_isp, FF
+late, slow corner alone                         59.0 ps        hold, clk_isp to clk_mem, SS
+early, slow corner alone                        25.9 ps        setup, clk_isp to clk_mem, SS
 =============================================== ============== ======================================
 
 Keep the offset of ``clk_mem`` at its port within the first two limits at
 every corner. The slacks already allow for the block's trees, which meet
-within 34.4 ps at the crossing flops and staging-macro pins (run 25), so do
+within 35.9 ps at the crossing flops and staging-macro pins (run 26), so do
 not skew one port against the other to make up for them. The limits move
 with every layout, so take them from the release that you integrate.
 
@@ -114,28 +114,28 @@ Balance the SoC tree so that the registers of the neighbours on each interface
 see their clock edge this long after the edge at the block's clock port. The
 Liberty models carry the tree delays as clock-tree paths at each corner.
 
-In run 25 the late clock arrivals at the registers, with the 5% OCV derate of
+In run 26 the late clock arrivals at the registers, with the 5% OCV derate of
 the constraints, were as follows (``make tree-delays``). The macros and the
 lockup latches are left out of the mean:
 
 ========== =================== =================== =================== ===================
 clock      mean, SS            mean, TT            mean, FF            latest register, SS
 ========== =================== =================== =================== ===================
-clk_isp    298.1 ps            217.0 ps            171.8 ps            314.4 ps
-clk_mem    305.7 ps            227.6 ps            183.1 ps            320.7 ps
-clk_ring   325.8 ps            242.5 ps            195.1 ps            328.8 ps
+clk_isp    298.8 ps            216.9 ps            171.2 ps            312.0 ps
+clk_mem    307.2 ps            230.6 ps            186.8 ps            323.2 ps
+clk_ring   319.8 ps            238.7 ps            193.0 ps            322.0 ps
 ========== =================== =================== =================== ===================
 
-The registers of ``clk_isp`` spread from 282.1 to 314.4 ps at SS and those of
-``clk_mem`` from 295.8 to 320.7 ps. The six set macros and the index macro are
+The registers of ``clk_isp`` spread from 285.2 to 312.0 ps at SS and those of
+``clk_mem`` from 295.0 to 323.2 ps. The six set macros and the index macro are
 clocked ahead of their registers to ease their input hold, with a target of 30
-ps. At SS they lead the mean by 26.4 to 37.8 ps (set macros) and 32.8 ps
-(index macro) in run 25, so the earliest pin of each tree is one of these
+ps. At SS they lead the mean by 20.2 to 33.3 ps (set macros) and 33.0 ps
+(index macro) in run 26, so the earliest pin of each tree is one of these
 macros. The clock gate of each line set is placed beside its macro pair to
 make that lead possible. The ``clk_mem`` and ``clk_ring`` trees are delayed at
 their roots to meet the ``clk_isp`` registers, so that a shift clock that
-reaches the three ports together reaches all registers together. In run 25
-the ``clk_mem`` registers lie 7.6 ps and the ``clk_ring`` registers 27.7 ps
+reaches the three ports together reaches all registers together. In run 26
+the ``clk_mem`` registers lie 8.4 ps and the ``clk_ring`` registers 21.0 ps
 after those of ``clk_isp`` on average at SS, and the shift constraints are met
 at both corners. The tree
 delays change with every layout, so take the Liberty models and these figures
@@ -263,14 +263,14 @@ M9         straps, the block's supply pins          1.600 um   21.6 um
 
 The M9 pins run north to south over y 2.151 to 177.129 um, 11 for ``VDD`` at
 x = 12.76 + 21.6 k um and 11 for ``VSS`` at x = 10.16 + 21.6 k um (k = 0 to 10,
-centres, run 25).
+centres, run 26).
 
 =========================================== ==================== ===========
-figure (run 25)                             value                limit
+figure (run 26)                             value                limit
 =========================================== ==================== ===========
-static IR drop, ``VDD``                     1.91% (13.4 mV)      3%
-static IR drop, ``VSS``                     1.83% (12.8 mV)      3%
-power, sustained workload, TT               91.9 mW              none
+static IR drop, ``VDD``                     2.08% (14.5 mV)      3%
+static IR drop, ``VSS``                     2.02% (14.2 mV)      3%
+power, sustained workload, TT               91.6 mW              none
 =========================================== ==================== ===========
 
 The drop is measured from ideal supplies on the block's M9 pins at 0.70 V. The
@@ -420,14 +420,14 @@ location into 82 chains (``SCAN_CHAINS``) from ``scan_in[i]`` to
 the change of tree. The ``clk_ring`` flops form separate chains.
 
 ============================================== =====================
-figure (run 25)                                value
+figure (run 26)                                value
 ============================================== =====================
 chains                                         82
-flops in chains                                21,899
+flops in chains                                21,902
 chains 0 to 79 (``clk_isp`` and ``clk_mem``)   269 or 270 flops
 chains 80 and 81 (``clk_ring``)                157 flops each
 longest chain                                  270 flops (limit 300)
-lockup latches                                 52
+lockup latches                                 51
 ============================================== =====================
 
 To shift, set ``scan_en`` and ``test_mode`` high, hold the three reset ports
@@ -515,18 +515,28 @@ Sign-off does not judge the views of a block that is hardened flat, so
 * such an arc that only one of the model and the flat timing has
 
 The models' clock-tree paths, combinational arcs and pulse-width and period
-limits are not compared. In run 25 the check failed on one arc, and the
+limits are not compared. In run 26 the check failed on five arcs, and the
 largest differences between the models and the flat timing were these:
 
 ======= ========= ========= ======================== ==========================
 corner  setup     hold      clock-to-output, latest  clock-to-output, earliest
 ======= ========= ========= ======================== ==========================
-slow    0.50 ps   8.79 ps   1.05 ps                  0.67 ps
-fast    0.42 ps   1.60 ps   0.52 ps                  0.32 ps
+slow    0.27 ps   13.92 ps  0.92 ps                  0.70 ps
+fast    2.20 ps   5.58 ps   0.52 ps                  0.32 ps
 ======= ========= ========= ======================== ==========================
 
-The failing arc is the hold of ``m_axi_wready`` (falling) against
-``clk_mem`` at the slow corner, where the model asks 172.86 ps and the flat
-timing needs 164.07 ps. The model is the more demanding of the two there, so a
-top that meets it meets the block's own timing, but the views of run 25 do not
-pass their check.
+The failing arcs are holds against ``clk_mem`` on two ready inputs:
+
+======= ======================== ============ ============
+corner  arc                      model        flat timing
+======= ======================== ============ ============
+slow    ``m_axi_arready`` fall   149.25 ps    135.33 ps
+slow    ``m_axi_arready`` rise   161.01 ps    150.87 ps
+slow    ``m_axi_wready`` fall    98.46 ps     89.37 ps
+fast    ``m_axi_arready`` fall   108.37 ps    103.30 ps
+fast    ``m_axi_arready`` rise   117.75 ps    112.17 ps
+======= ======================== ============ ============
+
+The model is the more demanding of the two on each of them, so a top that
+meets it meets the block's own timing, but the views of run 26 do not pass
+their check.
