@@ -21,3 +21,4 @@ name,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit
 23_release_1_5,signoff,40.9,0,9.1,0,0,14407,dd4d966
 24_release_1_6,signoff,44.2,0,9.1,0,0,14441,efc67f1
 25_release_1_6,signoff,53.6,0,9.5,0,0,14327,94d2674
+26_release_1_7,signoff,25.0,0,6.7,0,0,14370,43fd190

@@ -13,16 +13,16 @@ line_spill_fifo,bench_uneven_alt_line_cycles,1024
 line_spill_fifo,bench_uneven_end_line_cycles,1024
 line_spill_fifo,bench_uneven_line_cycles,1024
 line_spill_fifo,bench_worst_line_cycles,1024
-line_spill_fifo,cell_area_um2,14327.4
+line_spill_fifo,cell_area_um2,14370
 line_spill_fifo,core_area_um2,42921.5
 line_spill_fifo,die_area_um2,44755.8
-line_spill_fifo,excepted_endpoints,1272
+line_spill_fifo,excepted_endpoints,1277
 line_spill_fifo,exceptions,13
-line_spill_fifo,hold_slack_ns,0.009468
+line_spill_fifo,hold_slack_ns,0.006677
 line_spill_fifo,max_delays_ns,12.829
 line_spill_fifo,period_ns,0.943
-line_spill_fifo,power_mw,91.9093
-line_spill_fifo,setup_slack_ns,0.053569
-line_spill_fifo,synth_cells,66045
-line_spill_fifo,timed_endpoints,92929
-line_spill_fifo,wire_length_um,643480
+line_spill_fifo,power_mw,91.5829
+line_spill_fifo,setup_slack_ns,0.024964
+line_spill_fifo,synth_cells,68248
+line_spill_fifo,timed_endpoints,92950
+line_spill_fifo,wire_length_um,636125
