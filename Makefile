@@ -50,8 +50,8 @@ picture: $(PICTURE)
 # runs again, only when the text of an input or a setting changes.
 define stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(1) && echo '$(2)'; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.new.$$$$; { sha256sum $(1) && echo '$(2)'; } > $$new \
+	  && if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 endef
 
 # Run one step with its log, and print the flow's own progress lines
